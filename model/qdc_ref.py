@@ -569,8 +569,8 @@ def simulate_lane(depth, cycles, flits, commands=None, send_when=always, return_
             returned += 1
             trace.credits_in.append(cycle)
 
-        # send decision, loads the output register; a credit pin reaches only the counter
-        available = counter
+        # send decision, loads the output register; the credit pin counts in its own cycle
+        available = counter + credit_in
         send = None
         token_now = False
         owed = 0
@@ -585,7 +585,7 @@ def simulate_lane(depth, cycles, flits, commands=None, send_when=always, return_
             elif barrier and not token_sent:
                 send = TOKEN
                 token_now = True
-        counter_next = counter + credit_in - (send is not None)
+        counter_next = available - (send is not None)
         if counter_next > rx_depth:
             raise ModelMismatch(f"downstream credit counter above {rx_depth} in cycle {cycle}")
 

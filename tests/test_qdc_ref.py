@@ -416,14 +416,14 @@ def test_sustained_rate(depth):
     assert max(trace.occupancy) <= depth
 
 
-def test_receiver_loop_of_nine():
-    assert ref.lane_rate(run(DEPTH, 1100, 2000, rx_depth=9), 200, 1000) == 1
-    assert ref.lane_rate(run(DEPTH, 1100, 2000, rx_depth=8), 200, 1000) == pytest.approx(8 / 9, abs=0.002)
-    assert ref.lane_rate(run(DEPTH, 1100, 2000, rx_depth=9, rx_delay=8), 200, 1000) == pytest.approx(9 / 10, abs=0.002)
+def test_receiver_loop_of_eight():
+    assert ref.lane_rate(run(DEPTH, 1100, 2000, rx_depth=8), 200, 1000) == 1
+    assert ref.lane_rate(run(DEPTH, 1100, 2000, rx_depth=7), 200, 1000) == 7 / 8
+    assert ref.lane_rate(run(DEPTH, 1100, 2000, rx_depth=8, rx_delay=8), 200, 1100) == 8 / 9
 
     trace = run(DEPTH, 40, 3, rx_depth=1)
-    assert [c for c, _ in trace.flits_out] == [3, 12, 21]
-    assert trace.credits_in == [10, 19, 28]
+    assert [c for c, _ in trace.flits_out] == [3, 11, 19]
+    assert trace.credits_in == [10, 18, 26]
 
 
 def test_sender_loop_of_eight():
