@@ -1,0 +1,1138 @@
+===========================
+Jaspilite-QDC specification
+===========================
+
+Jaspilite-QDC is the quiesce and drain controller for one region of the spatial array. It is a strip
+across the middle of the region, and every vertical channel of the region's 8 columns passes through it
+between the array's north and south halves. In normal operation it is a credit-managed buffer on each
+channel. On an epoch command it puts a barrier token into every channel, waits until the region is
+drained, freezes the channels, and writes a snapshot of each column into that column's SRAM. Software
+reads a snapshot out through the DMA port and tests the SRAMs with a March C- BIST, both started from the
+register port.
+
+The requirements are those of the document "Jaspilite-QDC requirements". Every port, register and
+pin-level cycle relation is given in "Jaspilite-QDC interface". The March C- algorithm and the MISR
+follow the VLSI Testing lecture on built-in self-test (Agrawal and Bushnell, lecture 14, sections
+"Multiple-Input Signature Register (MISR)" and "Memory BIST").
+
+Levels and units
+================
+
+The block has two levels. The tile is hardened once and placed 8 times as a macro, one per column, all
+in orientation R0. The top holds the 8 SRAMs, the shared logic and the port buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - placed
+     - cells (estimate)
+     - cell limit of the size check
+   * - tile
+     - ``qdc_tile``
+     - 8 times
+     - 36,000 at D = 10
+     - 72,000, so synthesis may give up to 108,000
+   * - top
+     - ``qdc_top``
+     - once
+     - 25,000 of its own, with 8 tiles and 8 SRAMs
+     - 50,000, so synthesis may give up to 75,000
+
+The limits are twice the estimates on purpose. As placed, the block holds about 313,000 cells
+(8 x 36,000 + 25,000) and 8 SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - level
+     - function
+   * - channel
+     - ``qdc_channel``
+     - tile, 8 copies
+     - input register, D-entry buffer with a write clock gate per entry, read multiplexer, output
+       register, downstream credit counter, withheld-credit counter, barrier marker
+   * - epoch control
+     - ``qdc_tile_epoch``
+     - tile
+     - command register, barrier and resume to the channels, the tile's drained flag, late flag
+   * - snapshot writer
+     - ``qdc_snapshot_writer``, ``qdc_secded_enc``, ``qdc_misr``
+     - tile
+     - reads the frozen entries and the two snapshot ports, encodes each word and drives the column's
+       SRAM write port at one word per cycle
+   * - tile clocks
+     - ``qdc_tile_clocks``
+     - tile
+     - root gate, channel gates, their enable registers and the tile's reset stage
+   * - epoch sequencer
+     - ``qdc_sequencer``
+     - top
+     - the only control-heavy unit, with the states of section `Epoch sequencer`_
+   * - command fanout
+     - ``qdc_cmd_fanout``
+     - top
+     - group repeater registers for the broadcast to the tiles
+   * - termination detector
+     - ``qdc_term_detect``
+     - top
+     - region drained flag and the two termination links
+   * - SRAM port
+     - ``qdc_sram_port``
+     - top, 8 copies
+     - SRAM wrapper, owner selection, SRAM clock gate, BIST compare and fail capture, readout stage
+   * - BIST controller
+     - ``qdc_bist``
+     - top
+     - March C- on all 8 SRAMs in parallel
+   * - readout
+     - ``qdc_readout``, ``qdc_secded_dec``
+     - top
+     - reads one column's snapshot, corrects single errors and streams words to the DMA port
+   * - register port
+     - ``qdc_reg_port``
+     - top
+     - register file on reg_clk and the crossing to core_clk
+   * - resets
+     - ``qdc_reset``
+     - top
+     - synchronizer and pipelined reset tree for each domain
+
+SRAMs, clock gates and synchronizers stand behind the wrappers ``qdc_sram`` (``fakeram7_2048x39``),
+``qdc_clock_gate`` (``ICGx1_ASAP7_75t_R``) and ``qdc_sync`` (two flip-flops, reset value 0). No other
+module names a kit cell.
+
+The sizes and codes are held in the package ``qdc_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``BUFFER_DEPTH`` (D)
+     - 10, accepted 4 to 12
+     - buffer entries per channel, fixed at the first synthesis to bring the tile nearest 36,000 cells
+   * - ``RX_DEPTH``
+     - 10
+     - depth of the array's receivers and reset value of the downstream credit counter
+   * - ``TILE_CHAINS``
+     - 4
+     - scan chains in the tile
+   * - ``TOP_CORE_CHAINS``, ``TOP_REG_CHAINS``
+     - 3, 1
+     - the top's own scan chains on core_clk and reg_clk
+   * - ``SNAPSHOT_WORD_LIMIT``
+     - 1800
+     - largest snapshot in words
+   * - ``TOKEN_SIDE``
+     - 8'hFF
+     - sideband code of the barrier token
+   * - ``MISR_SEED``, ``MISR_POLY``
+     - 32'hFFFF_FFFF, 32'h04C1_1DB7
+     - MISR seed and the CRC-32 polynomial
+
+``qdc_tile`` has ``parameter int D = qdc_pkg::BUFFER_DEPTH``, and the top places it with no parameter
+override, so D changes only through ``BUFFER_DEPTH``.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline's width is 8 column pitches of the array, and its height is about one pitch. The column
+pitch P is 140 um, so the outline is 1,120 x 140 um, a strip of 8:1. From north to south it holds a port
+strip, the row of tiles, the SRAM band and a second port strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height (um)
+     - contents
+   * - north port strip
+     - 5
+     - the top's buffers for the north ports
+   * - tiles
+     - 72 (estimate)
+     - tile c at x = cP + 5 um, 130 um wide, 10 um channels between tiles
+   * - spare
+     - 3
+     - room for the tile to grow to 75 um
+   * - SRAM band
+     - 55
+     - two rows of rotated SRAMs with the column logic and shared units in their gaps
+   * - south port strip
+     - 5
+     - the top's buffers for the south ports
+
+The sum is 140 um. P is fixed at RTL freeze from the trial tile area.
+
+Tile size
+---------
+
+The tile is (P - 10) = 130 um wide, which leaves the 10 um channel between neighbours. Its height
+follows from its cell area at 62% utilization, which is low because the tile is pin-dense. The cell
+area is an estimate until the first synthesis fixes D and the cell count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count at D = 10
+     - area (um\ :sup:`2`)
+   * - scan flip-flops (``SDFHx1``, 0.3645 um\ :sup:`2`): 8 x D x 72 buffer bits, 2 x 8 x 73 input
+       and output register bits, about 550 for counters, pointers, command register and writer
+     - 7,500
+     - 2,750
+   * - other cells at an average of 0.107 um\ :sup:`2` (two-input gates are 0.058 um\ :sup:`2` and
+       ``AO22x1`` is 0.131 um\ :sup:`2`)
+     - 28,500
+     - 3,050
+   * - cell area
+     - 36,000
+     - 5,800
+   * - tile area at 62% utilization
+     -
+     - 9,350
+   * - tile height at 130 um width
+     -
+     - 72 um
+
+The flip-flop count also sets the scan chains (section `Scan`_).
+
+SRAM band
+---------
+
+Each column has one ``fakeram7_2048x39`` of 20.33 x 166.6 um, with its pins on one long edge on M4.
+Unrotated, the macro is taller than the strip. Rotated, it is 166.6 um wide, more than P, so the 8
+macros do not fit in one row (8 x 166.6 = 1,333 um against 1,120 um). They are placed in two rows of 4,
+even columns in the upper row in orientation R90 and odd columns in the lower row in orientation R270,
+so that every macro's pin edge faces the 10 um channel between the rows. The band is
+2 x 20.33 + 10 = 50.7 um of macros and channel plus about 2 um of keep-out above and below, about
+55 um in all.
+
+Each macro is centred under its own column (x = cP + 70 um) and clamped at the ends of the outline.
+Each row then has 4 gaps, 100 to 127 um wide, and a column's own logic sits in the gap of the other row
+that faces its macro across the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - row
+     - SRAM x range (um)
+     - column logic, in the other row's gap (um)
+   * - 0
+     - upper
+     - 0 to 166.6
+     - 0 to 126.7, with the register port
+   * - 1
+     - lower
+     - 126.7 to 293.3
+     - 166.6 to 266.7
+   * - 2
+     - upper
+     - 266.7 to 433.3
+     - 293.3 to 406.7
+   * - 3
+     - lower
+     - 406.7 to 573.3
+     - 433.3 to 546.7
+   * - 4
+     - upper
+     - 546.7 to 713.3
+     - 573.3 to 686.7, with the sequencer, termination detector and BIST controller
+   * - 5
+     - lower
+     - 686.7 to 853.3
+     - 713.3 to 826.7
+   * - 6
+     - upper
+     - 826.7 to 993.3
+     - 853.3 to 953.4
+   * - 7
+     - lower
+     - 953.4 to 1,120
+     - 993.3 to 1,120, with the readout
+
+Inside the tile each channel is a vertical stripe in lane order, entering at one edge and leaving at
+the other, so that flits flow straight through. The snapshot writer and the tile's pins to top logic
+are at the tile's south edge, and its clock pin is at the centre of that edge.
+
+Ports and pin pitch
+-------------------
+
+Each column carries the same ports on the north and on the south edge: 4 lanes of 73 bits in and a
+credit out, 4 lanes of 73 bits out and a credit in, and a 66-bit snapshot port. That is
+4 x 74 + 4 x 74 + 66 = 658 ports per column edge, or 5,264 per long edge. They lie within the column's
+eighth of the edge, west to east in lane order (southbound lanes 0 to 3, northbound lanes 4 to 7, then
+the snapshot port). The average pitch is 140 / 658 = 0.213 um.
+
+The top's channel and snapshot pins lie straight above or below the matching tile pins, so each channel
+wire is a vertical run on M5 or M7. The tile's north edge carries its 658 channel pins at 0.192 um
+(4 M5 tracks), 126.3 um in all. Its south edge also carries the 131 pins to top logic, scan and clock,
+789 pins at 0.144 um (3 M5 tracks), 113.6 um in all, with the pins to top logic between lanes 3 and 4
+around the clock pin. The top's south pins follow the tile's south pins.
+
+Every top port that switches has a buffer in the top, placed in the port strip of its edge. The east
+edge carries the east termination link and the DMA port, the west edge the west link, the register port
+and reg_clk with reg_rst_n, and the south edge at its centre core_clk and core_rst_n. The top's own
+scan pins and ``scan_en`` are on the west edge, and each tile's scan pins in its column's eighth of the
+south edge.
+
+Routing layers
+--------------
+
+Tiles route signals on M1 to M6 and carry their supply on M6 straps. The top routes signals up to M7.
+The SRAMs block M1 to M4, so south channel wires cross the band on M5 and M7 over the macros. East-west
+wiring runs in the band on M4 and M6, since M6 is taken over the tiles. M8 and M9 carry power only.
+
+Clocks and timing budgets
+=========================
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty (hold, setup)
+     - domain
+   * - ``core_clk``
+     - 740.7 ps (1.35 GHz) at SS, 0.63 V, 100 C
+     - 8 ps, 22 ps
+     - the tiles, the SRAMs and all top logic except the register port
+   * - ``reg_clk``
+     - 5.0 ns, asynchronous to core_clk
+     - 8 ps, 22 ps
+     - the register port and its register file
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns, ``scan_en`` is 1 and only
+the chains are timed. Capture runs at speed and is covered by ``func``. The constraints are written in
+ps and fF, by clock and then by interface.
+
+Clock tree
+----------
+
+The clock enters at the centre of the south edge. A balanced binary tree along the band (centre,
+quarter points, eighth points) gives every tile's clock pin the same path of about 550 um, 490 um along
+the band (280 + 140 + 70) and about 60 um up to the tile's south edge. Its delay at SS is about 300 ps
+(estimate), and the tiles differ only by residual skew, budgeted at 20 ps. The top's own registers and
+the SRAM clock pins are balanced to the tiles' internal latency. The SRAM clock pins join the register
+tree after clock tree synthesis, and their timing rests on the typical-only SRAM view (estimate).
+Inside the tile, the port registers behind 0, 1 or 2 clock gates are balanced to within the sign-off
+bar for skew at port registers.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay
+     - left inside
+   * - top, north and south channel and snapshot ports
+     - 300 ps
+     - 740.7 - 300 - 22 = 418.7 ps for the port buffer, wire and the tile's own path
+   * - tile, channel and snapshot pins
+     - 360 ps = 300 + 40 (the top's port buffer and wire) + 20 (residual skew between tile clock pins)
+     - 740.7 - 360 - 22 = 358.7 ps
+   * - tile, pins to top logic
+     - 60% of the period, 444.4 ps
+     - 740.7 - 444.4 - 22 = 274.3 ps
+   * - top, termination links
+     - 400 ps
+     - 318.7 ps
+   * - top, DMA port
+     - 370 ps
+     - 348.7 ps
+   * - top, register port (reg_clk)
+     - 2.5 ns
+     - 2,478 ps
+
+The top has no register on a channel or snapshot path, so the full path from the top's pin to the
+tile's port register is timed as the top's, and the tile's own budget splits it. The pins between tile
+and top logic are registered on both sides (tile outputs come straight from flip-flops, and the tile
+registers every command input), so 60% of the period goes to the top's wire and 40% to the flip-flop
+next to the tile's pin. The tile's budgets are derived, not locked.
+
+Command and drained latency
+---------------------------
+
+The barrier command and the drained flag each cross up to about 600 um of strip, so both are pipelined
+with one register per hop. The command fanout has a group of repeater registers at each quarter point
+(x = 280 and 840 um), serving columns 0 to 3 and 4 to 7. The termination detector's group registers sit
+at the same points, and its centre register at the west end of the centre gap (x = 580 um), beside the
+sequencer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - stages
+     - longest hop
+     - cycles
+     - bound
+   * - barrier, sequencer to every channel's marker
+     - sequencer register, group repeater register, tile command register, channel marker
+     - about 350 um, sequencer to the west repeater
+     - 3
+     - 5
+   * - drained, last credit pulse to ``e_term_out[0]`` and ``w_term_out[0]``
+     - credit counter, tile drained register, group register, centre register, edge register
+     - about 580 um, centre register to the west edge register
+     - 5
+     - 6
+
+The barrier has 2 cycles of margin and the drained path 1, which is room for one more register stage
+on each if a hop misses timing.
+
+Resets
+======
+
+Structure
+---------
+
+``core_rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously at the pins. Each passes a
+two-flop synchronizer in its own domain and a pipelined reset tree, and every flip-flop behind it has a
+synchronous reset or none. The tile takes its synchronous ``rst_n`` from the top's tree and adds one
+stage of its own on the always-on branch. The reg domain also synchronizes ``core_rst_n`` (two flops on
+reg_clk), which tells the register port that the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronizer
+     - tree in the top
+     - tile stage
+     - core_clk edges from the pin to the leaf
+   * - ``core_rst_n``
+     - 2
+     - 2
+     - 1
+     - 5 at the tile's flip-flops, 4 at the top's
+   * - ``reg_rst_n``
+     - 2
+     - 1
+     -
+     - 3 reg_clk edges
+
+The synchronized reset is ORed into every clock gate's enable, and the reset stages sit on the
+always-on branch, so a reset reaches every flip-flop behind a closed gate. A gate's enable register
+adds one cycle before the gate opens.
+
+Minimum reset lengths
+---------------------
+
+The pipelined tree delays a reset but does not shorten it, so the length a reset needs is what the
+logic behind the last stage needs, plus the synchronizer's uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - need, for ``core_rst_n``
+     - cycles
+   * - the synchronizer may shorten the pulse by one cycle
+     - 1 core_clk
+   * - a gate's enable register takes the reset and opens the gate
+     - 1 core_clk
+   * - the flip-flops behind the gate take the reset on the first gated edge
+     - 1 core_clk
+   * - core side in all
+     - 3 core_clk
+   * - the reg domain's synchronizer of ``core_rst_n`` may shorten the pulse by one cycle
+     - 1 reg_clk
+   * - its two stages pass the reset, so the port sees the core in reset
+     - 2 reg_clk
+   * - the port acknowledges the access in flight with read data 0 and clears its side of the crossing
+     - 1 reg_clk
+   * - reg side in all
+     - 4 reg_clk = 20 ns = 27 core_clk
+
+``core_rst_n`` must therefore be low for at least 4 reg_clk cycles, and for at least 32 core_clk cycles
+(23.7 ns), which covers the 27 with margin at the nominal clocks. Whichever is longer applies. The
+testbench holds it for 40 core_clk cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - need, for ``reg_rst_n``
+     - reg_clk cycles
+   * - the synchronizer may shorten the pulse by one cycle
+     - 1
+   * - the reg domain's gate enable registers open the gates
+     - 1
+   * - the crossing's request register is cleared on the first gated edge
+     - 1
+   * - the core sees the request fall through its synchronizer and drops its acknowledge, 3 core_clk
+       cycles (2.2 ns), less than one reg_clk cycle
+     - 1
+   * - in all
+     - 4
+
+``reg_rst_n`` must be low for at least 8 reg_clk cycles, twice that need, so that the acknowledge is
+certainly low before the reg side leaves reset and no stale acknowledge is taken for a new access.
+
+Register crossing
+-----------------
+
+The register port reaches core-domain registers and the sequencer through a four-phase request and
+acknowledge handshake through ``qdc_sync``. The reg side holds the address, write data, command and the
+values that travel with it (SNAP_BEATS, DRAIN_TIMEOUT, READOUT_COLUMN) stable in registers and raises a
+request level. The core side acts once on the rising edge of the synchronized request, holds any read
+data stable and raises its acknowledge. The reg side acknowledges the host on the synchronized
+acknowledge and drops its request, and the core drops its acknowledge when it sees the request low. The
+reg side starts no new request until it sees the acknowledge low.
+
+The levels make the reset rules safe. A reg reset drops the request, so the core either took the access
+before or never sees it, and a command never executes twice. A core reset clears the core side, and the
+reg side, seeing the core in reset, acknowledges the host itself.
+
+A reset of one domain alone
+---------------------------
+
+A core reset returns all core state to reset: the sequencer to IDLE, the tiles to empty, the
+downstream credit counters to RX_DEPTH, snapshot-valid and the BIST results to 0. The register port
+stays alive, and reg-domain registers keep their values. A reg reset returns the reg-domain registers to
+their reset values, while the core runs on. What each port shows and accepts during and after each
+reset is given in "Jaspilite-QDC interface, Resets at the ports".
+
+Channels
+========
+
+Normal operation
+----------------
+
+A flit is a valid bit, 8 sideband bits and 64 data bits. A flit on the input pins in cycle t is in the
+input register in cycle t+1, is written into the buffer at the end of cycle t+1, and appears on the
+output pins in cycle t+3 at the earliest. There is no bypass. The input register is clocked only when
+the pin's valid is high, through a leaf gate on the always-on branch.
+
+The channel sends (loads the output register) when the buffer holds a flit and the downstream credit
+counter is non-zero, one flit per cycle at most, and each send takes one credit. The counter resets to
+RX_DEPTH, the depth of the array's receiver, which is a parameter of its own so that D may exceed the
+receiver's depth without overflowing it. A downstream credit pulse in cycle t counts at the end of
+cycle t and can pay for a send that appears on the pins in cycle t+1.
+
+Every flit that leaves the buffer owes one credit upstream. In normal operation the credit pulse is
+registered together with the flit and appears in the same cycle. Owed credits that cannot be returned
+at once collect in the withheld-credit counter and go out one per cycle.
+
+The array never sends sideband 8'hFF. A flit with that code from the array is forwarded unchanged and is
+not taken as a token by the tile.
+
+Credit loop
+-----------
+
+The credit loop is 8 cycles, of which the tile takes 3 and the sender 5. Cycle 0 is the cycle in which
+a flit leaves a buffer entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - upstream loop (one buffer entry)
+     - downstream loop (one receiver credit)
+   * - 0
+     - entry read, output and credit registers loaded
+     - output register loaded, counter decremented
+   * - 1
+     - credit pulse on the tile's pin
+     - flit on the tile's output pins
+   * - 1 to 6
+     - sender: credit seen in cycle 1, flit on the tile's input pins in cycle 6
+     - receiver: flit seen in cycle 1, credit back on the tile's pin in cycle 8
+   * - 7
+     - flit in the input register, written at the end of the cycle
+     -
+   * - 8
+     - entry read again
+     - counter incremented at the end of cycle 8, the next send on the pins in cycle 9
+
+Each entry is thus reused every 8 cycles, so a channel carries one flit per cycle when D >= 8 and D/8 of
+that below. The receiver returns a credit every 8 cycles per entry, so RX_DEPTH = 10 keeps the
+downstream side at full rate with 2 credits to spare. At D = 10 the upstream side also has 2 entries to
+spare.
+
+Epoch protocol
+==============
+
+Barrier
+-------
+
+An EPOCH command makes the sequencer broadcast BARRIER and enter DRAIN. BARRIER reaches every channel's
+marker register 3 cycles after the sequencer register, in cycle b. The channel's barrier count is the
+number of flits in its buffer in cycle b, counting entries written up to and including cycle b-1, less
+one if a flit leaves the buffer in cycle b. That flit is ahead of the barrier and leaves as in normal
+operation. A flit in the input register in cycle b is written at the end of b and is behind the
+barrier, and so is every later write. No credit is loaded into the credit output register in cycle b
+or later, so a flit that leaves in cycle b already owes its credit to the withheld-credit counter.
+
+The channel forwards the barrier count of flits, then sends one token flit (sideband 8'hFF, data 0),
+which needs and uses one downstream credit. The token is loaded at the end of cycle b+1 at the earliest,
+once the count is 0 and a credit is available. After the token it forwards nothing until RESUME. Flits
+that arrive after the barrier, paid by credits the sender already held, are written into the buffer and
+stay there, frozen. The buffer cannot overflow, because every entry is covered by a credit the sender
+holds or a credit still owed.
+
+Drain and its timeout
+---------------------
+
+A channel is drained when its token has been sent and its downstream credit counter is back at
+RX_DEPTH, that is, when the receiver has freed every entry up to and including the token. The tile's
+``drained`` is the registered AND of its 8 channels, and the region is drained when all 8 tiles are.
+The sequencer reads the termination detector's centre register and enters FROZEN when it is 1.
+
+In an empty region the centre register shows drained 16 cycles after the sequencer entered DRAIN at the
+earliest (3 for the barrier, 2 for the token to reach the pins, 7 for the receiver's credit and 4 to the
+centre register), and FROZEN follows one cycle later. The drain timer starts with the EPOCH command and
+counts core_clk cycles up to DRAIN_TIMEOUT (reset value 65,536, 48.5 us). When it expires the sequencer
+sets the drain-timeout error and stays in DRAIN. A timed-out epoch is never reported as drained: the
+sequencer stays in DRAIN even if the region drains later, and only RESUME leaves it. A DRAIN_TIMEOUT of
+0 means no timeout, and a value of 16 or less always expires. If the region is drained in the cycle the
+timer expires, drained wins and no error is set.
+
+The array's obligation
+----------------------
+
+The drain completes only if the array keeps one obligation: a receiver frees every entry up to and
+including the token without waiting for a credit on any channel through this block.
+
+The failing case is a processing element that turns traffic around, consuming a southbound flit only
+after it has sent a northbound flit through the same tile. After the barrier, the northbound channel
+withholds its credits, so the element cannot send, so it never frees the southbound entry, so the
+southbound token never gets its credit back and the region never drains. The drain timeout bounds this
+case and reports it as an error, never as drained.
+
+Frozen state
+------------
+
+In FROZEN every channel has sent its token and holds only flits of the next epoch. No channel forwards
+and none returns credits. Senders may still spend credits they held, and those flits are buffered and
+frozen. The tiles' clocks stay on while any channel holds a flit or is owed a credit.
+
+Snapshot
+--------
+
+A SNAPSHOT command in FROZEN whose snapshot fits (section `Size`_) clears snapshot-valid and broadcasts
+SNAPSHOT with the two beat counts. Each tile samples its frozen occupancy in the cycle the command
+reaches its channels, counting entries written up to and including the previous cycle, and writes its
+snapshot into its column's SRAM (section `Snapshot format`_). When all 8 tiles report done, the
+sequencer sets snapshot-valid and enters SAVED.
+
+From the same cycle until RESUME, any flit written into a buffer of the tile sets the tile's sticky late
+flag. Every flit is thus either in the frozen image or late, never both. The flag is written into the
+trailer as it stands when the trailer is formed. A flit that arrives after that, in SNAPSHOT, SAVED or
+READOUT, shows only in STATUS and SNAP_INFO, because the stored words cannot change without breaking
+the signature.
+
+Resume
+------
+
+RESUME reaches the markers in cycle r, 3 cycles after the sequencer register, and clears each channel's
+barrier and token state and the tile's late flag. No token is loaded in cycle r, so a RESUME before the
+token was loaded cancels it, while a data flit ahead of the barrier may still leave in cycle r. From
+cycle r+1 the channel is open again. Forwarding restarts with the oldest buffered flit (the frozen
+flits are ordinary flits of the new epoch), and the withheld credits are returned one per cycle, merged
+with newly owed credits so that there is still at most one pulse per cycle.
+
+The withheld-credit counter is never cleared by BARRIER or RESUME. A withheld credit is paid back only
+in a cycle without a send, so at full rate up to D - 8 credits can still be withheld when the next
+BARRIER arrives, and they are kept, not lost. A token already sent when RESUME arrives (an abandoned
+epoch) is delivered to the array and its credit comes back as usual, so a receiver can hold the tokens
+of two epochs at once.
+
+The sequencer stays in RESUME for 8 cycles and then enters IDLE. The drained flags fall in cycle r+1,
+and the fall reaches the centre register 8 cycles after the RESUME command is taken. A RESUME state of
+6 cycles is the least with which a new EPOCH never sees the old epoch's drained flag (5 fails in the
+pipeline model), so 8 leaves 2 cycles of margin.
+
+Termination links
+-----------------
+
+Each link carries two flags. Bit 0 is the region's own drained flag, sent on both links. Bit 1 is a
+cumulative flag: east-going is drained AND ``w_term_in[1]``, west-going is drained AND
+``e_term_in[1]``. Because each cumulative flag looks only one way, two drained neighbours never wait on
+each other. The chip ties the outer inputs of the end regions to 1. The region is terminated when it is
+drained and both incoming cumulative flags are 1.
+
+Snapshot format
+===============
+
+Layout
+------
+
+On SNAPSHOT each tile writes N words to consecutive addresses from 0, one word per cycle when its data
+is there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - word
+   * - 0
+     - header: [3:0] D, [13:4] north beats, [23:14] south beats, [31:24] 8'h51
+   * - 1 to 24D
+     - frozen entries, lane k = 0 to 7, then slot j = 0 to D-1 (oldest first), 3 words each
+   * - next 2(bn + bs)
+     - stream, each beat as data[31:0] then data[63:32]
+   * - N-2
+     - trailer: [0] late, [7:1] occupied frozen slots in the tile, [17:8] north beats, [27:18] south
+       beats, [31:28] 0
+   * - N-1
+     - signature: the MISR after every earlier word
+
+N = 24D + 2(bn + bs) + 3, where bn and bs are the beat counts. A frozen slot is the word triple
+data[31:0], data[63:32] and {23'b0, occupied, side[7:0]}. Slot j of lane k holds the j-th oldest flit in
+that lane's buffer when the command is taken. An unoccupied slot is three zero words.
+
+Stream
+------
+
+The stream beats alternate north, south, north and so on, and once one port's count is reached the
+other continues alone. The order is fixed by the two counts alone, and the writer waits for the port
+whose beat is next. Each port's ready (registered) is high only when the writer can take that port's
+next beat, and never once the port's count has been reached. With both ports always valid the writer
+writes one word in every cycle from the header to the signature, so a full snapshot of N words takes N
+cycles. The goal is at least 990 words per 1,000 cycles.
+
+Size
+----
+
+A snapshot must fit 1,800 words. At D = 10 the fixed part is 24 x 10 + 3 = 243 words, so bn + bs may be
+at most 778, giving N = 1,799. N is always odd, so the test of the limit uses 1,799 words (accepted) and
+1,801 (rejected). A SNAPSHOT command whose N would exceed 1,800 is rejected, so a snapshot can never wrap
+over its own header in the 2,048-word SRAM.
+
+SEC-DED (39,32)
+---------------
+
+Every word written to an SRAM is a 39-bit codeword, codeword[31:0] = data and codeword[38:32] = c[6:0].
+Data bit d[i] sits at Hamming position p(i), the (i+1)-th integer of at least 3 that is not a power of
+two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - data bits
+     - positions
+   * - d[0]
+     - 3
+   * - d[1] to d[3]
+     - 5 to 7
+   * - d[4] to d[10]
+     - 9 to 15
+   * - d[11] to d[25]
+     - 17 to 31
+   * - d[26] to d[31]
+     - 33 to 38
+
+Check bit c[b] (b = 0 to 5) is the XOR of every d[i] whose p(i) has bit b set, and c[6] is the XOR of
+d[31:0] and c[5:0], the overall parity. The decoder forms s[5:0] as the stored c[5:0] XOR the recomputed
+ones, and q as the XOR of all 39 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - s
+     - outcome
+     - counted as
+   * - 0
+     - 0
+     - clean
+     -
+   * - 1
+     - p(i)
+     - single error in d[i], corrected
+     - corrected
+   * - 1
+     - 0 or a power of two
+     - single error in a check bit, data clean
+     - corrected
+   * - 1
+     - 39 to 63
+     - uncorrectable, data passed as read
+     - uncorrectable
+   * - 0
+     - not 0
+     - double error, uncorrectable, data passed as read
+     - uncorrectable
+
+MISR
+----
+
+The MISR is 32 bits wide and runs over the CRC-32 polynomial 32'h04C1_1DB7. It is seeded with
+32'hFFFF_FFFF on SNAPSHOT, and for each 32-bit data word w written, from the header through the trailer
+in order, it takes m = {m[30:0], 1'b0} ^ (m[31] ? 32'h04C1_1DB7 : 32'h0) ^ w. The signature word is m
+after the trailer. The tile shows it on ``snap_misr`` and the count N on ``snap_words``.
+
+Check values
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - value
+   * - codeword of 32'h0000_0000
+     - 39'h00_0000_0000
+   * - codeword of 32'hFFFF_FFFF
+     - 39'h18_FFFF_FFFF
+   * - header at D = 10, bn = bs = 0
+     - 32'h5100_000A, codeword 39'h1A_5100_000A
+   * - signature of that snapshot with no frozen flit and no late flag (header, 240 zero words, zero
+       trailer, N = 243)
+     - 32'hCC56_F09E
+
+Epoch sequencer
+===============
+
+The sequencer takes one command at a time from the register port and either takes or rejects it in the
+cycle it arrives. A rejected command sets the sticky illegal-command bit, records its code and changes
+nothing else. Command codes 0, 6 and 7 are rejected in every state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - EPOCH (1)
+     - SNAPSHOT (2)
+     - READOUT (3)
+     - BIST (4)
+     - RESUME (5)
+   * - IDLE (0)
+     - BARRIER, timer, DRAIN
+     - rejected
+     - READOUT if snapshot-valid, else rejected
+     - BIST
+     - rejected
+   * - DRAIN (1)
+     - rejected
+     - rejected
+     - rejected
+     - rejected
+     - RESUME broadcast, RESUME
+   * - FROZEN (2)
+     - rejected
+     - if N <= 1,800, clear snapshot-valid, SNAPSHOT broadcast, SNAPSHOT, else rejected
+     - rejected
+     - rejected
+     - RESUME broadcast, RESUME
+   * - SNAPSHOT (3)
+     - rejected
+     - rejected
+     - rejected
+     - rejected
+     - rejected
+   * - SAVED (4)
+     - rejected
+     - rejected
+     - READOUT if snapshot-valid, else rejected
+     - clear snapshot-valid, BIST
+     - RESUME broadcast, RESUME
+   * - READOUT (5)
+     - rejected
+     - rejected
+     - rejected
+     - rejected
+     - rejected
+   * - BIST (6)
+     - rejected
+     - rejected
+     - rejected
+     - rejected
+     - rejected
+   * - RESUME (7)
+     - rejected
+     - rejected
+     - rejected
+     - rejected
+     - rejected
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - event
+     - outcome
+   * - DRAIN
+     - region drained, timer not expired before
+     - FROZEN
+   * - DRAIN
+     - timer expires
+     - drain-timeout error, stay in DRAIN until RESUME
+   * - SNAPSHOT
+     - all 8 tiles done
+     - set snapshot-valid, SAVED
+   * - READOUT
+     - last word taken on the DMA port
+     - back to the state it came from (IDLE or SAVED)
+   * - BIST
+     - March C- done on both backgrounds
+     - back to the state it came from, BIST results set
+   * - RESUME
+     - 8 cycles
+     - IDLE
+
+A command is judged against the state it arrives in. A command that is taken wins over any event in
+the same cycle, which is dropped: a RESUME in the cycle the region drains goes to RESUME, and a RESUME
+in the cycle the drain timer expires sets no timeout error. A rejected command does not stop an event,
+so a SNAPSHOT in the cycle the region drains is rejected and the sequencer still enters FROZEN.
+
+Three states wait for the outside. A snapshot port that never delivers its beats holds the sequencer
+in SNAPSHOT, and a DMA port that never takes a word holds it in READOUT. Both reject every command, so
+only a core reset leaves them. A drain that never ends is left by RESUME.
+
+SRAM ownership
+==============
+
+Each SRAM has one owner, chosen by the sequencer's state: the tile's snapshot writer in SNAPSHOT, the
+readout in READOUT (the selected column only, and only while reading), and the BIST controller in BIST.
+In every other state the chip enable is 0 and the SRAM's clock gate is closed, so no SRAM is enabled in
+IDLE, DRAIN, FROZEN, SAVED or RESUME, and none in any idle or partial-load cycle.
+
+The tile's write request (``sram_we``, ``sram_addr``, ``sram_wdata``) is registered in the tile and
+again in the column's SRAM port, which drives the SRAM in the next cycle. The SRAM's typical view gives
+a 218 ps read and a 50 ps setup, 240 ps and 55 ps with the 10% derate for a typical-only view
+(estimates).
+
+Readout
+=======
+
+READOUT streams the N words of column READOUT_COLUMN's snapshot, address 0 to N-1. N is the same for
+every column, and the sequencer keeps it from the SNAPSHOT command, so it equals that column's
+SNAP_INFO_c[10:0]. Each word is decoded (section `SEC-DED (39,32)`_), and its data bits go out on
+the DMA port with ``e_dma_last`` on word N-1. Corrected and uncorrectable words set the sticky STATUS
+bits and count in ECC_COUNT. Column 0's read data travels about 1,000 um to the readout at the east
+end, so the path is pipelined, and the first word is valid at most 8 cycles after the sequencer enters
+READOUT. With ready held at 1 the port then carries one word per cycle.
+
+Memory BIST
+===========
+
+The BIST controller runs March C- on all 8 SRAMs in parallel over addresses 0 to 2,047, as six
+elements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations
+   * - M0
+     - up
+     - w0
+   * - M1
+     - up
+     - r0, w1
+   * - M2
+     - up
+     - r1, w0
+   * - M3
+     - down
+     - r0, w1
+   * - M4
+     - down
+     - r1, w0
+   * - M5
+     - up
+     - r0
+
+It runs twice: background 0 is solid (0 is 39'h0, 1 is all ones), background 1 is a checkerboard (0 at
+address a is 39'h55_5555_5555 when a[0] is 1 and 39'h2A_AAAA_AAAA otherwise, and 1 is its
+complement). M0 and M5 may run in either direction in March C-, and both run up here. That is
+10 x 2,048 operations per background, 40,960 in all, about 41,000 cycles or 30 us.
+Each SRAM port compares its own read data, so only the commands are broadcast. A mismatch in column c
+sets that column's fail flag and, for the first mismatch only, captures the address, the element and
+the background. BIST clears snapshot-valid, because its writes overwrite the snapshot, and a READOUT is
+then rejected until the next snapshot.
+
+Clock gating
+============
+
+The idle budget leaves no room for an ungated clock tree, so gating is hierarchical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - place
+     - enable
+   * - tile root
+     - just after the tile's clock pin
+     - registered: any input valid pin or input valid register, the command register, any channel busy,
+       the snapshot writer busy, or reset
+   * - channel, 8 per tile
+     - below the root
+     - registered: the channel's valid pin or input valid register, the channel busy, a command, or
+       reset
+   * - buffer entry, 8 x D per tile
+     - below the channel gate
+     - a write to that entry, or reset
+   * - input data register, 8 per tile
+     - on the always-on branch
+     - the channel's valid pin
+   * - each top unit and each SRAM clock
+     - at the unit
+     - the unit active or the SRAM owned, or reset
+
+A channel is busy while it holds a flit, owes or is owed a credit, has a valid output or a pending
+barrier. A credit can only arrive while it is owed, so the credit counters sit behind the root gate and
+take the credit pins directly.
+
+The always-on branch holds only the 8 input valid flip-flops, the command register, the reset stage,
+the root and channel enable registers and the input registers' leaf gates. A flit's valid on the pin in
+cycle t sets the enable registers at the end of cycle t, so the root and channel gates pass the edge
+that ends cycle t+1, which writes the flit into the buffer.
+
+The root gate is nearest the clock pin, so its clock arrives first and its enable has the least time.
+The enable register is placed beside the gate and reaches it through at most two levels of logic.
+Every gate takes ``scan_en`` on its test enable.
+
+Scan
+====
+
+Scan is full scan. Scan flip-flops (``SDFH``, inverting output) are swapped in and stitched after
+synthesis by the layout scripts. The RTL declares ``scan_en``, ``scan_in`` and ``scan_out`` at both
+levels and ties ``scan_out`` to 0. A chain holds at most 2,000 flip-flops of one clock domain and never
+ends on a synchronizer's first stage.
+
+The tile has ceil(flip-flops / 2,000) chains. About 7,500 flip-flops at D = 10 give 4 chains, and about
+8,100 at D = 11 and 8,700 at D = 12 would need 5, so the count is fixed at the first synthesis
+(TILE_CHAINS = 4). The top has 3 chains on core_clk and 1 on reg_clk. Shift runs at 100 MHz on both
+clocks with every gate open through its test enable.
+
+Power
+=====
+
+Power ratios
+------------
+
+Power ratios are standard-cell power at the typical corner, with extracted parasitics and each
+workload's activity from the testbench on the final netlists, SRAM macros excluded. Full load is every
+channel busy with random data, partial load is 4 of 8 channels busy in every tile (2 each way), and
+idle has no flits and no snapshot with the clocks running.
+
+Full load splits into a fixed part F, which runs whenever any channel is busy (idle power plus the
+busy-shared part), and a per-channel part, 100% - F. Partial load runs the fixed part and half of the
+rest, so
+
+   partial = F + (100% - F) / 2 = 50% + F / 2 <= 60%, hence F <= 20%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget
+     - requirement
+   * - idle (always-on branch, clock tree to the root gates, leakage)
+     - 8% of full load
+     - 14%
+   * - idle plus busy-shared (F)
+     - 20% of full load (8% + 12%)
+     - gives partial load of 60%
+   * - partial load
+     - 50% + F / 2
+     - 60%
+
+F at its budget gives exactly 60%, so the margin on partial load is whatever F falls below 20%.
+
+IR drop
+-------
+
+Static drop scales with current, so 3% at 1.25 times the workload is 3 / 1.25 = 2.4% at the workload's
+own power. The drops of the two levels add, so the 2.4% is shared: 1.8% for the top, from the bumps
+through M9, M8 and M7 to the tile's supply pins, and 0.6% inside the tile, on its M6 straps.
+
+The IR workload is the heavier of full load (every channel busy, 8 SRAMs disabled at 0.1 mW each,
+0.8 mW) and a snapshot of all 8 columns (8 SRAMs enabled at 3 mW each, 24 mW, with the cells' snapshot
+power). Both SRAM figures are estimates. The SRAM's typical view lists 0.129 mW of leakage, above the
+0.1 mW used.
+
+The top carries power on M7 straps over everything and an M8 and M9 mesh fed by bumps at 50 um pitch
+over the whole outline, VDD and VSS in a checkerboard. The outline takes 22 x 3 = 66 bumps, 33 for each
+rail, and each bump is modelled as sources on the M9 straps under a 16 um pad.
+
+Goals and figures
+=================
+
+The testbenches print the figures that the goals use. ``FIGURE channel_flits_per_kcycle`` is the lowest
+channel's delivered flits per 1,000 cycles in the sustained full-load window, ``FIGURE buffer_depth``
+is D, and at the top ``FIGURE snapshot_words_per_kcycle`` is the lowest column's SRAM writes per 1,000
+cycles from the first to the last write of a full snapshot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - measure
+     - bound
+   * - channel rate
+     - channel_flits_per_kcycle / min(1000, 125 D)
+     - at least 0.995
+   * - snapshot rate
+     - snapshot_words_per_kcycle
+     - at least 990
+
+The power ratios, the SRAM-enable check, the SLVT share (at most 25% of cells at each level), the
+utilization, skew, insertion delay, the two latency budgets and flat timing across the levels are
+measured by the project's own scripts.
+
+Protocol model checking
+=======================
+
+The channel protocol is model-checked in Murphi by two models, at the smallest sizes at which requests
+collide, both at D = 2. The message model has two channels in two tiles and RX_DEPTH = 3, with commands
+and credits as messages in flight. The pipeline model follows one tile cycle by cycle, with lanes 0 and
+4 and RX_DEPTH = 2. Both check ownership (credits conserved on both sides), order (nothing passes the
+token and a marked flit keeps its place), that drained means empty, and freedom from deadlock, and both
+run a receiver that turns traffic around, with and without the array's obligation. They run with
+``make model``.
+
+With the obligation both models finish without error and reach every cover (1,987,800 and 2,584,572
+states). Without it both deadlock, in a 12-step and an 8-cycle trace, and with the deadlock check off
+nothing else fails. This confirms the case of section `The array's obligation`_. The cycle timing of
+this specification needs no change. The channel behaviour in sections `Barrier`_ and `Resume`_ (the
+barrier count with a flit leaving in cycle b, the flit in the input register being behind, no credit
+loaded from cycle b, the send decision from registered state and the credit pin, the earliest token, the
+cancelled token, the withheld counter kept across epochs, and the RESUME wait) is exactly what the
+models check. The models also show that the counter never exceeds RX_DEPTH and that the buffer is never
+written while full, so the channel needs an assertion there and no full-buffer handling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - case
+     - testbench run
+   * - C1
+     - drain deadlock without the obligation, a south turnaround receiver from lane 0 to lane 4
+     - ``tile +test=turnaround``, ``top +test=timeout``
+   * - C2
+     - stale drained after RESUME with a RESUME state of 5 cycles
+     - ``top +test=commands`` (EPOCH, RESUME from FROZEN, EPOCH again as early as the register port
+       allows, and FROZEN only after the new tokens' credits)
+   * - C3
+     - a flit leaving in cycle b counted behind the barrier
+     - ``tile +test=epoch``
+   * - C4
+     - the flit in the input register in cycle b counted ahead
+     - ``tile +test=epoch`` and ``tile +test=late`` (the flit is frozen and counted in the trailer)
+
+The models leave out SNAPSHOT and the late flag, data values beyond the order of marked flits, the
+drain timer, reset and clock gating. Their senders and receivers take any delay of at least one cycle,
+which covers the testbench's 5 and 7, and host commands arrive in any cycle. Throughput is not
+checked. The traces and the reasoning behind each decision are given in "Jaspilite-QDC protocol
+models".
