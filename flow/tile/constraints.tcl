@@ -1,0 +1,8 @@
+read_sdc constraints/qdc_tile_func.sdc
+
+# The layout leaves scan_en free, so that repair buffers it and later sees the shift paths.
+# Its setup belongs to the shift mode at 10 ns, so it is not timed at the functional period.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+source $platform/setRC.tcl

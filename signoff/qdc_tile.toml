@@ -1,0 +1,44 @@
+include = "signoff/qdc_tile.limits.toml"
+design = "designs/qdc_tile.json"
+
+[files]
+synth = "build/qdc_tile/synth.v"
+def = "build/qdc_tile/final.def"
+gds = "build/qdc_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qdc_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qdc_tile_shift.sdc"]
+
+# array channels and snapshot ports: the top's 300 ps, plus 40 ps for its port buffer and wire
+# and 20 ps of residual skew between the tiles' clock pins
+[[timing.port]]
+name = ["n_*", "s_*"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# top logic, registered on both sides
+[[timing.port]]
+name = ["rst_n", "cmd_*", "drained", "late", "sram_*", "snap_*", "scan_*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# clock
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
