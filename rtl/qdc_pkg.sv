@@ -1,9 +1,9 @@
 package qdc_pkg;
 
   // sizing
-  localparam int BUFFER_DEPTH = 10;
+  localparam int BUFFER_DEPTH = 12;
   localparam int RX_DEPTH = 10;
-  localparam int TILE_CHAINS = 4;
+  localparam int TILE_CHAINS = 5;
   localparam int TOP_CORE_CHAINS = 3;
   localparam int TOP_REG_CHAINS = 1;
   localparam int COLUMNS = 8;
