@@ -212,6 +212,6 @@ module qdc_channel
   assign busy = barrier || snapshot || resume || down_valid || up_credit || down_credits != CREDITS_FULL || (!token_sent && (count != '0 || barrier_pending)) || (withheld != '0 && !barrier_pending);
 
   // the sender's credits bound the buffer, so a write never finds it full
-  assert property (@(posedge gated_clk) disable iff (!reset_n) !(write && count == COUNT_WIDTH'(D)));
+  assert property (@(posedge gated_clk) disable iff (reset_n !== 1'b1) !(write && count == COUNT_WIDTH'(D)));
 
 endmodule

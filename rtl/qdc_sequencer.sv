@@ -1,0 +1,357 @@
+module qdc_sequencer
+  import qdc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  input  logic                 command_valid,
+  input  logic [2:0]           command_code,
+  input  logic [9:0]           command_beats_north,
+  input  logic [9:0]           command_beats_south,
+  input  logic [23:0]          command_timeout,
+  input  logic [2:0]           command_column,
+  output logic                 command_done,
+  input  logic                 status_clear,
+  input  logic [4:0]           status_clear_mask,
+  output logic [31:0]          status_word,
+
+  output logic                 tile_command_valid,
+  output logic [1:0]           tile_command_code,
+  output logic [9:0]           tile_beats_north,
+  output logic [9:0]           tile_beats_south,
+  input  logic [COLUMNS-1:0]   snap_done,
+  input  logic [COLUMNS-1:0]   late,
+  input  logic                 region_drained,
+  input  logic                 terminated,
+
+  output logic                 owner_tile,
+  output logic                 owner_bist,
+  output logic [COLUMNS-1:0]   owner_readout,
+  output logic                 bist_start,
+  input  logic                 bist_done,
+  input  logic                 bist_failed,
+  output logic                 readout_start,
+  output logic [10:0]          readout_words,
+  input  logic                 readout_done,
+  input  logic                 ecc_corrected,
+  input  logic                 ecc_uncorrectable
+);
+
+  localparam int GROUPS = 2;
+  localparam int TILES_PER_GROUP = COLUMNS / GROUPS;
+  localparam logic [11:0] FIXED_WORDS = 12'(24 * BUFFER_DEPTH + 3);
+  // 24*D + 2*(north + south) + 3 <= limit, solved for the beat sum
+  localparam logic [10:0] BEAT_LIMIT = 11'((SNAPSHOT_WORD_LIMIT - 24 * BUFFER_DEPTH - 3) / 2);
+  // tile flags answer a broadcast this late, through the command path, tile register and flag pipeline
+  localparam logic [3:0] SETTLE_CYCLES = 4'd12;
+  localparam logic [3:0] RESUME_CYCLES = 4'd7;
+
+  logic              gated_clk;
+  logic              active;
+
+  logic [3:0]        state;
+  logic              return_saved;
+  logic              snapshot_valid;
+  logic [3:0]        settle;
+  logic [23:0]       timer;
+  logic              timer_armed;
+  logic              timed_out;
+
+  logic              pending_valid;
+  logic              pending_epoch;
+  logic              pending_snapshot;
+  logic              pending_readout;
+  logic              pending_bist;
+  logic              pending_resume;
+  logic [2:0]        pending_code;
+  logic [10:0]       pending_sum;
+
+  logic [GROUPS-1:0] done_group;
+  logic [GROUPS-1:0] late_group;
+  logic              done_all;
+  logic              late_any;
+
+  logic              illegal_seen;
+  logic              timeout_seen;
+  logic              uncorrectable_seen;
+  logic              corrected_seen;
+  logic              bist_fail_seen;
+  logic [2:0]        rejected_code;
+
+  logic              fits;
+  logic              idle_or_saved;
+  logic              take_epoch;
+  logic              take_snapshot;
+  logic              take_readout;
+  logic              take_bist;
+  logic              take_resume;
+  logic              take;
+  logic              reject;
+  logic              flags_settled;
+  logic              timer_running;
+  logic              drain_complete;
+  logic              timer_expired;
+
+  assign active = state != STATE_IDLE
+               || command_valid
+               || pending_valid
+               || command_done
+               || status_clear
+               || tile_command_valid
+               || bist_start
+               || readout_start
+               || ecc_corrected
+               || ecc_uncorrectable
+               || snap_done != '0
+               || late != '0
+               || done_group != '0
+               || late_group != '0
+               || done_all
+               || late_any
+               || settle != '0;
+
+  qdc_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(!rst_n || active),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // tile flags, group then region
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        done_group[g] <= 1'b0;
+        late_group[g] <= 1'b0;
+      end else begin
+        done_group[g] <= &snap_done[g * TILES_PER_GROUP +: TILES_PER_GROUP];
+        late_group[g] <= |late[g * TILES_PER_GROUP +: TILES_PER_GROUP];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      done_all <= 1'b0;
+      late_any <= 1'b0;
+    end else begin
+      done_all <= &done_group;
+      late_any <= |late_group;
+    end
+  end
+
+  // command stage, then the check against the state and the snapshot size
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending_epoch <= 1'b0;
+      pending_snapshot <= 1'b0;
+      pending_readout <= 1'b0;
+      pending_bist <= 1'b0;
+      pending_resume <= 1'b0;
+      pending_code <= '0;
+      pending_sum <= '0;
+    end else begin
+      pending_valid <= command_valid;
+      pending_epoch <= command_valid && command_code == CMD_EPOCH;
+      pending_snapshot <= command_valid && command_code == CMD_SNAPSHOT;
+      pending_readout <= command_valid && command_code == CMD_READOUT;
+      pending_bist <= command_valid && command_code == CMD_BIST;
+      pending_resume <= command_valid && command_code == CMD_RESUME;
+      if (command_valid) begin
+        pending_code <= command_code;
+        pending_sum <= {1'b0, command_beats_north} + {1'b0, command_beats_south};
+      end
+    end
+  end
+
+  assign fits = pending_sum <= BEAT_LIMIT;
+  assign idle_or_saved = state == STATE_IDLE || state == STATE_SAVED;
+
+  // legal commands per state
+  assign take_epoch = pending_epoch && state == STATE_IDLE;
+  assign take_snapshot = pending_snapshot && state == STATE_FROZEN && fits;
+  assign take_readout = pending_readout && idle_or_saved && snapshot_valid;
+  assign take_bist = pending_bist && idle_or_saved;
+  assign take_resume = pending_resume
+                    && (state == STATE_DRAIN || state == STATE_FROZEN || state == STATE_SAVED);
+  assign take = take_epoch || take_snapshot || take_readout || take_bist || take_resume;
+  assign reject = pending_valid && !take;
+
+  // drain end and timeout, a drain wins over a timeout in the same cycle
+  assign flags_settled = settle == '0;
+  assign timer_running = state == STATE_DRAIN && timer_armed;
+  assign drain_complete = state == STATE_DRAIN && region_drained && flags_settled && !timed_out;
+  assign timer_expired = timer_running && timer == 24'd1 && !drain_complete && !take_resume;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      timer <= '0;
+    end else if (take_epoch) begin
+      timer <= command_timeout;
+    end else if (timer_running) begin
+      timer <= timer - 24'd1;
+    end
+  end
+
+  // state machine
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      return_saved <= 1'b0;
+      snapshot_valid <= 1'b0;
+      settle <= '0;
+      timer_armed <= 1'b0;
+      timed_out <= 1'b0;
+      command_done <= 1'b0;
+      tile_command_valid <= 1'b0;
+      tile_command_code <= '0;
+      tile_beats_north <= '0;
+      tile_beats_south <= '0;
+      owner_tile <= 1'b0;
+      owner_bist <= 1'b0;
+      owner_readout <= '0;
+      bist_start <= 1'b0;
+      readout_start <= 1'b0;
+      readout_words <= '0;
+    end else begin
+      command_done <= pending_valid;
+      tile_command_valid <= 1'b0;
+      bist_start <= 1'b0;
+      readout_start <= 1'b0;
+
+      if (settle != '0) begin
+        settle <= settle - 4'd1;
+      end
+
+      if (take_epoch) begin
+        tile_command_valid <= 1'b1;
+        tile_command_code <= TILE_BARRIER;
+        timer_armed <= command_timeout != '0;
+        timed_out <= 1'b0;
+        settle <= SETTLE_CYCLES;
+        state <= STATE_DRAIN;
+      end else if (take_snapshot) begin
+        tile_command_valid <= 1'b1;
+        tile_command_code <= TILE_SNAPSHOT;
+        tile_beats_north <= command_beats_north;
+        tile_beats_south <= command_beats_south;
+        readout_words <= 11'(FIXED_WORDS + {pending_sum, 1'b0});
+        snapshot_valid <= 1'b0;
+        owner_tile <= 1'b1;
+        settle <= SETTLE_CYCLES;
+        state <= STATE_SNAPSHOT;
+      end else if (take_readout) begin
+        return_saved <= state == STATE_SAVED;
+        readout_start <= 1'b1;
+        owner_readout <= COLUMNS'(1) << command_column;
+        state <= STATE_READOUT;
+      end else if (take_bist) begin
+        return_saved <= state == STATE_SAVED;
+        snapshot_valid <= 1'b0;
+        bist_start <= 1'b1;
+        owner_bist <= 1'b1;
+        state <= STATE_BIST;
+      end else if (take_resume) begin
+        tile_command_valid <= 1'b1;
+        tile_command_code <= TILE_RESUME;
+        timer_armed <= 1'b0;
+        settle <= RESUME_CYCLES;
+        state <= STATE_RESUME;
+      end else begin
+        case (state)
+          STATE_DRAIN: begin
+            if (drain_complete) begin
+              timer_armed <= 1'b0;
+              state <= STATE_FROZEN;
+            end
+            if (timer_expired) begin
+              timer_armed <= 1'b0;
+              timed_out <= 1'b1;
+            end
+          end
+          STATE_SNAPSHOT: begin
+            if (done_all && flags_settled) begin
+              snapshot_valid <= 1'b1;
+              owner_tile <= 1'b0;
+              state <= STATE_SAVED;
+            end
+          end
+          STATE_READOUT: begin
+            if (readout_done) begin
+              owner_readout <= '0;
+              state <= return_saved ? STATE_SAVED : STATE_IDLE;
+            end
+          end
+          STATE_BIST: begin
+            if (bist_done) begin
+              owner_bist <= 1'b0;
+              state <= return_saved ? STATE_SAVED : STATE_IDLE;
+            end
+          end
+          STATE_RESUME: begin
+            if (flags_settled) begin
+              state <= STATE_IDLE;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // sticky status, set wins over a clear in the same cycle
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      illegal_seen <= 1'b0;
+      timeout_seen <= 1'b0;
+      uncorrectable_seen <= 1'b0;
+      corrected_seen <= 1'b0;
+      bist_fail_seen <= 1'b0;
+      rejected_code <= '0;
+    end else begin
+      if (status_clear) begin
+        illegal_seen <= illegal_seen && !status_clear_mask[0];
+        timeout_seen <= timeout_seen && !status_clear_mask[1];
+        uncorrectable_seen <= uncorrectable_seen && !status_clear_mask[2];
+        corrected_seen <= corrected_seen && !status_clear_mask[3];
+        bist_fail_seen <= bist_fail_seen && !status_clear_mask[4];
+      end
+      if (reject) begin
+        illegal_seen <= 1'b1;
+        rejected_code <= pending_code;
+      end
+      if (timer_expired) begin
+        timeout_seen <= 1'b1;
+      end
+      if (ecc_uncorrectable) begin
+        uncorrectable_seen <= 1'b1;
+      end
+      if (ecc_corrected) begin
+        corrected_seen <= 1'b1;
+      end
+      if (state == STATE_BIST && bist_done && bist_failed) begin
+        bist_fail_seen <= 1'b1;
+      end
+    end
+  end
+
+  assign status_word = {
+    13'd0,
+    rejected_code,
+    3'd0,
+    bist_fail_seen,
+    corrected_seen,
+    uncorrectable_seen,
+    timeout_seen,
+    illegal_seen,
+    late_any,
+    terminated,
+    region_drained,
+    snapshot_valid,
+    state
+  };
+
+endmodule
