@@ -1,0 +1,15 @@
+read_sdc constraints/qdc_top_func.sdc
+
+# scan_en stays free in the layout, so that repair buffers it and later sees the shift paths
+unset_case_analysis [get_ports scan_en]
+
+source $platform/setRC.tcl
+# the platform leaves the mesh layers without resistance
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+# wire estimates that foretell extraction, read last because set_layer_rc replaces them
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# Scan enable is static while the design runs at speed and has the shift period otherwise, so
+# only its hold, slew and load are repaired here.
+set_false_path -setup -from [get_ports scan_en]

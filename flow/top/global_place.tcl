@@ -1,0 +1,6 @@
+source flow/top/setup.tcl
+read_db $build/3_1_port_buffers.odb
+source flow/top/constraints.tcl
+
+global_placement -timing_driven -density 0.6
+write_db $build/3_2_global_place.odb
