@@ -25,13 +25,14 @@ $(TOP_BUILD)/fakeram7_2048x39.lef: flow/top/sram_abstract.tcl
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/fakeram7_2048x39.lef $(TILE_LEF) \
     flow/top/setup.tcl flow/top/constraints.tcl flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pdn.tcl \
-    flow/top/pins.tcl
+    flow/top/pins.tcl flow/scan/swap_flops.tcl
 	$(TOP_ENV) $(PNR) flow/top/floorplan.tcl > $(TOP_BUILD)/2_1_floorplan.log 2>&1
 
 $(TOP_BUILD)/3_1_port_buffers.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/top/port_buffers.tcl
 	$(TOP_ENV) $(PNR) flow/top/port_buffers.tcl > $(TOP_BUILD)/3_1_port_buffers.log 2>&1
 
-$(TOP_BUILD)/3_2_global_place.odb: $(TOP_BUILD)/3_1_port_buffers.odb flow/top/global_place.tcl
+$(TOP_BUILD)/3_2_global_place.odb: $(TOP_BUILD)/3_1_port_buffers.odb flow/top/global_place.tcl \
+    flow/top/scan.tcl flow/scan/stitch_chains.tcl
 	$(TOP_ENV) $(PNR) flow/top/global_place.tcl > $(TOP_BUILD)/3_2_global_place.log 2>&1
 
 $(TOP_BUILD)/3_3_repair.odb: $(TOP_BUILD)/3_2_global_place.odb flow/top/repair.tcl

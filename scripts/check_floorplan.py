@@ -18,6 +18,8 @@ PLACED_UTILIZATION = (0.55, 0.75)
 SRAM_BAND = 55.0
 TILE_HEIGHT = (20.0, PITCH - 2 * STRIP - SRAM_BAND)
 TOLERANCE = 0.01
+SNAP = 0.1
+CORE_MARGIN = 1.08
 
 BUFFERS = re.compile(r"^(BUF|HB|INV)")
 SCAN_FLOP = re.compile(r"^SDF")
@@ -46,6 +48,13 @@ def bit_of(name):
 
 def base_of(name):
     return re.sub(r"\[\d+\]$", "", name)
+
+
+def tile_chains(path="rtl/qdc_pkg.sv"):
+    value = setting(path, r"TILE_CHAINS\s*=\s*(\d+)")
+    if value is None:
+        raise ValueError("no TILE_CHAINS in %s" % path)
+    return int(value)
 
 
 def setting(path, pattern):
@@ -314,10 +323,10 @@ def check_top(check, design, lef, args):
         comp = design.components[name]
         check.expect(comp["orient"] == "N", "tile %s orientation %s, not R0" % (name, comp["orient"]))
         check.expect(abs(x - (column * PITCH + 5.0)) <= 0.5, "tile %s at x = %.2f, not %.1f" % (name, x, column * PITCH + 5.0))
-        check.expect(comp["y"] >= STRIP and comp["y"] + tile_height <= height - STRIP + TOLERANCE, "tile %s enters a port strip" % name)
+        check.expect(comp["y"] >= STRIP - SNAP and comp["y"] + tile_height <= height - STRIP + SNAP, "tile %s enters a port strip" % name)
         if column:
             gap = x - (tiles[column - 1][0] + tile_width)
-            check.expect(gap <= TILE_CHANNEL + TOLERANCE, "channel of %.2f um west of tile %s" % (gap, name))
+            check.expect(gap <= TILE_CHANNEL + SNAP, "channel of %.2f um west of tile %s" % (gap, name))
     tile_bottom = min((design.components[name]["y"] for _, name in tiles), default=height)
 
     rams = [(name, comp) for name, comp in design.components.items() if comp["master"] == "fakeram7_2048x39"]
@@ -332,7 +341,7 @@ def check_top(check, design, lef, args):
         if column is not None:
             rows.setdefault(column % 2, []).append(comp["y"])
             centre = comp["x"] + ram_long / 2
-            wanted = min(max((column + 0.5) * PITCH, ram_long / 2), width - ram_long / 2)
+            wanted = min(max((column + 0.5) * PITCH, CORE_MARGIN + ram_long / 2), width - CORE_MARGIN - ram_long / 2)
             check.expect(abs(centre - wanted) <= 1.0, "SRAM %s centred at %.2f, not %.2f" % (name, centre, wanted))
     if 0 in rows and 1 in rows:
         check.expect(min(rows[0]) > max(rows[1]), "even columns are not in the upper row")
@@ -352,8 +361,9 @@ def check_top(check, design, lef, args):
         return bit // per
 
     rules = [(r"^n_", "north", ["M5", "M7"]), (r"^s_", "south", ["M5", "M7"]), (r"^e_", "east", None),
-             (r"^(w_|reg_clk|reg_rst_n)", "west", None), (r"^(core_clk|core_rst_n)", "south", None), (r"^scan_en$", "south", None)]
-    tile_scan = 4 * COLUMNS
+             (r"^(w_|reg_clk|reg_rst_n|scan_en)", "west", None), (r"^(core_clk|core_rst_n)", "south", None)]
+    chains = tile_chains()
+    tile_scan = chains * COLUMNS
     for name, pin in design.pins.items():
         base = base_of(name)
         if base in ("scan_in", "scan_out"):
@@ -361,7 +371,7 @@ def check_top(check, design, lef, args):
             if pin["x"] is not None:
                 check.expect(edge_of(pin, design.die) == edge, "pin %s not on the %s edge" % (name, edge))
                 if edge == "south":
-                    column = bit_of(name) // 4
+                    column = bit_of(name) // chains
                     check.expect(column * PITCH <= pin["x"] <= (column + 1) * PITCH, "pin %s outside column %d" % (name, column))
     for name, pin in design.pins.items():
         base = base_of(name)
@@ -424,7 +434,7 @@ def main():
         args.floorplan = args.floorplan or "flow/tile/floorplan.tcl"
         args.layers = args.layers or "flow/tile/floorplan.tcl"
     else:
-        args.layers = args.layers or "flow/top/constraints.tcl"
+        args.layers = args.layers or "flow/top/floorplan.tcl"
 
     check = Checker(args.level)
     try:

@@ -23,6 +23,7 @@ foreach inst $flops {
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
 
   set scan_flop [odb::dbInst_create $block $twin $name]
@@ -32,6 +33,11 @@ foreach inst $flops {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
+
+  # a unit's region keeps its flops
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   if {$status ne "NONE"} {
     $scan_flop setOrient $orient
     $scan_flop setLocation {*}$location

@@ -160,5 +160,9 @@ foreach name {north_ports south_ports} low [list [dbu [expr {$die_height - $stri
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 source flow/top/pdn.tcl
 source flow/top/pins.tcl
+
+# scan flops
+source flow/scan/swap_flops.tcl
+global_connect
 write_db $build/2_1_floorplan.odb
 write_def $build/floorplan.def
