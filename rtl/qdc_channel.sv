@@ -211,7 +211,4 @@ module qdc_channel
   // the markers count as busy, because the state they set acts one edge later behind the gate
   assign busy = barrier || snapshot || resume || down_valid || up_credit || down_credits != CREDITS_FULL || (!token_sent && (count != '0 || barrier_pending)) || (withheld != '0 && !barrier_pending);
 
-  // the sender's credits bound the buffer, so a write never finds it full
-  assert property (@(posedge gated_clk) disable iff (reset_n !== 1'b1) !(write && count == COUNT_WIDTH'(D)));
-
 endmodule

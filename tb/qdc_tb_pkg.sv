@@ -1,0 +1,748 @@
+package qdc_tb_pkg;
+
+  import qdc_pkg::*;
+
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+
+  // the channel loads its token no earlier than the cycle after the marker's, one later than its first send
+  localparam int TOKEN_SLACK = 1;
+
+  typedef struct packed {
+    logic [7:0] side;
+    logic [63:0] data;
+  } flit_t;
+
+  typedef struct {
+    flit_t flit;
+    longint cycle;
+  } sent_flit_t;
+
+  typedef struct {
+    longint arrival;
+    longint reply;
+  } rx_entry_t;
+
+  // error reporting
+  int errors = 0;
+  longint now = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR cycle %0d: %s", now, text);
+    end
+  endfunction
+
+  function automatic void finish_run(string run);
+    if (errors == 0) begin
+      $display("run %s: no errors", run);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: run %s, %0d errors", run, errors);
+    end
+    $finish;
+  endfunction
+
+  // xorshift generator, so that runs repeat in every simulator
+  class qdc_random;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0) begin
+        state = 1;
+      end
+    endfunction
+
+    function longint unsigned next64();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function int unsigned below(int unsigned limit);
+      longint unsigned value;
+      value = next64() >> 16;
+      return int'(value % limit);
+    endfunction
+
+    function bit chance(int percent);
+      if (percent <= 0) begin
+        return 0;
+      end
+      if (percent >= 100) begin
+        return 1;
+      end
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // SEC-DED (39,32)
+  function automatic int hamming_position(int index);
+    int count;
+    count = 0;
+    for (int position = 3; position < 64; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        if (count == index) begin
+          return position;
+        end
+        count++;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [38:0] secded_encode(logic [31:0] data);
+    logic [6:0] check;
+    int position;
+    check = '0;
+    for (int i = 0; i < 32; i++) begin
+      position = hamming_position(i);
+      for (int b = 0; b < 6; b++) begin
+        if (position[b]) begin
+          check[b] = check[b] ^ data[i];
+        end
+      end
+    end
+    check[6] = (^data) ^ (^check[5:0]);
+    return {check, data};
+  endfunction
+
+  // result: 0 clean, 1 corrected, 2 uncorrectable
+  function automatic int secded_decode(logic [38:0] word, output logic [31:0] data);
+    logic [38:0] recoded;
+    logic [5:0] syndrome;
+    logic parity;
+    data = word[31:0];
+    recoded = secded_encode(word[31:0]);
+    syndrome = word[37:32] ^ recoded[37:32];
+    parity = ^word;
+    if (!parity && syndrome == 0) begin
+      return 0;
+    end
+    if (!parity) begin
+      return 2;
+    end
+    if (syndrome == 0 || (syndrome & (syndrome - 1)) == 0) begin
+      return 1;
+    end
+    for (int i = 0; i < 32; i++) begin
+      if (hamming_position(i) == int'(syndrome)) begin
+        data[i] = ~data[i];
+        return 1;
+      end
+    end
+    return 2;
+  endfunction
+
+  function automatic logic [31:0] misr_next(logic [31:0] signature, logic [31:0] word);
+    return {signature[30:0], 1'b0} ^ (signature[31] ? MISR_POLY : 32'h0) ^ word;
+  endfunction
+
+  // expected snapshot of one tile
+  class qdc_snapshot;
+    int depth;
+    int beats_north;
+    int beats_south;
+    flit_t frozen[LANES][$];
+    logic [63:0] north[$];
+    logic [63:0] south[$];
+    bit late;
+
+    function new(int depth_value);
+      depth = depth_value;
+    endfunction
+
+    function int word_count();
+      return 24 * depth + 2 * (beats_north + beats_south) + 3;
+    endfunction
+
+    function int occupied();
+      int count;
+      count = 0;
+      for (int k = 0; k < LANES; k++) begin
+        count += frozen[k].size();
+      end
+      return count;
+    endfunction
+
+    function logic [31:0] header();
+      logic [31:0] word;
+      word = '0;
+      word[3:0] = 4'(depth);
+      word[13:4] = 10'(beats_north);
+      word[23:14] = 10'(beats_south);
+      word[31:24] = 8'h51;
+      return word;
+    endfunction
+
+    function logic [31:0] trailer();
+      logic [31:0] word;
+      word = '0;
+      word[0] = late;
+      word[7:1] = 7'(occupied());
+      word[17:8] = 10'(beats_north);
+      word[27:18] = 10'(beats_south);
+      return word;
+    endfunction
+
+    // stream beats in write order: north and south alternate, then the longer port goes on alone
+    function void stream_order(ref logic [63:0] beats[$]);
+      int most;
+      beats.delete();
+      most = beats_north > beats_south ? beats_north : beats_south;
+      for (int k = 0; k < most; k++) begin
+        if (k < beats_north) begin
+          beats.push_back(k < north.size() ? north[k] : 64'h0);
+        end
+        if (k < beats_south) begin
+          beats.push_back(k < south.size() ? south[k] : 64'h0);
+        end
+      end
+    endfunction
+
+    function void image(ref logic [31:0] words[$]);
+      logic [63:0] beats[$];
+      logic [31:0] signature;
+      flit_t flit;
+      words.delete();
+      words.push_back(header());
+      for (int k = 0; k < LANES; k++) begin
+        for (int j = 0; j < depth; j++) begin
+          if (j < frozen[k].size()) begin
+            flit = frozen[k][j];
+            words.push_back(flit.data[31:0]);
+            words.push_back(flit.data[63:32]);
+            words.push_back({23'b0, 1'b1, flit.side});
+          end else begin
+            words.push_back(32'h0);
+            words.push_back(32'h0);
+            words.push_back(32'h0);
+          end
+        end
+      end
+      stream_order(beats);
+      foreach (beats[i]) begin
+        words.push_back(beats[i][31:0]);
+        words.push_back(beats[i][63:32]);
+      end
+      words.push_back(trailer());
+      signature = MISR_SEED;
+      foreach (words[i]) begin
+        signature = misr_next(signature, words[i]);
+      end
+      words.push_back(signature);
+    endfunction
+  endclass
+
+  // snapshot port source of one half column
+  class qdc_stream;
+    string name;
+    qdc_random random;
+    int valid_percent;
+    bit valid;
+    logic [63:0] data;
+    logic [63:0] taken[$];
+    longint taken_cycle[$];
+    int limit;
+
+    function new(string name_value, longint unsigned seed);
+      name = name_value;
+      random = new(seed);
+      valid_percent = 100;
+      clear();
+    endfunction
+
+    function void clear();
+      valid = 0;
+      data = '0;
+      taken.delete();
+      taken_cycle.delete();
+      limit = 0;
+    endfunction
+
+    function void start(int beats);
+      taken.delete();
+      taken_cycle.delete();
+      limit = beats;
+    endfunction
+
+    // called once a cycle with the ready seen in that cycle; returns valid and data for it
+    function void step(longint cycle, logic ready, bit judge, output logic out_valid,
+                       output logic [63:0] out_data);
+      if (judge && $isunknown(ready)) begin
+        fail($sformatf("%s ready unknown", name));
+      end
+      if (!valid && random.chance(valid_percent)) begin
+        valid = 1;
+        data = random.next64();
+      end
+      if (judge && ready === 1'b1 && taken.size() >= limit) begin
+        fail($sformatf("%s ready with %0d of %0d beats taken", name, taken.size(), limit));
+      end
+      out_valid = valid;
+      out_data = data;
+      if (judge && valid && ready === 1'b1) begin
+        taken.push_back(data);
+        taken_cycle.push_back(cycle);
+        valid = 0;
+      end
+    endfunction
+  endclass
+
+  typedef enum int {
+    CREDIT_NORMAL,
+    CREDIT_BEFORE_BARRIER,
+    CREDIT_FROZEN,
+    CREDIT_RESUMING
+  } credit_state_t;
+
+  // one lane: the array's sender before the tile, its receiver after it, and the scoreboard
+  class qdc_lane;
+    string name;
+    int depth;
+    int rx_depth;
+    qdc_random random;
+    bit active;
+    bit trace;
+
+    // sender
+    int credits;
+    longint credit_due[$];
+    bit send_random;
+    int send_percent;
+    int keep_credits;
+    int send_budget;
+    bit send_replies;
+    flit_t replies[$];
+    longint replies_sent;
+    sent_flit_t outstanding[$];
+    longint last_send;
+
+    // receiver
+    rx_entry_t held[$];
+    int stall_percent;
+    bit hold;
+    bit turnaround;
+    bit break_obligation;
+    qdc_lane reply_lane;
+    longint replies_asked;
+    longint last_credit;
+
+    // channel model and scoreboard
+    int counter;
+    longint delivered;
+    longint pulses;
+    longint last_delivered_send;
+
+    // epoch
+    bit epoch;
+    bit exact_commands;
+    longint barrier_pin;
+    longint resume_pin;
+    longint resume_effective;
+    bit resume_asked;
+    longint token_due;
+    longint token_delay;
+    bit data_after_resume;
+    bit token_seen;
+    longint token_cycle;
+    longint split_last;
+    longint split_next;
+    longint epoch_last_pulse;
+    credit_state_t credit_state;
+
+    function new(string name_value, int depth_value, int rx_depth_value, longint unsigned seed);
+      name = name_value;
+      depth = depth_value;
+      rx_depth = rx_depth_value;
+      random = new(seed);
+      send_random = 0;
+      send_percent = 100;
+      keep_credits = 0;
+      send_budget = -1;
+      send_replies = 0;
+      stall_percent = 0;
+      hold = 0;
+      turnaround = 0;
+      break_obligation = 0;
+      reply_lane = null;
+      exact_commands = 0;
+      trace = 0;
+      reset_model();
+      active = 0;
+    endfunction
+
+    // the array's lane is reset with the chip
+    function void reset_model();
+      credits = depth;
+      credit_due.delete();
+      replies.delete();
+      replies_sent = 0;
+      outstanding.delete();
+      held.delete();
+      replies_asked = 0;
+      counter = rx_depth;
+      delivered = 0;
+      pulses = 0;
+      last_delivered_send = -1;
+      last_credit = -1;
+      last_send = -1;
+      epoch = 0;
+      barrier_pin = -1;
+      resume_pin = -1;
+      resume_effective = NEVER;
+      resume_asked = 0;
+      token_due = -1;
+      token_delay = 0;
+      data_after_resume = 0;
+      token_seen = 0;
+      token_cycle = -1;
+      split_last = -1;
+      split_next = NEVER;
+      epoch_last_pulse = -1;
+      credit_state = CREDIT_NORMAL;
+    endfunction
+
+    // commands as they reach this lane's tile
+    function void barrier(longint pin_cycle);
+      epoch = 1;
+      barrier_pin = pin_cycle;
+      resume_pin = -1;
+      resume_effective = NEVER;
+      resume_asked = 0;
+      token_due = -1;
+      data_after_resume = 0;
+      token_seen = 0;
+      token_cycle = -1;
+      split_last = -1;
+      split_next = NEVER;
+      epoch_last_pulse = -1;
+      credit_state = exact_commands ? CREDIT_NORMAL : CREDIT_BEFORE_BARRIER;
+    endfunction
+
+    // forwarding and the owed credits restart together, up to three cycles after the earliest one;
+    // the first credit pulse after the resume fixes that cycle
+    function void resume(longint pin_cycle);
+      resume_pin = pin_cycle;
+      resume_effective = pin_cycle + 6;
+      resume_asked = 1;
+      if (!exact_commands) begin
+        credit_state = CREDIT_RESUMING;
+      end
+    endfunction
+
+    function bit resumed(longint cycle);
+      if (!resume_asked) begin
+        return 0;
+      end
+      if (exact_commands) begin
+        return cycle >= resume_pin + 3;
+      end
+      return 1;
+    endfunction
+
+    function bit resume_certain(longint cycle);
+      return resume_asked && cycle >= resume_effective;
+    endfunction
+
+    function bit frozen_window(longint cycle);
+      if (!epoch || !exact_commands) begin
+        return 0;
+      end
+      if (cycle < barrier_pin + 3) begin
+        return 0;
+      end
+      return !resume_certain(cycle);
+    endfunction
+
+    function longint owed();
+      return delivered - pulses;
+    endfunction
+
+    function bit settled();
+      return outstanding.size() == 0 && held.size() == 0 && pulses == delivered
+             && credits + credit_due.size() == depth && counter == rx_depth && replies.size() == 0;
+    endfunction
+
+    function string state_text();
+      return $sformatf("%s: %0d in flight, %0d held by the receiver, %0d credits owed, sender credits %0d+%0d of %0d, tile credits %0d of %0d, %0d replies waiting",
+                       name, outstanding.size(), held.size(), owed(), credits, credit_due.size(), depth,
+                       counter, rx_depth, replies.size());
+    endfunction
+
+    function void check_settled();
+      if (!settled()) begin
+        fail($sformatf("lane not settled, %s", state_text()));
+      end
+    endfunction
+
+    // channel drained as the tile sees it at the end of this cycle
+    function bit drained_now();
+      return epoch && token_seen && counter == rx_depth;
+    endfunction
+
+    function flit_t random_flit();
+      flit_t flit;
+      flit.side = 8'(random.below(255));
+      flit.data = random.next64();
+      return flit;
+    endfunction
+
+    // one cycle: outputs seen in the cycle in, inputs for the cycle out
+    function void step(longint cycle, logic out_valid, flit_t out_flit, logic up_credit,
+                       output logic in_valid, output flit_t in_flit, output logic down_credit);
+      bit is_token;
+      bit is_data;
+      bit predicted;
+      bit expect_token;
+      bit expect_data;
+      bit head_ready;
+      bit head_ahead;
+      bit may_forward;
+      bit ahead_left;
+      bit expect_pulse;
+      bit token_optional;
+      bit uncertain;
+      bit send;
+      longint owed_before;
+      rx_entry_t entry;
+      flit_t flit;
+
+      in_valid = 0;
+      in_flit = '0;
+      down_credit = 0;
+      if (!active) begin
+        return;
+      end
+
+      if ($isunknown(out_valid) || $isunknown(up_credit)) begin
+        fail($sformatf("%s valid or credit output unknown", name));
+        return;
+      end
+      if (out_valid && $isunknown(out_flit)) begin
+        fail($sformatf("%s flit output unknown", name));
+      end
+
+      // commands that have run their course
+      if (epoch && exact_commands && resume_certain(cycle)) begin
+        epoch = 0;
+        credit_state = CREDIT_NORMAL;
+      end
+      uncertain = epoch && exact_commands && resume_asked && cycle >= resume_pin + 3;
+
+      is_token = out_valid && out_flit.side == TOKEN_SIDE;
+      is_data = out_valid && !is_token;
+
+      // channel model: what the tile must put out in this cycle
+      head_ready = outstanding.size() > 0 && outstanding[0].cycle + 3 <= cycle && counter > 0;
+      head_ahead = outstanding.size() > 0 && barrier_pin >= 0 && outstanding[0].cycle <= barrier_pin;
+      ahead_left = head_ahead;
+      predicted = 1;
+      expect_token = 0;
+      expect_data = 0;
+      token_optional = 0;
+      if (!epoch) begin
+        expect_data = head_ready;
+      end else if (exact_commands && !uncertain) begin
+        may_forward = cycle < barrier_pin + 3 || head_ahead;
+        if (!token_seen && !ahead_left && cycle >= barrier_pin + 3 && counter > 0) begin
+          if (token_due < 0) begin
+            token_due = cycle;
+          end
+          expect_token = cycle >= token_due + TOKEN_SLACK;
+          token_optional = !expect_token;
+        end else begin
+          expect_data = head_ready && may_forward && !token_seen;
+        end
+      end else begin
+        predicted = 0;
+      end
+
+      if (trace) begin
+        $display("trace %s cycle %0d: out %0b side %02h credit %0b, expect token %0b data %0b predicted %0b, counter %0d, epoch %0b barrier %0d resume %0d, head %0d",
+                 name, cycle, out_valid, out_flit.side, up_credit, expect_token, expect_data, predicted, counter,
+                 epoch, barrier_pin, resume_pin, outstanding.size() > 0 ? outstanding[0].cycle : -1);
+      end
+      if (predicted) begin
+        if (expect_token && !is_token) begin
+          fail($sformatf("%s barrier token expected, output valid %0b side %02h", name, out_valid, out_flit.side));
+        end
+        if (expect_data && !is_data) begin
+          fail($sformatf("%s flit sent in cycle %0d expected at the output, valid %0b side %02h",
+                         name, outstanding[0].cycle, out_valid, out_flit.side));
+        end
+        if (!expect_token && !expect_data && out_valid && !(token_optional && is_token)) begin
+          fail($sformatf("%s output valid (side %02h) where none was due: %s", name, out_flit.side, state_text()));
+        end
+      end else if (out_valid) begin
+        if (counter <= 0) begin
+          fail($sformatf("%s output with no downstream credit", name));
+        end
+        if (is_data && (outstanding.size() == 0 || outstanding[0].cycle + 3 > cycle)) begin
+          fail($sformatf("%s flit at the output earlier than its input allows", name));
+        end
+      end
+
+      // scoreboard
+      owed_before = owed();
+      if (is_token) begin
+        if (out_flit.data !== 64'h0) begin
+          fail($sformatf("%s token data %016h", name, out_flit.data));
+        end
+        if (!epoch || token_seen) begin
+          fail($sformatf("%s token outside an epoch or a second token", name));
+        end
+        if (data_after_resume) begin
+          fail($sformatf("%s token after the flits that follow the resume", name));
+        end
+        token_seen = 1;
+        if (exact_commands && cycle - token_due > token_delay) begin
+          token_delay = cycle - token_due;
+        end
+        token_cycle = cycle;
+        split_last = last_delivered_send;
+        split_next = outstanding.size() > 0 ? outstanding[0].cycle : NEVER;
+        if (exact_commands && (split_last > barrier_pin || split_next <= barrier_pin)) begin
+          fail($sformatf("%s token between flits sent in cycles %0d and %0d, barrier at the pins in cycle %0d",
+                         name, split_last, split_next, barrier_pin));
+        end
+        if (credit_state == CREDIT_BEFORE_BARRIER) begin
+          credit_state = CREDIT_FROZEN;
+        end
+      end
+      if (is_data) begin
+        if (epoch && token_seen && !resumed(cycle)) begin
+          fail($sformatf("%s flit after the token before resume", name));
+        end
+        if (outstanding.size() == 0) begin
+          fail($sformatf("%s flit %02h_%016h that was never sent (or sent twice)", name, out_flit.side, out_flit.data));
+        end else begin
+          if (outstanding[0].flit !== out_flit) begin
+            fail($sformatf("%s flit %02h_%016h where %02h_%016h (sent in cycle %0d) was due",
+                           name, out_flit.side, out_flit.data, outstanding[0].flit.side,
+                           outstanding[0].flit.data, outstanding[0].cycle));
+          end
+          last_delivered_send = outstanding[0].cycle;
+          void'(outstanding.pop_front());
+        end
+        delivered++;
+        if (resume_asked && exact_commands && last_delivered_send > barrier_pin) begin
+          data_after_resume = 1;
+        end
+      end
+      if (out_valid) begin
+        counter--;
+      end
+
+      // upstream credits
+      if (uncertain) begin
+        if (up_credit && !(owed_before > 0 || is_data)) begin
+          fail($sformatf("%s credit pulse with nothing owed", name));
+        end
+        if (up_credit) begin
+          resume_effective = cycle + 1;
+        end else if (is_data && last_delivered_send > barrier_pin) begin
+          fail($sformatf("%s forwarding restarted without the owed credits", name));
+        end
+      end else case (credit_state)
+        CREDIT_NORMAL: begin
+          expect_pulse = !frozen_window(cycle) && (owed_before > 0 || is_data);
+          if (up_credit != expect_pulse) begin
+            fail($sformatf("%s credit pulse %0b, expected %0b (%0d owed before, flit out %0b)",
+                           name, up_credit, expect_pulse, owed_before, is_data));
+          end
+        end
+        CREDIT_BEFORE_BARRIER: begin
+          if (up_credit && !(owed_before > 0 || is_data)) begin
+            fail($sformatf("%s credit pulse with nothing owed", name));
+          end
+          if (is_data && !up_credit) begin
+            credit_state = CREDIT_FROZEN;
+          end
+        end
+        CREDIT_FROZEN: begin
+          if (up_credit) begin
+            fail($sformatf("%s credit pulse after the barrier", name));
+          end
+        end
+        default: begin
+          if (up_credit && !(owed_before > 0 || is_data)) begin
+            fail($sformatf("%s credit pulse with nothing owed", name));
+          end
+          if (up_credit) begin
+            credit_state = CREDIT_NORMAL;
+            epoch = 0;
+          end
+        end
+      endcase
+      if (up_credit) begin
+        pulses++;
+        credit_due.push_back(cycle + 5);
+        if (epoch) begin
+          epoch_last_pulse = cycle;
+        end
+      end
+      if (pulses > delivered) begin
+        fail($sformatf("%s credit returned for a flit that has not left", name));
+        pulses = delivered;
+      end
+
+      // receiver
+      if (out_valid) begin
+        entry.arrival = cycle;
+        entry.reply = 0;
+        if (turnaround && is_data && reply_lane != null) begin
+          flit.side = 8'((out_flit.side + 1) % 255);
+          flit.data = ~out_flit.data;
+          reply_lane.replies.push_back(flit);
+          replies_asked++;
+          entry.reply = replies_asked;
+        end
+        held.push_back(entry);
+        assert (held.size() <= rx_depth)
+        else fail($sformatf("%s receiver overflow: %0d entries held, depth %0d", name, held.size(), rx_depth));
+      end
+      if (held.size() > 0 && !hold && held[0].arrival + 7 <= cycle && !random.chance(stall_percent)) begin
+        if (!(break_obligation && reply_lane != null && held[0].reply > reply_lane.replies_sent)) begin
+          void'(held.pop_front());
+          down_credit = 1;
+          last_credit = cycle;
+          counter++;
+        end
+      end
+
+      // sender
+      while (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+        void'(credit_due.pop_front());
+        credits++;
+      end
+      if (credits + credit_due.size() > depth) begin
+        fail($sformatf("%s sender holds more credits than the buffer has entries", name));
+      end
+      send = 0;
+      if (credits > keep_credits && send_budget != 0) begin
+        if (send_replies && replies.size() > 0) begin
+          flit = replies.pop_front();
+          replies_sent++;
+          send = 1;
+        end else if (send_random && random.chance(send_percent)) begin
+          flit = random_flit();
+          send = 1;
+        end
+      end
+      if (send) begin
+        credits--;
+        if (send_budget > 0) begin
+          send_budget--;
+        end
+        outstanding.push_back('{flit, cycle});
+        last_send = cycle;
+        in_valid = 1;
+        in_flit = flit;
+      end
+    endfunction
+  endclass
+
+endpackage

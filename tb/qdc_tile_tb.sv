@@ -1,0 +1,886 @@
+module qdc_tile_tb;
+
+  import qdc_pkg::*;
+  import qdc_tb_pkg::*;
+
+  localparam int DEPTH = BUFFER_DEPTH;
+  localparam int RESET_EDGES = 1;
+  localparam int QUIET_EDGES = 4;
+
+  // beats of the largest snapshot under the word limit
+  localparam int LARGEST_BEATS = (SNAPSHOT_WORD_LIMIT - 24 * DEPTH - 3) / 2;
+
+  // pins
+  logic core_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [3:0] n_sb_valid = '0;
+  logic [31:0] n_sb_side = '0;
+  logic [255:0] n_sb_data = '0;
+  logic [3:0] n_sb_credit;
+  logic [3:0] s_sb_valid;
+  logic [31:0] s_sb_side;
+  logic [255:0] s_sb_data;
+  logic [3:0] s_sb_credit = '0;
+  logic [3:0] s_nb_valid = '0;
+  logic [31:0] s_nb_side = '0;
+  logic [255:0] s_nb_data = '0;
+  logic [3:0] s_nb_credit;
+  logic [3:0] n_nb_valid;
+  logic [31:0] n_nb_side;
+  logic [255:0] n_nb_data;
+  logic [3:0] n_nb_credit = '0;
+  logic n_snap_valid = 1'b0;
+  logic [63:0] n_snap_data = '0;
+  logic n_snap_ready;
+  logic s_snap_valid = 1'b0;
+  logic [63:0] s_snap_data = '0;
+  logic s_snap_ready;
+  logic cmd_valid = 1'b0;
+  logic [1:0] cmd_code = '0;
+  logic [9:0] cmd_beats_north = '0;
+  logic [9:0] cmd_beats_south = '0;
+  logic drained;
+  logic sram_we;
+  logic [10:0] sram_addr;
+  logic [38:0] sram_wdata;
+  logic snap_done;
+  logic [10:0] snap_words;
+  logic [31:0] snap_misr;
+  logic late;
+  logic scan_en = 1'b0;
+  logic [TILE_CHAINS-1:0] scan_in = '0;
+  logic [TILE_CHAINS-1:0] scan_out;
+
+  qdc_tile dut (.*);
+
+  // clock and watchdog
+  real period_ns = 0.7407;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(period_ns * 120000.0);
+    fail("watchdog: the run did not end");
+    finish_run("watchdog");
+  end
+
+  // bench state
+  string test = "workload";
+  longint cycle = 0;
+  qdc_random random;
+  qdc_lane lanes[LANES];
+  qdc_stream north_stream;
+  qdc_stream south_stream;
+  event stepped;
+  bit noisy_commands = 1'b0;
+
+  int high_edges = 0;
+  int low_edges = 0;
+  bit models_active = 1'b0;
+  bit judge = 1'b0;
+
+  // expected tile flags
+  bit drained_pipe[3];
+  longint resume_pin = -NEVER;
+  longint late_from = NEVER;
+  longint late_pins[$];
+  bit late_phase = 1'b0;
+  bit free_outputs = 1'b0;
+
+  // snapshot monitor
+  qdc_snapshot expected;
+  bit snap_active = 1'b0;
+  bit snap_complete = 1'b0;
+  longint snap_pin = -1;
+  longint done_cycle = -1;
+  int write_address[$];
+  logic [38:0] write_word[$];
+  longint write_cycle[$];
+  int snapshots_checked = 0;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b1) begin
+      low_edges <= 0;
+      if (high_edges < 1000) begin
+        high_edges <= high_edges + 1;
+      end
+    end else begin
+      high_edges <= 0;
+      if (low_edges < 1000) begin
+        low_edges <= low_edges + 1;
+      end
+    end
+  end
+
+  function automatic flit_t pin_flit(logic [31:0] side, logic [255:0] data, int i);
+    flit_t flit;
+    flit.side = side[8*i +: 8];
+    flit.data = data[64*i +: 64];
+    return flit;
+  endfunction
+
+  function automatic void check_quiet();
+    logic [31:0] flags;
+    flags = {n_sb_credit, s_sb_valid, s_nb_credit, n_nb_valid, n_snap_ready, s_snap_ready, drained,
+             sram_we, snap_done, late};
+    if (flags !== 32'h0) begin
+      fail($sformatf("outputs not quiet in reset: %b", flags[21:0]));
+    end
+  endfunction
+
+  function automatic void check_known();
+    if ($isunknown({drained, sram_we, snap_done, late, n_snap_ready, s_snap_ready})) begin
+      fail("a control output of the tile is unknown after reset");
+    end
+  endfunction
+
+  // one cycle of every model, on the falling edge
+  always @(negedge core_clk) begin
+    logic in_valid;
+    flit_t in_flit;
+    logic down_credit;
+    logic stream_valid;
+    logic [63:0] stream_data;
+    bit all_drained;
+    bit expect_late;
+
+    cycle++;
+    now = cycle;
+
+    // reset state as the tile sees it
+    if (rst_n !== 1'b1 || high_edges < RESET_EDGES) begin
+      if (models_active) begin
+        foreach (lanes[k]) begin
+          lanes[k].active = 0;
+        end
+        north_stream.clear();
+        south_stream.clear();
+        snap_active = 0;
+        snap_complete = 0;
+        snap_pin = -1;
+        late_phase = 0;
+        late_from = NEVER;
+        late_pins.delete();
+        resume_pin = -NEVER;
+      end
+      models_active = 0;
+      judge = 0;
+      drained_pipe = '{0, 0, 0};
+      if (low_edges >= QUIET_EDGES || (rst_n === 1'b1 && high_edges < RESET_EDGES && low_edges == 0)) begin
+        check_quiet();
+      end
+    end else if (!models_active) begin
+      foreach (lanes[k]) begin
+        lanes[k].reset_model();
+        lanes[k].active = 1;
+      end
+      models_active = 1;
+      judge = 1;
+    end
+
+    // lanes
+    for (int k = 0; k < LANES; k++) begin
+      if (k < 4) begin
+        lanes[k].step(cycle, s_sb_valid[k], pin_flit(s_sb_side, s_sb_data, k), n_sb_credit[k],
+                      in_valid, in_flit, down_credit);
+        n_sb_valid[k] = in_valid;
+        n_sb_side[8*k +: 8] = in_flit.side;
+        n_sb_data[64*k +: 64] = in_flit.data;
+        s_sb_credit[k] = down_credit;
+      end else begin
+        lanes[k].step(cycle, n_nb_valid[k-4], pin_flit(n_nb_side, n_nb_data, k - 4), s_nb_credit[k-4],
+                      in_valid, in_flit, down_credit);
+        s_nb_valid[k-4] = in_valid;
+        s_nb_side[8*(k-4) +: 8] = in_flit.side;
+        s_nb_data[64*(k-4) +: 64] = in_flit.data;
+        n_nb_credit[k-4] = down_credit;
+      end
+      if (judge && late_phase && lanes[k].last_send == cycle) begin
+        late_pins.push_back(cycle);
+        if (cycle + 2 < late_from) begin
+          late_from = cycle + 2;
+        end
+      end
+    end
+
+    // snapshot ports
+    north_stream.step(cycle, n_snap_ready, judge, stream_valid, stream_data);
+    n_snap_valid = stream_valid;
+    n_snap_data = stream_data;
+    south_stream.step(cycle, s_snap_ready, judge, stream_valid, stream_data);
+    s_snap_valid = stream_valid;
+    s_snap_data = stream_data;
+
+    if (noisy_commands && !cmd_valid) begin
+      cmd_code = 2'(random.below(4));
+      cmd_beats_north = 10'(random.below(1024));
+      cmd_beats_south = 10'(random.below(1024));
+    end
+
+    if (judge) begin
+      check_known();
+
+      // drained: every channel's token sent and its credits back, two registers later
+      all_drained = 1;
+      foreach (lanes[k]) begin
+        all_drained = all_drained && lanes[k].drained_now();
+      end
+      // a resume clears it within a few cycles; until then it may still follow the drain
+      if (cycle >= resume_pin + 2 && cycle <= resume_pin + 7) begin
+        if (drained === 1'b1 && drained_pipe[0] == 0) begin
+          fail("drained rose while a resume was taken");
+        end
+      end else if (drained !== drained_pipe[0]) begin
+        fail($sformatf("drained %b, expected %0b", drained, drained_pipe[0]));
+      end
+      drained_pipe[0] = drained_pipe[1];
+      drained_pipe[1] = all_drained;
+
+      // late arrival flag
+      if (cycle == resume_pin + 2) begin
+        late_from = NEVER;
+      end
+      if (cycle < resume_pin + 2 || cycle > resume_pin + 4) begin
+        expect_late = cycle >= late_from;
+        if (late !== expect_late) begin
+          fail($sformatf("late %b, expected %0b", late, expect_late));
+        end
+      end
+
+      // SRAM write port
+      if (sram_we === 1'b1) begin
+        if (!snap_active) begin
+          fail("SRAM write outside a snapshot");
+        end else begin
+          if ($isunknown({sram_addr, sram_wdata})) begin
+            fail("SRAM address or data unknown during a write");
+          end
+          write_address.push_back(int'(sram_addr));
+          write_word.push_back(sram_wdata);
+          write_cycle.push_back(cycle);
+        end
+      end
+
+      // snapshot done flag
+      if (snap_done === 1'b1 && !snap_complete && cycle >= snap_pin + 3 && cycle > resume_pin + 4) begin
+        if (snap_active && write_address.size() >= expected.word_count()) begin
+          snap_complete = 1;
+          done_cycle = cycle;
+        end else begin
+          fail("snapshot done before the snapshot was written");
+        end
+      end
+      if (snap_complete && cycle > snap_pin + 3 && (cycle < resume_pin || resume_pin < snap_pin) && snap_done !== 1'b1) begin
+        fail("snapshot done dropped before resume");
+      end
+      if (cycle > resume_pin + 4 && resume_pin > snap_pin && snap_done !== 1'b0) begin
+        fail("snapshot done still set after resume");
+      end
+    end
+
+    -> stepped;
+  end
+
+  // program helpers
+  task automatic cycles(int count);
+    repeat (count) @(stepped);
+  endtask
+
+  task automatic reset_tile(int length);
+    @(stepped);
+    rst_n = 1'b0;
+    cycles(length);
+    rst_n = 1'b1;
+    cycles(RESET_EDGES + 1);
+  endtask
+
+  // drive one command in the coming cycle; returns its cycle at the tile pins
+  task automatic issue(logic [1:0] code, int beats_north, int beats_south, output longint pin);
+    @(stepped);
+    cmd_valid = 1'b1;
+    cmd_code = code;
+    cmd_beats_north = 10'(beats_north);
+    cmd_beats_south = 10'(beats_south);
+    pin = cycle;
+    if (code == TILE_BARRIER) begin
+      foreach (lanes[k]) begin
+        lanes[k].barrier(pin);
+      end
+    end else if (code == TILE_RESUME) begin
+      foreach (lanes[k]) begin
+        lanes[k].resume(pin);
+      end
+      resume_pin = pin;
+      late_phase = 0;
+    end else if (code == TILE_SNAPSHOT) begin
+      start_snapshot(pin, beats_north, beats_south);
+    end
+    @(stepped);
+    cmd_valid = 1'b0;
+    cmd_code = '0;
+    cmd_beats_north = '0;
+    cmd_beats_south = '0;
+  endtask
+
+  task automatic barrier(output longint pin);
+    issue(TILE_BARRIER, 0, 0, pin);
+  endtask
+
+  task automatic resume();
+    longint pin;
+    issue(TILE_RESUME, 0, 0, pin);
+  endtask
+
+  task automatic traffic(int send_percent, int stall_percent);
+    foreach (lanes[k]) begin
+      lanes[k].send_random = 1;
+      lanes[k].send_percent = send_percent;
+      lanes[k].stall_percent = stall_percent;
+      lanes[k].send_budget = -1;
+    end
+  endtask
+
+  task automatic pause_senders();
+    foreach (lanes[k]) begin
+      lanes[k].send_budget = 0;
+    end
+  endtask
+
+  task automatic unpause_senders();
+    foreach (lanes[k]) begin
+      lanes[k].send_budget = -1;
+    end
+  endtask
+
+  task automatic wait_drained(int limit, output bit ok);
+    ok = 0;
+    repeat (limit) begin
+      @(stepped);
+      if (drained === 1'b1) begin
+        ok = 1;
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_drained(int limit);
+    bit ok;
+    wait_drained(limit, ok);
+    if (!ok) begin
+      fail($sformatf("tile not drained within %0d cycles", limit));
+      foreach (lanes[k]) begin
+        $display("  %s", lanes[k].state_text());
+      end
+    end
+  endtask
+
+  task automatic quiesce(int limit);
+    bit done;
+    foreach (lanes[k]) begin
+      lanes[k].send_random = 0;
+      lanes[k].send_replies = 1;
+      lanes[k].hold = 0;
+      lanes[k].stall_percent = 0;
+      lanes[k].keep_credits = 0;
+      lanes[k].send_budget = -1;
+      lanes[k].break_obligation = 0;
+    end
+    done = 0;
+    repeat (limit) begin
+      @(stepped);
+      done = 1;
+      foreach (lanes[k]) begin
+        done = done && lanes[k].settled();
+      end
+      if (done) begin
+        break;
+      end
+    end
+    if (!done) begin
+      foreach (lanes[k]) begin
+        lanes[k].check_settled();
+      end
+    end
+    foreach (lanes[k]) begin
+      lanes[k].send_replies = 0;
+    end
+  endtask
+
+  // frozen buffers as the snapshot command finds them; the senders are paused around it
+  function automatic void start_snapshot(longint pin, int beats_north, int beats_south);
+    expected = new(DEPTH);
+    expected.beats_north = beats_north;
+    expected.beats_south = beats_south;
+    foreach (lanes[k]) begin
+      if (lanes[k].outstanding.size() > DEPTH) begin
+        fail($sformatf("%s has %0d flits in the tile, more than its buffer", lanes[k].name,
+                       lanes[k].outstanding.size()));
+      end
+      expected.frozen[k].delete();
+      foreach (lanes[k].outstanding[j]) begin
+        expected.frozen[k].push_back(lanes[k].outstanding[j].flit);
+      end
+    end
+    write_address.delete();
+    write_word.delete();
+    write_cycle.delete();
+    snap_complete = 0;
+    done_cycle = -1;
+    snap_pin = pin;
+    snap_active = 1;
+    late_phase = 1;
+    late_pins.delete();
+    north_stream.start(beats_north);
+    south_stream.start(beats_south);
+  endfunction
+
+  // snapshot of the frozen buffers and both ports; waits for its end and checks every SRAM write
+  task automatic snapshot(int beats_north, int beats_south, int north_percent, int south_percent);
+    longint pin;
+    int limit;
+    north_stream.valid_percent = north_percent;
+    south_stream.valid_percent = south_percent;
+    issue(TILE_SNAPSHOT, beats_north, beats_south, pin);
+    limit = 4 * expected.word_count() + 200;
+    while (snap_active && !snap_complete && limit > 0) begin
+      @(stepped);
+      limit--;
+    end
+    if (!snap_active) begin
+      $display("snapshot from cycle %0d ended by a reset", pin);
+      return;
+    end
+    if (!snap_complete) begin
+      fail($sformatf("snapshot not done: %0d of %0d words written", write_address.size(), expected.word_count()));
+    end else begin
+      check_snapshot();
+    end
+    snap_active = 0;
+  endtask
+
+  function automatic void check_snapshot();
+    logic [31:0] words[$];
+    logic [31:0] other[$];
+    int count;
+    longint trailer_cycle;
+    bit ambiguous;
+    bit gapless;
+    count = expected.word_count();
+    expected.north = north_stream.taken;
+    expected.south = south_stream.taken;
+    if (north_stream.taken.size() != expected.beats_north || south_stream.taken.size() != expected.beats_south) begin
+      fail($sformatf("snapshot took %0d north and %0d south beats, expected %0d and %0d",
+                     north_stream.taken.size(), south_stream.taken.size(), expected.beats_north, expected.beats_south));
+    end
+    if (write_address.size() != count) begin
+      fail($sformatf("snapshot wrote %0d words, expected %0d", write_address.size(), count));
+      return;
+    end
+
+    // late flag in the trailer: a flit written close to the trailer write may land either way
+    trailer_cycle = write_cycle[count - 2];
+    expected.late = 0;
+    ambiguous = 0;
+    foreach (late_pins[i]) begin
+      if (late_pins[i] + 8 < trailer_cycle) begin
+        expected.late = 1;
+      end else if (late_pins[i] <= trailer_cycle) begin
+        ambiguous = 1;
+      end
+    end
+    expected.image(words);
+    if (ambiguous && !expected.late) begin
+      expected.late = 1;
+      expected.image(other);
+      if (write_word[count - 2] == secded_encode(other[count - 2])) begin
+        words = other;
+      end
+    end
+
+    for (int a = 0; a < count; a++) begin
+      if (write_address[a] != a) begin
+        fail($sformatf("snapshot word %0d written to address %0d", a, write_address[a]));
+        break;
+      end
+      if (write_word[a] !== secded_encode(words[a])) begin
+        fail($sformatf("snapshot word %0d: written %010h, expected %010h (data %08h)", a, write_word[a],
+                       secded_encode(words[a]), words[a]));
+      end
+    end
+    if (snap_words !== 11'(count)) begin
+      fail($sformatf("snap_words %0d, expected %0d", snap_words, count));
+    end
+    if (snap_misr !== words[count - 1]) begin
+      fail($sformatf("snap_misr %08h, expected %08h", snap_misr, words[count - 1]));
+    end
+    if (write_cycle[0] > snap_pin + 8) begin
+      fail($sformatf("first snapshot write %0d cycles after the command", write_cycle[0] - snap_pin));
+    end
+    if (done_cycle < write_cycle[count - 1] || done_cycle > write_cycle[count - 1] + 3) begin
+      fail($sformatf("snapshot done in cycle %0d, last write in cycle %0d", done_cycle, write_cycle[count - 1]));
+    end
+    gapless = north_stream.valid_percent == 100 && south_stream.valid_percent == 100;
+    if (gapless && write_cycle[count - 1] - write_cycle[0] != count - 1) begin
+      fail($sformatf("snapshot of %0d words took %0d cycles with both ports always valid", count,
+                     write_cycle[count - 1] - write_cycle[0] + 1));
+    end
+    snapshots_checked++;
+    $display("snapshot %0d: %0d words in %0d cycles, %0d frozen flits, late %0b, signature %08h", snapshots_checked,
+             count, write_cycle[count - 1] - write_cycle[0] + 1, expected.occupied(), expected.late, words[count - 1]);
+  endfunction
+
+  function automatic int lowest_delivered(ref longint start[LANES], input int mask);
+    longint lowest;
+    lowest = NEVER;
+    for (int k = 0; k < LANES; k++) begin
+      if (mask[k] && lanes[k].delivered - start[k] < lowest) begin
+        lowest = lanes[k].delivered - start[k];
+      end
+    end
+    return int'(lowest);
+  endfunction
+
+  // sustained load on the lanes in mask; returns the lowest lane's flits per 1000 cycles
+  task automatic load_window(int mask, int length, output int rate);
+    longint start[LANES];
+    foreach (lanes[k]) begin
+      lanes[k].send_random = mask[k];
+      lanes[k].send_percent = 100;
+      lanes[k].stall_percent = 0;
+    end
+    cycles(200);
+    foreach (lanes[k]) begin
+      start[k] = lanes[k].delivered;
+    end
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    cycles(length);
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    rate = mask == 0 ? 0 : lowest_delivered(start, mask) * 1000 / length;
+    foreach (lanes[k]) begin
+      if (!mask[k] && lanes[k].delivered != start[k]) begin
+        fail($sformatf("%s delivered flits without load", lanes[k].name));
+      end
+    end
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int rate;
+    load_window(8'hFF, 2000, rate);
+    $display("FIGURE channel_flits_per_kcycle %0d", rate);
+    $display("FIGURE buffer_depth %0d", DEPTH);
+    if (rate * 8 < 995 * (DEPTH < 8 ? DEPTH : 8)) begin
+      fail($sformatf("lowest lane carried %0d flits per 1000 cycles", rate));
+    end
+    quiesce(400);
+  endtask
+
+  task automatic run_partial();
+    int rate;
+    load_window(8'b0011_0011, 2000, rate);
+    $display("partial load: lowest busy lane %0d flits per 1000 cycles", rate);
+    if (rate * 8 < 995 * (DEPTH < 8 ? DEPTH : 8)) begin
+      fail($sformatf("lowest busy lane carried %0d flits per 1000 cycles", rate));
+    end
+    quiesce(400);
+  endtask
+
+  task automatic run_idle();
+    int rate;
+    load_window(0, 2000, rate);
+    quiesce(100);
+  endtask
+
+  // barrier, drain, two snapshots, resume; a resume that cancels tokens; a resume from frozen
+  task automatic run_epoch();
+    longint pin;
+    noisy_commands = 1;
+    traffic(80, 20);
+    cycles(150 + int'(random.below(50)));
+    barrier(pin);
+    expect_drained(600);
+    pause_senders();
+    cycles(6);
+    snapshot(37, 23, 70, 85);
+    cycles(10);
+    snapshot(LARGEST_BEATS / 2, LARGEST_BEATS - LARGEST_BEATS / 2, 100, 100);
+    cycles(5);
+    resume();
+    unpause_senders();
+    cycles(200);
+
+    // tokens held back by full receivers are cancelled by the resume
+    lanes[1].hold = 1;
+    lanes[6].hold = 1;
+    cycles(60);
+    barrier(pin);
+    cycles(100);
+    if (drained !== 1'b0) begin
+      fail("drained with two receivers holding every credit");
+    end
+    resume();
+    cycles(20);
+    lanes[1].hold = 0;
+    lanes[6].hold = 0;
+    cycles(200);
+
+    barrier(pin);
+    expect_drained(600);
+    cycles(20);
+    resume();
+    cycles(100);
+    quiesce(600);
+  endtask
+
+  // late arrivals during a snapshot and in the saved state
+  task automatic run_late();
+    longint pin;
+    noisy_commands = 1;
+    traffic(70, 10);
+    lanes[2].keep_credits = 2;
+    lanes[5].keep_credits = 1;
+    cycles(200);
+    barrier(pin);
+    expect_drained(600);
+    pause_senders();
+    cycles(6);
+    fork
+      snapshot(40, 40, 100, 100);
+      begin
+        cycles(40);
+        lanes[2].keep_credits = 0;
+        lanes[2].send_budget = 1;
+      end
+    join
+    cycles(10);
+    lanes[5].keep_credits = 0;
+    lanes[5].send_budget = 1;
+    cycles(10);
+    if (late !== 1'b1) begin
+      fail("late not set after flits arrived during the snapshot");
+    end
+    pause_senders();
+    cycles(6);
+    resume();
+    cycles(4);
+    unpause_senders();
+    foreach (lanes[k]) begin
+      lanes[k].keep_credits = 0;
+    end
+    cycles(200);
+
+    // a frozen flit before the snapshot is not late, one in the saved state is
+    lanes[3].keep_credits = 1;
+    lanes[6].keep_credits = 2;
+    cycles(100);
+    barrier(pin);
+    expect_drained(600);
+    pause_senders();
+    cycles(4);
+    lanes[3].keep_credits = 0;
+    lanes[3].send_budget = 1;
+    cycles(10);
+    snapshot(12, 3, 100, 100);
+    cycles(10);
+    lanes[6].keep_credits = 0;
+    lanes[6].send_budget = 1;
+    cycles(10);
+    pause_senders();
+    cycles(6);
+    resume();
+    cycles(4);
+    quiesce(600);
+  endtask
+
+  // a receiver after lane 0 that answers each flit on lane 4
+  task automatic run_turnaround();
+    longint pin;
+    bit ok;
+    noisy_commands = 1;
+    traffic(90, 10);
+    lanes[0].turnaround = 1;
+    lanes[0].reply_lane = lanes[4];
+    lanes[4].send_random = 0;
+    lanes[4].send_replies = 1;
+    lanes[4].stall_percent = 60;
+
+    // keeping the obligation: the drain ends
+    cycles(300);
+    barrier(pin);
+    expect_drained(1500);
+    pause_senders();
+    cycles(6);
+    snapshot(8, 8, 100, 100);
+    resume();
+    unpause_senders();
+    cycles(300);
+
+    // breaking it: lane 4 runs out of credits and lane 0 never frees its token
+    lanes[0].break_obligation = 1;
+    lanes[4].hold = 1;
+    cycles(120);
+    barrier(pin);
+    cycles(20);
+    lanes[4].hold = 0;
+    wait_drained(1500, ok);
+    if (ok) begin
+      fail("drained although the turnaround receiver holds lane 0");
+    end
+    resume();
+    lanes[0].break_obligation = 0;
+    cycles(300);
+    quiesce(2000);
+  endtask
+
+  // reset in mid-traffic and mid-snapshot, then a flit in the first cycle after it
+  task automatic run_reset();
+    longint pin;
+    noisy_commands = 1;
+    traffic(100, 20);
+    cycles(300);
+    reset_tile(12);
+    cycles(300);
+
+    barrier(pin);
+    expect_drained(600);
+    pause_senders();
+    cycles(6);
+    fork
+      snapshot(200, 200, 100, 100);
+      begin
+        cycles(150);
+        unpause_senders();
+        reset_tile(8);
+      end
+    join
+    cycles(300);
+
+    barrier(pin);
+    expect_drained(600);
+    pause_senders();
+    cycles(6);
+    snapshot(3, 0, 100, 100);
+    resume();
+    unpause_senders();
+    cycles(200);
+    reset_tile(32);
+    cycles(100);
+    quiesce(600);
+  endtask
+
+  // random epochs with random loads, snapshots, cancels, late flits and resets
+  task automatic run_random();
+    longint pin;
+    int send_percent;
+    int stall_percent;
+    int beats_north;
+    int beats_south;
+    int north_percent;
+    int south_percent;
+    noisy_commands = 1;
+    for (int round = 0; round < 8; round++) begin
+      send_percent = 30 + int'(random.below(71));
+      stall_percent = int'(random.below(40));
+      traffic(send_percent, stall_percent);
+      foreach (lanes[k]) begin
+        lanes[k].keep_credits = random.chance(30) ? int'(random.below(3)) : 0;
+      end
+
+      // a barrier soon after a resume meets credits still owed from the last epoch
+      if (random.chance(30)) begin
+        cycles(3 + int'(random.below(6)));
+      end else begin
+        cycles(50 + int'(random.below(200)));
+      end
+      barrier(pin);
+      if (random.chance(20)) begin
+        cycles(int'(random.below(12)));
+        resume();
+        cycles(50);
+        continue;
+      end
+      expect_drained(1500);
+      if (random.chance(75)) begin
+        beats_north = int'(random.below(60));
+        beats_south = int'(random.below(60));
+        north_percent = 30 + int'(random.below(71));
+        south_percent = random.chance(50) ? 100 : 30 + int'(random.below(71));
+        pause_senders();
+        cycles(6);
+        fork
+          snapshot(beats_north, beats_south, north_percent, south_percent);
+          begin
+            cycles(10);
+            foreach (lanes[k]) begin
+              if (lanes[k].keep_credits > 0 && random.chance(50)) begin
+                lanes[k].keep_credits = 0;
+                lanes[k].send_budget = 1;
+              end
+            end
+          end
+        join
+        if (random.chance(20)) begin
+          reset_tile(8 + int'(random.below(8)));
+          cycles(50);
+          continue;
+        end
+      end
+      pause_senders();
+      cycles(6);
+      resume();
+      cycles(4);
+      unpause_senders();
+    end
+    quiesce(1500);
+  endtask
+
+  initial begin
+    int seed;
+    int traced;
+    longint token_delay;
+    seed = 1;
+    token_delay = 0;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(longint'(seed) * 7919);
+    for (int k = 0; k < LANES; k++) begin
+      lanes[k] = new($sformatf("lane %0d", k), DEPTH, RX_DEPTH, longint'(seed) * 1000 + k);
+      lanes[k].exact_commands = 1;
+    end
+    if ($value$plusargs("trace_lane=%d", traced)) begin
+      lanes[traced].trace = 1;
+    end
+    north_stream = new("north snapshot port", longint'(seed) * 31 + 1);
+    south_stream = new("south snapshot port", longint'(seed) * 31 + 2);
+    north_stream.valid_percent = 0;
+    south_stream.valid_percent = 0;
+
+    reset_tile(10);
+    case (test)
+      "workload": run_workload();
+      "partial": run_partial();
+      "idle": run_idle();
+      "epoch": run_epoch();
+      "late": run_late();
+      "turnaround": run_turnaround();
+      "reset": run_reset();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    foreach (lanes[k]) begin
+      if (lanes[k].token_delay > token_delay) begin
+        token_delay = lanes[k].token_delay;
+      end
+    end
+    if (token_delay > 0) begin
+      $display("tokens lagged their earliest cycle by up to %0d cycles", token_delay);
+    end
+    finish_run(test);
+  end
+
+endmodule

@@ -1,0 +1,1682 @@
+module qdc_top_tb;
+
+  import qdc_pkg::*;
+  import qdc_tb_pkg::*;
+
+  localparam int DEPTH = BUFFER_DEPTH;
+  localparam int ALL_LANES = COLUMNS * LANES;
+  localparam int CHAINS = 8 * TILE_CHAINS + TOP_CORE_CHAINS + TOP_REG_CHAINS;
+
+  // two synchronizer flops, two reset tree stages and the tile's own stage
+  localparam int CORE_RESET_EDGES = 5;
+  localparam int CORE_QUIET_EDGES = 8;
+  localparam int REG_QUIET_EDGES = 4;
+  localparam int CORE_RESET_CYCLES = 40;
+  localparam int REG_RESET_CYCLES = 8;
+
+  // registers
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_COMMAND = 8'h01;
+  localparam logic [7:0] ADDR_STATUS = 8'h02;
+  localparam logic [7:0] ADDR_SNAP_BEATS = 8'h03;
+  localparam logic [7:0] ADDR_DRAIN_TIMEOUT = 8'h04;
+  localparam logic [7:0] ADDR_READOUT_COLUMN = 8'h05;
+  localparam logic [7:0] ADDR_BIST_RESULT = 8'h06;
+  localparam logic [7:0] ADDR_BIST_FAIL = 8'h08;
+  localparam logic [7:0] ADDR_MISR = 8'h10;
+  localparam logic [7:0] ADDR_SNAP_INFO = 8'h18;
+  localparam logic [7:0] ADDR_ECC_COUNT = 8'h20;
+
+  localparam int STATUS_SNAPSHOT_VALID = 4;
+  localparam int STATUS_DRAINED = 5;
+  localparam int STATUS_TERMINATED = 6;
+  localparam int STATUS_LATE = 7;
+  localparam int STATUS_ILLEGAL = 8;
+  localparam int STATUS_TIMEOUT = 9;
+  localparam int STATUS_UNCORRECTABLE = 10;
+  localparam int STATUS_CORRECTED = 11;
+  localparam int STATUS_BIST_FAIL = 12;
+
+  // pins
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic [31:0] n_sb_valid = '0;
+  logic [255:0] n_sb_side = '0;
+  logic [2047:0] n_sb_data = '0;
+  logic [31:0] n_sb_credit;
+  logic [31:0] n_nb_valid;
+  logic [255:0] n_nb_side;
+  logic [2047:0] n_nb_data;
+  logic [31:0] n_nb_credit = '0;
+  logic [7:0] n_snap_valid = '0;
+  logic [511:0] n_snap_data = '0;
+  logic [7:0] n_snap_ready;
+  logic [31:0] s_sb_valid;
+  logic [255:0] s_sb_side;
+  logic [2047:0] s_sb_data;
+  logic [31:0] s_sb_credit = '0;
+  logic [31:0] s_nb_valid = '0;
+  logic [255:0] s_nb_side = '0;
+  logic [2047:0] s_nb_data = '0;
+  logic [31:0] s_nb_credit;
+  logic [7:0] s_snap_valid = '0;
+  logic [511:0] s_snap_data = '0;
+  logic [7:0] s_snap_ready;
+  logic [1:0] e_term_in = 2'b11;
+  logic [1:0] w_term_in = 2'b11;
+  logic [1:0] e_term_out;
+  logic [1:0] w_term_out;
+  logic e_dma_valid;
+  logic [31:0] e_dma_data;
+  logic e_dma_last;
+  logic e_dma_ready = 1'b0;
+  logic w_reg_req = 1'b0;
+  logic w_reg_we = 1'b0;
+  logic [7:0] w_reg_addr = '0;
+  logic [31:0] w_reg_wdata = '0;
+  logic w_reg_ack;
+  logic [31:0] w_reg_rdata;
+  logic scan_en = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+
+  qdc_top dut (.*);
+
+  // clocks; the register clock's phase keeps its edges off the core clock's
+  real period_ns = 0.7407;
+  real reg_period_ns = 5.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #0.185;
+    forever begin
+      #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+    end
+  end
+
+  initial begin
+    #(period_ns * 400000.0);
+    fail("watchdog: the run did not end");
+    finish_run("watchdog");
+  end
+
+  // bench state
+  string test = "workload";
+  longint cycle = 0;
+  longint reg_cycle = 0;
+  qdc_random random;
+  qdc_lane lanes[ALL_LANES];
+  qdc_stream north_stream[COLUMNS];
+  qdc_stream south_stream[COLUMNS];
+  event core_step;
+  event reg_step;
+
+  int core_high_edges = 0;
+  int core_low_edges = 0;
+  int reg_high_edges = 0;
+  int reg_low_edges = 0;
+  bit core_active = 1'b0;
+  bit core_judge = 1'b0;
+  bit reg_judge = 1'b0;
+  bit core_reset_acted = 1'b0;
+  longint core_activated = -1;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b1) begin
+      core_low_edges <= 0;
+      if (core_high_edges < 1000) begin
+        core_high_edges <= core_high_edges + 1;
+      end
+    end else begin
+      core_high_edges <= 0;
+      if (core_low_edges < 1000) begin
+        core_low_edges <= core_low_edges + 1;
+      end
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n === 1'b1) begin
+      reg_low_edges <= 0;
+      if (reg_high_edges < 1000) begin
+        reg_high_edges <= reg_high_edges + 1;
+      end
+    end else begin
+      reg_high_edges <= 0;
+      if (reg_low_edges < 1000) begin
+        reg_low_edges <= reg_low_edges + 1;
+      end
+    end
+  end
+
+  // lane l = 8c + k; bus bit 4c + k for southbound, 4c + k - 4 for northbound
+  function automatic int bus_bit(int lane);
+    return 4 * (lane / LANES) + (lane % LANES) % 4;
+  endfunction
+
+  function automatic bit southbound(int lane);
+    return (lane % LANES) < 4;
+  endfunction
+
+  function automatic flit_t pin_flit(logic [255:0] side, logic [2047:0] data, int b);
+    flit_t flit;
+    flit.side = side[8*b +: 8];
+    flit.data = data[64*b +: 64];
+    return flit;
+  endfunction
+
+  // DMA readout monitor
+  bit dma_expected = 1'b0;
+  int dma_ready_percent = 100;
+  bit dma_hold = 1'b0;
+  logic [31:0] dma_words[$];
+  bit dma_last_seen = 1'b0;
+  int dma_last_index = -1;
+  bit dma_was_stalled = 1'b0;
+  logic [33:0] dma_stalled_beat = '0;
+  longint dma_gaps = 0;
+  bit dma_held = 1'b0;
+  bit readout_started = 1'b0;
+
+  // termination links
+  bit neighbours_follow = 1'b0;
+  bit region_never_drained = 1'b0;
+  longint east_rise = -1;
+  longint west_rise = -1;
+  logic [1:0] e_out_history[8];
+  logic [1:0] w_out_history[8];
+  logic [1:0] e_in_history[8];
+  logic [1:0] w_in_history[8];
+
+  function automatic void check_quiet_core();
+    logic [255:0] flags;
+    flags = '0;
+    flags[31:0] = n_sb_credit;
+    flags[63:32] = n_nb_valid;
+    flags[95:64] = s_sb_valid;
+    flags[127:96] = s_nb_credit;
+    flags[135:128] = n_snap_ready;
+    flags[143:136] = s_snap_ready;
+    flags[144] = e_dma_valid;
+    flags[146:145] = e_term_out;
+    flags[148:147] = w_term_out;
+    if (flags !== '0) begin
+      fail($sformatf("outputs not quiet in core reset: %h", flags[148:0]));
+    end
+  endfunction
+
+  function automatic bit seen_in(logic [1:0] history[8], int bit_index, int first, int last);
+    for (int i = first; i <= last; i++) begin
+      if (history[i][bit_index] === 1'b1) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit steady(logic [1:0] history[8], int bit_index);
+    for (int i = 1; i < 8; i++) begin
+      if (history[i][bit_index] !== history[0][bit_index]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // cumulative link = own drained AND the far side's cumulative link, within six cycles
+  function automatic void check_links();
+    bit expected;
+    for (int i = 7; i > 0; i--) begin
+      e_out_history[i] = e_out_history[i - 1];
+      w_out_history[i] = w_out_history[i - 1];
+      e_in_history[i] = e_in_history[i - 1];
+      w_in_history[i] = w_in_history[i - 1];
+    end
+    e_out_history[0] = e_term_out;
+    w_out_history[0] = w_term_out;
+    e_in_history[0] = e_term_in;
+    w_in_history[0] = w_term_in;
+    if (e_term_out[1] === 1'b1 && !(seen_in(e_out_history, 0, 0, 7) && seen_in(w_in_history, 1, 1, 7))) begin
+      fail("east cumulative link set without the region drained and the west link set");
+    end
+    if (w_term_out[1] === 1'b1 && !(seen_in(w_out_history, 0, 0, 7) && seen_in(e_in_history, 1, 1, 7))) begin
+      fail("west cumulative link set without the region drained and the east link set");
+    end
+    if (steady(e_out_history, 0) && steady(w_in_history, 1)) begin
+      expected = e_out_history[0][0] && w_in_history[0][1];
+      if (e_term_out[1] !== expected) begin
+        fail($sformatf("east cumulative link %b, expected %0b", e_term_out[1], expected));
+      end
+    end
+    if (steady(w_out_history, 0) && steady(e_in_history, 1)) begin
+      expected = w_out_history[0][0] && e_in_history[0][1];
+      if (w_term_out[1] !== expected) begin
+        fail($sformatf("west cumulative link %b, expected %0b", w_term_out[1], expected));
+      end
+    end
+    if (e_term_out[0] !== w_term_out[0] && steady(e_out_history, 0) && steady(w_out_history, 0)) begin
+      fail("east and west links disagree on the region's drained flag");
+    end
+  endfunction
+
+  // one core cycle of every model, on the falling edge
+  always @(negedge core_clk) begin
+    logic in_valid;
+    flit_t in_flit;
+    logic down_credit;
+    logic stream_valid;
+    logic [63:0] stream_data;
+    int b;
+
+    cycle++;
+    now = cycle;
+
+    if (core_rst_n !== 1'b1 || core_high_edges < CORE_RESET_EDGES) begin
+      if (core_active) begin
+        foreach (lanes[l]) begin
+          lanes[l].active = 0;
+        end
+        foreach (north_stream[c]) begin
+          north_stream[c].clear();
+          south_stream[c].clear();
+        end
+        dma_expected = 0;
+        dma_was_stalled = 0;
+      end
+      core_active = 0;
+      core_judge = 0;
+      if (core_low_edges >= CORE_QUIET_EDGES) begin
+        core_reset_acted = 1;
+      end
+      if (core_reset_acted && (core_low_edges >= CORE_QUIET_EDGES || core_rst_n === 1'b1)) begin
+        check_quiet_core();
+      end
+    end else if (!core_active) begin
+      foreach (lanes[l]) begin
+        lanes[l].reset_model();
+        lanes[l].active = 1;
+      end
+      core_active = 1;
+      core_judge = core_reset_acted;
+      core_activated = cycle;
+      east_rise = -1;
+      west_rise = -1;
+    end
+
+    // lanes
+    for (int l = 0; l < ALL_LANES; l++) begin
+      b = bus_bit(l);
+      if (southbound(l)) begin
+        lanes[l].step(cycle, s_sb_valid[b], pin_flit(s_sb_side, s_sb_data, b), n_sb_credit[b],
+                      in_valid, in_flit, down_credit);
+        n_sb_valid[b] = in_valid;
+        n_sb_side[8*b +: 8] = in_flit.side;
+        n_sb_data[64*b +: 64] = in_flit.data;
+        s_sb_credit[b] = down_credit;
+      end else begin
+        lanes[l].step(cycle, n_nb_valid[b], pin_flit(n_nb_side, n_nb_data, b), s_nb_credit[b],
+                      in_valid, in_flit, down_credit);
+        s_nb_valid[b] = in_valid;
+        s_nb_side[8*b +: 8] = in_flit.side;
+        s_nb_data[64*b +: 64] = in_flit.data;
+        n_nb_credit[b] = down_credit;
+      end
+    end
+
+    // snapshot ports
+    for (int c = 0; c < COLUMNS; c++) begin
+      north_stream[c].step(cycle, n_snap_ready[c], core_judge, stream_valid, stream_data);
+      n_snap_valid[c] = stream_valid;
+      n_snap_data[64*c +: 64] = stream_data;
+      south_stream[c].step(cycle, s_snap_ready[c], core_judge, stream_valid, stream_data);
+      s_snap_valid[c] = stream_valid;
+      s_snap_data[64*c +: 64] = stream_data;
+    end
+
+    // DMA ready for this cycle
+    e_dma_ready = !dma_hold && random.chance(dma_ready_percent);
+    if (dma_hold && dma_expected) begin
+      dma_held = 1;
+    end
+
+    if (core_judge) begin
+      if ($isunknown({e_dma_valid, e_term_out, w_term_out})) begin
+        fail("a control output of the top is unknown after reset");
+      end
+
+      // DMA port: words hold until taken, one readout at a time
+      if (e_dma_valid === 1'b1) begin
+        if (!dma_expected || dma_last_seen) begin
+          fail("DMA word outside a readout");
+        end
+        if ($isunknown({e_dma_data, e_dma_last})) begin
+          fail("DMA data unknown while valid");
+        end
+      end else if (dma_was_stalled) begin
+        fail("DMA valid dropped before the word was taken");
+      end
+      if (dma_was_stalled && e_dma_valid === 1'b1 && {e_dma_last, e_dma_data} !== dma_stalled_beat[32:0]) begin
+        fail("DMA word changed before it was taken");
+      end
+      if (dma_expected && !dma_last_seen && dma_words.size() > 0 && e_dma_valid !== 1'b1 && dma_ready_percent == 100) begin
+        dma_gaps++;
+      end
+      if (e_dma_valid === 1'b1 && e_dma_ready === 1'b1 && dma_expected && !dma_last_seen) begin
+        dma_words.push_back(e_dma_data);
+        if (e_dma_last === 1'b1) begin
+          dma_last_seen = 1;
+          dma_last_index = dma_words.size() - 1;
+        end
+      end
+      dma_was_stalled = e_dma_valid === 1'b1 && e_dma_ready !== 1'b1;
+      dma_stalled_beat = {1'b0, e_dma_last, e_dma_data};
+
+      // termination links
+      check_links();
+      if (e_term_out[0] === 1'b1 && east_rise < 0) begin
+        east_rise = cycle;
+      end
+      if (w_term_out[0] === 1'b1 && west_rise < 0) begin
+        west_rise = cycle;
+      end
+      if (region_never_drained && (e_term_out[0] === 1'b1 || w_term_out[0] === 1'b1)) begin
+        fail("region reported drained");
+      end
+      if (neighbours_follow && e_term_out[0] === 1'b1) begin
+        e_term_in = 2'b11;
+        w_term_in = 2'b11;
+      end
+    end
+
+    -> core_step;
+  end
+
+  // register host: holds each access until its acknowledge, one at a time
+  bit host_busy = 1'b0;
+  bit host_release = 1'b0;
+  int host_wait = 0;
+  int host_latency = 0;
+  longint host_done = 0;
+  logic [31:0] host_result = '0;
+  bit host_aborted = 1'b0;
+  bit host_pending = 1'b0;
+  bit pending_write = 1'b0;
+  logic [7:0] pending_address = '0;
+  logic [31:0] pending_data = '0;
+
+  function automatic void host_start(bit write, logic [7:0] address, logic [31:0] data);
+    w_reg_req = 1'b1;
+    w_reg_we = write;
+    w_reg_addr = address;
+    w_reg_wdata = data;
+    host_busy = 1;
+    host_wait = 0;
+  endfunction
+
+  always @(negedge reg_clk) begin
+    reg_cycle++;
+    if (reg_rst_n !== 1'b1) begin
+      if (host_busy || host_release || host_pending) begin
+        host_busy = 0;
+        host_release = 0;
+        host_pending = 0;
+        host_aborted = 1;
+        host_result = '0;
+        host_done++;
+      end
+      w_reg_req = 1'b0;
+      reg_judge = 0;
+      if (reg_low_edges >= REG_QUIET_EDGES && w_reg_ack !== 1'b0) begin
+        fail("register acknowledge in reset");
+      end
+    end else begin
+      if (reg_high_edges >= 1 && !reg_judge) begin
+        reg_judge = 1;
+      end
+      if (reg_judge && $isunknown(w_reg_ack)) begin
+        fail("register acknowledge unknown");
+      end
+      if (host_release) begin
+        if (w_reg_ack !== 1'b0) begin
+          fail("register acknowledge longer than one cycle");
+        end
+        host_release = 0;
+        w_reg_req = 1'b0;
+      end else if (host_busy) begin
+        if (w_reg_ack === 1'b1) begin
+          if ($isunknown(w_reg_rdata)) begin
+            fail($sformatf("register %02h read data unknown", w_reg_addr));
+          end
+          if (w_reg_we && w_reg_rdata !== 32'h0) begin
+            fail($sformatf("register write to %02h acknowledged with data %08h", w_reg_addr, w_reg_rdata));
+          end
+          host_result = w_reg_rdata;
+          host_aborted = 0;
+          host_busy = 0;
+          host_release = 1;
+          host_latency = host_wait + 1;
+          host_done++;
+        end else begin
+          host_wait++;
+          if (host_wait > 600) begin
+            fail($sformatf("no acknowledge for register %02h", w_reg_addr));
+            host_busy = 0;
+            w_reg_req = 1'b0;
+            host_aborted = 1;
+            host_done++;
+          end
+        end
+      end else if (reg_judge && w_reg_ack !== 1'b0) begin
+        fail("register acknowledge without an access");
+      end
+      if (!host_busy && !host_release && host_pending) begin
+        host_pending = 0;
+        host_start(pending_write, pending_address, pending_data);
+      end
+    end
+    -> reg_step;
+  end
+
+  // program helpers
+  task automatic core_cycles(int count);
+    repeat (count) @(core_step);
+  endtask
+
+  task automatic reg_cycles(int count);
+    repeat (count) @(reg_step);
+  endtask
+
+  // one register access; with at_once set the request goes out in this cycle (the host must be idle)
+  task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] result,
+                            output bit ok, input bit at_once = 0);
+    longint ticket;
+    ticket = host_done;
+    if (at_once && !host_busy && !host_release) begin
+      host_start(write, address, data);
+    end else begin
+      pending_write = write;
+      pending_address = address;
+      pending_data = data;
+      host_pending = 1;
+    end
+    wait (host_done > ticket);
+    result = host_result;
+    ok = !host_aborted;
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] result;
+    bit ok;
+    reg_access(1, address, data, result, ok);
+    if (!ok) begin
+      fail($sformatf("write to register %02h aborted", address));
+    end
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+    bit ok;
+    reg_access(0, address, 32'h0, data, ok);
+    if (!ok) begin
+      fail($sformatf("read of register %02h aborted", address));
+    end
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %02h reads %08h, expected %08h (mask %08h)", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(ADDR_STATUS, status);
+  endtask
+
+  task automatic wait_state(logic [3:0] state, int limit);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    read_status(status);
+    while (status[3:0] !== state && tries < limit) begin
+      reg_cycles(4);
+      read_status(status);
+      tries++;
+    end
+    if (status[3:0] !== state) begin
+      fail($sformatf("sequencer in state %0d, expected %0d", status[3:0], state));
+    end
+  endtask
+
+  // sequencer reference: next state of a command, or -1 when it must be rejected
+  logic [3:0] model_state = STATE_IDLE;
+  bit model_valid = 1'b0;
+
+  function automatic int command_outcome(logic [2:0] code, int words);
+    case (model_state)
+      STATE_IDLE: begin
+        if (code == CMD_EPOCH) return STATE_DRAIN;
+        if (code == CMD_BIST) return STATE_BIST;
+        if (code == CMD_READOUT && model_valid) return STATE_READOUT;
+      end
+      STATE_DRAIN: begin
+        if (code == CMD_RESUME) return STATE_RESUME;
+      end
+      STATE_FROZEN: begin
+        if (code == CMD_SNAPSHOT && words <= SNAPSHOT_WORD_LIMIT) return STATE_SNAPSHOT;
+        if (code == CMD_RESUME) return STATE_RESUME;
+      end
+      STATE_SAVED: begin
+        if (code == CMD_READOUT && model_valid) return STATE_READOUT;
+        if (code == CMD_BIST) return STATE_BIST;
+        if (code == CMD_RESUME) return STATE_RESUME;
+      end
+      default: begin
+      end
+    endcase
+    return -1;
+  endfunction
+
+  // snapshot bookkeeping
+  int beats_north = 0;
+  int beats_south = 0;
+  qdc_snapshot expected[COLUMNS];
+
+  function automatic int snapshot_words(int north, int south);
+    return 24 * DEPTH + 2 * (north + south) + 3;
+  endfunction
+
+  // beats of the largest snapshot under the limit
+  function automatic int largest_beats();
+    return (SNAPSHOT_WORD_LIMIT - 24 * DEPTH - 3) / 2;
+  endfunction
+
+  task automatic set_beats(int north, int south);
+    beats_north = north;
+    beats_south = south;
+    reg_write(ADDR_SNAP_BEATS, {6'b0, 10'(south), 6'b0, 10'(north)});
+  endtask
+
+  function automatic void capture_frozen();
+    for (int c = 0; c < COLUMNS; c++) begin
+      expected[c] = new(DEPTH);
+      expected[c].beats_north = beats_north;
+      expected[c].beats_south = beats_south;
+      for (int k = 0; k < LANES; k++) begin
+        if (lanes[8 * c + k].outstanding.size() > DEPTH) begin
+          fail($sformatf("%s has more flits in the tile than its buffer", lanes[8 * c + k].name));
+        end
+        expected[c].frozen[k].delete();
+        foreach (lanes[8 * c + k].outstanding[j]) begin
+          expected[c].frozen[k].push_back(lanes[8 * c + k].outstanding[j].flit);
+        end
+      end
+      north_stream[c].start(beats_north);
+      south_stream[c].start(beats_south);
+    end
+  endfunction
+
+  // COMMAND write with the reference's verdict checked in STATUS
+  task automatic command(logic [2:0] code, bit check = 1);
+    int outcome;
+    logic [31:0] status;
+    outcome = command_outcome(code, snapshot_words(beats_north, beats_south));
+    if (outcome == STATE_DRAIN) begin
+      foreach (lanes[l]) begin
+        lanes[l].barrier(-1);
+      end
+    end else if (outcome == STATE_RESUME) begin
+      foreach (lanes[l]) begin
+        lanes[l].resume(-1);
+      end
+    end else if (outcome == STATE_SNAPSHOT) begin
+      capture_frozen();
+      model_valid = 0;
+    end else if (outcome == STATE_BIST) begin
+      model_valid = 0;
+    end
+    reg_write(ADDR_COMMAND, {29'b0, code});
+    if (!check) begin
+      return;
+    end
+    read_status(status);
+    if (outcome < 0) begin
+      if (status[STATUS_ILLEGAL] !== 1'b1 || status[18:16] !== code || status[3:0] !== model_state) begin
+        fail($sformatf("command %0d in state %0d not rejected: status %08h", code, model_state, status));
+      end
+      reg_write(ADDR_STATUS, 32'h0000_0100);
+      read_status(status);
+      if (status[STATUS_ILLEGAL] !== 1'b0) begin
+        fail("illegal-command bit not cleared by writing one");
+      end
+    end else begin
+      if (status[STATUS_ILLEGAL] !== 1'b0) begin
+        fail($sformatf("command %0d in state %0d rejected: status %08h", code, model_state, status));
+      end
+      model_state = 4'(outcome);
+    end
+  endtask
+
+  // the reference follows the sequencer's own transitions
+  task automatic settle(logic [3:0] state, int limit = 20000);
+    wait_state(state, limit);
+    model_state = state;
+  endtask
+
+  task automatic quiesce(int limit);
+    bit done;
+    foreach (lanes[l]) begin
+      lanes[l].send_random = 0;
+      lanes[l].send_replies = 1;
+      lanes[l].hold = 0;
+      lanes[l].stall_percent = 0;
+      lanes[l].keep_credits = 0;
+      lanes[l].send_budget = -1;
+      lanes[l].break_obligation = 0;
+    end
+    done = 0;
+    repeat (limit) begin
+      @(core_step);
+      done = 1;
+      foreach (lanes[l]) begin
+        done = done && lanes[l].settled();
+      end
+      if (done) begin
+        break;
+      end
+    end
+    if (!done) begin
+      foreach (lanes[l]) begin
+        lanes[l].check_settled();
+      end
+    end
+    foreach (lanes[l]) begin
+      lanes[l].send_replies = 0;
+    end
+  endtask
+
+  task automatic traffic(int send_percent, int stall_percent);
+    foreach (lanes[l]) begin
+      lanes[l].send_random = 1;
+      lanes[l].send_percent = send_percent;
+      lanes[l].stall_percent = stall_percent;
+      lanes[l].send_budget = -1;
+      lanes[l].keep_credits = 0;
+    end
+  endtask
+
+  task automatic pause_senders();
+    foreach (lanes[l]) begin
+      lanes[l].send_budget = 0;
+    end
+  endtask
+
+  task automatic unpause_senders();
+    foreach (lanes[l]) begin
+      lanes[l].send_budget = -1;
+    end
+  endtask
+
+  // after a resume has certainly reached every tile, idle lanes count as resumed
+  task automatic resume_settled();
+    core_cycles(20);
+    foreach (lanes[l]) begin
+      if (lanes[l].credit_state == CREDIT_RESUMING && lanes[l].owed() == 0) begin
+        lanes[l].credit_state = CREDIT_NORMAL;
+        lanes[l].epoch = 0;
+      end
+    end
+  endtask
+
+  task automatic reset_both();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    fork
+      begin
+        core_cycles(CORE_RESET_CYCLES);
+        core_rst_n = 1'b1;
+      end
+      begin
+        reg_cycles(REG_RESET_CYCLES);
+        reg_rst_n = 1'b1;
+      end
+    join
+    model_state = STATE_IDLE;
+    model_valid = 0;
+    reg_cycles(2);
+    core_cycles(CORE_RESET_EDGES + 2);
+  endtask
+
+  task automatic check_id();
+    logic [31:0] id;
+    reg_read(ADDR_ID, id);
+    if (id[31:16] !== 16'h0DC5 || id[7:0] !== 8'h01 || id[15:8] !== 8'(DEPTH)) begin
+      fail($sformatf("ID reads %08h", id));
+    end
+  endtask
+
+  // readout of one column through the DMA port, compared with the expected snapshot
+  task automatic readout(int column, int ready_percent);
+    logic [31:0] words[$];
+    logic [31:0] status;
+    logic [3:0] return_state;
+    int count;
+    int limit;
+    expected[column].north = north_stream[column].taken;
+    expected[column].south = south_stream[column].taken;
+    expected[column].image(words);
+    count = words.size();
+    reg_write(ADDR_READOUT_COLUMN, 32'(column));
+    dma_words.delete();
+    dma_last_seen = 0;
+    dma_last_index = -1;
+    dma_gaps = 0;
+    dma_held = 0;
+    dma_ready_percent = ready_percent;
+    dma_expected = 1;
+    return_state = model_state;
+    command(CMD_READOUT, 0);
+    model_state = STATE_READOUT;
+    readout_started = 1;
+    limit = count * 4 + 400;
+    while (!dma_last_seen && (limit > 0 || dma_hold)) begin
+      @(core_step);
+      limit--;
+    end
+    core_cycles(10);
+    dma_expected = 0;
+    dma_ready_percent = 100;
+    if (!dma_last_seen) begin
+      fail($sformatf("readout of column %0d: %0d of %0d words, no last word", column, dma_words.size(), count));
+    end else if (dma_words.size() != count || dma_last_index != count - 1) begin
+      fail($sformatf("readout of column %0d: %0d words with the last at %0d, expected %0d", column,
+                     dma_words.size(), dma_last_index, count));
+    end
+    for (int i = 0; i < count && i < dma_words.size(); i++) begin
+      if (dma_words[i] !== words[i]) begin
+        fail($sformatf("readout of column %0d word %0d: %08h, expected %08h", column, i, dma_words[i], words[i]));
+        break;
+      end
+    end
+    if (ready_percent == 100 && !dma_held && dma_gaps != 0) begin
+      fail($sformatf("readout of column %0d had %0d gaps with ready held high", column, dma_gaps));
+    end
+    $display("readout of column %0d: %0d words, signature %08h", column, dma_words.size(), words[count - 1]);
+    readout_started = 0;
+    model_state = return_state;
+    read_status(status);
+    if (status[3:0] !== model_state) begin
+      wait_state(model_state, 200);
+    end
+  endtask
+
+  // SNAP_INFO, MISR and the ECC counters after a snapshot
+  task automatic check_snapshot_registers();
+    logic [31:0] words[$];
+    logic [31:0] info;
+    logic [31:0] signature;
+    for (int c = 0; c < COLUMNS; c++) begin
+      expected[c].north = north_stream[c].taken;
+      expected[c].south = south_stream[c].taken;
+      expected[c].image(words);
+      reg_read(ADDR_SNAP_INFO + 8'(c), info);
+      if (info[10:0] !== 11'(words.size()) || info[16] !== 1'b1 || info[17] !== expected[c].late) begin
+        fail($sformatf("SNAP_INFO of column %0d reads %08h, expected %0d words, done, late %0b", c, info,
+                       words.size(), expected[c].late));
+      end
+      reg_read(ADDR_MISR + 8'(c), signature);
+      if (signature !== words[words.size() - 1]) begin
+        fail($sformatf("MISR of column %0d reads %08h, expected %08h", c, signature, words[words.size() - 1]));
+      end
+    end
+  endtask
+
+  // The lowest column's SRAM write rate, from the snapshot port handshakes. Each beat is written as two
+  // words in handshake order, so with both ports always valid the handshakes come every second cycle
+  // while the stream section is written. The writer may take one beat per port ahead of time, so the
+  // span starts at the third handshake of the column.
+  function automatic int stream_rate();
+    longint moments[$];
+    int lowest;
+    int rate;
+    int count;
+    lowest = 1000000;
+    for (int c = 0; c < COLUMNS; c++) begin
+      moments = north_stream[c].taken_cycle;
+      foreach (south_stream[c].taken_cycle[i]) begin
+        moments.push_back(south_stream[c].taken_cycle[i]);
+      end
+      moments.sort();
+      count = moments.size();
+      if (count < 4) begin
+        continue;
+      end
+      rate = int'((2 * (count - 2) * 1000) / (moments[count - 1] - moments[2] + 2));
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+    end
+    return lowest;
+  endfunction
+
+  function automatic int lowest_delivered(ref longint start[ALL_LANES], input bit [7:0] mask);
+    longint lowest;
+    lowest = NEVER;
+    for (int l = 0; l < ALL_LANES; l++) begin
+      if (mask[l % LANES] && lanes[l].delivered - start[l] < lowest) begin
+        lowest = lanes[l].delivered - start[l];
+      end
+    end
+    return int'(lowest);
+  endfunction
+
+  task automatic load_window(bit [7:0] mask, int length, output int rate);
+    longint start[ALL_LANES];
+    foreach (lanes[l]) begin
+      lanes[l].send_random = mask[l % LANES];
+      lanes[l].send_percent = 100;
+      lanes[l].stall_percent = 0;
+    end
+    core_cycles(200);
+    foreach (lanes[l]) begin
+      start[l] = lanes[l].delivered;
+    end
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    core_cycles(length);
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    rate = mask == 0 ? 0 : lowest_delivered(start, mask) * 1000 / length;
+    foreach (lanes[l]) begin
+      if (!mask[l % LANES] && lanes[l].delivered != start[l]) begin
+        fail($sformatf("%s delivered flits without load", lanes[l].name));
+      end
+    end
+  endtask
+
+  task automatic expect_clean_status(logic [3:0] state);
+    logic [31:0] status;
+    read_status(status);
+    if (status[3:0] !== state || status[15:8] !== 8'h0 || status[31:19] !== 13'h0 || status[15:13] !== 3'h0) begin
+      fail($sformatf("status %08h, expected state %0d and no error", status, state));
+    end
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int rate;
+    logic [31:0] id;
+    reg_read(ADDR_ID, id);
+    check_id();
+    load_window(8'hFF, 2000, rate);
+    $display("FIGURE channel_flits_per_kcycle %0d", rate);
+    $display("FIGURE buffer_depth %0d", id[15:8]);
+    if (rate * 8 < 995 * (DEPTH < 8 ? DEPTH : 8)) begin
+      fail($sformatf("lowest lane carried %0d flits per 1000 cycles", rate));
+    end
+    quiesce(400);
+    expect_clean_status(STATE_IDLE);
+  endtask
+
+  task automatic run_partial();
+    int rate;
+    check_id();
+    load_window(8'b0011_0011, 2000, rate);
+    $display("partial load: lowest busy lane %0d flits per 1000 cycles", rate);
+    if (rate * 8 < 995 * (DEPTH < 8 ? DEPTH : 8)) begin
+      fail($sformatf("lowest busy lane carried %0d flits per 1000 cycles", rate));
+    end
+    quiesce(400);
+    expect_clean_status(STATE_IDLE);
+  endtask
+
+  task automatic run_idle();
+    int rate;
+    check_id();
+    load_window(0, 2000, rate);
+    expect_clean_status(STATE_IDLE);
+  endtask
+
+  // epoch, drain, an 8-column snapshot of 1799 words, readout of every column, resume
+  task automatic run_snapshot();
+    logic [31:0] status;
+    longint started;
+    longint seen_done;
+    int rate;
+    int late_lane;
+    check_id();
+    set_beats(largest_beats() / 2, largest_beats() - largest_beats() / 2);
+    traffic(80, 20);
+    late_lane = 8 * 3 + 2;
+    lanes[late_lane].keep_credits = 1;
+    core_cycles(300);
+    command(CMD_EPOCH);
+    settle(STATE_FROZEN);
+    read_status(status);
+    if (status[STATUS_DRAINED] !== 1'b1 || status[STATUS_TERMINATED] !== 1'b1) begin
+      fail($sformatf("frozen without drained and terminated: status %08h", status));
+    end
+    pause_senders();
+    core_cycles(10);
+    foreach (north_stream[c]) begin
+      north_stream[c].valid_percent = 100;
+      south_stream[c].valid_percent = 100;
+    end
+    started = cycle;
+    command(CMD_SNAPSHOT);
+
+    // the late lane spends its held credit while the snapshot runs
+    core_cycles(300);
+    lanes[late_lane].keep_credits = 0;
+    lanes[late_lane].send_budget = 1;
+    settle(STATE_SAVED);
+    seen_done = cycle;
+    model_valid = 1;
+    expected[3].late = 1;
+
+    // snapshot rate
+    rate = stream_rate();
+    $display("FIGURE snapshot_words_per_kcycle %0d", rate);
+    $display("snapshot of %0d words per column seen done %0d cycles after the command was written (%0d words per 1000 cycles, register port latency included)",
+             snapshot_words(beats_north, beats_south), seen_done - started,
+             snapshot_words(beats_north, beats_south) * 1000 / (seen_done - started));
+    if (rate < 990) begin
+      fail($sformatf("snapshot wrote %0d words per 1000 cycles", rate));
+    end
+
+    read_status(status);
+    if (status[STATUS_SNAPSHOT_VALID] !== 1'b1 || status[STATUS_LATE] !== 1'b1) begin
+      fail($sformatf("saved without snapshot valid and late: status %08h", status));
+    end
+    check_snapshot_registers();
+    for (int c = 0; c < COLUMNS; c++) begin
+      readout(c, c % 2 == 0 ? 100 : 60);
+    end
+    expect_register(ADDR_ECC_COUNT, 32'h0);
+    read_status(status);
+    if (status[STATUS_UNCORRECTABLE] !== 1'b0 || status[STATUS_CORRECTED] !== 1'b0) begin
+      fail($sformatf("ECC errors reported: status %08h", status));
+    end
+
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+    read_status(status);
+    if (status[STATUS_LATE] !== 1'b0 || status[STATUS_DRAINED] !== 1'b0) begin
+      fail($sformatf("late or drained still set after resume: status %08h", status));
+    end
+    traffic(80, 20);
+    core_cycles(200);
+    quiesce(1000);
+    expect_register(ADDR_STATUS, 32'h10, 32'hFFFF_FF1F);
+  endtask
+
+  // BIST from idle and from saved, and every command while it runs
+  task automatic run_bist();
+    logic [31:0] status;
+    logic [31:0] result;
+    check_id();
+    expect_register(ADDR_BIST_RESULT, 32'h0);
+    command(CMD_BIST);
+    for (int code = 0; code < 8; code++) begin
+      command(3'(code));
+    end
+    expect_register(ADDR_BIST_RESULT, 32'h0, 32'h100);
+    settle(STATE_IDLE, 30000);
+    expect_register(ADDR_BIST_RESULT, 32'h100);
+    for (int c = 0; c < COLUMNS; c++) begin
+      expect_register(ADDR_BIST_FAIL + 8'(c), 32'h0);
+    end
+    read_status(status);
+    if (status[STATUS_BIST_FAIL] !== 1'b0) begin
+      fail($sformatf("BIST fail reported: status %08h", status));
+    end
+
+    // BIST from saved clears the snapshot, so a readout after it is rejected
+    set_beats(3, 2);
+    foreach (north_stream[c]) begin
+      north_stream[c].valid_percent = 100;
+      south_stream[c].valid_percent = 100;
+    end
+    traffic(60, 20);
+    core_cycles(200);
+    command(CMD_EPOCH);
+    settle(STATE_FROZEN);
+    pause_senders();
+    core_cycles(10);
+    command(CMD_SNAPSHOT);
+    settle(STATE_SAVED);
+    model_valid = 1;
+    readout(1, 100);
+    command(CMD_BIST);
+    settle(STATE_SAVED, 30000);
+    read_status(status);
+    if (status[STATUS_SNAPSHOT_VALID] !== 1'b0 || status[STATUS_BIST_FAIL] !== 1'b0) begin
+      fail($sformatf("after BIST from saved: status %08h", status));
+    end
+    reg_read(ADDR_BIST_RESULT, result);
+    if (result !== 32'h100) begin
+      fail($sformatf("BIST_RESULT reads %08h", result));
+    end
+    command(CMD_READOUT);
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+    command(CMD_READOUT);
+    unpause_senders();
+    core_cycles(200);
+    quiesce(1000);
+  endtask
+
+  // register map: read-only and unused addresses, field widths, and the reg-domain acknowledge
+  task automatic check_register_map();
+    logic [7:0] unused[5];
+    logic [31:0] data;
+    unused = '{8'h07, 8'h21, 8'h3F, 8'h80, 8'hFF};
+    foreach (unused[i]) begin
+      reg_write(unused[i], 32'hFFFF_FFFF);
+      expect_register(unused[i], 32'h0);
+    end
+    reg_write(ADDR_ID, 32'h0);
+    check_id();
+    reg_write(ADDR_SNAP_BEATS, 32'hFFFF_FFFF);
+    expect_register(ADDR_SNAP_BEATS, 32'h03FF_03FF);
+    reg_write(ADDR_DRAIN_TIMEOUT, 32'hFFFF_FFFF);
+    expect_register(ADDR_DRAIN_TIMEOUT, 32'h00FF_FFFF);
+    reg_write(ADDR_READOUT_COLUMN, 32'hFFFF_FFFF);
+    expect_register(ADDR_READOUT_COLUMN, 32'h7);
+    foreach (unused[i]) begin
+      reg_read(ADDR_SNAP_BEATS + 8'(i % 3), data);
+      if (host_latency > 2) begin
+        fail($sformatf("register %02h acknowledged after %0d cycles", ADDR_SNAP_BEATS + 8'(i % 3), host_latency));
+      end
+    end
+    reg_write(ADDR_DRAIN_TIMEOUT, 32'h0001_0000);
+    reg_write(ADDR_READOUT_COLUMN, 32'h0);
+    set_beats(0, 0);
+  endtask
+
+  // every command in every state a register access can reach, and the snapshot size limit; the
+  // resume state lasts 8 cycles and ends before any access can follow the one that started it
+  task automatic run_commands();
+    logic [31:0] status;
+    int over;
+    check_id();
+    check_register_map();
+    traffic(50, 10);
+    core_cycles(100);
+
+    // idle, no snapshot
+    for (int code = 0; code < 8; code++) begin
+      if (code != CMD_EPOCH && code != CMD_BIST) begin
+        command(3'(code));
+      end
+    end
+
+    // drain held open by a receiver that keeps its credits
+    lanes[9].hold = 1;
+    command(CMD_EPOCH);
+    core_cycles(50);
+    settle(STATE_DRAIN);
+    for (int code = 0; code < 8; code++) begin
+      if (code != CMD_RESUME) begin
+        command(3'(code));
+      end
+    end
+    lanes[9].hold = 0;
+    settle(STATE_FROZEN);
+
+    // frozen: the limit one word over, then one word under
+    for (int code = 0; code < 8; code++) begin
+      if (code != CMD_RESUME && code != CMD_SNAPSHOT) begin
+        command(3'(code));
+      end
+    end
+    over = (SNAPSHOT_WORD_LIMIT + 1 - 24 * DEPTH - 3) / 2;
+    set_beats(over / 2, over - over / 2);
+    command(CMD_SNAPSHOT);
+    set_beats((over - 1) / 2, over - 1 - (over - 1) / 2);
+    pause_senders();
+    core_cycles(10);
+
+    // snapshot held open by ports that are not valid
+    foreach (north_stream[c]) begin
+      north_stream[c].valid_percent = 0;
+      south_stream[c].valid_percent = 0;
+    end
+    command(CMD_SNAPSHOT);
+    core_cycles(20);
+    wait_state(STATE_SNAPSHOT, 10);
+    for (int code = 0; code < 8; code++) begin
+      command(3'(code));
+    end
+    foreach (north_stream[c]) begin
+      north_stream[c].valid_percent = 100;
+      south_stream[c].valid_percent = 100;
+    end
+    settle(STATE_SAVED);
+    model_valid = 1;
+
+    // saved
+    for (int code = 0; code < 8; code++) begin
+      if (code != CMD_READOUT && code != CMD_BIST && code != CMD_RESUME) begin
+        command(3'(code));
+      end
+    end
+
+    // readout held open by the DMA port
+    dma_hold = 1;
+    fork
+      readout(2, 100);
+      begin
+        wait (readout_started);
+        core_cycles(30);
+        wait_state(STATE_READOUT, 10);
+        for (int code = 0; code < 8; code++) begin
+          command(3'(code));
+        end
+        dma_hold = 0;
+      end
+    join
+    wait_state(STATE_SAVED, 100);
+
+    // resume, then a readout from idle of the snapshot still held
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+    readout(5, 100);
+    wait_state(STATE_IDLE, 100);
+
+    // a rejected snapshot leaves the valid one alone
+    unpause_senders();
+    core_cycles(100);
+    command(CMD_EPOCH);
+    settle(STATE_FROZEN);
+    set_beats(over / 2, over - over / 2);
+    command(CMD_SNAPSHOT);
+    read_status(status);
+    if (status[STATUS_SNAPSHOT_VALID] !== 1'b1) begin
+      fail($sformatf("rejected snapshot cleared snapshot valid: status %08h", status));
+    end
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+
+    // an epoch right after a resume must not see the old epoch's drained flag; the resume state
+    // lasts 8 cycles, less than one register access
+    command(CMD_EPOCH);
+    settle(STATE_FROZEN);
+    lanes[33].hold = 1;
+    core_cycles(50);
+    command(CMD_RESUME);
+    model_state = STATE_IDLE;
+    command(CMD_EPOCH);
+    core_cycles(100);
+    read_status(status);
+    if (status[3:0] !== STATE_DRAIN) begin
+      fail($sformatf("epoch right after a resume: status %08h with one receiver holding its credits", status));
+    end
+    lanes[33].hold = 0;
+    settle(STATE_FROZEN);
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+
+    // resume from drain abandons the epoch
+    lanes[20].hold = 1;
+    core_cycles(100);
+    command(CMD_EPOCH);
+    core_cycles(50);
+    settle(STATE_DRAIN);
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    lanes[20].hold = 0;
+    resume_settled();
+    core_cycles(200);
+    quiesce(1000);
+    expect_register(ADDR_STATUS, 32'h10, 32'hFFF8_FFFF);
+  endtask
+
+  // barrier arrival at every channel and the drained flag at both edges, with neighbours
+  // that drain before, with and after the region
+  task automatic latency_epoch(int variant);
+    logic [31:0] status;
+    longint split_low;
+    longint split_high;
+    longint token_time;
+    longint last_credit;
+    longint request;
+    bit all_tokens;
+    int held_lane;
+    held_lane = 8 * 7 + 5;
+
+    e_term_in = variant == 0 ? 2'b11 : 2'b00;
+    w_term_in = variant == 0 ? 2'b11 : 2'b00;
+    neighbours_follow = variant == 1;
+    foreach (lanes[l]) begin
+      lanes[l].send_random = (l % 2) == 0;
+      lanes[l].send_percent = 100;
+      lanes[l].stall_percent = 0;
+      lanes[l].send_budget = -1;
+    end
+    lanes[held_lane].hold = 1;
+    core_cycles(100);
+    east_rise = -1;
+    west_rise = -1;
+    request = cycle;
+    command(CMD_EPOCH);
+
+    // wait for every token and every other credit
+    all_tokens = 0;
+    for (int wait_cycles = 0; wait_cycles < 2000 && !all_tokens; wait_cycles++) begin
+      @(core_step);
+      all_tokens = 1;
+      foreach (lanes[l]) begin
+        all_tokens = all_tokens && lanes[l].token_seen && (l == held_lane || lanes[l].held.size() == 0);
+      end
+    end
+    if (!all_tokens) begin
+      fail("not every channel sent its token");
+    end
+    core_cycles(30);
+    if (east_rise >= 0 || west_rise >= 0) begin
+      fail("region drained while one receiver held a credit");
+    end
+    lanes[held_lane].hold = 0;
+    core_cycles(30);
+    last_credit = -1;
+    foreach (lanes[l]) begin
+      if (lanes[l].last_credit > last_credit) begin
+        last_credit = lanes[l].last_credit;
+      end
+    end
+    if (east_rise < 0 || west_rise < 0) begin
+      fail("drained flag did not reach both edges");
+    end else begin
+      $display("drained flag: east %0d, west %0d cycles after the last credit", east_rise - last_credit,
+               west_rise - last_credit);
+      if (east_rise - last_credit > 6 || west_rise - last_credit > 6 || east_rise <= last_credit
+          || west_rise <= last_credit) begin
+        fail($sformatf("drained flag %0d and %0d cycles after the last credit, bound 6", east_rise - last_credit,
+                       west_rise - last_credit));
+      end
+    end
+
+    // one barrier cycle for all 64 channels: the busy lanes' split and the idle lanes' token
+    split_low = -NEVER;
+    split_high = NEVER;
+    token_time = -1;
+    foreach (lanes[l]) begin
+      if (l % 2 == 0) begin
+        if (lanes[l].split_last + 1 > split_low) split_low = lanes[l].split_last + 1;
+        if (lanes[l].split_next < split_high) split_high = lanes[l].split_next;
+      end else if (token_time < 0) begin
+        token_time = lanes[l].token_cycle;
+      end else if (lanes[l].token_cycle != token_time) begin
+        fail($sformatf("%s token in cycle %0d, another idle lane's in cycle %0d", lanes[l].name,
+                       lanes[l].token_cycle, token_time));
+      end
+    end
+    if (split_low != split_high) begin
+      fail($sformatf("busy lanes split by the barrier between cycles %0d and %0d", split_low, split_high));
+    end else begin
+      $display("barrier: flits from cycle %0d behind it, idle lanes' token in cycle %0d, command written in cycle %0d",
+               split_low, token_time, request);
+      // the split fixes the marker cycle, and an idle channel's token follows it by one or two cycles
+      if (token_time < split_low + 2 || token_time > split_low + 2 + TOKEN_SLACK) begin
+        fail($sformatf("idle lanes' token %0d cycles after the split, expected 2 to %0d", token_time - split_low,
+                       2 + TOKEN_SLACK));
+      end
+      foreach (lanes[l]) begin
+        if (lanes[l].epoch_last_pulse > split_low + 1) begin
+          fail($sformatf("%s returned a credit in cycle %0d, after the barrier", lanes[l].name,
+                         lanes[l].epoch_last_pulse));
+        end
+      end
+    end
+
+    settle(STATE_FROZEN);
+    if (variant == 2) begin
+      read_status(status);
+      if (status[STATUS_DRAINED] !== 1'b1 || status[STATUS_TERMINATED] !== 1'b0) begin
+        fail($sformatf("neighbours not drained: status %08h", status));
+      end
+      core_cycles(50);
+      e_term_in = 2'b11;
+      core_cycles(20);
+      read_status(status);
+      if (status[STATUS_TERMINATED] !== 1'b0 || w_term_out[1] !== 1'b1 || e_term_out[1] !== 1'b0) begin
+        fail($sformatf("east neighbour alone drained: status %08h, links %b %b", status, e_term_out, w_term_out));
+      end
+      w_term_in = 2'b11;
+      core_cycles(20);
+    end
+    read_status(status);
+    if (status[STATUS_DRAINED] !== 1'b1 || status[STATUS_TERMINATED] !== 1'b1 || e_term_out !== 2'b11
+        || w_term_out !== 2'b11) begin
+      fail($sformatf("region and neighbours drained: status %08h, links %b %b", status, e_term_out, w_term_out));
+    end
+    neighbours_follow = 0;
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+    if (e_term_out[0] !== 1'b0 || w_term_out[0] !== 1'b0) begin
+      fail("drained flag still set after resume");
+    end
+  endtask
+
+  task automatic run_latency();
+    check_id();
+    for (int variant = 0; variant < 3; variant++) begin
+      latency_epoch(variant);
+    end
+    e_term_in = 2'b11;
+    w_term_in = 2'b11;
+    quiesce(1000);
+  endtask
+
+  // a turnaround receiver after column 0's lane 0 that breaks the obligation ends in the timeout
+  task automatic run_timeout();
+    logic [31:0] status;
+    longint requested;
+    longint acked;
+    check_id();
+    reg_write(ADDR_DRAIN_TIMEOUT, 32'd600);
+    expect_register(ADDR_DRAIN_TIMEOUT, 32'd600);
+    traffic(80, 20);
+    lanes[0].turnaround = 1;
+    lanes[0].reply_lane = lanes[4];
+    lanes[0].break_obligation = 1;
+    lanes[4].send_random = 0;
+    lanes[4].send_replies = 1;
+    lanes[4].hold = 1;
+    lanes[40].turnaround = 1;
+    lanes[40].reply_lane = lanes[44];
+    lanes[44].send_random = 0;
+    lanes[44].send_replies = 1;
+    lanes[44].stall_percent = 60;
+    core_cycles(150);
+    requested = cycle;
+    region_never_drained = 1;
+    command(CMD_EPOCH, 0);
+    acked = cycle;
+    core_cycles(20);
+    lanes[4].hold = 0;
+    model_state = STATE_DRAIN;
+    read_status(status);
+    if (cycle < requested + 600 && status[STATUS_TIMEOUT] !== 1'b0) begin
+      fail($sformatf("drain timeout within %0d cycles of the command", cycle - requested));
+    end
+    if (status[3:0] !== STATE_DRAIN) begin
+      fail($sformatf("status %08h, expected the drain", status));
+    end
+    while (cycle < acked + 700) begin
+      core_cycles(20);
+    end
+    read_status(status);
+    if (status[STATUS_TIMEOUT] !== 1'b1 || status[3:0] !== STATE_DRAIN || status[STATUS_DRAINED] !== 1'b0) begin
+      fail($sformatf("no drain timeout: status %08h", status));
+    end
+    core_cycles(300);
+    read_status(status);
+    if (status[3:0] !== STATE_DRAIN || status[STATUS_DRAINED] !== 1'b0) begin
+      fail($sformatf("drain ended with the turnaround receiver holding lane 0: status %08h", status));
+    end
+    reg_write(ADDR_STATUS, 32'h0000_0200);
+    read_status(status);
+    if (status[STATUS_TIMEOUT] !== 1'b0) begin
+      fail("drain timeout not cleared by writing one");
+    end
+    region_never_drained = 0;
+    command(CMD_RESUME);
+    lanes[0].break_obligation = 0;
+    settle(STATE_IDLE);
+    resume_settled();
+    core_cycles(300);
+
+    // the same turnaround keeping the obligation drains
+    command(CMD_EPOCH);
+    settle(STATE_FROZEN, 2000);
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+    core_cycles(100);
+    quiesce(3000);
+  endtask
+
+  // core reset alone in mid-traffic, with register traffic on through it
+  task automatic core_reset_alone();
+    logic [31:0] data;
+    bit ok;
+    traffic(100, 10);
+    core_cycles(200);
+    @(core_step);
+    core_rst_n = 1'b0;
+    reg_cycles(4);
+    reg_read(ADDR_STATUS, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("STATUS in core reset reads %08h", data));
+    end
+    reg_write(ADDR_COMMAND, {29'b0, CMD_EPOCH});
+    expect_register(ADDR_SNAP_BEATS, {6'b0, 10'(beats_south), 6'b0, 10'(beats_north)});
+    expect_register(ADDR_MISR, 32'h0);
+    while (core_low_edges < CORE_RESET_CYCLES) begin
+      @(core_step);
+    end
+
+    // release at a register clock edge with an access going out at once
+    @(reg_step);
+    core_rst_n = 1'b1;
+    reg_access(0, ADDR_STATUS, 32'h0, data, ok, 1);
+    if (!ok || data !== 32'h0) begin
+      fail($sformatf("STATUS read right after core reset: %08h", data));
+    end
+    model_state = STATE_IDLE;
+    model_valid = 0;
+    core_cycles(300);
+    expect_clean_status(STATE_IDLE);
+  endtask
+
+  // reg reset alone in mid-traffic; the core runs on
+  task automatic reg_reset_alone();
+    logic [31:0] data;
+    bit ok;
+    traffic(100, 10);
+    reg_write(ADDR_DRAIN_TIMEOUT, 32'h1234);
+    reg_write(ADDR_READOUT_COLUMN, 32'h6);
+    core_cycles(100);
+    @(reg_step);
+    reg_rst_n = 1'b0;
+    reg_cycles(REG_RESET_CYCLES);
+    reg_rst_n = 1'b1;
+    reg_access(0, ADDR_SNAP_BEATS, 32'h0, data, ok, 1);
+    if (!ok || data !== 32'h0) begin
+      fail($sformatf("SNAP_BEATS right after reg reset: %08h", data));
+    end
+    beats_north = 0;
+    beats_south = 0;
+    expect_register(ADDR_DRAIN_TIMEOUT, 32'h0001_0000);
+    expect_register(ADDR_READOUT_COLUMN, 32'h0);
+    expect_clean_status(STATE_IDLE);
+    core_cycles(100);
+  endtask
+
+  int transfers = 0;
+  int transfers_ran = 0;
+
+  // a reset of one domain in each cycle of a COMMAND write: the command runs once or not at all
+  task automatic reset_in_transfer(bit core_domain, int offset);
+    logic [31:0] status;
+    bit ok;
+    longint ticket;
+    foreach (lanes[l]) begin
+      lanes[l].barrier(-1);
+    end
+    ticket = host_done;
+    pending_write = 1;
+    pending_address = ADDR_COMMAND;
+    pending_data = {29'b0, CMD_EPOCH};
+    host_pending = 1;
+    if (core_domain) begin
+      while (!host_busy) begin
+        @(core_step);
+      end
+      core_cycles(offset);
+      core_rst_n = 1'b0;
+      core_cycles(CORE_RESET_CYCLES);
+      core_rst_n = 1'b1;
+
+      // a command still in the crossing may run once the core is back
+      while (!core_active) begin
+        @(core_step);
+      end
+      foreach (lanes[l]) begin
+        lanes[l].barrier(-1);
+      end
+    end else begin
+      while (!host_busy) begin
+        @(reg_step);
+      end
+      reg_cycles(offset);
+      reg_rst_n = 1'b0;
+      reg_cycles(REG_RESET_CYCLES);
+      reg_rst_n = 1'b1;
+    end
+    wait (host_done > ticket);
+    reg_cycles(2);
+    core_cycles(CORE_RESET_EDGES + 2);
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_ILLEGAL] !== 1'b0) begin
+      fail($sformatf("command ran twice: status %08h after a reset %0d cycles into the transfer", status, offset));
+    end
+    if (status[3:0] != STATE_IDLE && status[3:0] != STATE_DRAIN && status[3:0] != STATE_FROZEN) begin
+      fail($sformatf("status %08h after a reset in a command transfer", status));
+    end
+    model_state = status[3:0];
+    transfers++;
+    if (model_state != STATE_IDLE) begin
+      transfers_ran++;
+      settle(STATE_FROZEN, 200);
+      command(CMD_RESUME);
+      settle(STATE_IDLE);
+    end else begin
+      foreach (lanes[l]) begin
+        lanes[l].resume(-1);
+      end
+    end
+    resume_settled();
+    if (!core_domain) begin
+      set_beats(beats_north, beats_south);
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] status;
+    check_id();
+    set_beats(7, 5);
+
+    // core reset in mid-traffic and in mid-snapshot
+    core_reset_alone();
+    traffic(80, 10);
+    set_beats(300, 300);
+    foreach (north_stream[c]) begin
+      north_stream[c].valid_percent = 100;
+      south_stream[c].valid_percent = 100;
+    end
+    core_cycles(100);
+    command(CMD_EPOCH);
+    settle(STATE_FROZEN);
+    pause_senders();
+    core_cycles(10);
+    command(CMD_SNAPSHOT);
+    core_cycles(200);
+    read_status(status);
+    if (status[3:0] !== STATE_SNAPSHOT) begin
+      fail($sformatf("status %08h, expected the snapshot", status));
+    end
+    unpause_senders();
+    core_reset_alone();
+    command(CMD_READOUT);
+    expect_register(ADDR_SNAP_INFO, 32'h0);
+
+    // reg reset alone, then both together at their minimum lengths
+    reg_reset_alone();
+    set_beats(7, 5);
+    traffic(100, 10);
+    core_cycles(100);
+    @(reg_step);
+    reset_both();
+    expect_clean_status(STATE_IDLE);
+    expect_register(ADDR_SNAP_BEATS, 32'h0);
+    beats_north = 0;
+    beats_south = 0;
+    core_cycles(200);
+
+    // a reset in each cycle of a register transfer
+    traffic(0, 0);
+    foreach (lanes[l]) begin
+      lanes[l].send_random = 0;
+    end
+    quiesce(500);
+    for (int offset = 0; offset < 10; offset++) begin
+      reset_in_transfer(0, offset);
+    end
+    $display("reg reset in a COMMAND transfer: the command ran in %0d of %0d cases", transfers_ran, transfers);
+    transfers = 0;
+    transfers_ran = 0;
+    for (int offset = 0; offset < 60; offset++) begin
+      reset_in_transfer(1, offset);
+    end
+    $display("core reset in a COMMAND transfer: the command ran in %0d of %0d cases", transfers_ran, transfers);
+    traffic(60, 10);
+    core_cycles(200);
+    quiesce(1000);
+    expect_clean_status(STATE_IDLE);
+  endtask
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(longint'(seed) * 104729);
+    for (int l = 0; l < ALL_LANES; l++) begin
+      lanes[l] = new($sformatf("column %0d lane %0d", l / LANES, l % LANES), DEPTH, RX_DEPTH,
+                     longint'(seed) * 100000 + l);
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      north_stream[c] = new($sformatf("column %0d north snapshot port", c), longint'(seed) * 977 + 2 * c);
+      south_stream[c] = new($sformatf("column %0d south snapshot port", c), longint'(seed) * 977 + 2 * c + 1);
+      north_stream[c].valid_percent = 0;
+      south_stream[c].valid_percent = 0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      e_out_history[i] = '0;
+      w_out_history[i] = '0;
+      e_in_history[i] = '0;
+      w_in_history[i] = '0;
+    end
+
+    reset_both();
+    case (test)
+      "workload": run_workload();
+      "partial": run_partial();
+      "idle": run_idle();
+      "snapshot": run_snapshot();
+      "bist": run_bist();
+      "commands": run_commands();
+      "latency": run_latency();
+      "timeout": run_timeout();
+      "resets": run_resets();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run(test);
+  end
+
+endmodule
