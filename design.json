@@ -14,6 +14,7 @@
     "rtl/qdc_sram.sv",
     "rtl/qdc_secded_dec.sv",
     "rtl/qdc_reset.sv",
+    "rtl/qdc_relay.sv",
     "rtl/qdc_cmd_fanout.sv",
     "rtl/qdc_term_detect.sv",
     "rtl/qdc_sequencer.sv",

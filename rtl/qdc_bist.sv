@@ -1,11 +1,9 @@
-module qdc_bist
-  import qdc_pkg::*;
-(
+module qdc_bist (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               start,
-  input  logic [COLUMNS-1:0] column_fail,
+  input  logic [1:0]         group_fail,
   output logic               op_valid,
   output logic               op_write,
   output logic [10:0]        op_address,
@@ -15,12 +13,14 @@ module qdc_bist
   output logic [2:0]         op_element,
   output logic               done,
   output logic               failed,
-  output logic               done_seen
+  input  logic               register_read,
+  output logic [31:0]        register_word
 );
 
-  // the last op reaches the fail flags of every column through the port input register, the SRAM,
-  // the read, compare and fail registers and this unit's own fail register
-  localparam logic [3:0] DRAIN_CYCLES = 4'd8;
+  // the last op reaches the fail flags of every column through up to two repeaters, the port input
+  // register, the SRAM, the read, compare and fail registers, the group repeater and this unit's
+  // own fail register
+  localparam logic [3:0] DRAIN_CYCLES = 4'd11;
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   logic        gated_clk;
@@ -34,6 +34,7 @@ module qdc_bist
   logic [10:0] count;
   logic [10:0] address;
   logic        any_fail;
+  logic        done_seen;
 
   logic        two_ops;
   logic        element_end;
@@ -120,7 +121,7 @@ module qdc_bist
       failed <= 1'b0;
       done_seen <= 1'b0;
     end else begin
-      any_fail <= column_fail != '0;
+      any_fail <= group_fail != '0;
       done <= drain == 4'd1;
       failed <= any_fail;
       if (drain == 4'd1) begin
@@ -128,5 +129,8 @@ module qdc_bist
       end
     end
   end
+
+  // done flag of BIST_RESULT, the ports add their fail bits
+  assign register_word = register_read ? {23'd0, done_seen, 8'd0} : '0;
 
 endmodule

@@ -1,6 +1,4 @@
-module qdc_readout
-  import qdc_pkg::*;
-(
+module qdc_readout (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
@@ -10,8 +8,8 @@ module qdc_readout
 
   output logic                     read_valid,
   output logic [10:0]              read_address,
-  input  logic [COLUMNS-1:0]       column_data_valid,
-  input  logic [COLUMNS-1:0][38:0] column_data,
+  input  logic                     merge_valid,
+  input  logic [38:0]              merge_data,
 
   output logic                     e_dma_valid,
   output logic [31:0]              e_dma_data,
@@ -20,13 +18,15 @@ module qdc_readout
 
   output logic                     ecc_corrected,
   output logic                     ecc_uncorrectable,
-  output logic [31:0]              ecc_count
+  input  logic                     register_read,
+  output logic [31:0]              register_word
 );
 
-  // reads in flight plus words in the buffer never pass the buffer depth, and eight covers the loop
-  // from a read request to the buffer and back, so a held ready gives one word a cycle
-  localparam int DEPTH = 8;
-  localparam logic [3:0] CREDITS = 4'(DEPTH);
+  // Reads in flight plus words in the buffer never pass the buffer depth. Sixteen covers the loop
+  // from a read request to the buffer and back for the farthest column (three repeaters out and
+  // three back), so a held ready gives one word a cycle.
+  localparam int DEPTH = 16;
+  localparam logic [4:0] CREDITS = 5'(DEPTH);
 
   logic        gated_clk;
   logic        busy;
@@ -34,14 +34,12 @@ module qdc_readout
   logic        issuing;
   logic [10:0] issue_left;
   logic [10:0] issue_address;
-  logic [3:0]  credits;
+  logic [4:0]  credits;
   logic        issue;
 
   logic        capture_valid;
   logic [38:0] capture_data;
   logic [10:0] receive_left;
-  logic [38:0] column_merge;
-  logic        column_merge_valid;
 
   logic        decoded_valid;
   logic        decoded_last;
@@ -50,15 +48,19 @@ module qdc_readout
   logic        decoded_uncorrectable;
 
   logic [32:0] buffer [DEPTH];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [3:0]  buffer_count;
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [4:0]  buffer_count;
   logic        buffer_empty;
+  logic        next_valid;
+  logic [32:0] next_word;
   logic        output_free;
-  logic        from_buffer;
-  logic        bypass;
-  logic        buffer_write;
+  logic        pop;
   logic        credit_return;
+  logic [4:0]  count_kept;
+  logic [4:0]  count_popped;
+  logic [4:0]  credits_kept;
+  logic [4:0]  credits_back;
 
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
@@ -72,6 +74,8 @@ module qdc_readout
 
   // read requests, the first one with the start
   assign issue = issuing && credits != '0;
+  assign credits_kept = issue ? credits - 5'd1 : credits;
+  assign credits_back = issue ? credits : credits + 5'd1;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -88,7 +92,7 @@ module qdc_readout
         issuing <= words != 11'd1;
         issue_left <= words - 11'd1;
         issue_address <= 11'd1;
-        credits <= CREDITS - 4'd1;
+        credits <= CREDITS - 5'd1;
         read_valid <= 1'b1;
         read_address <= '0;
       end else begin
@@ -102,31 +106,18 @@ module qdc_readout
           issue_left <= issue_left - 11'd1;
           issue_address <= issue_address + 11'd1;
         end
-        if (issue && !credit_return) begin
-          credits <= credits - 4'd1;
-        end else if (credit_return && !issue) begin
-          credits <= credits + 4'd1;
-        end
+        credits <= credit_return ? credits_back : credits_kept;
       end
     end
   end
 
-  // selected column, then correction
-  always_comb begin
-    column_merge = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      column_merge = column_merge | (column_data[c] & {39{column_data_valid[c]}});
-    end
-  end
-
-  assign column_merge_valid = column_data_valid != '0;
-
+  // selected column, merged on the way by the repeaters, then correction
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
       receive_left <= '0;
     end else begin
-      capture_valid <= column_merge_valid;
+      capture_valid <= merge_valid;
       if (start) begin
         receive_left <= words;
       end else if (capture_valid) begin
@@ -136,8 +127,8 @@ module qdc_readout
   end
 
   always_ff @(posedge gated_clk) begin
-    if (column_merge_valid) begin
-      capture_data <= column_merge;
+    if (merge_valid) begin
+      capture_data <= merge_data;
     end
   end
 
@@ -182,18 +173,21 @@ module qdc_readout
     end
   end
 
-  assign ecc_count = {uncorrectable_count, corrected_count};
+  assign register_word = register_read ? {uncorrectable_count, corrected_count} : '0;
 
-  // buffer and dma output register, with a bypass while the buffer is empty
+  // Every decoded word is written to the buffer, and the output register takes the oldest word, or
+  // the word being written while the buffer is empty. Only the pop and the output load wait for
+  // e_dma_ready, which arrives late in the cycle.
   assign buffer_empty = buffer_count == '0;
+  assign next_valid = !buffer_empty || decoded_valid;
+  assign next_word = buffer_empty ? {decoded_last, decoded_data} : buffer[read_pointer];
   assign output_free = !e_dma_valid || e_dma_ready;
-  assign from_buffer = output_free && !buffer_empty;
-  assign bypass = output_free && buffer_empty && decoded_valid;
-  assign buffer_write = decoded_valid && !bypass;
-  assign credit_return = from_buffer || bypass;
+  assign pop = output_free && next_valid;
+  assign count_kept = buffer_count + 5'(decoded_valid);
+  assign count_popped = count_kept - 5'd1;
 
   always_ff @(posedge gated_clk) begin
-    if (buffer_write) begin
+    if (decoded_valid) begin
       buffer[write_pointer] <= {decoded_last, decoded_data};
     end
   end
@@ -204,13 +198,13 @@ module qdc_readout
       read_pointer <= '0;
       buffer_count <= '0;
     end else begin
-      if (buffer_write) begin
-        write_pointer <= write_pointer + 3'd1;
+      if (decoded_valid) begin
+        write_pointer <= write_pointer + 4'd1;
       end
-      if (from_buffer) begin
-        read_pointer <= read_pointer + 3'd1;
+      if (pop) begin
+        read_pointer <= read_pointer + 4'd1;
       end
-      buffer_count <= buffer_count + 4'(buffer_write) - 4'(from_buffer);
+      buffer_count <= pop ? count_popped : count_kept;
     end
   end
 
@@ -220,15 +214,16 @@ module qdc_readout
       e_dma_data <= '0;
       e_dma_last <= 1'b0;
       done <= 1'b0;
+      credit_return <= 1'b0;
     end else begin
       done <= e_dma_valid && e_dma_ready && e_dma_last;
+      // the credit goes back a cycle after the pop, which keeps e_dma_ready off the credit counter
+      credit_return <= pop;
       if (output_free) begin
-        e_dma_valid <= from_buffer || bypass;
+        e_dma_valid <= next_valid;
       end
-      if (from_buffer) begin
-        {e_dma_last, e_dma_data} <= buffer[read_pointer];
-      end else if (bypass) begin
-        {e_dma_last, e_dma_data} <= {decoded_last, decoded_data};
+      if (pop) begin
+        {e_dma_last, e_dma_data} <= next_word;
       end
     end
   end

@@ -19,19 +19,17 @@ module qdc_reg_port
   output logic [2:0]               command_code,
   output logic [9:0]               command_beats_north,
   output logic [9:0]               command_beats_south,
+  output logic [10:0]              command_beat_sum,
   output logic [23:0]              command_timeout,
   output logic [2:0]               command_column,
   input  logic                     command_done,
   output logic                     status_clear,
   output logic [4:0]               status_clear_mask,
-  input  logic [31:0]              status_word,
 
-  output logic                     info_load,
-  output logic [1:0]               info_select,
-  input  logic [COLUMNS-1:0][31:0] info_word,
-  input  logic [COLUMNS-1:0]       bist_fail,
-  input  logic                     bist_done_seen,
-  input  logic [31:0]              ecc_count
+  output logic                     read_request,
+  output logic [13:0]              read_select,
+  input  logic                     read_return,
+  input  logic [31:0]              read_word
 );
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -42,14 +40,18 @@ module qdc_reg_port
   localparam logic [7:0] ADDRESS_READOUT_COLUMN = 8'h05;
   localparam logic [7:0] ADDRESS_BIST_RESULT = 8'h06;
   localparam logic [7:0] ADDRESS_ECC_COUNT = 8'h20;
+  localparam logic [7:0] ADDRESS_BIST_FAIL = 8'h08;
+  localparam logic [7:0] ADDRESS_MISR = 8'h10;
+  localparam logic [7:0] ADDRESS_SNAP_INFO = 8'h18;
   localparam logic [31:0] ID_VALUE = {16'h0DC5, 8'(BUFFER_DEPTH), 8'h01};
 
   localparam logic [1:0] CORE_IDLE = 2'd0;
   localparam logic [1:0] CORE_BUSY = 2'd1;
   localparam logic [1:0] CORE_DONE = 2'd2;
 
-  // transfer payload: we, address, wdata[12:8] and [2:0], beats north and south, timeout, column
-  localparam int PAYLOAD_WIDTH = 1 + 8 + 5 + 3 + 10 + 10 + 24 + 3;
+  // transfer payload: we, command write, status write, read select, wdata[12:8] and [2:0], beats
+  // north, south and their sum, timeout, column
+  localparam int PAYLOAD_WIDTH = 1 + 1 + 1 + 14 + 5 + 3 + 10 + 10 + 11 + 24 + 3;
 
   logic                     reg_gated_clk;
   logic                     core_gated_clk;
@@ -65,20 +67,26 @@ module qdc_reg_port
   logic                     acknowledge_seen;
   logic                     core_register;
   logic [31:0]              local_read_data;
+  logic [13:0]              request_select;
   logic [PAYLOAD_WIDTH-1:0] request_payload;
   logic                     request_we;
+  logic                     unused_wdata;
 
   logic                     request_seen;
   logic                     acknowledge;
   logic [1:0]               core_state;
-  logic [2:0]               step;
+  logic [1:0]               step;
+  logic                     issued;
   logic [PAYLOAD_WIDTH-1:0] core_payload;
   logic                     core_we;
-  logic [7:0]               core_address;
-  logic                     column_read;
+  logic                     status_write;
+  logic                     payload_clk;
+  logic                     read_data_clk;
   logic                     command_write;
-  logic [31:0]              column_word;
-  logic [31:0]              other_word;
+  logic                     core_read;
+  logic                     returned;
+  logic [31:0]              returned_word;
+  logic                     finished;
   logic [31:0]              core_read_data;
 
   // reg domain
@@ -111,6 +119,20 @@ module qdc_reg_port
       ADDRESS_READOUT_COLUMN: local_read_data = {29'd0, readout_column};
       default: local_read_data = '0;
     endcase
+  end
+
+  // Read select: column one-hot in [13:6], then SNAP_INFO, MISR and BIST_FAIL of that column, then
+  // ECC_COUNT, BIST_RESULT and STATUS. Each unit on the core side reads only its own bits, so the
+  // address is decoded here, where the register clock leaves time for it.
+  always_comb begin
+    request_select = '0;
+    request_select[0] = w_reg_addr == ADDRESS_STATUS;
+    request_select[1] = w_reg_addr == ADDRESS_BIST_RESULT;
+    request_select[2] = w_reg_addr == ADDRESS_ECC_COUNT;
+    request_select[3] = w_reg_addr[7:3] == ADDRESS_BIST_FAIL[7:3];
+    request_select[4] = w_reg_addr[7:3] == ADDRESS_MISR[7:3];
+    request_select[5] = w_reg_addr[7:3] == ADDRESS_SNAP_INFO[7:3];
+    request_select[6 + w_reg_addr[2:0]] = 1'b1;
   end
 
   // an access starts in the cycle after the previous acknowledge, and a core access also waits
@@ -171,12 +193,15 @@ module qdc_reg_port
   // payload, held from the launch until the next launch
   always_ff @(posedge reg_gated_clk) begin
     if (launch) begin
-      request_payload <= {w_reg_we, w_reg_addr, w_reg_wdata[12:8], w_reg_wdata[2:0], beats_north,
-                          beats_south, drain_timeout, readout_column};
+      request_payload <= {w_reg_we, w_reg_we && w_reg_addr == ADDRESS_COMMAND,
+                          w_reg_we && w_reg_addr == ADDRESS_STATUS, request_select,
+                          w_reg_wdata[12:8], w_reg_wdata[2:0], beats_north, beats_south,
+                          {1'b0, beats_north} + {1'b0, beats_south}, drain_timeout, readout_column};
     end
   end
 
   assign request_we = request_payload[PAYLOAD_WIDTH-1];
+  assign unused_wdata = ^w_reg_wdata[31:26];
 
   // core domain
 
@@ -194,10 +219,22 @@ module qdc_reg_port
     .q(request_seen)
   );
 
-  assign {core_we, core_address, status_clear_mask, command_code, command_beats_north, command_beats_south,
-          command_timeout, command_column} = core_payload;
-  assign column_read = core_address >= 8'h08 && core_address <= 8'h1F;
-  assign command_write = core_we && core_address == ADDRESS_COMMAND;
+  assign {core_we, command_write, status_write, read_select, status_clear_mask, command_code,
+          command_beats_north, command_beats_south, command_beat_sum, command_timeout,
+          command_column} = core_payload;
+  assign core_read = !core_we;
+
+  // a command waits for the sequencer, a read for the gathered word, and any other write is done
+  // after the clear has left
+  always_comb begin
+    if (command_write) begin
+      finished = command_done;
+    end else if (core_read) begin
+      finished = returned;
+    end else begin
+      finished = step == 2'd3;
+    end
+  end
 
   // the reset state waits for the request to fall, so that a request still standing from before a
   // core reset is never taken a second time
@@ -206,30 +243,33 @@ module qdc_reg_port
       core_state <= CORE_DONE;
       acknowledge <= 1'b0;
       step <= '0;
+      issued <= 1'b0;
       command_valid <= 1'b0;
       status_clear <= 1'b0;
-      info_load <= 1'b0;
-      info_select <= '0;
+      read_request <= 1'b0;
     end else begin
       command_valid <= 1'b0;
       status_clear <= 1'b0;
-      info_load <= 1'b0;
+      read_request <= 1'b0;
       case (core_state)
         CORE_IDLE: begin
           if (request_seen) begin
             step <= '0;
+            issued <= 1'b0;
             core_state <= CORE_BUSY;
           end
         end
         CORE_BUSY: begin
-          step <= step + 3'd1;
-          if (step == 3'd0) begin
-            command_valid <= command_write;
-            status_clear <= core_we && core_address == ADDRESS_STATUS;
-            info_load <= !core_we && column_read;
-            info_select <= core_address[4:3];
+          if (step != 2'd3) begin
+            step <= step + 2'd1;
           end
-          if (command_write ? command_done : step == 3'd3) begin
+          if (!issued) begin
+            issued <= 1'b1;
+            command_valid <= command_write;
+            status_clear <= status_write;
+            read_request <= core_read;
+          end
+          if (issued && finished) begin
             acknowledge <= 1'b1;
             core_state <= CORE_DONE;
           end
@@ -244,27 +284,42 @@ module qdc_reg_port
     end
   end
 
-  // payload capture on the synchronized request
+  // The payload and the read data are loaded through clock gates of their own, because a load
+  // enable on so many flops was too slow in this corner of the floorplan.
+  qdc_clock_gate u_payload_clock_gate (
+    .clk(core_clk),
+    .enable(!core_rst_n || (core_state == CORE_IDLE && request_seen)),
+    .test_enable(scan_en),
+    .gated_clk(payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    core_payload <= request_payload;
+  end
+
+  // the gathered word is taken by a plain register first, because it comes from a column away
   always_ff @(posedge core_gated_clk) begin
-    if (core_state == CORE_IDLE && request_seen) begin
-      core_payload <= request_payload;
+    if (!core_rst_n) begin
+      returned <= 1'b0;
+    end else begin
+      returned <= read_return;
     end
   end
 
-  // read data, held from the acknowledge until the next access
   always_ff @(posedge core_gated_clk) begin
-    if (core_state == CORE_BUSY && step == 3'd2) begin
-      column_word <= info_word[core_address[2:0]];
-      case (core_address)
-        ADDRESS_STATUS: other_word <= status_word;
-        ADDRESS_BIST_RESULT: other_word <= {23'd0, bist_done_seen, bist_fail};
-        ADDRESS_ECC_COUNT: other_word <= ecc_count;
-        default: other_word <= '0;
-      endcase
-    end
-    if (core_state == CORE_BUSY && step == 3'd3) begin
-      core_read_data <= column_read ? column_word : other_word;
-    end
+    returned_word <= read_word;
+  end
+
+  // read data, held from the acknowledge until the next access
+  qdc_clock_gate u_read_data_clock_gate (
+    .clk(core_clk),
+    .enable(!core_rst_n || returned),
+    .test_enable(scan_en),
+    .gated_clk(read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    core_read_data <= returned_word;
   end
 
 endmodule

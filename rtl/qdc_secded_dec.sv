@@ -29,36 +29,40 @@ module qdc_secded_dec (
   endfunction
 
   logic [5:0]  check;
+  logic        check_parity;
+  logic [31:0] check_flip;
+  logic        check_bit_only;
+  logic        check_single;
   logic [31:0] data_read;
-  logic [5:0]  syndrome;
-  logic        parity;
   logic [31:0] flip;
-  logic        check_bit_error;
 
-  // syndrome and overall parity, registered before the correction
+  // Syndrome, overall parity and the bit to flip are all found before the register, so that the
+  // corrected word leaves the register through one XOR.
   for (genvar b = 0; b < 6; b++) begin : g_syndrome
     localparam logic [31:0] MASK = check_mask(b);
     assign check[b] = codeword[32 + b] ^ (^(codeword[31:0] & MASK));
   end
 
+  assign check_parity = ^codeword;
+
+  for (genvar i = 0; i < 32; i++) begin : g_flip
+    localparam logic [5:0] POSITION = data_position(i);
+    assign check_flip[i] = check_parity && check == POSITION;
+  end
+
+  // a single error in a check bit leaves a syndrome of 0 or a power of two
+  assign check_bit_only = (check & (check - 6'd1)) == 6'd0;
+  assign check_single = check_bit_only || check_flip != '0;
+
   always_ff @(posedge clk) begin
     if (load) begin
       data_read <= codeword[31:0];
-      syndrome <= check;
-      parity <= ^codeword;
+      flip <= check_flip;
+      corrected <= check_parity && check_single;
+      uncorrectable <= check_parity ? !check_single : check != 6'd0;
     end
   end
 
-  // single error position
-  for (genvar i = 0; i < 32; i++) begin : g_flip
-    localparam logic [5:0] POSITION = data_position(i);
-    assign flip[i] = parity && syndrome == POSITION;
-  end
-
-  assign check_bit_error = (syndrome & (syndrome - 6'd1)) == 6'd0;
-
   assign data = data_read ^ flip;
-  assign corrected = parity && (check_bit_error || flip != '0);
-  assign uncorrectable = parity ? !(check_bit_error || flip != '0) : syndrome != 6'd0;
 
 endmodule

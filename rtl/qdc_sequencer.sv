@@ -9,19 +9,21 @@ module qdc_sequencer
   input  logic [2:0]           command_code,
   input  logic [9:0]           command_beats_north,
   input  logic [9:0]           command_beats_south,
+  input  logic [10:0]          command_beat_sum,
   input  logic [23:0]          command_timeout,
   input  logic [2:0]           command_column,
   output logic                 command_done,
   input  logic                 status_clear,
   input  logic [4:0]           status_clear_mask,
-  output logic [31:0]          status_word,
+  input  logic                 register_read,
+  output logic [31:0]          register_word,
 
   output logic                 tile_command_valid,
   output logic [1:0]           tile_command_code,
   output logic [9:0]           tile_beats_north,
   output logic [9:0]           tile_beats_south,
-  input  logic [COLUMNS-1:0]   snap_done,
-  input  logic [COLUMNS-1:0]   late,
+  input  logic [1:0]           done_group,
+  input  logic [1:0]           late_group,
   input  logic                 region_drained,
   input  logic                 terminated,
 
@@ -38,8 +40,6 @@ module qdc_sequencer
   input  logic                 ecc_uncorrectable
 );
 
-  localparam int GROUPS = 2;
-  localparam int TILES_PER_GROUP = COLUMNS / GROUPS;
   localparam logic [11:0] FIXED_WORDS = 12'(24 * BUFFER_DEPTH + 3);
   // 24*D + 2*(north + south) + 3 <= limit, solved for the beat sum
   localparam logic [10:0] BEAT_LIMIT = 11'((SNAPSHOT_WORD_LIMIT - 24 * BUFFER_DEPTH - 3) / 2);
@@ -66,10 +66,14 @@ module qdc_sequencer
   logic              pending_resume;
   logic [2:0]        pending_code;
   logic [10:0]       pending_sum;
+  logic [9:0]        pending_north;
+  logic [9:0]        pending_south;
+  logic [23:0]       pending_timeout;
+  logic [2:0]        pending_column;
 
-  logic [GROUPS-1:0] done_group;
-  logic [GROUPS-1:0] late_group;
+  logic [31:0]       status_word;
   logic              done_all;
+  logic              readout_finished;
   logic              late_any;
 
   logic              illegal_seen;
@@ -103,8 +107,6 @@ module qdc_sequencer
                || readout_start
                || ecc_corrected
                || ecc_uncorrectable
-               || snap_done != '0
-               || late != '0
                || done_group != '0
                || late_group != '0
                || done_all
@@ -118,26 +120,16 @@ module qdc_sequencer
     .gated_clk(gated_clk)
   );
 
-  // tile flags, group then region
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
-        done_group[g] <= 1'b0;
-        late_group[g] <= 1'b0;
-      end else begin
-        done_group[g] <= &snap_done[g * TILES_PER_GROUP +: TILES_PER_GROUP];
-        late_group[g] <= |late[g * TILES_PER_GROUP +: TILES_PER_GROUP];
-      end
-    end
-  end
-
+  // tile flags, region register after the group registers in the repeater ports
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       done_all <= 1'b0;
       late_any <= 1'b0;
+      readout_finished <= 1'b0;
     end else begin
       done_all <= &done_group;
       late_any <= |late_group;
+      readout_finished <= readout_done;
     end
   end
 
@@ -152,6 +144,10 @@ module qdc_sequencer
       pending_resume <= 1'b0;
       pending_code <= '0;
       pending_sum <= '0;
+      pending_north <= '0;
+      pending_south <= '0;
+      pending_timeout <= '0;
+      pending_column <= '0;
     end else begin
       pending_valid <= command_valid;
       pending_epoch <= command_valid && command_code == CMD_EPOCH;
@@ -159,14 +155,24 @@ module qdc_sequencer
       pending_readout <= command_valid && command_code == CMD_READOUT;
       pending_bist <= command_valid && command_code == CMD_BIST;
       pending_resume <= command_valid && command_code == CMD_RESUME;
-      if (command_valid) begin
-        pending_code <= command_code;
-        pending_sum <= {1'b0, command_beats_north} + {1'b0, command_beats_south};
-      end
+      // The fields are copied in every cycle. The register port holds them from before the command
+      // until after its acknowledge, so they are right in the cycle after command_valid.
+      pending_code <= command_code;
+      pending_sum <= command_beat_sum;
+      pending_north <= command_beats_north;
+      pending_south <= command_beats_south;
+      pending_timeout <= command_timeout;
+      pending_column <= command_column;
     end
   end
 
   assign fits = pending_sum <= BEAT_LIMIT;
+
+  // the beat counts go to the tiles from the pending copies, which hold them while the command is
+  // broadcast
+  assign tile_beats_north = pending_north;
+  assign tile_beats_south = pending_south;
+
   assign idle_or_saved = state == STATE_IDLE || state == STATE_SAVED;
 
   // legal commands per state
@@ -189,7 +195,7 @@ module qdc_sequencer
     if (!rst_n) begin
       timer <= '0;
     end else if (take_epoch) begin
-      timer <= command_timeout;
+      timer <= pending_timeout;
     end else if (timer_running) begin
       timer <= timer - 24'd1;
     end
@@ -205,57 +211,30 @@ module qdc_sequencer
       timer_armed <= 1'b0;
       timed_out <= 1'b0;
       command_done <= 1'b0;
-      tile_command_valid <= 1'b0;
-      tile_command_code <= '0;
-      tile_beats_north <= '0;
-      tile_beats_south <= '0;
-      owner_tile <= 1'b0;
-      owner_bist <= 1'b0;
-      owner_readout <= '0;
-      bist_start <= 1'b0;
-      readout_start <= 1'b0;
-      readout_words <= '0;
     end else begin
       command_done <= pending_valid;
-      tile_command_valid <= 1'b0;
-      bist_start <= 1'b0;
-      readout_start <= 1'b0;
 
       if (settle != '0) begin
         settle <= settle - 4'd1;
       end
 
       if (take_epoch) begin
-        tile_command_valid <= 1'b1;
-        tile_command_code <= TILE_BARRIER;
-        timer_armed <= command_timeout != '0;
+        timer_armed <= pending_timeout != '0;
         timed_out <= 1'b0;
         settle <= SETTLE_CYCLES;
         state <= STATE_DRAIN;
       end else if (take_snapshot) begin
-        tile_command_valid <= 1'b1;
-        tile_command_code <= TILE_SNAPSHOT;
-        tile_beats_north <= command_beats_north;
-        tile_beats_south <= command_beats_south;
-        readout_words <= 11'(FIXED_WORDS + {pending_sum, 1'b0});
         snapshot_valid <= 1'b0;
-        owner_tile <= 1'b1;
         settle <= SETTLE_CYCLES;
         state <= STATE_SNAPSHOT;
       end else if (take_readout) begin
         return_saved <= state == STATE_SAVED;
-        readout_start <= 1'b1;
-        owner_readout <= COLUMNS'(1) << command_column;
         state <= STATE_READOUT;
       end else if (take_bist) begin
         return_saved <= state == STATE_SAVED;
         snapshot_valid <= 1'b0;
-        bist_start <= 1'b1;
-        owner_bist <= 1'b1;
         state <= STATE_BIST;
       end else if (take_resume) begin
-        tile_command_valid <= 1'b1;
-        tile_command_code <= TILE_RESUME;
         timer_armed <= 1'b0;
         settle <= RESUME_CYCLES;
         state <= STATE_RESUME;
@@ -274,19 +253,16 @@ module qdc_sequencer
           STATE_SNAPSHOT: begin
             if (done_all && flags_settled) begin
               snapshot_valid <= 1'b1;
-              owner_tile <= 1'b0;
               state <= STATE_SAVED;
             end
           end
           STATE_READOUT: begin
-            if (readout_done) begin
-              owner_readout <= '0;
+            if (readout_finished) begin
               state <= return_saved ? STATE_SAVED : STATE_IDLE;
             end
           end
           STATE_BIST: begin
             if (bist_done) begin
-              owner_bist <= 1'b0;
               state <= return_saved ? STATE_SAVED : STATE_IDLE;
             end
           end
@@ -298,6 +274,47 @@ module qdc_sequencer
           default: begin
           end
         endcase
+      end
+    end
+  end
+
+  // Broadcasts and owners, apart from the state register. The take signals are exclusive, and no
+  // command is taken in the states that release an owner, so no priority is needed.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      tile_command_valid <= 1'b0;
+      tile_command_code <= '0;
+      bist_start <= 1'b0;
+      readout_start <= 1'b0;
+      readout_words <= '0;
+      owner_tile <= 1'b0;
+      owner_bist <= 1'b0;
+      owner_readout <= '0;
+    end else begin
+      tile_command_valid <= take_epoch || take_snapshot || take_resume;
+      tile_command_code <= take_epoch ? TILE_BARRIER : (take_snapshot ? TILE_SNAPSHOT : TILE_RESUME);
+      bist_start <= take_bist;
+      readout_start <= take_readout;
+      if (take_snapshot) begin
+        readout_words <= 11'(FIXED_WORDS + {pending_sum, 1'b0});
+      end
+
+      if (take_snapshot) begin
+        owner_tile <= 1'b1;
+      end else if (state == STATE_SNAPSHOT && done_all && flags_settled) begin
+        owner_tile <= 1'b0;
+      end
+
+      if (take_bist) begin
+        owner_bist <= 1'b1;
+      end else if (state == STATE_BIST && bist_done) begin
+        owner_bist <= 1'b0;
+      end
+
+      if (take_readout) begin
+        owner_readout <= COLUMNS'(1) << pending_column;
+      end else if (state == STATE_READOUT && readout_finished) begin
+        owner_readout <= '0;
       end
     end
   end
@@ -353,5 +370,7 @@ module qdc_sequencer
     snapshot_valid,
     state
   };
+
+  assign register_word = register_read ? status_word : '0;
 
 endmodule

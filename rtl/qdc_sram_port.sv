@@ -1,4 +1,10 @@
-module qdc_sram_port (
+module qdc_sram_port #(
+  parameter int COLUMN = 0,
+  parameter int RELAY_FLAGS = 0,
+  parameter int RELAY_WIDTH = 1,
+  parameter int TILE_FLAGS = 0,
+  parameter int FANOUT_TILES = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -14,6 +20,8 @@ module qdc_sram_port (
   input  logic [10:0] tile_words,
   input  logic [31:0] tile_misr,
   input  logic        tile_late,
+  output logic        tile_done_copy,
+  output logic        tile_late_copy,
 
   input  logic        bist_valid,
   input  logic        bist_write,
@@ -29,13 +37,29 @@ module qdc_sram_port (
   output logic        read_data_valid,
   output logic [38:0] read_data,
 
-  input  logic        info_load,
-  input  logic [1:0]  info_select,
-  output logic [31:0] info_word
+  input  logic        register_column,
+  input  logic [2:0]  register_kind,
+  input  logic        register_result,
+  output logic [31:0] register_word,
+
+  input  logic [RELAY_WIDTH-1:0]     relay_in,
+  output logic [RELAY_WIDTH-1:0]     relay_out,
+  input  logic [2:0]                 tile_flags_in,
+  output logic [2:0]                 tile_flags_out,
+  input  logic                       command_valid,
+  input  logic [1:0]                 command_code,
+  input  logic [9:0]                 command_beats_north,
+  input  logic [9:0]                 command_beats_south,
+  output logic [FANOUT_TILES-1:0]    fanout_valid,
+  output logic [FANOUT_TILES-1:0][1:0] fanout_code,
+  output logic [FANOUT_TILES-1:0][9:0] fanout_beats_north,
+  output logic [FANOUT_TILES-1:0][9:0] fanout_beats_south
 );
 
   logic        gated_clk;
   logic        sram_clk;
+  logic        fail_clk;
+  logic        read_clk;
   logic        active;
   logic        pipeline_busy;
 
@@ -75,6 +99,7 @@ module qdc_sram_port (
   logic [2:0]  check_element_result;
   logic [10:0] check_address_result;
   logic [38:0] expected;
+  logic [1:0]  mismatch_half;
   logic        mismatch;
   logic [10:0] check_address_final;
   logic [2:0]  check_element_final;
@@ -85,6 +110,13 @@ module qdc_sram_port (
   logic [2:0]  fail_element;
   logic        fail_background;
 
+  logic        fail_select;
+  logic        misr_select;
+  logic        info_select;
+  logic [31:0] fail_word;
+  logic [31:0] info_word;
+  logic [31:0] result_word;
+
   // the pipeline flags reach the gate through one register, which is high in exactly the cycles
   // that one of them is, to keep the early enable path short
   assign active = own_tile
@@ -94,7 +126,8 @@ module qdc_sram_port (
                || owner_bist
                || owner_readout
                || pipeline_busy
-               || info_load;
+               || tile_done != tile_done_copy
+               || tile_late != tile_late_copy;
 
   qdc_clock_gate u_clock_gate (
     .clk(clk),
@@ -110,6 +143,18 @@ module qdc_sram_port (
     .test_enable(scan_en),
     .gated_clk(sram_clk)
   );
+
+  // The tile's done and late flags are copied here, so that the trip to the group register starts
+  // from a register of the top and not from the tile's slower outputs.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      tile_done_copy <= 1'b0;
+      tile_late_copy <= 1'b0;
+    end else begin
+      tile_done_copy <= tile_done;
+      tile_late_copy <= tile_late;
+    end
+  end
 
   // owner
   always_ff @(posedge gated_clk) begin
@@ -184,43 +229,52 @@ module qdc_sram_port (
     end
   end
 
+  // The check fields move every cycle without a load enable, because the flags beside them say
+  // when they count, and the enable fan-out was too slow behind check_result.
   always_ff @(posedge gated_clk) begin
-    if (check_issue) begin
-      check_even_access <= check_even_issue;
-      check_odd_access <= check_odd_issue;
-      check_background_access <= check_background_issue;
-      check_element_access <= check_element_issue;
-      check_address_access <= sram_address;
-    end
-    if (check_access) begin
-      check_even_result <= check_even_access;
-      check_odd_result <= check_odd_access;
-      check_background_result <= check_background_access;
-      check_element_result <= check_element_access;
-      check_address_result <= check_address_access;
-    end
-    if (check_access || fetch_access) begin
-      read_data <= sram_read_data;
-    end
+    check_even_access <= check_even_issue;
+    check_odd_access <= check_odd_issue;
+    check_background_access <= check_background_issue;
+    check_element_access <= check_element_issue;
+    check_address_access <= sram_address;
+    check_even_result <= check_even_access;
+    check_odd_result <= check_odd_access;
+    check_background_result <= check_background_access;
+    check_element_result <= check_element_access;
+    check_address_result <= check_address_access;
+  end
+
+  // the read register loads through a clock gate, to keep the access flags off a wide enable net
+  qdc_clock_gate u_read_clock_gate (
+    .clk(clk),
+    .enable(!rst_n || check_access || fetch_access),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= sram_read_data;
   end
 
   // comparator, then first fail
   assign expected = {check_even_result, {19{check_odd_result, check_even_result}}};
 
+  // the compare is registered in two halves to keep the XOR and OR trees short
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      mismatch <= 1'b0;
+      mismatch_half <= '0;
     end else begin
-      mismatch <= check_result && read_data != expected;
+      mismatch_half[0] <= check_result && read_data[19:0] != expected[19:0];
+      mismatch_half[1] <= check_result && read_data[38:20] != expected[38:20];
     end
   end
 
+  assign mismatch = mismatch_half != '0;
+
   always_ff @(posedge gated_clk) begin
-    if (check_result) begin
-      check_address_final <= check_address_result;
-      check_element_final <= check_element_result;
-      check_background_final <= check_background_result;
-    end
+    check_address_final <= check_address_result;
+    check_element_final <= check_element_result;
+    check_background_final <= check_background_result;
   end
 
   assign bist_begin = owner_bist && !own_bist;
@@ -228,32 +282,100 @@ module qdc_sram_port (
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
-      fail_address <= '0;
-      fail_element <= '0;
-      fail_background <= 1'b0;
     end else if (bist_begin) begin
       bist_fail <= 1'b0;
-      fail_address <= '0;
-      fail_element <= '0;
-      fail_background <= 1'b0;
-    end else if (mismatch && !bist_fail) begin
+    end else if (mismatch) begin
       bist_fail <= 1'b1;
-      fail_address <= check_address_final;
-      fail_element <= check_element_final;
-      fail_background <= check_background_final;
     end
   end
 
-  // register read word of this column (1 BIST_FAIL, 2 MISR, 3 SNAP_INFO)
-  always_ff @(posedge gated_clk) begin
-    if (info_load) begin
-      case (info_select)
-        2'd1: info_word <= {bist_fail, 15'd0, fail_background, fail_element, 1'b0, fail_address};
-        2'd2: info_word <= tile_misr;
-        2'd3: info_word <= {14'd0, tile_late, tile_done, 5'd0, tile_words};
-        default: info_word <= '0;
-      endcase
-    end
+  // The fields of the first fail need no reset, because the register word shows them only with
+  // the fail flag. They load through a clock gate, to keep the compare off a wide enable net.
+  qdc_clock_gate u_fail_clock_gate (
+    .clk(clk),
+    .enable(!rst_n || (mismatch && !bist_fail)),
+    .test_enable(scan_en),
+    .gated_clk(fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
+    fail_address <= check_address_final;
+    fail_element <= check_element_final;
+    fail_background <= check_background_final;
+  end
+
+  // register read word of this column (kind 0 BIST_FAIL, 1 MISR, 2 SNAP_INFO), with the selects
+  // decoded before the crossing to keep the gather short
+  assign fail_select = register_column && register_kind[0];
+  assign misr_select = register_column && register_kind[1];
+  assign info_select = register_column && register_kind[2];
+  assign fail_word = bist_fail ? {1'b1, 15'd0, fail_background, fail_element, 1'b0, fail_address} : '0;
+  assign info_word = {14'd0, tile_late, tile_done, 5'd0, tile_words};
+  assign result_word = 32'(register_result && bist_fail) << COLUMN;
+
+  assign register_word = ({32{fail_select}} & fail_word)
+                       | ({32{misr_select}} & tile_misr)
+                       | ({32{info_select}} & info_word)
+                       | result_word;
+
+  // Repeater registers of the broadcasts and gathers that cross the strip. They sit in this port
+  // only because its place in the floorplan is fixed, a third of the strip from its neighbours.
+  if (RELAY_FLAGS > 0) begin : g_relay
+    qdc_relay #(
+      .FLAGS(RELAY_FLAGS),
+      .WIDTH(RELAY_WIDTH)
+    ) u_relay (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .d(relay_in),
+      .q(relay_out)
+    );
+  end else begin : g_no_relay
+    logic unused_relay;
+    assign unused_relay = ^relay_in;
+    assign relay_out = '0;
+  end
+
+  // The tile flags arrive from the far tiles too late for a gate enable, so their group
+  // registers run on the free clock.
+  if (TILE_FLAGS > 0) begin : g_tile_flags
+    qdc_relay #(
+      .FLAGS(3),
+      .WIDTH(3),
+      .GATED(1'b0)
+    ) u_tile_flags (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .d(tile_flags_in),
+      .q(tile_flags_out)
+    );
+
+    qdc_cmd_fanout #(
+      .TILES(FANOUT_TILES)
+    ) u_cmd_fanout (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .command_valid(command_valid),
+      .command_code(command_code),
+      .beats_north(command_beats_north),
+      .beats_south(command_beats_south),
+      .tile_command_valid(fanout_valid),
+      .tile_command_code(fanout_code),
+      .tile_beats_north(fanout_beats_north),
+      .tile_beats_south(fanout_beats_south)
+    );
+  end else begin : g_no_tile_flags
+    logic unused_command;
+    assign unused_command = ^{tile_flags_in, command_valid, command_code, command_beats_north,
+                              command_beats_south};
+    assign tile_flags_out = '0;
+    assign fanout_valid = '0;
+    assign fanout_code = '0;
+    assign fanout_beats_north = '0;
+    assign fanout_beats_south = '0;
   end
 
 endmodule

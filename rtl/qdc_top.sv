@@ -55,6 +55,20 @@ module qdc_top
   localparam int TILE_LANES = LANES / 2;
   localparam int SCAN_WIDTH = COLUMNS * TILE_CHAINS + TOP_CORE_CHAINS + TOP_REG_CHAINS;
 
+  // repeater bundles in the ports of columns 1 to 6, flags first
+  localparam int RELAY_1_FLAGS = 11;
+  localparam int RELAY_1_WIDTH = 151;
+  localparam int RELAY_2_FLAGS = 15;
+  localparam int RELAY_2_WIDTH = 127;
+  localparam int RELAY_3_FLAGS = 5;
+  localparam int RELAY_3_WIDTH = 114;
+  localparam int RELAY_4_FLAGS = 8;
+  localparam int RELAY_4_WIDTH = 118;
+  localparam int RELAY_5_FLAGS = 3;
+  localparam int RELAY_5_WIDTH = 82;
+  localparam int RELAY_6_FLAGS = 18;
+  localparam int RELAY_6_WIDTH = 136;
+
   // resets
   logic [COLUMNS-1:0]       core_rst_n_column;
   logic                     core_rst_n_west;
@@ -63,20 +77,77 @@ module qdc_top
   logic                     reg_tree_rst_n;
   logic                     core_rst_n_at_reg;
 
-  // register port to the core units
+  // register port to the core units, and the same after the repeaters in columns 1 and 3
   logic                     command_valid;
   logic [2:0]               command_code;
   logic [9:0]               command_beats_north;
   logic [9:0]               command_beats_south;
+  logic [10:0]              command_beat_sum;
   logic [23:0]              command_timeout;
   logic [2:0]               command_column;
   logic                     command_done;
   logic                     status_clear;
   logic [4:0]               status_clear_mask;
-  logic [31:0]              status_word;
-  logic                     info_load;
-  logic [1:0]               info_select;
-  logic [COLUMNS-1:0][31:0] info_word;
+  logic                     sequencer_done;
+  logic                     command_valid_1;
+  logic                     status_clear_1;
+  logic [2:0]               command_code_1;
+  logic [9:0]               beats_north_1;
+  logic [9:0]               beats_south_1;
+  logic [10:0]              beat_sum_1;
+  logic [23:0]              timeout_1;
+  logic [2:0]               column_1;
+  logic [4:0]               clear_mask_1;
+  logic                     command_valid_3;
+  logic                     status_clear_3;
+  logic [2:0]               command_code_3;
+  logic [9:0]               beats_north_3;
+  logic [9:0]               beats_south_3;
+  logic [10:0]              beat_sum_3;
+  logic [23:0]              timeout_3;
+  logic [2:0]               column_3;
+  logic [4:0]               clear_mask_3;
+  logic                     command_done_3;
+
+  // register reads: selects out through the repeaters, words gathered on the way back
+  logic                     register_request;
+  logic [13:0]              register_select;
+  logic                     register_request_1;
+  logic [7:1]               register_columns_1;
+  logic [5:0]               register_kinds_1;
+  logic                     gather_valid_1;
+  logic [31:0]              gather_word_1;
+  logic                     register_request_2;
+  logic [7:2]               register_columns_2;
+  logic [5:0]               register_kinds_2;
+  logic                     gather_valid_2;
+  logic [31:0]              gather_word_2;
+  logic                     register_request_3;
+  logic [7:3]               register_columns_3;
+  logic [5:0]               register_kinds_3;
+  logic                     gather_valid_3;
+  logic [31:0]              gather_word_3;
+  logic                     register_request_4;
+  logic [7:4]               register_columns_4;
+  logic [5:0]               register_kinds_4;
+  logic                     gather_valid_4;
+  logic [31:0]              gather_word_4;
+  logic                     register_request_5;
+  logic [7:5]               register_columns_5;
+  logic [5:1]               register_kinds_5;
+  logic                     gather_valid_5;
+  logic [31:0]              gather_word_5;
+  logic                     register_request_6;
+  logic [7:6]               register_columns_6;
+  logic [5:1]               register_kinds_6;
+  logic                     gather_valid_6;
+  logic [31:0]              gather_word_6;
+  logic [COLUMNS-1:0][31:0] port_word;
+  logic [31:0]              sequencer_word;
+  logic [31:0]              bist_word;
+  logic [31:0]              readout_word;
+  logic [31:0]              centre_words;
+  logic [31:0]              high_words;
 
   // sequencer
   logic                     sequencer_command_valid;
@@ -86,8 +157,33 @@ module qdc_top
   logic                     owner_tile;
   logic                     owner_bist;
   logic [COLUMNS-1:0]       owner_readout;
+  logic                     owner_tile_1;
+  logic                     owner_bist_1;
+  logic [1:0]               owner_readout_1;
+  logic                     owner_tile_low;
+  logic                     owner_bist_low;
+  logic [3:0]               owner_readout_low;
+  logic                     owner_tile_centre;
+  logic                     owner_bist_centre;
+  logic                     owner_readout_centre;
+  logic                     owner_tile_high;
+  logic                     owner_bist_high;
+  logic [7:5]               owner_readout_high;
+  logic [1:0]               done_group;
+  logic [1:0]               late_group;
+
+  // termination
+  logic [1:0]               drained_group;
   logic                     region_drained;
   logic                     terminated;
+  logic [1:0]               east_link;
+  logic [1:0]               west_link;
+  logic [1:0]               east_link_relayed;
+  logic [1:0]               west_link_relayed;
+  logic                     east_input;
+  logic                     west_input;
+  logic                     east_input_relayed;
+  logic                     west_input_relayed;
 
   // tiles
   logic [COLUMNS-1:0]       tile_command_valid;
@@ -102,12 +198,13 @@ module qdc_top
   logic [COLUMNS-1:0][10:0] tile_snap_words;
   logic [COLUMNS-1:0][31:0] tile_snap_misr;
   logic [COLUMNS-1:0]       tile_late;
+  logic [COLUMNS-1:0]       tile_done_copy;
+  logic [COLUMNS-1:0]       tile_late_copy;
 
   // bist
   logic                     bist_start;
   logic                     bist_done;
   logic                     bist_failed;
-  logic                     bist_done_seen;
   logic                     bist_valid;
   logic                     bist_write;
   logic [10:0]              bist_address;
@@ -115,19 +212,53 @@ module qdc_top
   logic                     bist_odd;
   logic                     bist_background;
   logic [2:0]               bist_element;
+  logic [17:0]              bist_op;
+  logic                     bist_valid_1;
+  logic [17:0]              bist_op_1;
+  logic                     bist_valid_low;
+  logic [17:0]              bist_op_low;
+  logic                     bist_valid_centre;
+  logic [17:0]              bist_op_centre;
+  logic                     bist_valid_high;
+  logic [17:0]              bist_op_high;
   logic [COLUMNS-1:0]       bist_fail;
+  logic [1:0]               group_fail;
 
   // readout
   logic                     readout_start;
   logic [10:0]              readout_words;
   logic                     readout_done;
+  logic                     relayed_readout_start;
+  logic [10:0]              relayed_readout_words;
+  logic                     relayed_readout_done;
   logic                     read_valid;
   logic [10:0]              read_address;
+  logic                     fetch_valid_high;
+  logic [10:0]              fetch_address_high;
+  logic                     fetch_valid_centre;
+  logic [10:0]              fetch_address_centre;
+  logic                     fetch_valid_low;
+  logic [10:0]              fetch_address_low;
+  logic                     fetch_valid_1;
+  logic [10:0]              fetch_address_1;
   logic [COLUMNS-1:0]       read_data_valid;
   logic [COLUMNS-1:0][38:0] read_data;
+  logic [COLUMNS-1:0]       return_valid;
+  logic [COLUMNS-1:0][38:0] return_data;
+  logic                     return_valid_low;
+  logic [38:0]              return_data_low;
+  logic                     return_valid_centre;
+  logic [38:0]              return_data_centre;
+  logic                     return_valid_high;
+  logic [38:0]              return_data_high;
+  logic                     return_valid_5;
+  logic [38:0]              return_data_5;
   logic                     ecc_corrected;
   logic                     ecc_uncorrectable;
-  logic [31:0]              ecc_count;
+  logic                     relayed_ecc_corrected;
+  logic                     relayed_ecc_uncorrectable;
+
+  logic                     unused_scan_in;
 
   qdc_reset u_reset (
     .core_clk(core_clk),
@@ -159,40 +290,40 @@ module qdc_top
     .command_code(command_code),
     .command_beats_north(command_beats_north),
     .command_beats_south(command_beats_south),
+    .command_beat_sum(command_beat_sum),
     .command_timeout(command_timeout),
     .command_column(command_column),
     .command_done(command_done),
     .status_clear(status_clear),
     .status_clear_mask(status_clear_mask),
-    .status_word(status_word),
-    .info_load(info_load),
-    .info_select(info_select),
-    .info_word(info_word),
-    .bist_fail(bist_fail),
-    .bist_done_seen(bist_done_seen),
-    .ecc_count(ecc_count)
+    .read_request(register_request),
+    .read_select(register_select),
+    .read_return(gather_valid_1),
+    .read_word(gather_word_1 | port_word[0])
   );
 
   qdc_sequencer u_sequencer (
     .clk(core_clk),
     .rst_n(core_rst_n_centre),
     .scan_en(scan_en),
-    .command_valid(command_valid),
-    .command_code(command_code),
-    .command_beats_north(command_beats_north),
-    .command_beats_south(command_beats_south),
-    .command_timeout(command_timeout),
-    .command_column(command_column),
-    .command_done(command_done),
-    .status_clear(status_clear),
-    .status_clear_mask(status_clear_mask),
-    .status_word(status_word),
+    .command_valid(command_valid_3),
+    .command_code(command_code_3),
+    .command_beats_north(beats_north_3),
+    .command_beats_south(beats_south_3),
+    .command_beat_sum(beat_sum_3),
+    .command_timeout(timeout_3),
+    .command_column(column_3),
+    .command_done(sequencer_done),
+    .status_clear(status_clear_3),
+    .status_clear_mask(clear_mask_3),
+    .register_read(register_kinds_4[0]),
+    .register_word(sequencer_word),
     .tile_command_valid(sequencer_command_valid),
     .tile_command_code(sequencer_command_code),
     .tile_beats_north(sequencer_beats_north),
     .tile_beats_south(sequencer_beats_south),
-    .snap_done(tile_snap_done),
-    .late(tile_late),
+    .done_group(done_group),
+    .late_group(late_group),
     .region_drained(region_drained),
     .terminated(terminated),
     .owner_tile(owner_tile),
@@ -203,34 +334,30 @@ module qdc_top
     .bist_failed(bist_failed),
     .readout_start(readout_start),
     .readout_words(readout_words),
-    .readout_done(readout_done),
-    .ecc_corrected(ecc_corrected),
-    .ecc_uncorrectable(ecc_uncorrectable)
-  );
-
-  qdc_cmd_fanout u_cmd_fanout (
-    .clk(core_clk),
-    .rst_n(core_rst_n_centre),
-    .scan_en(scan_en),
-    .command_valid(sequencer_command_valid),
-    .command_code(sequencer_command_code),
-    .beats_north(sequencer_beats_north),
-    .beats_south(sequencer_beats_south),
-    .tile_command_valid(tile_command_valid),
-    .tile_command_code(tile_command_code),
-    .tile_beats_north(tile_beats_north),
-    .tile_beats_south(tile_beats_south)
+    .readout_done(relayed_readout_done),
+    .ecc_corrected(relayed_ecc_corrected),
+    .ecc_uncorrectable(relayed_ecc_uncorrectable)
   );
 
   qdc_term_detect u_term_detect (
     .clk(core_clk),
     .rst_n(core_rst_n_centre),
+    .rst_n_west(core_rst_n_west),
+    .rst_n_east(core_rst_n_east),
     .scan_en(scan_en),
-    .tile_drained(tile_drained),
+    .group_drained(drained_group),
     .e_term_in(e_term_in),
     .w_term_in(w_term_in),
     .e_term_out(e_term_out),
     .w_term_out(w_term_out),
+    .east_link(east_link),
+    .west_link(west_link),
+    .east_link_relayed(east_link_relayed),
+    .west_link_relayed(west_link_relayed),
+    .east_input(east_input),
+    .west_input(west_input),
+    .east_input_relayed(east_input_relayed),
+    .west_input_relayed(west_input_relayed),
     .region_drained(region_drained),
     .terminated(terminated)
   );
@@ -240,7 +367,7 @@ module qdc_top
     .rst_n(core_rst_n_centre),
     .scan_en(scan_en),
     .start(bist_start),
-    .column_fail(bist_fail),
+    .group_fail(group_fail),
     .op_valid(bist_valid),
     .op_write(bist_write),
     .op_address(bist_address),
@@ -250,31 +377,63 @@ module qdc_top
     .op_element(bist_element),
     .done(bist_done),
     .failed(bist_failed),
-    .done_seen(bist_done_seen)
+    .register_read(register_kinds_4[1]),
+    .register_word(bist_word)
   );
+
+  assign bist_op = {bist_write, bist_address, bist_even, bist_odd, bist_background, bist_element};
 
   qdc_readout u_readout (
     .clk(core_clk),
     .rst_n(core_rst_n_east),
     .scan_en(scan_en),
-    .start(readout_start),
-    .words(readout_words),
+    .start(relayed_readout_start),
+    .words(relayed_readout_words),
     .done(readout_done),
     .read_valid(read_valid),
     .read_address(read_address),
-    .column_data_valid(read_data_valid),
-    .column_data(read_data),
+    .merge_valid(return_valid_high || return_valid[7]),
+    .merge_data(return_data_high | return_data[7]),
     .e_dma_valid(e_dma_valid),
     .e_dma_data(e_dma_data),
     .e_dma_last(e_dma_last),
     .e_dma_ready(e_dma_ready),
     .ecc_corrected(ecc_corrected),
     .ecc_uncorrectable(ecc_uncorrectable),
-    .ecc_count(ecc_count)
+    .register_read(register_kinds_6[2]),
+    .register_word(readout_word)
   );
+
+  // Words of the units beside each repeater are merged first, so that the word from the previous
+  // repeater passes one gate only.
+  assign centre_words = port_word[4] | sequencer_word | bist_word;
+  assign high_words = port_word[6] | port_word[7] | readout_word;
 
   // columns
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    localparam int RELAY_FLAGS = c == 1 ? RELAY_1_FLAGS : c == 2 ? RELAY_2_FLAGS : c == 3 ? RELAY_3_FLAGS
+                               : c == 4 ? RELAY_4_FLAGS : c == 5 ? RELAY_5_FLAGS : c == 6 ? RELAY_6_FLAGS : 0;
+    localparam int RELAY_WIDTH = c == 1 ? RELAY_1_WIDTH : c == 2 ? RELAY_2_WIDTH : c == 3 ? RELAY_3_WIDTH
+                               : c == 4 ? RELAY_4_WIDTH : c == 5 ? RELAY_5_WIDTH : c == 6 ? RELAY_6_WIDTH : 1;
+    localparam bit GROUP_PORT = c == 2 || c == 6;
+    localparam int FANOUT_TILES = GROUP_PORT ? TILE_LANES : 1;
+    localparam int FIRST_TILE = c < 4 ? 0 : 4;
+
+    logic [RELAY_WIDTH-1:0]       relay_in;
+    logic [RELAY_WIDTH-1:0]       relay_out;
+    logic [2:0]                   tile_flags_in;
+    logic [2:0]                   tile_flags_out;
+    logic [FANOUT_TILES-1:0]      fanout_valid;
+    logic [FANOUT_TILES-1:0][1:0] fanout_code;
+    logic [FANOUT_TILES-1:0][9:0] fanout_north;
+    logic [FANOUT_TILES-1:0][9:0] fanout_south;
+    logic                         port_read_valid;
+    logic [10:0]                  port_read_address;
+    logic [4:0]                   port_register_select;
+    logic [2:0]                   port_owner;
+    logic                         port_bist_valid;
+    logic [17:0]                  port_bist_op;
+
     qdc_tile u_tile (
       .core_clk(core_clk),
       .rst_n(core_rst_n_column[c]),
@@ -317,13 +476,72 @@ module qdc_top
       .scan_out(scan_out[TILE_CHAINS*c +: TILE_CHAINS])
     );
 
-    qdc_sram_port u_sram_port (
+    // owner, BIST ops, readout requests and register selects come from the nearest repeater on their
+    // way out
+    if (c == 7) begin : g_fetch_east
+      assign port_read_valid = read_valid;
+      assign port_read_address = read_address;
+    end else if (c >= 5) begin : g_fetch_high
+      assign port_read_valid = fetch_valid_high;
+      assign port_read_address = fetch_address_high;
+    end else if (c >= 3) begin : g_fetch_centre
+      assign port_read_valid = fetch_valid_centre;
+      assign port_read_address = fetch_address_centre;
+    end else if (c == 2) begin : g_fetch_low
+      assign port_read_valid = fetch_valid_low;
+      assign port_read_address = fetch_address_low;
+    end else begin : g_fetch_1
+      assign port_read_valid = fetch_valid_1;
+      assign port_read_address = fetch_address_1;
+    end
+
+    if (c < 2) begin : g_bist_1
+      assign port_owner = {owner_tile_1, owner_bist_1, owner_readout_1[c]};
+      assign port_bist_valid = bist_valid_1;
+      assign port_bist_op = bist_op_1;
+    end else if (c < 4) begin : g_bist_low
+      assign port_owner = {owner_tile_low, owner_bist_low, owner_readout_low[c]};
+      assign port_bist_valid = bist_valid_low;
+      assign port_bist_op = bist_op_low;
+    end else if (c == 4) begin : g_bist_centre
+      assign port_owner = {owner_tile_centre, owner_bist_centre, owner_readout_centre};
+      assign port_bist_valid = bist_valid_centre;
+      assign port_bist_op = bist_op_centre;
+    end else begin : g_bist_high
+      assign port_owner = {owner_tile_high, owner_bist_high, owner_readout_high[c]};
+      assign port_bist_valid = bist_valid_high;
+      assign port_bist_op = bist_op_high;
+    end
+
+    if (c == 0) begin : g_register_west
+      assign port_register_select = {register_select[6], register_select[5:3], register_select[1]};
+    end else if (c == 1) begin : g_register_1
+      assign port_register_select = {register_columns_1[1], register_kinds_1[5:3], register_kinds_1[1]};
+    end else if (c == 2) begin : g_register_2
+      assign port_register_select = {register_columns_2[2], register_kinds_2[5:3], register_kinds_2[1]};
+    end else if (c == 3) begin : g_register_3
+      assign port_register_select = {register_columns_3[3], register_kinds_3[5:3], register_kinds_3[1]};
+    end else if (c == 4) begin : g_register_4
+      assign port_register_select = {register_columns_4[4], register_kinds_4[5:3], register_kinds_4[1]};
+    end else if (c == 5) begin : g_register_5
+      assign port_register_select = {register_columns_5[5], register_kinds_5[5:3], register_kinds_5[1]};
+    end else begin : g_register_6
+      assign port_register_select = {register_columns_6[c], register_kinds_6[5:3], register_kinds_6[1]};
+    end
+
+    qdc_sram_port #(
+      .COLUMN(c),
+      .RELAY_FLAGS(RELAY_FLAGS),
+      .RELAY_WIDTH(RELAY_WIDTH),
+      .TILE_FLAGS(GROUP_PORT ? 3 : 0),
+      .FANOUT_TILES(FANOUT_TILES)
+    ) u_sram_port (
       .clk(core_clk),
       .rst_n(core_rst_n_column[c]),
       .scan_en(scan_en),
-      .owner_tile(owner_tile),
-      .owner_bist(owner_bist),
-      .owner_readout(owner_readout[c]),
+      .owner_tile(port_owner[2]),
+      .owner_bist(port_owner[1]),
+      .owner_readout(port_owner[0]),
       .tile_write(tile_sram_write[c]),
       .tile_address(tile_sram_address[c]),
       .tile_data(tile_sram_data[c]),
@@ -331,25 +549,300 @@ module qdc_top
       .tile_words(tile_snap_words[c]),
       .tile_misr(tile_snap_misr[c]),
       .tile_late(tile_late[c]),
-      .bist_valid(bist_valid),
-      .bist_write(bist_write),
-      .bist_address(bist_address),
-      .bist_even(bist_even),
-      .bist_odd(bist_odd),
-      .bist_background(bist_background),
-      .bist_element(bist_element),
+      .tile_done_copy(tile_done_copy[c]),
+      .tile_late_copy(tile_late_copy[c]),
+      .bist_valid(port_bist_valid),
+      .bist_write(port_bist_op[17]),
+      .bist_address(port_bist_op[16:6]),
+      .bist_even(port_bist_op[5]),
+      .bist_odd(port_bist_op[4]),
+      .bist_background(port_bist_op[3]),
+      .bist_element(port_bist_op[2:0]),
       .bist_fail(bist_fail[c]),
-      .read_valid(read_valid),
-      .read_address(read_address),
+      .read_valid(port_read_valid),
+      .read_address(port_read_address),
       .read_data_valid(read_data_valid[c]),
       .read_data(read_data[c]),
-      .info_load(info_load),
-      .info_select(info_select),
-      .info_word(info_word[c])
+      .register_column(port_register_select[4]),
+      .register_kind(port_register_select[3:1]),
+      .register_result(port_register_select[0]),
+      .register_word(port_word[c]),
+      .relay_in(relay_in),
+      .relay_out(relay_out),
+      .tile_flags_in(tile_flags_in),
+      .tile_flags_out(tile_flags_out),
+      .command_valid(sequencer_command_valid),
+      .command_code(sequencer_command_code),
+      .command_beats_north(sequencer_beats_north),
+      .command_beats_south(sequencer_beats_south),
+      .fanout_valid(fanout_valid),
+      .fanout_code(fanout_code),
+      .fanout_beats_north(fanout_north),
+      .fanout_beats_south(fanout_south)
     );
+
+    // only the selected column returns data, so the repeaters merge the columns by OR
+    assign return_valid[c] = read_data_valid[c];
+    assign return_data[c] = read_data[c] & {39{read_data_valid[c]}};
+
+    if (c == 1) begin : g_relay_1
+      assign relay_in = {
+        fetch_address_low,
+        bist_op_low,
+        gather_word_2 | port_word[1],
+        register_select[5:0],
+        register_select[13:7],
+        status_clear_mask,
+        command_column,
+        command_timeout,
+        command_beat_sum,
+        command_beats_south,
+        command_beats_north,
+        command_code,
+        fetch_valid_low,
+        owner_readout_low[1:0],
+        owner_bist_low,
+        owner_tile_low,
+        bist_valid_low,
+        gather_valid_2,
+        register_request,
+        command_done_3,
+        status_clear,
+        command_valid
+      };
+      assign {
+        fetch_address_1,
+        bist_op_1,
+        gather_word_1,
+        register_kinds_1,
+        register_columns_1,
+        clear_mask_1,
+        column_1,
+        timeout_1,
+        beat_sum_1,
+        beats_south_1,
+        beats_north_1,
+        command_code_1,
+        fetch_valid_1,
+        owner_readout_1,
+        owner_bist_1,
+        owner_tile_1,
+        bist_valid_1,
+        gather_valid_1,
+        register_request_1,
+        command_done,
+        status_clear_1,
+        command_valid_1
+      } = relay_out;
+    end
+    if (c == 2) begin : g_relay_2
+      assign relay_in = {
+        return_data[0] | return_data[1] | return_data[2],
+        fetch_address_centre,
+        bist_op,
+        gather_word_3 | port_word[2],
+        register_kinds_1,
+        register_columns_1[7:2],
+        (return_valid[0] || return_valid[1] || return_valid[2]),
+        fetch_valid_centre,
+        west_input,
+        west_link,
+        (|bist_fail[3:0]),
+        owner_readout[3:0],
+        owner_bist,
+        owner_tile,
+        bist_valid,
+        gather_valid_3,
+        register_request_1
+      };
+      assign {
+        return_data_low,
+        fetch_address_low,
+        bist_op_low,
+        gather_word_2,
+        register_kinds_2,
+        register_columns_2,
+        return_valid_low,
+        fetch_valid_low,
+        west_input_relayed,
+        west_link_relayed,
+        group_fail[0],
+        owner_readout_low,
+        owner_bist_low,
+        owner_tile_low,
+        bist_valid_low,
+        gather_valid_2,
+        register_request_2
+      } = relay_out;
+    end
+    if (c == 3) begin : g_relay_3
+      assign relay_in = {
+        gather_word_4 | port_word[3],
+        register_kinds_2,
+        register_columns_2[7:3],
+        clear_mask_1,
+        column_1,
+        timeout_1,
+        beat_sum_1,
+        beats_south_1,
+        beats_north_1,
+        command_code_1,
+        gather_valid_4,
+        register_request_2,
+        sequencer_done,
+        status_clear_1,
+        command_valid_1
+      };
+      assign {
+        gather_word_3,
+        register_kinds_3,
+        register_columns_3,
+        clear_mask_3,
+        column_3,
+        timeout_3,
+        beat_sum_3,
+        beats_south_3,
+        beats_north_3,
+        command_code_3,
+        gather_valid_3,
+        register_request_3,
+        command_done_3,
+        status_clear_3,
+        command_valid_3
+      } = relay_out;
+    end
+    if (c == 4) begin : g_relay_4
+      assign relay_in = {
+        bist_op,
+        return_data_low | return_data[3] | return_data[4],
+        fetch_address_high,
+        gather_word_5 | centre_words,
+        register_kinds_3,
+        register_columns_3[7:4],
+        owner_readout[4],
+        owner_bist,
+        owner_tile,
+        bist_valid,
+        (return_valid_low || return_valid[3] || return_valid[4]),
+        fetch_valid_high,
+        gather_valid_5,
+        register_request_3
+      };
+      assign {
+        bist_op_centre,
+        return_data_centre,
+        fetch_address_centre,
+        gather_word_4,
+        register_kinds_4,
+        register_columns_4,
+        owner_readout_centre,
+        owner_bist_centre,
+        owner_tile_centre,
+        bist_valid_centre,
+        return_valid_centre,
+        fetch_valid_centre,
+        gather_valid_4,
+        register_request_4
+      } = relay_out;
+    end
+    if (c == 5) begin : g_relay_5
+      assign relay_in = {
+        return_data_centre | return_data[5],
+        gather_word_6 | port_word[5],
+        register_kinds_4[5:1],
+        register_columns_4[7:5],
+        (return_valid_centre || return_valid[5]),
+        gather_valid_6,
+        register_request_4
+      };
+      assign {
+        return_data_5,
+        gather_word_5,
+        register_kinds_5,
+        register_columns_5,
+        return_valid_5,
+        gather_valid_5,
+        register_request_5
+      } = relay_out;
+    end
+    if (c == 6) begin : g_relay_6
+      assign relay_in = {
+        readout_words,
+        bist_op,
+        return_data_5 | return_data[6],
+        read_address,
+        high_words,
+        register_kinds_5,
+        register_columns_5[7:6],
+        ecc_uncorrectable,
+        ecc_corrected,
+        readout_done,
+        readout_start,
+        east_input,
+        east_link,
+        (|bist_fail[7:4]),
+        owner_readout[7:5],
+        owner_bist,
+        owner_tile,
+        bist_valid,
+        (return_valid_5 || return_valid[6]),
+        read_valid,
+        register_request_6,
+        register_request_5
+      };
+      assign {
+        relayed_readout_words,
+        bist_op_high,
+        return_data_high,
+        fetch_address_high,
+        gather_word_6,
+        register_kinds_6,
+        register_columns_6,
+        relayed_ecc_uncorrectable,
+        relayed_ecc_corrected,
+        relayed_readout_done,
+        relayed_readout_start,
+        east_input_relayed,
+        east_link_relayed,
+        group_fail[1],
+        owner_readout_high,
+        owner_bist_high,
+        owner_tile_high,
+        bist_valid_high,
+        return_valid_high,
+        fetch_valid_high,
+        gather_valid_6,
+        register_request_6
+      } = relay_out;
+    end
+    if (RELAY_FLAGS == 0) begin : g_no_relay
+      logic unused_relay;
+      assign relay_in = '0;
+      assign unused_relay = ^relay_out;
+    end
+
+    // Tile command, done, late and drained flags of each half, through its group port. The drained
+    // flags come straight from the tiles, because the drained path has no cycle to spare.
+    if (GROUP_PORT) begin : g_group
+      assign tile_flags_in = {
+        |tile_late_copy[FIRST_TILE +: TILE_LANES],
+        &tile_done_copy[FIRST_TILE +: TILE_LANES],
+        &tile_drained[FIRST_TILE +: TILE_LANES]
+      };
+      assign {late_group[c / 4], done_group[c / 4], drained_group[c / 4]} = tile_flags_out;
+      assign tile_command_valid[FIRST_TILE +: TILE_LANES] = fanout_valid;
+      assign tile_command_code[FIRST_TILE +: TILE_LANES] = fanout_code;
+      assign tile_beats_north[FIRST_TILE +: TILE_LANES] = fanout_north;
+      assign tile_beats_south[FIRST_TILE +: TILE_LANES] = fanout_south;
+    end else begin : g_no_group
+      logic unused_group;
+      assign tile_flags_in = '0;
+      assign unused_group = ^{tile_flags_out, fanout_valid, fanout_code, fanout_north, fanout_south};
+    end
   end
 
   // the top's own chains are stitched after synthesis
   assign scan_out[SCAN_WIDTH-1:COLUMNS*TILE_CHAINS] = '0;
+  assign unused_scan_in = ^scan_in[SCAN_WIDTH-1:COLUMNS*TILE_CHAINS];
 
 endmodule
