@@ -122,7 +122,7 @@ def trace_chains(check, design, lef, scan_ports):
         visited = set()
         found = []
         outputs = []
-        for _ in range(8):
+        for _ in range(64):
             next_frontier = []
             for current in frontier:
                 if current in visited or current is None:
