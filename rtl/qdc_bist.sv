@@ -17,10 +17,10 @@ module qdc_bist (
   output logic [31:0]        register_word
 );
 
-  // the last op reaches the fail flags of every column through up to two repeaters, the port input
-  // register, the SRAM, the read, compare and fail registers, the group repeater and this unit's
-  // own fail register
-  localparam logic [3:0] DRAIN_CYCLES = 4'd11;
+  // the last op reaches the fail flags of every column through up to three repeaters, the port
+  // input register, the SRAM, the read, compare and fail registers, the group repeater and this
+  // unit's own fail register
+  localparam logic [3:0] DRAIN_CYCLES = 4'd12;
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   logic        gated_clk;

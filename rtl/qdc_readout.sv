@@ -22,11 +22,12 @@ module qdc_readout (
   output logic [31:0]              register_word
 );
 
-  // Reads in flight plus words in the buffer never pass the buffer depth. Sixteen covers the loop
-  // from a read request to the buffer and back for the farthest column (three repeaters out and
-  // three back), so a held ready gives one word a cycle.
-  localparam int DEPTH = 16;
+  // Reads in flight plus words in the buffer never pass the buffer depth. Twenty covers the loop
+  // from a read request to the buffer and back for the farthest column (four repeaters out and
+  // four back), so a held ready gives one word a cycle.
+  localparam int DEPTH = 20;
   localparam logic [4:0] CREDITS = 5'(DEPTH);
+  localparam logic [4:0] LAST_ENTRY = 5'(DEPTH - 1);
 
   logic        gated_clk;
   logic        busy;
@@ -48,17 +49,16 @@ module qdc_readout (
   logic        decoded_uncorrectable;
 
   logic [32:0] buffer [DEPTH];
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
-  logic [4:0]  buffer_count;
+  logic [4:0]  write_pointer;
+  logic [4:0]  read_pointer;
+  logic        write_lap;
+  logic        read_lap;
   logic        buffer_empty;
   logic        next_valid;
   logic [32:0] next_word;
   logic        output_free;
   logic        pop;
   logic        credit_return;
-  logic [4:0]  count_kept;
-  logic [4:0]  count_popped;
   logic [4:0]  credits_kept;
   logic [4:0]  credits_back;
 
@@ -72,7 +72,8 @@ module qdc_readout (
     .gated_clk(gated_clk)
   );
 
-  // read requests, the first one with the start
+  // Read requests, the first one with the start. The count includes the next read, so that the
+  // start loads the word count from the far repeater with no subtraction behind it.
   assign issue = issuing && credits != '0;
   assign credits_kept = issue ? credits - 5'd1 : credits;
   assign credits_back = issue ? credits : credits + 5'd1;
@@ -90,7 +91,7 @@ module qdc_readout (
       if (start) begin
         busy <= 1'b1;
         issuing <= words != 11'd1;
-        issue_left <= words - 11'd1;
+        issue_left <= words;
         issue_address <= 11'd1;
         credits <= CREDITS - 5'd1;
         read_valid <= 1'b1;
@@ -102,7 +103,7 @@ module qdc_readout (
         read_valid <= issue;
         read_address <= issue_address;
         if (issue) begin
-          issuing <= issue_left != 11'd1;
+          issuing <= issue_left != 11'd2;
           issue_left <= issue_left - 11'd1;
           issue_address <= issue_address + 11'd1;
         end
@@ -177,14 +178,13 @@ module qdc_readout (
 
   // Every decoded word is written to the buffer, and the output register takes the oldest word, or
   // the word being written while the buffer is empty. Only the pop and the output load wait for
-  // e_dma_ready, which arrives late in the cycle.
-  assign buffer_empty = buffer_count == '0;
+  // e_dma_ready, which arrives late in the cycle. A lap bit beside each pointer tells a full buffer
+  // from an empty one, so no word count sits behind e_dma_ready.
+  assign buffer_empty = write_pointer == read_pointer && write_lap == read_lap;
   assign next_valid = !buffer_empty || decoded_valid;
   assign next_word = buffer_empty ? {decoded_last, decoded_data} : buffer[read_pointer];
   assign output_free = !e_dma_valid || e_dma_ready;
   assign pop = output_free && next_valid;
-  assign count_kept = buffer_count + 5'(decoded_valid);
-  assign count_popped = count_kept - 5'd1;
 
   always_ff @(posedge gated_clk) begin
     if (decoded_valid) begin
@@ -196,15 +196,17 @@ module qdc_readout (
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      buffer_count <= '0;
+      write_lap <= 1'b0;
+      read_lap <= 1'b0;
     end else begin
       if (decoded_valid) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_pointer == LAST_ENTRY ? '0 : write_pointer + 5'd1;
+        write_lap <= write_lap ^ (write_pointer == LAST_ENTRY);
       end
       if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= read_pointer == LAST_ENTRY ? '0 : read_pointer + 5'd1;
+        read_lap <= read_lap ^ (read_pointer == LAST_ENTRY);
       end
-      buffer_count <= pop ? count_popped : count_kept;
     end
   end
 

@@ -77,6 +77,8 @@ module qdc_sram_port #(
   logic        sram_write;
   logic [10:0] sram_address;
   logic [38:0] sram_data;
+  logic [38:0] tile_word;
+  logic        pattern_write;
   logic [38:0] sram_read_data;
 
   logic        check_issue;
@@ -174,8 +176,6 @@ module qdc_sram_port #(
   assign bist_request = own_bist && bist_valid;
   assign read_request = own_readout && read_valid;
   assign request = tile_request || bist_request || read_request;
-  // the controller sends the values of the even and the odd bits of the pattern
-  assign bist_data = {bist_even, {19{bist_odd, bist_even}}};
 
   // registered SRAM inputs
   always_ff @(posedge gated_clk) begin
@@ -195,13 +195,19 @@ module qdc_sram_port #(
   always_ff @(posedge gated_clk) begin
     if (request) begin
       sram_address <= own_tile ? tile_address : (own_bist ? bist_address : read_address);
-      sram_data <= own_tile ? tile_data : bist_data;
+      tile_word <= tile_data;
+      pattern_write <= !own_tile;
       check_even_issue <= bist_even;
       check_odd_issue <= bist_odd;
       check_background_issue <= bist_background;
       check_element_issue <= bist_element;
     end
   end
+
+  // The controller sends the values of the even and the odd bits of the pattern. They are expanded
+  // after the input register, because the far BIST bits could not reach 39 loads in the cycle.
+  assign bist_data = {check_even_issue, {19{check_odd_issue, check_even_issue}}};
+  assign sram_data = pattern_write ? bist_data : tile_word;
 
   qdc_sram u_sram (
     .clk(sram_clk),

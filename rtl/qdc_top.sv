@@ -60,12 +60,12 @@ module qdc_top
   localparam int RELAY_1_WIDTH = 151;
   localparam int RELAY_2_FLAGS = 15;
   localparam int RELAY_2_WIDTH = 127;
-  localparam int RELAY_3_FLAGS = 5;
-  localparam int RELAY_3_WIDTH = 114;
+  localparam int RELAY_3_FLAGS = 7;
+  localparam int RELAY_3_WIDTH = 173;
   localparam int RELAY_4_FLAGS = 8;
   localparam int RELAY_4_WIDTH = 118;
-  localparam int RELAY_5_FLAGS = 3;
-  localparam int RELAY_5_WIDTH = 82;
+  localparam int RELAY_5_FLAGS = 9;
+  localparam int RELAY_5_WIDTH = 106;
   localparam int RELAY_6_FLAGS = 18;
   localparam int RELAY_6_WIDTH = 136;
 
@@ -170,7 +170,9 @@ module qdc_top
   logic                     owner_bist_high;
   logic [7:5]               owner_readout_high;
   logic [1:0]               done_group;
+  logic [1:0]               done_group_port;
   logic [1:0]               late_group;
+  logic [1:0]               late_group_port;
 
   // termination
   logic [1:0]               drained_group;
@@ -221,6 +223,10 @@ module qdc_top
   logic [17:0]              bist_op_centre;
   logic                     bist_valid_high;
   logic [17:0]              bist_op_high;
+  logic                     bist_valid_3;
+  logic [17:0]              bist_op_3;
+  logic                     bist_valid_5;
+  logic [17:0]              bist_op_5;
   logic [COLUMNS-1:0]       bist_fail;
   logic [1:0]               group_fail;
 
@@ -247,6 +253,8 @@ module qdc_top
   logic [COLUMNS-1:0][38:0] return_data;
   logic                     return_valid_low;
   logic [38:0]              return_data_low;
+  logic                     return_valid_3;
+  logic [38:0]              return_data_3;
   logic                     return_valid_centre;
   logic [38:0]              return_data_centre;
   logic                     return_valid_high;
@@ -257,6 +265,9 @@ module qdc_top
   logic                     ecc_uncorrectable;
   logic                     relayed_ecc_corrected;
   logic                     relayed_ecc_uncorrectable;
+  logic                     readout_done_5;
+  logic                     ecc_corrected_5;
+  logic                     ecc_uncorrectable_5;
 
   logic                     unused_scan_in;
 
@@ -334,9 +345,9 @@ module qdc_top
     .bist_failed(bist_failed),
     .readout_start(readout_start),
     .readout_words(readout_words),
-    .readout_done(relayed_readout_done),
-    .ecc_corrected(relayed_ecc_corrected),
-    .ecc_uncorrectable(relayed_ecc_uncorrectable)
+    .readout_done(readout_done_5),
+    .ecc_corrected(ecc_corrected_5),
+    .ecc_uncorrectable(ecc_uncorrectable_5)
   );
 
   qdc_term_detect u_term_detect (
@@ -408,6 +419,10 @@ module qdc_top
   // repeater passes one gate only.
   assign centre_words = port_word[4] | sequencer_word | bist_word;
   assign high_words = port_word[6] | port_word[7] | readout_word;
+
+  // the west half's done and late flags are near enough, the east half's take the repeater in column 5
+  assign done_group[0] = done_group_port[0];
+  assign late_group[0] = late_group_port[0];
 
   // columns
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
@@ -639,7 +654,7 @@ module qdc_top
       assign relay_in = {
         return_data[0] | return_data[1] | return_data[2],
         fetch_address_centre,
-        bist_op,
+        bist_op_3,
         gather_word_3 | port_word[2],
         register_kinds_1,
         register_columns_1[7:2],
@@ -651,7 +666,7 @@ module qdc_top
         owner_readout[3:0],
         owner_bist,
         owner_tile,
-        bist_valid,
+        bist_valid_3,
         gather_valid_3,
         register_request_1
       };
@@ -677,6 +692,8 @@ module qdc_top
     end
     if (c == 3) begin : g_relay_3
       assign relay_in = {
+        bist_op,
+        return_data_low | return_data[3],
         gather_word_4 | port_word[3],
         register_kinds_2,
         register_columns_2[7:3],
@@ -687,6 +704,8 @@ module qdc_top
         beats_south_1,
         beats_north_1,
         command_code_1,
+        bist_valid,
+        (return_valid_low || return_valid[3]),
         gather_valid_4,
         register_request_2,
         sequencer_done,
@@ -694,6 +713,8 @@ module qdc_top
         command_valid_1
       };
       assign {
+        bist_op_3,
+        return_data_3,
         gather_word_3,
         register_kinds_3,
         register_columns_3,
@@ -704,6 +725,8 @@ module qdc_top
         beats_south_3,
         beats_north_3,
         command_code_3,
+        bist_valid_3,
+        return_valid_3,
         gather_valid_3,
         register_request_3,
         command_done_3,
@@ -714,7 +737,7 @@ module qdc_top
     if (c == 4) begin : g_relay_4
       assign relay_in = {
         bist_op,
-        return_data_low | return_data[3] | return_data[4],
+        return_data_3 | return_data[4],
         fetch_address_high,
         gather_word_5 | centre_words,
         register_kinds_3,
@@ -723,7 +746,7 @@ module qdc_top
         owner_bist,
         owner_tile,
         bist_valid,
-        (return_valid_low || return_valid[3] || return_valid[4]),
+        (return_valid_3 || return_valid[4]),
         fetch_valid_high,
         gather_valid_5,
         register_request_3
@@ -747,19 +770,33 @@ module qdc_top
     end
     if (c == 5) begin : g_relay_5
       assign relay_in = {
+        bist_op,
         return_data_centre | return_data[5],
         gather_word_6 | port_word[5],
         register_kinds_4[5:1],
         register_columns_4[7:5],
+        late_group_port[1],
+        done_group_port[1],
+        relayed_ecc_uncorrectable,
+        relayed_ecc_corrected,
+        relayed_readout_done,
+        bist_valid,
         (return_valid_centre || return_valid[5]),
         gather_valid_6,
         register_request_4
       };
       assign {
+        bist_op_5,
         return_data_5,
         gather_word_5,
         register_kinds_5,
         register_columns_5,
+        late_group[1],
+        done_group[1],
+        ecc_uncorrectable_5,
+        ecc_corrected_5,
+        readout_done_5,
+        bist_valid_5,
         return_valid_5,
         gather_valid_5,
         register_request_5
@@ -768,7 +805,7 @@ module qdc_top
     if (c == 6) begin : g_relay_6
       assign relay_in = {
         readout_words,
-        bist_op,
+        bist_op_5,
         return_data_5 | return_data[6],
         read_address,
         high_words,
@@ -784,7 +821,7 @@ module qdc_top
         owner_readout[7:5],
         owner_bist,
         owner_tile,
-        bist_valid,
+        bist_valid_5,
         (return_valid_5 || return_valid[6]),
         read_valid,
         register_request_6,
@@ -829,7 +866,7 @@ module qdc_top
         &tile_done_copy[FIRST_TILE +: TILE_LANES],
         &tile_drained[FIRST_TILE +: TILE_LANES]
       };
-      assign {late_group[c / 4], done_group[c / 4], drained_group[c / 4]} = tile_flags_out;
+      assign {late_group_port[c / 4], done_group_port[c / 4], drained_group[c / 4]} = tile_flags_out;
       assign tile_command_valid[FIRST_TILE +: TILE_LANES] = fanout_valid;
       assign tile_command_code[FIRST_TILE +: TILE_LANES] = fanout_code;
       assign tile_beats_north[FIRST_TILE +: TILE_LANES] = fanout_north;
