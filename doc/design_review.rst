@@ -174,3 +174,64 @@ Working the plan into the specification brought up the cases below. Each is sett
      - A timed-out epoch stays in DRAIN until RESUME. If the region drains in the cycle the timer
        expires, drained wins.
      - ``top +test=timeout``.
+
+Findings of the models and testbenches
+======================================
+
+The protocol models (C1 to C4) and the testbenches run against the RTL (B1 to B3) found the cases
+below. The traces are given in "Jaspilite-QDC protocol models".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - Without the array's obligation a south turnaround receiver from lane 0 to lane 4 deadlocks the
+       drain (8-cycle and 12-step traces), as in R4.
+     - serious
+     - The obligation and the drain timeout of R4.
+     - ``tile +test=turnaround``, ``top +test=timeout``
+   * - C2
+     - With a RESUME state of 5 cycles, an EPOCH right after a RESUME sees the old epoch's drained
+       flag and the sequencer enters FROZEN at once.
+     - serious
+     - The RESUME state lasts 8 cycles, and the sequencer ignores the drained flag for 12 cycles after
+       it issues BARRIER.
+     - ``top +test=commands``
+   * - C3
+     - A flit that leaves the buffer in the marker cycle is counted in the barrier count, so a flit
+       behind the barrier passes the token.
+     - serious
+     - The barrier count is one less when a flit leaves in the marker cycle.
+     - ``tile +test=epoch``
+   * - C4
+     - The flit in the input register in the marker cycle is counted ahead of the barrier.
+     - serious
+     - That flit is behind the barrier, frozen and counted in the trailer.
+     - ``tile +test=epoch``, ``tile +test=late``
+   * - B1
+     - The channel's full-buffer assertion fired at the first clock edge from a random start state,
+       before the reset had passed the synchronizer and the reset stages, and the simulator exited
+       with an error.
+     - minor
+     - The assertion was removed. The pipeline model shows that the buffer is never written while
+       full.
+     - ``top +test=resets`` from a random two-state start
+   * - B2
+     - The token of an idle channel is on the pins 4 cycles after the tile's ``cmd_valid``, one cycle
+       after the earliest that a 3-cycle barrier path allows.
+     - none
+     - No change. The token is loaded in the cycle after the marker cycle (the models' choice), and
+       the barrier bound of 5 cycles to the marker holds.
+     - ``tile +test=epoch``, ``top +test=latency``
+   * - B3
+     - RESUME acts on the pins 4 cycles after the tile's ``cmd_valid``, not 3.
+     - none
+     - No change. No token is loaded in the RESUME marker cycle (the models' choice), and forwarding
+       and credit return start together.
+     - ``tile +test=epoch``

@@ -202,14 +202,14 @@ is in reset).
      -
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 36, 36
+     - 44, 44
      - core_clk, reg_clk
      - south (tile chains), west (the top's)
      - shift mode only
      - scan_out tied 0 in RTL
 
-Bits ``[4*c +: 4]`` of ``scan_in`` and ``scan_out`` are tile c's chains, bits [34:32] the top's core_clk
-chains and bit [35] its reg_clk chain. ``scan_en`` is 0 in functional mode.
+Bits ``[5*c +: 5]`` of ``scan_in`` and ``scan_out`` are tile c's chains, bits [42:40] the top's core_clk
+chains and bit [43] its reg_clk chain. ``scan_en`` is 0 in functional mode.
 
 The channel and snapshot ports of column c, on both long edges, lie within that column's eighth of the
 edge, west to east: southbound lanes 0 to 3, northbound lanes 4 to 7, then the snapshot port.
@@ -332,7 +332,7 @@ Tile ports
      - sticky late-arrival flag
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 4, 4
+     - 1, 5, 5
      - south
      - scan_out tied 0 in RTL
 
@@ -402,7 +402,7 @@ the sequencer register at the top. Call that cycle m.
      - The barrier count is the flits written into the buffer up to the end of cycle m-1 (on the input
        pins up to cycle t) that have not left the buffer by the end of cycle m. Those flits go out in
        order, then exactly one token (side 8'hFF, data 0) paid by a downstream credit, on the pins in
-       cycle m+2 at the earliest, then nothing until RESUME. No credit pulse
+       cycle m+2 (t+4) at the earliest, then nothing until RESUME. No credit pulse
        appears from cycle m+1 on, and every owed credit is kept until RESUME.
    * - after the barrier
      - Flits on the input pins from cycle t+1 on are buffered and not forwarded.
@@ -412,8 +412,8 @@ the sequencer register at the top. Call that cycle m.
        ``late`` within 2 cycles, until RESUME.
    * - RESUME in cycle t
      - A token on the output pins by cycle m counts as sent, and no token appears after it. A flit
-       ahead of the barrier may still appear in cycle m+1. From cycle m+2 the buffered flits go out
-       oldest first, and the kept credits are returned one per cycle, merged with newly owed credits
+       ahead of the barrier may still appear in cycle m+1. From cycle m+2 (t+4) the buffered flits go
+       out oldest first, and the kept credits are returned one per cycle, merged with newly owed credits
        into at most one pulse per cycle.
 
 ``drained`` is 1 from cycle c+2, where c is the cycle of the credit pulse that brings the last
@@ -493,11 +493,11 @@ Termination links
      - drained AND ``e_term_in[1]``
      - the neighbour's cumulative flag toward this region
 
-The outputs are registered. ``e_term_out[0]`` and ``w_term_out[0]`` are 1 at most 6 cycles after the
-cycle of the last credit pulse that drains the region (5 as planned). A cumulative output follows a
-change of its input or of drained within 6 cycles. The chip ties the outer inputs of the end regions
-to 1. The region is terminated (STATUS bit 6) when it is drained and ``e_term_in[1]`` and
-``w_term_in[1]`` are both 1. Every output is 0 in reset.
+The outputs are registered. ``e_term_out[0]`` and ``w_term_out[0]`` are 1 exactly 6 cycles after the
+cycle of the last credit pulse that drains the region, which is the bound. A cumulative output follows a
+change of drained within 6 cycles and a change of the far input within 5. The chip ties the outer inputs
+of the end regions to 1. The region is terminated (STATUS bit 6) when it is drained and ``e_term_in[1]``
+and ``w_term_in[1]`` are both 1. Every output is 0 in reset.
 
 DMA port
 ========
@@ -507,10 +507,11 @@ SEC-DED decoder. ``e_dma_valid``, ``e_dma_data`` and ``e_dma_last`` are register
 in a cycle in which ``e_dma_valid`` and ``e_dma_ready`` are both 1. Once valid is 1, valid, data and
 last hold until the word is taken. ``e_dma_last`` is 1 with word N-1 only.
 
-The first word is valid at most 8 cycles after the sequencer enters READOUT. With ready held at 1 the
-port then carries one word per cycle with no gap, and after a cycle with ready at 0 the next word is
-valid within 8 cycles. Valid is 0 outside READOUT, and ready is ignored while valid is 0. The sequencer
-leaves READOUT in the cycle after the last word is taken.
+The first word is valid at most 17 cycles after the sequencer enters READOUT (8 for column 7, 17 for
+columns 0 and 1). With ready held at 1 the port then carries one word per cycle with no gap, and a stall
+opens no gap either: the readout buffers the words in flight, and once ready is 1 again the words
+follow one per cycle. Valid is 0 outside READOUT, and ready is ignored while valid is 0. The sequencer
+stays in READOUT for 4 cycles after the cycle in which the last word is taken.
 
 Register port
 =============
@@ -535,7 +536,8 @@ and is acknowledged. Writes to read-only registers and to the read-only bits of 
    * - reg-domain register, or an address with no register
      - within 2 reg_clk cycles
    * - core-domain register, core running
-     - within 8 reg_clk cycles, through the crossing
+     - within 8 reg_clk cycles at the nominal clocks (STATUS and COMMAND within 7), through the crossing
+       and the repeaters across the strip
    * - core-domain register, core in reset as seen by the register port
      - within 2 reg_clk cycles, reads 0, a write is dropped
 
@@ -559,7 +561,7 @@ Registers
      - ID
      - reg
      - RO
-     - 32'h0DC5_0A01 at D = 10
+     - 32'h0DC5_0C01 at D = 12
      - [31:16] 16'h0DC5, [15:8] D, [7:0] 8'h01
    * - 0x01
      - COMMAND

@@ -232,8 +232,8 @@ The covers show that the colliding cases are reached.
        leaving the buffer. RESUME cancels a token. A buffer is full of frozen flits in FROZEN.
 
 In the pipeline model withheld credits are always returned before the next BARRIER can arrive,
-because D = 2 leaves gaps in the traffic. At D = 10 with traffic at one flit per cycle, up to D - 8
-withheld credits can stay withheld, since a withheld credit goes back only in a cycle without a send.
+because D = 2 leaves gaps in the traffic. At D = 12 with traffic at one flit per cycle, up to D - 8 = 4
+credits can stay withheld, since a withheld credit goes back only in a cycle without a send.
 They are returned in the next gap and are never lost.
 
 Counterexample: drain without the obligation

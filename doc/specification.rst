@@ -28,20 +28,26 @@ in orientation R0. The top holds the 8 SRAMs, the shared logic and the port buff
      - module
      - placed
      - cells (estimate)
+     - cells synthesized
      - cell limit of the size check
    * - tile
      - ``qdc_tile``
      - 8 times
-     - 36,000 at D = 10
+     - 36,000
+     - 17,745 at D = 12
      - 72,000, so synthesis may give up to 108,000
    * - top
      - ``qdc_top``
      - once
      - 25,000 of its own, with 8 tiles and 8 SRAMs
+     - 9,665 of its own before the repeater registers, 10,492 in a later trial with them
      - 50,000, so synthesis may give up to 75,000
 
-The limits are twice the estimates on purpose. As placed, the block holds about 313,000 cells
-(8 x 36,000 + 25,000) and 8 SRAMs.
+The limits are twice the estimates on purpose. The estimates put the block at about 313,000 cells
+(8 x 36,000 + 25,000) and 8 SRAMs. Synthesis gives about 152,000 (8 x 17,745 + 9,665), because the
+design needs less logic around each buffer entry than the estimate assumed (record "Tile buffer depth
+sizing"). The repeater registers of section `Command, drained and register latency`_ add to the top's
+count, and the trial figure in the table was taken before their last change.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +80,12 @@ The limits are twice the estimates on purpose. As placed, the block holds about 
      - the only control-heavy unit, with the states of section `Epoch sequencer`_
    * - command fanout
      - ``qdc_cmd_fanout``
-     - top
+     - top, in the SRAM ports of columns 2 and 6
      - group repeater registers for the broadcast to the tiles
+   * - repeaters
+     - ``qdc_relay``
+     - top, in the SRAM ports of columns 1 to 6
+     - registers on every path that crosses the strip, and the group registers of the tiles' flags
    * - termination detector
      - ``qdc_term_detect``
      - top
@@ -114,13 +124,13 @@ The sizes and codes are held in the package ``qdc_pkg``.
      - value
      - meaning
    * - ``BUFFER_DEPTH`` (D)
-     - 10, accepted 4 to 12
-     - buffer entries per channel, fixed at the first synthesis to bring the tile nearest 36,000 cells
+     - 12, accepted 4 to 12
+     - buffer entries per channel, the allowed depth that brings the tile nearest 36,000 cells
    * - ``RX_DEPTH``
      - 10
      - depth of the array's receivers and reset value of the downstream credit counter
    * - ``TILE_CHAINS``
-     - 4
+     - 5
      - scan chains in the tile
    * - ``TOP_CORE_CHAINS``, ``TOP_REG_CHAINS``
      - 3, 1
@@ -136,7 +146,9 @@ The sizes and codes are held in the package ``qdc_pkg``.
      - MISR seed and the CRC-32 polynomial
 
 ``qdc_tile`` has ``parameter int D = qdc_pkg::BUFFER_DEPTH``, and the top places it with no parameter
-override, so D changes only through ``BUFFER_DEPTH``.
+override, so D changes only through ``BUFFER_DEPTH``. Trial synthesis gave 10,356 tile cells at D = 4,
+16,365 at 10, 17,116 at 11 and 17,745 at 12, so no allowed depth comes near the estimate and D = 12 is
+the nearest (record "Tile buffer depth sizing").
 
 Floorplan
 =========
@@ -144,64 +156,75 @@ Floorplan
 Outline
 -------
 
-The outline's width is 8 column pitches of the array, and its height is about one pitch. The column
-pitch P is 140 um, so the outline is 1,120 x 140 um, a strip of 8:1. From north to south it holds a port
-strip, the row of tiles, the SRAM band and a second port strip.
+The outline's width is 8 column pitches of the array, and its height is one pitch. The column pitch P
+is 140 um, so the outline is 1,120 x 140 um, a strip of 8:1. From north to south it holds a port strip,
+the row of tiles, a corridor of standard-cell rows, the SRAM band and a second port strip. The heights
+below are those of the placed tile and of the floorplan script, and they replace the plan's estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - band
+     - y (um)
      - height (um)
      - contents
    * - north port strip
+     - 135 to 140
      - 5
      - the top's buffers for the north ports
    * - tiles
-     - 72 (estimate)
+     - 79.11 to 135
+     - 55.89
      - tile c at x = cP + 5 um, 130 um wide, 10 um channels between tiles
-   * - spare
-     - 3
-     - room for the tile to grow to 75 um
+   * - corridor
+     - 55.66 to 79.11
+     - 23.45
+     - standard-cell rows open to the placer, with the east-west wiring over them
    * - SRAM band
-     - 55
+     - 5 to 55.66
+     - 50.66
      - two rows of rotated SRAMs with the column logic and shared units in their gaps
    * - south port strip
+     - 0 to 5
      - 5
      - the top's buffers for the south ports
 
-The sum is 140 um. P is fixed at RTL freeze from the trial tile area.
+The plan kept 72 um for the tiles (an estimate) and 3 um of spare room. The tile as placed is 16 um
+lower, and that height went to the corridor. The first top placements used a 130 x 72 um stand-in for
+the tile, which left a corridor of 7.34 um; from run top-place-4 on the top is placed with the tile's own
+abstract. P stays 140 um.
 
 Tile size
 ---------
 
 The tile is (P - 10) = 130 um wide, which leaves the 10 um channel between neighbours. Its height
-follows from its cell area at 62% utilization, which is low because the tile is pin-dense. The cell
-area is an estimate until the first synthesis fixes D and the cell count.
+follows from its cell area at 62% utilization, which is low because the tile is pin-dense. The plan
+estimated the area at D = 10, and the synthesis and floorplan of the tile at D = 12 replaced it.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - count at D = 10
-     - area (um\ :sup:`2`)
-   * - scan flip-flops (``SDFHx1``, 0.3645 um\ :sup:`2`): 8 x D x 72 buffer bits, 2 x 8 x 73 input
-       and output register bits, about 550 for counters, pointers, command register and writer
+     - plan, D = 10 (estimate)
+     - run, D = 12
+   * - flip-flops
      - 7,500
-     - 2,750
-   * - other cells at an average of 0.107 um\ :sup:`2` (two-input gates are 0.058 um\ :sup:`2` and
-       ``AO22x1`` is 0.131 um\ :sup:`2`)
-     - 28,500
-     - 3,050
-   * - cell area
+     - 9,057
+   * - cells
      - 36,000
-     - 5,800
-   * - tile area at 62% utilization
+     - 17,745
+   * - cell area, flip-flops counted as scan flip-flops (``SDFHx1``, 0.3645 um\ :sup:`2`)
+     - 5,800 um\ :sup:`2`
+     - 4,244 um\ :sup:`2`
+   * - utilization at the floorplan
+     - 62%
+     - 61.8%, core 127.82 x 53.73 um, 199 rows
+   * - tile outline at 130 um width
+     - 130 x 72 um
+     - 130 x 55.89 um
+   * - utilization after placement (port buffers, repair and taps)
      -
-     - 9,350
-   * - tile height at 130 um width
-     -
-     - 72 um
+     - 65.9%
 
 The flip-flop count also sets the scan chains (section `Scan`_).
 
@@ -213,12 +236,18 @@ Unrotated, the macro is taller than the strip. Rotated, it is 166.6 um wide, mor
 macros do not fit in one row (8 x 166.6 = 1,333 um against 1,120 um). They are placed in two rows of 4,
 even columns in the upper row in orientation R90 and odd columns in the lower row in orientation R270,
 so that every macro's pin edge faces the 10 um channel between the rows. The band is
-2 x 20.33 + 10 = 50.7 um of macros and channel plus about 2 um of keep-out above and below, about
-55 um in all.
+2 x 20.33 + 10 = 50.66 um tall from y = 5 um: the lower row from 5 to 25.33 um, the channel and the
+upper row from 35.33 to 55.66 um. The channel has no cell rows and carries wires only.
+
+On its side the macro's M4 pins can only be reached from above, and the kit's abstract draws its M1 to
+M4 obstruction over the pins, so every via onto a pin shorts it. The layout therefore reads a copy of
+the abstract in which the obstruction and the M4 supply shapes stop 0.2 um inside the pin edge. The
+pins, size and other layers are unchanged (record "Rotated SRAM pin trial"). Each macro is also moved
+by less than half a track pitch so that its pins lie on the M5 and M4 tracks.
 
 Each macro is centred under its own column (x = cP + 70 um) and clamped at the ends of the outline.
-Each row then has 4 gaps, 100 to 127 um wide, and a column's own logic sits in the gap of the other row
-that faces its macro across the channel.
+Each row then has gaps of 99 to 113.4 um, and a column's own logic sits in the gap of the other row that
+faces its macro across the channel. The ranges below are those of the floorplan run.
 
 .. list-table::
    :header-rows: 1
@@ -229,40 +258,45 @@ that faces its macro across the channel.
      - column logic, in the other row's gap (um)
    * - 0
      - upper
-     - 0 to 166.6
-     - 0 to 126.7, with the register port
+     - 1.09 to 167.69
+     - 1.08 to 126.22, with the register port
    * - 1
      - lower
-     - 126.7 to 293.3
-     - 166.6 to 266.7
+     - 126.72 to 293.32
+     - 168.19 to 266.22
    * - 2
      - upper
-     - 266.7 to 433.3
-     - 293.3 to 406.7
+     - 266.72 to 433.32
+     - 293.82 to 406.20
    * - 3
      - lower
-     - 406.7 to 573.3
-     - 433.3 to 546.7
+     - 406.70 to 573.30
+     - 433.82 to 546.20
    * - 4
      - upper
-     - 546.7 to 713.3
-     - 573.3 to 686.7, with the sequencer, termination detector and BIST controller
+     - 546.70 to 713.30
+     - 573.80 to 686.19, with the sequencer, termination detector and BIST controller
    * - 5
      - lower
-     - 686.7 to 853.3
-     - 713.3 to 826.7
+     - 686.69 to 853.29
+     - 713.80 to 826.19
    * - 6
      - upper
-     - 826.7 to 993.3
-     - 853.3 to 953.4
+     - 826.69 to 993.29
+     - 853.79 to 951.77
    * - 7
      - lower
-     - 953.4 to 1,120
-     - 993.3 to 1,120, with the readout
+     - 952.27 to 1,118.87
+     - 993.79 to 1,118.88, with the readout
+
+The SRAM ports of columns 1 to 6 also hold the repeater registers of section `Command, drained and
+register latency`_, since their places are fixed and evenly spread along the strip. The link registers
+of the termination detector stand at the edge that they serve.
 
 Inside the tile each channel is a vertical stripe in lane order, entering at one edge and leaving at
 the other, so that flits flow straight through. The snapshot writer and the tile's pins to top logic
-are at the tile's south edge, and its clock pin is at the centre of that edge.
+are at the tile's south edge, and its clock pin is on the free M5 track nearest the centre of that
+edge.
 
 Ports and pin pitch
 -------------------
@@ -270,27 +304,30 @@ Ports and pin pitch
 Each column carries the same ports on the north and on the south edge: 4 lanes of 73 bits in and a
 credit out, 4 lanes of 73 bits out and a credit in, and a 66-bit snapshot port. That is
 4 x 74 + 4 x 74 + 66 = 658 ports per column edge, or 5,264 per long edge. They lie within the column's
-eighth of the edge, west to east in lane order (southbound lanes 0 to 3, northbound lanes 4 to 7, then
-the snapshot port). The average pitch is 140 / 658 = 0.213 um.
+eighth of the edge, west to east in lane order (lanes 0 to 7, each as valid, side, data and credit,
+then the snapshot port). The average pitch is 140 / 658 = 0.213 um.
 
-The top's channel and snapshot pins lie straight above or below the matching tile pins, so each channel
-wire is a vertical run on M5 or M7. The tile's north edge carries its 658 channel pins at 0.192 um
-(4 M5 tracks), 126.3 um in all. Its south edge also carries the 131 pins to top logic, scan and clock,
-789 pins at 0.144 um (3 M5 tracks), 113.6 um in all, with the pins to top logic between lanes 3 and 4
-around the clock pin. The top's south pins follow the tile's south pins.
+The tile's pins take every third free M5 track on both long edges, with equal gaps between the groups, so
+the north and south pins of a lane stand at the same x. The north edge carries the 658 channel and
+snapshot pins. The south edge carries the same 658 and, east of the snapshot port, the 132 pins to top
+logic, reset and scan. With the clock pin on the free track nearest its middle, the south edge has 791
+pins.
 
-Every top port that switches has a buffer in the top, placed in the port strip of its edge. The east
-edge carries the east termination link and the DMA port, the west edge the west link, the register port
-and reg_clk with reg_rst_n, and the south edge at its centre core_clk and core_rst_n. The top's own
-scan pins and ``scan_en`` are on the west edge, and each tile's scan pins in its column's eighth of the
-south edge.
+The top's channel, snapshot and tile scan ports lie straight above or below the matching tile pins, so
+each wire is a vertical run. The floorplan run places 10,608 such ports, on M5, or on M7 where a supply
+strap of the top takes the M5 track (466 ports). Every top port that switches has a buffer in the top,
+placed in the port strip of its edge. The east edge carries the termination link and the DMA port
+(39 ports), and the west edge the termination link, the register port with reg_clk and reg_rst_n, and
+``scan_en`` with the top's own scan ports (90 ports), both on M4 at every fourth track (0.192 um).
+core_clk and core_rst_n are on M5 at the centre of the south edge, between tiles 3 and 4.
 
 Routing layers
 --------------
 
 Tiles route signals on M1 to M6 and carry their supply on M6 straps. The top routes signals up to M7.
-The SRAMs block M1 to M4, so south channel wires cross the band on M5 and M7 over the macros. East-west
-wiring runs in the band on M4 and M6, since M6 is taken over the tiles. M8 and M9 carry power only.
+The SRAMs block M1 to M4, so south channel wires cross the band on M5 and M7 over the macros. The
+tiles block M1 to M6 and M7 runs north and south, so east-west wiring runs in the band and the corridor,
+on M2, M4 and M6 (only M6 over the macros). M8 and M9 carry power only.
 
 Clocks and timing budgets
 =========================
@@ -322,9 +359,10 @@ Clock tree
 ----------
 
 The clock enters at the centre of the south edge. A balanced binary tree along the band (centre,
-quarter points, eighth points) gives every tile's clock pin the same path of about 550 um, 490 um along
-the band (280 + 140 + 70) and about 60 um up to the tile's south edge. Its delay at SS is about 300 ps
-(estimate), and the tiles differ only by residual skew, budgeted at 20 ps. The top's own registers and
+quarter points, eighth points) gives every tile's clock pin the same path of about 570 um, 490 um along
+the band (280 + 140 + 70) and about 80 um up to the tile's south edge at y = 79.11 um. Its delay at SS
+is about 300 ps (estimate), and the tiles differ only by residual skew, budgeted at 20 ps. The tree has
+not been built yet, so both figures are estimates. The top's own registers and
 the SRAM clock pins are balanced to the tiles' internal latency. The SRAM clock pins join the register
 tree after clock tree synthesis, and their timing rests on the typical-only SRAM view (estimate).
 Inside the tile, the port registers behind 0, 1 or 2 clock gates are balanced to within the sign-off
@@ -366,36 +404,62 @@ and top logic are registered on both sides (tile outputs come straight from flip
 registers every command input), so 60% of the period goes to the top's wire and 40% to the flip-flop
 next to the tile's pin. The tile's budgets are derived, not locked.
 
-Command and drained latency
----------------------------
+Command, drained and register latency
+-------------------------------------
 
-The barrier command and the drained flag each cross up to about 600 um of strip, so both are pipelined
-with one register per hop. The command fanout has a group of repeater registers at each quarter point
-(x = 280 and 840 um), serving columns 0 to 3 and 4 to 7. The termination detector's group registers sit
-at the same points, and its centre register at the west end of the centre gap (x = 580 um), beside the
-sequencer.
+The placement's wire estimate for a buffered wire along the band is about 135 ps per 100 um at SS, so no
+single-cycle path can run much more than 350 um. Every path that crosses the strip therefore has one
+register per hop. The repeater registers (``qdc_relay``) stand in the SRAM ports of columns 1 to 6, and
+the SRAM ports of columns 2 and 6 also hold the group registers of the tile command fanout and of the
+tiles' drained, done and late flags, serving columns 0 to 3 and 4 to 7. The termination detector's centre
+registers sit in the centre gap beside the sequencer, and its link registers at the east and west edges.
 
 .. list-table::
    :header-rows: 1
 
    * - path
      - stages
-     - longest hop
      - cycles
      - bound
    * - barrier, sequencer to every channel's marker
-     - sequencer register, group repeater register, tile command register, channel marker
-     - about 350 um, sequencer to the west repeater
+     - sequencer register, group register (column 2 or 6), tile command register, channel marker
      - 3
      - 5
    * - drained, last credit pulse to ``e_term_out[0]`` and ``w_term_out[0]``
-     - credit counter, tile drained register, group register, centre register, edge register
-     - about 580 um, centre register to the west edge register
-     - 5
+     - credit counter, tile drained register, group register (column 2 or 6), centre register, link
+       repeater (column 2 or 6), edge register
+     - 6
      - 6
 
-The barrier has 2 cycles of margin and the drained path 1, which is room for one more register stage
-on each if a hop misses timing.
+The barrier has 2 cycles of margin. The drained path has none, since the link repeater took the spare
+cycle, and the top testbench measures the flag at both edges exactly 6 cycles after the last credit
+pulse (``top +test=latency``). The sequencer reads the centre register, so the link repeater does not
+change the drain timing of section `Drain and its timeout`_ or the RESUME wait of section `Resume`_.
+
+The other strip-crossing paths gain cycles as listed below. Each is paced by a handshake, a credit
+count or a fixed wait in the unit that starts it, so only the latencies in the last column change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - repeaters
+     - effect
+   * - register port to the sequencer, command and its acknowledge
+     - columns 1 and 3 each way, and a command register in the sequencer
+     - a core-domain access is acknowledged within 8 reg_clk cycles
+   * - register reads of the column, BIST, readout and sequencer words
+     - select out through columns 1 to 6, each unit's word ORed in on the way back
+     - as above
+   * - readout requests to the selected SRAM port, read data back
+     - out through columns 6, 4, 2 and 1, back through columns 2 to 6
+     - first word 8 cycles after READOUT is entered for column 7, 17 for column 0
+   * - BIST operations and the owner selects
+     - columns 2 and 1 westward, 4 in the centre, 6 eastward
+     - the BIST waits 12 cycles after its last operation for the fail flags
+   * - termination link inputs to the centre
+     - edge register, then column 2 or 6
+     - the terminated flag follows an input within 4 cycles, the far cumulative output within 5
 
 Resets
 ======
@@ -562,7 +626,7 @@ a flit leaves a buffer entry.
 
 Each entry is thus reused every 8 cycles, so a channel carries one flit per cycle when D >= 8 and D/8 of
 that below. The receiver returns a credit every 8 cycles per entry, so RX_DEPTH = 10 keeps the
-downstream side at full rate with 2 credits to spare. At D = 10 the upstream side also has 2 entries to
+downstream side at full rate with 2 credits to spare. At D = 12 the upstream side has 4 entries to
 spare.
 
 Epoch protocol
@@ -581,10 +645,11 @@ or later, so a flit that leaves in cycle b already owes its credit to the withhe
 
 The channel forwards the barrier count of flits, then sends one token flit (sideband 8'hFF, data 0),
 which needs and uses one downstream credit. The token is loaded at the end of cycle b+1 at the earliest,
-once the count is 0 and a credit is available. After the token it forwards nothing until RESUME. Flits
-that arrive after the barrier, paid by credits the sender already held, are written into the buffer and
-stay there, frozen. The buffer cannot overflow, because every entry is covered by a credit the sender
-holds or a credit still owed.
+once the count is 0 and a credit is available, so the token of an idle channel is on the output pins in
+cycle b+2, 4 cycles after the command on the tile's ``cmd_valid`` pin. After the token it forwards
+nothing until RESUME. Flits that arrive after the barrier, paid by credits the sender already held, are
+written into the buffer and stay there, frozen. The buffer cannot overflow, because every entry is
+covered by a credit the sender holds or a credit still owed.
 
 Drain and its timeout
 ---------------------
@@ -592,7 +657,10 @@ Drain and its timeout
 A channel is drained when its token has been sent and its downstream credit counter is back at
 RX_DEPTH, that is, when the receiver has freed every entry up to and including the token. The tile's
 ``drained`` is the registered AND of its 8 channels, and the region is drained when all 8 tiles are.
-The sequencer reads the termination detector's centre register and enters FROZEN when it is 1.
+The sequencer reads the termination detector's centre register and enters FROZEN when it is 1. It
+ignores the register for the first 12 cycles after it issues BARRIER, and the tiles' done flags for
+12 cycles after SNAPSHOT, because no flag that answers the broadcast can be back sooner and an older
+flag may still be in the pipeline.
 
 In an empty region the centre register shows drained 16 cycles after the sequencer entered DRAIN at the
 earliest (3 for the barrier, 2 for the token to reach the pins, 7 for the receiver's credit and 4 to the
@@ -643,9 +711,11 @@ Resume
 RESUME reaches the markers in cycle r, 3 cycles after the sequencer register, and clears each channel's
 barrier and token state and the tile's late flag. No token is loaded in cycle r, so a RESUME before the
 token was loaded cancels it, while a data flit ahead of the barrier may still leave in cycle r. From
-cycle r+1 the channel is open again. Forwarding restarts with the oldest buffered flit (the frozen
-flits are ordinary flits of the new epoch), and the withheld credits are returned one per cycle, merged
-with newly owed credits so that there is still at most one pulse per cycle.
+cycle r+1 the channel is open again, so the first frozen flit and the first withheld credit pulse are on
+the pins in cycle r+2, 4 cycles after RESUME on the tile's ``cmd_valid`` pin. Forwarding restarts with
+the oldest buffered flit (the frozen flits are ordinary flits of the new epoch), and the withheld credits
+are returned one per cycle, merged with newly owed credits so that there is still at most one pulse per
+cycle.
 
 The withheld-credit counter is never cleared by BARRIER or RESUME. A withheld credit is paid back only
 in a cycle without a send, so at full rate up to D - 8 credits can still be withheld when the next
@@ -710,10 +780,10 @@ cycles. The goal is at least 990 words per 1,000 cycles.
 Size
 ----
 
-A snapshot must fit 1,800 words. At D = 10 the fixed part is 24 x 10 + 3 = 243 words, so bn + bs may be
-at most 778, giving N = 1,799. N is always odd, so the test of the limit uses 1,799 words (accepted) and
-1,801 (rejected). A SNAPSHOT command whose N would exceed 1,800 is rejected, so a snapshot can never wrap
-over its own header in the 2,048-word SRAM.
+A snapshot must fit 1,800 words. At D = 12 the fixed part is 24 x 12 + 3 = 291 words, so
+N = 291 + 2(bn + bs), and bn + bs may be at most 754, giving N = 1,799. N is always odd, so the test of
+the limit uses 1,799 words (accepted) and 1,801 (rejected). A SNAPSHOT command whose N would exceed
+1,800 is rejected, so a snapshot can never wrap over its own header in the 2,048-word SRAM.
 
 SEC-DED (39,32)
 ---------------
@@ -790,11 +860,11 @@ Check values
      - 39'h00_0000_0000
    * - codeword of 32'hFFFF_FFFF
      - 39'h18_FFFF_FFFF
-   * - header at D = 10, bn = bs = 0
-     - 32'h5100_000A, codeword 39'h1A_5100_000A
-   * - signature of that snapshot with no frozen flit and no late flag (header, 240 zero words, zero
-       trailer, N = 243)
-     - 32'hCC56_F09E
+   * - header at D = 12, bn = bs = 0
+     - 32'h5100_000C, codeword 39'h19_5100_000C
+   * - signature of that snapshot with no frozen flit and no late flag (header, 288 zero words, zero
+       trailer, N = 291)
+     - 32'h8FDA_C0C7
 
 Epoch sequencer
 ===============
@@ -913,11 +983,13 @@ Readout
 
 READOUT streams the N words of column READOUT_COLUMN's snapshot, address 0 to N-1. N is the same for
 every column, and the sequencer keeps it from the SNAPSHOT command, so it equals that column's
-SNAP_INFO_c[10:0]. Each word is decoded (section `SEC-DED (39,32)`_), and its data bits go out on
-the DMA port with ``e_dma_last`` on word N-1. Corrected and uncorrectable words set the sticky STATUS
-bits and count in ECC_COUNT. Column 0's read data travels about 1,000 um to the readout at the east
-end, so the path is pipelined, and the first word is valid at most 8 cycles after the sequencer enters
-READOUT. With ready held at 1 the port then carries one word per cycle.
+SNAP_INFO_c[10:0]. Each word is decoded (section `SEC-DED (39,32)`_), and its data bits go out on the DMA
+port with ``e_dma_last`` on word N-1. Corrected and uncorrectable words set the sticky STATUS bits and
+count in ECC_COUNT. The readout stands at the east end, so its read requests and column 0's read data
+each cross about 1,000 um through the repeaters (section `Command, drained and register latency`_). The
+first word is valid 8 cycles after the sequencer enters READOUT for column 7 and up to 17 cycles for
+column 0. The readout keeps a credit for each of the 20 entries of its output buffer, which covers the
+round trip to column 0, so with ready held at 1 the port then carries one word per cycle.
 
 Memory BIST
 ===========
@@ -978,6 +1050,9 @@ The idle budget leaves no room for an ungated clock tree, so gating is hierarchi
      - below the root
      - registered: the channel's valid pin or input valid register, the channel busy, a command, or
        reset
+   * - snapshot writer
+     - below the root
+     - registered: a command, the snapshot writer busy, or reset
    * - buffer entry, 8 x D per tile
      - below the channel gate
      - a write to that entry, or reset
@@ -992,10 +1067,10 @@ A channel is busy while it holds a flit, owes or is owed a credit, has a valid o
 barrier. A credit can only arrive while it is owed, so the credit counters sit behind the root gate and
 take the credit pins directly.
 
-The always-on branch holds only the 8 input valid flip-flops, the command register, the reset stage,
-the root and channel enable registers and the input registers' leaf gates. A flit's valid on the pin in
-cycle t sets the enable registers at the end of cycle t, so the root and channel gates pass the edge
-that ends cycle t+1, which writes the flit into the buffer.
+The always-on branch holds only the 8 input valid flip-flops, the command register, the reset stage, the
+enable registers of the root, channel and snapshot writer gates, and the input registers' leaf gates. A
+flit's valid on the pin in cycle t sets the enable registers at the end of cycle t, so the root and
+channel gates pass the edge that ends cycle t+1, which writes the flit into the buffer.
 
 The root gate is nearest the clock pin, so its clock arrives first and its enable has the least time.
 The enable register is placed beside the gate and reaches it through at most two levels of logic.
@@ -1009,10 +1084,24 @@ synthesis by the layout scripts. The RTL declares ``scan_en``, ``scan_in`` and `
 levels and ties ``scan_out`` to 0. A chain holds at most 2,000 flip-flops of one clock domain and never
 ends on a synchronizer's first stage.
 
-The tile has ceil(flip-flops / 2,000) chains. About 7,500 flip-flops at D = 10 give 4 chains, and about
-8,100 at D = 11 and 8,700 at D = 12 would need 5, so the count is fixed at the first synthesis
-(TILE_CHAINS = 4). The top has 3 chains on core_clk and 1 on reg_clk. Shift runs at 100 MHz on both
-clocks with every gate open through its test enable.
+The tile has ceil(flip-flops / 2,000) chains. At D = 12 it has 9,057 flip-flops, so TILE_CHAINS = 5, with
+chains of 1,809 to 1,812. The top has 3 chains on core_clk and 1 on reg_clk. The first stitched top
+placement gave them 984, 984 and 982 flip-flops and 164, and the repeater registers raise that (1,110 on
+each core_clk chain and 172 in a placement with an earlier version of them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits of the top
+     - chains
+   * - [5c +: 5]
+     - tile c's chains 0 to 4
+   * - [42:40]
+     - the top's core_clk chains
+   * - [43]
+     - the top's reg_clk chain
+
+Shift runs at 100 MHz on both clocks with every gate open through its test enable.
 
 Power
 =====
@@ -1109,7 +1198,9 @@ barrier count with a flit leaving in cycle b, the flit in the input register bei
 loaded from cycle b, the send decision from registered state and the credit pin, the earliest token, the
 cancelled token, the withheld counter kept across epochs, and the RESUME wait) is exactly what the
 models check. The models also show that the counter never exceeds RX_DEPTH and that the buffer is never
-written while full, so the channel needs an assertion there and no full-buffer handling.
+written while full, so the channel needs no full-buffer handling. An assertion of that property was
+removed from the channel, because it fired at the first clock edge from a random start state, before
+the reset had reached the channel (finding B1 of "Jaspilite-QDC design review").
 
 .. list-table::
    :header-rows: 1

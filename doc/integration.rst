@@ -1,0 +1,214 @@
+================================
+Jaspilite-QDC integration notes
+================================
+
+Jaspilite-QDC (``qdc_top``) is placed once per region of the spatial array, as a 1,120 x 140 um strip
+across the middle of the region. Every vertical channel of the region's 8 columns passes through it,
+so its north and south edges abut the array's two halves, its east and west edges face the
+neighbouring regions, and it takes the chip's core clock at the centre of its south edge. These notes
+list what the chip needs to place and connect it. The ports, registers and cycle relations are given
+in "Jaspilite-QDC interface", and the design in "Jaspilite-QDC specification".
+
+The design is placed, not routed, and not signed off. Section `Open items`_ lists what that leaves
+out.
+
+Views
+=====
+
+Every view is built by the Makefile into ``build/``, from the repository's own scripts and the
+installed tools.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - make target
+     - state
+   * - tile abstract (LEF)
+     - ``build/qdc_tile/qdc_tile.lef``
+     - ``tile-views``
+     - from the placed tile, 130 x 55.89 um
+   * - tile timing (Liberty), slow, typical and fast corners
+     - ``build/qdc_tile/qdc_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``tile-views``
+     - from the placed tile, with placement parasitics and ideal clocks
+   * - top netlist, synthesized
+     - ``build/qdc_top/synth.v``
+     - ``top-synth``
+     - tiles as hardened blocks, scan flip-flops not yet swapped in
+   * - top placement
+     - ``build/qdc_top/placed.def``
+     - ``top-place``
+     - placed, with port buffers and the top's scan chains
+   * - constraints (SDC)
+     - ``constraints/qdc_top.sdc`` with ``qdc_top_func.sdc`` or ``qdc_top_shift.sdc``, and the same
+       for ``qdc_tile``
+     - none, kept in the repository
+     - by mode, budgets counted from the mean clock arrival at the port registers
+   * - top abstract (LEF), top timing (Liberty), routed netlist, SPEF, GDS
+     -
+     -
+     - not built yet, they need the clock tree and routing
+
+The turned SRAMs are read through a copy of the kit's ``fakeram7_2048x39`` abstract whose M1 to M4
+obstruction stops 0.2 um inside the pin edge (``build/qdc_top/fakeram7_2048x39.lef``, made by the
+top's floorplan target). The chip's own checks must read the same copy for this block's SRAMs.
+
+Pins
+====
+
+The outline is 8 column pitches wide (P = 140 um), so column c owns x = cP to (c + 1)P on both long
+edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer and placement
+   * - north and south
+     - each column's 658 channel and snapshot ports, within its eighth of the edge, west to east in lane
+       order (lanes 0 to 7, each as valid, side, data and credit), then the snapshot port
+     - M5, or M7 where a supply strap takes the M5 track (466 of 10,608 ports in the floorplan run),
+       straight above or below the matching tile pin
+   * - south
+     - each tile's 5 scan inputs and 5 scan outputs, in its column's eighth
+     - as above
+   * - south, centre
+     - ``core_clk`` at x = 560 um, ``core_rst_n`` at x = 561 um
+     - M5
+   * - west
+     - ``reg_clk``, ``reg_rst_n``, the register port, ``w_term_in``, ``w_term_out``, ``scan_en`` and the
+       top's scan ports (bits 40 to 43), 90 ports
+     - M4, 0.192 um apart from y = 7 um
+   * - east
+     - ``e_term_in``, ``e_term_out`` and the DMA port, 39 ports
+     - M4, 0.192 um apart from y = 37.33 um
+
+Every port that switches has a buffer in the top, in the 5 um port strip of its edge. The channel and
+snapshot pins of a lane stand at the same x on the north and south edges, so the array's columns can
+run straight through.
+
+Clocks and scan
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - notes
+   * - ``core_clk``
+     - south edge, centre
+     - 740.7 ps
+     - tiles, SRAMs and all top logic except the register port
+   * - ``reg_clk``
+     - west edge
+     - 5.0 ns
+     - register port, asynchronous to core_clk
+
+The top distributes core_clk from its pin through a balanced binary tree along the SRAM band to the 8
+tile clock pins, with an insertion delay of about 300 ps at SS (estimate, the tree is not built yet).
+The port budgets of 300 ps (array), 400 ps (termination links), 370 ps (DMA) and 2.5 ns (register port)
+count from the mean clock arrival at the block's port registers. The chip's clock tree must therefore
+deliver core_clk to the array's registers that face this block at the same arrival as the block's
+insertion, within the 20 ps of skew budgeted between tile clock pins. The figure will be replaced by
+the clock tree's result.
+
+In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The block has 44 chains: bits
+``[5*c +: 5]`` of ``scan_in`` and ``scan_out`` are tile c's, bits [42:40] the top's core_clk chains and
+bit [43] its reg_clk chain. ``scan_en`` must be 0 in functional operation.
+
+Resets
+======
+
+``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted without a clock. Each is
+synchronized inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - first use after the rise
+   * - ``core_rst_n``
+     - 32 core_clk cycles and 4 reg_clk cycles, whichever is longer
+     - the array may put a flit on the channel inputs from core_clk cycle 5, and must not before
+   * - ``reg_rst_n``
+     - 8 reg_clk cycles
+     - an access presented in reg_clk cycle 2 is taken
+
+Cycle 0 is the cycle that starts at the first rising clock edge with the reset pin high. The array's
+senders and receivers must be reset by the same core reset, because the block returns no credits for
+flits sent before its release. Either reset may be applied alone; what each port does then is given in
+"Jaspilite-QDC interface, Resets at the ports".
+
+Array obligations
+=================
+
+The array's senders and receivers keep the following rules on every one of the 64 channels.
+
+- A sender starts with D = 12 credits after reset, spends one for every flit and sends only while it
+  holds a credit. Each credit pulse on the block's credit output frees one buffer entry. The upstream
+  loop is the block's 3 cycles plus the sender's, so the channel runs at one flit per cycle while the
+  sender puts a flit on the pins within 9 cycles of the credit (the testbench's sender takes 5, an
+  8-cycle loop with 4 entries to spare).
+- A receiver has at least RX_DEPTH = 10 entries and returns exactly one credit pulse for every flit it
+  was sent, at most one pulse per cycle. The block counts a pulse in cycle c in the send decision of
+  cycle c, so it can pay for a flit on the block's output pins in cycle c+1. With the testbench's
+  receiver, which returns the credit 7 cycles after the flit, the downstream loop is 8 cycles and leaves
+  2 of the 10 credits to spare.
+- During a drain a receiver frees every entry up to and including the barrier token without waiting for
+  a credit on any channel through this block. A receiver that waits (for example a processing element
+  that turns southbound traffic around onto a northbound lane) stops the drain, which then ends in the
+  drain-timeout error (STATUS bit 9) and never as drained.
+- A receiver takes the token flit (side 8'hFF, data 0) like any flit and returns its credit. After a
+  RESUME that abandons an epoch it may hold the tokens of two epochs at once.
+- The array never sends side code 8'hFF. The block forwards such a flit unchanged, and the receiver
+  beyond would take it for a token.
+- A snapshot port delivers the beat count programmed in SNAP_BEATS, and the DMA port takes every word of
+  a readout. Otherwise the sequencer stays in SNAPSHOT or READOUT until a core reset.
+
+Termination links
+=================
+
+Neighbouring regions are joined edge to edge: ``e_term_out`` of one region drives ``w_term_in`` of the
+region to its east, and that region's ``w_term_out`` drives ``e_term_in``. Both ends are registered,
+and each port has a budget of 400 ps. Bit 0 carries the
+region's own drained flag and bit 1 the cumulative flag toward the neighbour. The end regions of the
+chip tie their outer ``e_term_in`` or ``w_term_in`` to 2'b11. Bit 0 of an input is not used, but
+bit 1 must be 1 or the region never reports termination.
+
+The drained flag reaches both edges 6 cycles after the last credit pulse that drains the region, which
+is the bound of the requirements.
+
+Power
+=====
+
+The supply nets are VDD and VSS. The top's grid has M1 and M2 rails, M5 and M6 straps over the SRAM
+band and the port strips, M7 straps over the whole outline (10.8 um pitch), and an M8 and M9 mesh
+(1.6 um straps at 10 um pitch) fed by bumps. The bumps stand on a 50 um checkerboard over the outline,
+VDD and VSS alternating, 22 x 3 = 66 bumps with 33 per rail, each feeding the M9 straps of its net
+under its 16 um pad. The tiles take their supply through M6 pins under the top's M7 straps, and the
+SRAMs through their M4 supply shapes, which meet the top's M6 straps over the turned macros.
+
+Static IR drop is budgeted at 2.4% at the workload's own power, 1.8% for the top from the bumps to the
+tile supply pins and 0.6% inside the tile. No IR analysis has been run yet.
+
+Open items
+==========
+
+The following is not done, and no figure in these notes comes from it.
+
+- The clock tree, routing, hold repair and extraction of either level, and so the routed netlists,
+  SPEF, GDS and the top's abstract and timing views.
+- Sign-off of either level: timing with extracted parasitics, DRC, LVS, the power grid, IR drop and the
+  power ratios.
+- The early top placements used a 130 x 72 um stand-in for the tile. The placements from run
+  top-place-4 on use the tile's own abstract (55.89 um tall), which leaves a 23.45 um corridor of rows
+  between the SRAM band and the tiles.
+- The tile's timing views come from the placed tile with ideal clocks, so the clock-to-output and setup
+  figures at its pins will change with its clock tree.
+- Gate-level simulation, and a scan shift simulation through every chain.
