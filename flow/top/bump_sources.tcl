@@ -1,4 +1,4 @@
-# usage: laypnr flow/top/bump_sources.tcl, after the floorplan; prints the [power] sources
+# usage: the layout tool on flow/top/bump_sources.tcl, after the floorplan; prints the [power] sources
 source flow/top/setup.tcl
 read_db $build/2_1_floorplan.odb
 
