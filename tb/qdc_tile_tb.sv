@@ -102,6 +102,7 @@ module qdc_tile_tb;
   logic [38:0] write_word[$];
   longint write_cycle[$];
   int snapshots_checked = 0;
+  bit abandoned = 1'b0;
 
   always @(posedge core_clk) begin
     if (rst_n === 1'b1) begin
@@ -163,6 +164,7 @@ module qdc_tile_tb;
         snap_active = 0;
         snap_complete = 0;
         snap_pin = -1;
+        abandoned = 0;
         late_phase = 0;
         late_from = NEVER;
         late_pins.delete();
@@ -253,9 +255,12 @@ module qdc_tile_tb;
       end
 
       // SRAM write port
+      // writes of a snapshot cut by a resume are left unjudged until the next barrier
       if (sram_we === 1'b1) begin
         if (!snap_active) begin
-          fail("SRAM write outside a snapshot");
+          if (!abandoned) begin
+            fail("SRAM write outside a snapshot");
+          end
         end else begin
           if ($isunknown({sram_addr, sram_wdata})) begin
             fail("SRAM address or data unknown during a write");
@@ -286,7 +291,7 @@ module qdc_tile_tb;
     -> stepped;
   end
 
-  // program helpers
+  // register access tasks
   task automatic cycles(int count);
     repeat (count) @(stepped);
   endtask
@@ -308,10 +313,18 @@ module qdc_tile_tb;
     cmd_beats_south = 10'(beats_south);
     pin = cycle;
     if (code == TILE_BARRIER) begin
+      if (abandoned) begin
+        abandoned = 0;
+        north_stream.start(0);
+        south_stream.start(0);
+      end
       foreach (lanes[k]) begin
         lanes[k].barrier(pin);
       end
     end else if (code == TILE_RESUME) begin
+      if (snap_active && !snap_complete) begin
+        abandon_snapshot();
+      end
       foreach (lanes[k]) begin
         lanes[k].resume(pin);
       end
@@ -534,6 +547,133 @@ module qdc_tile_tb;
              count, write_cycle[count - 1] - write_cycle[0] + 1, expected.occupied(), expected.late, words[count - 1]);
   endfunction
 
+  // cut snapshot, written words in order and its entries right
+  function automatic void abandon_snapshot();
+    logic [31:0] words[$];
+    int entry_words;
+    expected.north = north_stream.taken;
+    expected.south = south_stream.taken;
+    expected.late = 0;
+    expected.image(words);
+    entry_words = 1 + 24 * DEPTH;
+    foreach (write_address[a]) begin
+      if (write_address[a] != a) begin
+        fail($sformatf("cut snapshot: word %0d written to address %0d", a, write_address[a]));
+        break;
+      end
+      if (a < entry_words && write_word[a] !== secded_encode(words[a])) begin
+        fail($sformatf("cut snapshot: word %0d written %010h, expected %010h", a, write_word[a],
+                       secded_encode(words[a])));
+      end
+    end
+    $display("snapshot from cycle %0d cut by a resume after %0d of %0d words", snap_pin, write_address.size(),
+             expected.word_count());
+    snap_active = 0;
+    abandoned = 1;
+    north_stream.start(1024);
+    south_stream.start(1024);
+  endfunction
+
+  // a resume at least 8 cycles after the snapshot command, before the snapshot ends
+  task automatic cut_snapshot(int beats_north, int beats_south, int length);
+    longint pin;
+    north_stream.valid_percent = 100;
+    south_stream.valid_percent = 100;
+    issue(TILE_SNAPSHOT, beats_north, beats_south, pin);
+    cycles(length);
+    if (snap_complete) begin
+      fail("snapshot ended before the resume meant to cut it");
+    end
+    resume();
+  endtask
+
+  task automatic settle(int limit);
+    bit done;
+    done = 0;
+    repeat (limit) begin
+      @(stepped);
+      done = 1;
+      foreach (lanes[k]) begin
+        done = done && lanes[k].settled();
+      end
+      if (done) begin
+        break;
+      end
+    end
+    if (!done) begin
+      foreach (lanes[k]) begin
+        lanes[k].check_settled();
+      end
+    end
+  endtask
+
+  // every receiver stalls until its lane's buffer holds D flits
+  task automatic fill_buffers(int limit);
+    bit full;
+    foreach (lanes[k]) begin
+      lanes[k].hold = 1;
+      lanes[k].send_budget = RX_DEPTH + DEPTH;
+    end
+    full = 0;
+    repeat (limit) begin
+      @(stepped);
+      full = 1;
+      foreach (lanes[k]) begin
+        full = full && lanes[k].outstanding.size() == DEPTH && lanes[k].held.size() == RX_DEPTH;
+      end
+      if (full) begin
+        break;
+      end
+    end
+    if (!full) begin
+      foreach (lanes[k]) begin
+        if (lanes[k].outstanding.size() != DEPTH) begin
+          fail($sformatf("%s buffer not filled: %s", lanes[k].name, lanes[k].state_text()));
+        end
+      end
+    end
+  endtask
+
+  // full buffers at each of the D offsets, because a round moves one flit more than a multiple of D,
+  // and a barrier on full buffers in the last round
+  task automatic full_rounds();
+    longint pin;
+    int offset;
+    offset = ((1 - RX_DEPTH) % DEPTH + DEPTH) % DEPTH;
+    quiesce(600);
+    for (int round = 0; round < DEPTH; round++) begin
+      foreach (lanes[k]) begin
+        lanes[k].send_random = 1;
+        lanes[k].send_percent = 100;
+        lanes[k].stall_percent = 0;
+        lanes[k].keep_credits = 0;
+        lanes[k].send_budget = offset;
+      end
+      settle(200);
+      fill_buffers(200);
+      cycles(10);
+      if (round == DEPTH - 1) begin
+        barrier(pin);
+        cycles(10);
+        foreach (lanes[k]) begin
+          lanes[k].hold = 0;
+        end
+        expect_drained(300);
+        cycles(10);
+        resume();
+      end else begin
+        foreach (lanes[k]) begin
+          lanes[k].hold = 0;
+        end
+      end
+      settle(300);
+    end
+    foreach (lanes[k]) begin
+      lanes[k].send_random = 0;
+      lanes[k].send_budget = -1;
+    end
+  endtask
+
   function automatic int lowest_delivered(ref longint start[LANES], input int mask);
     longint lowest;
     lowest = NEVER;
@@ -634,6 +774,29 @@ module qdc_tile_tb;
     cycles(20);
     resume();
     cycles(100);
+
+    // a resume while each lane's entries are read, and one in the stream part, at a word a cycle and
+    // 3 words an entry with both ports always valid
+    for (int lane = 0; lane <= LANES; lane++) begin
+      barrier(pin);
+      expect_drained(600);
+      pause_senders();
+      cycles(6);
+      cut_snapshot(LARGEST_BEATS / 2, LARGEST_BEATS - LARGEST_BEATS / 2, 3 * DEPTH * lane + 3 * DEPTH / 2 + 3);
+      unpause_senders();
+      cycles(200);
+    end
+    barrier(pin);
+    expect_drained(600);
+    pause_senders();
+    cycles(6);
+    snapshot(37, 23, 70, 85);
+    cycles(10);
+    resume();
+    unpause_senders();
+    cycles(100);
+
+    full_rounds();
     quiesce(600);
   endtask
 
@@ -692,6 +855,35 @@ module qdc_tile_tb;
     cycles(10);
     pause_senders();
     cycles(6);
+    resume();
+    cycles(4);
+
+    // a resume while the frozen buffers are read, after a late flit, so the frozen flits leave in
+    // order and the next snapshot is whole
+    unpause_senders();
+    traffic(80, 20);
+    lanes[1].keep_credits = 1;
+    cycles(150);
+    barrier(pin);
+    expect_drained(600);
+    pause_senders();
+    cycles(6);
+    fork
+      cut_snapshot(LARGEST_BEATS / 2, LARGEST_BEATS - LARGEST_BEATS / 2, 40);
+      begin
+        cycles(20);
+        lanes[1].keep_credits = 0;
+        lanes[1].send_budget = 1;
+      end
+    join
+    unpause_senders();
+    cycles(300);
+    barrier(pin);
+    expect_drained(600);
+    pause_senders();
+    cycles(6);
+    snapshot(20, 9, 80, 100);
+    cycles(10);
     resume();
     cycles(4);
     quiesce(600);

@@ -485,7 +485,7 @@ module qdc_top_tb;
     -> reg_step;
   end
 
-  // program helpers
+  // register access tasks
   task automatic core_cycles(int count);
     repeat (count) @(core_step);
   endtask
