@@ -31,7 +31,7 @@ set_output_delay {*}$outside -min 0 $channel_outputs
 # top logic, registered on both sides
 set top_budget [expr {0.6 * $core_period}]
 set top_inputs [get_ports {rst_n cmd_valid cmd_code cmd_beats_north cmd_beats_south scan_en scan_in}]
-set top_outputs [get_ports {drained late sram_we sram_addr sram_wdata snap_done snap_words snap_misr scan_out}]
+set top_outputs [get_ports {drained tokens_due late sram_we sram_addr sram_wdata snap_done snap_words snap_misr scan_out}]
 set_input_delay {*}$outside -max $top_budget $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
 set_output_delay {*}$outside -max $top_budget $top_outputs

@@ -305,6 +305,11 @@ Tile ports
      - 1
      - south
      - every channel drained
+   * - ``tokens_due``
+     - out
+     - 1
+     - south
+     - a BARRIER or RESUME token still to be sent on any channel
    * - ``sram_we``, ``sram_addr``, ``sram_wdata``
      - out
      - 1, 11, 39
@@ -348,9 +353,9 @@ Flits
 -----
 
 A flit is a cycle with valid = 1 on a lane, with 8 sideband and 64 data bits. Side and data are ignored
-when valid is 0, and an output's side and data are not defined when its valid is 0. The sideband code
-8'hFF is the barrier token, which only this block sends. A flit with that code from the array is
-forwarded unchanged.
+when valid is 0, and an output's side and data are not defined when its valid is 0. The sideband codes
+8'hFF and 8'hFE are the BARRIER and RESUME tokens, which only this block sends, each with data 0. A flit
+with either code from the array is forwarded unchanged and is not taken as a token.
 
 Pin-level timing
 ----------------
@@ -401,34 +406,43 @@ the sequencer register at the top. Call that cycle m.
    * - BARRIER in cycle t
      - The barrier count is the flits written into the buffer up to the end of cycle m-1 (on the input
        pins up to cycle t) that have not left the buffer by the end of cycle m. Those flits go out in
-       order, then exactly one token (side 8'hFF, data 0) paid by a downstream credit, on the pins in
-       cycle m+2 (t+4) at the earliest, then nothing until RESUME. No credit pulse
-       appears from cycle m+1 on, and every owed credit is kept until RESUME.
+       order, then exactly one BARRIER token paid by a downstream credit, on the pins in cycle m+2
+       (t+4) at the earliest, then nothing until the RESUME token. No credit pulse appears from cycle
+       m+1 on, and every owed credit is kept until RESUME.
    * - after the barrier
-     - Flits on the input pins from cycle t+1 on are buffered and not forwarded.
+     - Flits on the input pins from cycle t+1 on are buffered and not forwarded before the RESUME token.
    * - SNAPSHOT in cycle t
      - The frozen image holds the flits written into the buffer up to the end of cycle m-1. A flit
        written at the end of cycle m or later (on the input pins from cycle t+1) is late and sets
        ``late`` within 2 cycles, until RESUME.
-   * - RESUME in cycle t
-     - A token on the output pins by cycle m counts as sent, and no token appears after it. A flit
-       ahead of the barrier may still appear in cycle m+1. From cycle m+2 (t+4) the buffered flits go
-       out oldest first, and the kept credits are returned one per cycle, merged with newly owed credits
-       into at most one pulse per cycle.
+   * - RESUME in cycle t, BARRIER token already sent
+     - Exactly one RESUME token, paid by a downstream credit, on the pins in cycle m+2 (t+4) at the
+       earliest, then the buffered flits oldest first from cycle m+3 at the earliest, then new flits.
+   * - RESUME in cycle t, BARRIER token not yet loaded by cycle m
+     - The barrier count is kept. The rest of the flits ahead of the barrier go out, then the BARRIER
+       token, the RESUME token and the flits behind, each as soon as a credit allows.
+   * - RESUME in cycle t, credits
+     - The kept credits are returned from cycle m+2 on, whether or not the tokens have gone, one per
+       cycle and merged with newly owed credits into at most one pulse per cycle.
 
 ``drained`` is 1 from cycle c+2, where c is the cycle of the credit pulse that brings the last
-channel's counter back to RX_DEPTH after its token. After a RESUME in cycle t, ``drained`` and ``late``
-are 0 by cycle m+2.
+channel's counter back to RX_DEPTH after its BARRIER token. After a RESUME in cycle t, ``drained`` and
+``late`` are 0 by cycle m+2, also while the RESUME token still waits for a credit.
+
+``tokens_due`` is 1 from cycle m+2 after BARRIER or RESUME in cycle t, and 0 again from the cycle after
+the last channel's token is on the output pins. Without downstream credits it stays 1, and a receiver
+that never frees the BARRIER token holds it at 1 through the RESUME.
 
 Kept credits are never dropped by BARRIER or RESUME. A kept credit goes out only in a cycle without a
 send, so at full rate up to D - 8 credits of one epoch can still be kept when the next BARRIER arrives,
-and they are returned after the next RESUME. A token sent before a RESUME (an abandoned epoch) is
-delivered to the array and paid back like any flit, so a receiver can hold the tokens of two epochs at
-once.
+and they are returned after the next RESUME. Both tokens of every epoch are delivered to the array and
+paid back like any flit. Note that a processing element that has received the BARRIER token must send no
+new flit into the block until it has received the RESUME token ("Jaspilite-QDC specification, The
+array's obligation").
 
 The top issues tile commands in the order BARRIER, then optionally SNAPSHOT, then RESUME, and at least
-8 cycles apart. SNAPSHOT is only issued once every tile is drained. The tile's response to any other
-order is not defined.
+8 cycles apart. SNAPSHOT is only issued once every tile is drained, and BARRIER only once
+``tokens_due`` is 0 in every tile. The tile's response to any other order is not defined.
 
 Snapshot ports
 ==============
@@ -462,6 +476,10 @@ These pins are registered on both sides, so each carries one cycle of wire.
        the beat counts (with SNAPSHOT) are valid in that cycle only. Code 0 is ignored.
    * - ``drained``
      - Registered AND of the 8 channels' drained state.
+   * - ``tokens_due``
+     - Registered OR of the 8 channels' tokens-due state, 0 in reset. The top ORs the tiles of each half
+       in the group register and the two halves in the sequencer, which sees a channel's state 3
+       cycles late.
    * - ``sram_we``, ``sram_addr``, ``sram_wdata``
      - One write request per cycle at most, addresses 0 to N-1 in order and each exactly once per
        snapshot, data as the SEC-DED codeword. The top registers them and writes the SRAM in the
@@ -477,27 +495,34 @@ These pins are registered on both sides, so each carries one cycle of wire.
 Termination links
 =================
 
+Each link bit is the cumulative flag of the epochs of one parity. Only the bit of the parity p of the
+last EPOCH taken (STATUS[14]) is driven.
+
 .. list-table::
    :header-rows: 1
 
-   * - bit
-     - ``e_term_out``
-     - ``w_term_out``
-     - ``e_term_in``, ``w_term_in``
-   * - [0]
-     - region drained
-     - region drained
-     - the neighbour's own drained flag, not used by this block
-   * - [1]
-     - drained AND ``w_term_in[1]``
-     - drained AND ``e_term_in[1]``
-     - the neighbour's cumulative flag toward this region
+   * - bit k
+     - ``e_term_out[k]``
+     - ``w_term_out[k]``
+     - ``e_term_in[k]``, ``w_term_in[k]``
+   * - k = p
+     - drained AND ``w_term_in[k]``
+     - drained AND ``e_term_in[k]``
+     - the neighbour's cumulative flag of the epoch with parity k toward this region
+   * - k != p
+     - 0
+     - 0
+     - as above, not used by this block
 
-The outputs are registered. ``e_term_out[0]`` and ``w_term_out[0]`` are 1 exactly 6 cycles after the
-cycle of the last credit pulse that drains the region, which is the bound. A cumulative output follows a
-change of drained within 6 cycles and a change of the far input within 5. The chip ties the outer inputs
-of the end regions to 1. The region is terminated (STATUS bit 6) when it is drained and ``e_term_in[1]``
-and ``w_term_in[1]`` are both 1. Every output is 0 in reset.
+The outputs are registered. With ``w_term_in[p]`` at 1, ``e_term_out[p]`` is 1 exactly 6 cycles after
+the cycle of the last credit pulse that drains the region, which is the bound, and the same holds west.
+A cumulative output follows a change of drained within 6 cycles and a change of the far input within 5.
+The chip ties the outer inputs of the end regions to 2'b11, which serves either parity. Every output is
+0 in reset.
+
+The region is terminated (STATUS[6]) when it is drained and ``e_term_in[p]`` and ``w_term_in[p]`` are
+both 1, at most 4 cycles after the later of the inputs. The flag is latched and stays 1 until the
+sequencer takes EPOCH or RESUME, or the core is reset.
 
 DMA port
 ========
@@ -568,11 +593,11 @@ Registers
      - core
      - WO, reads 0
      -
-     - [2:0] command code
+     - [2:0] command code, [8] epoch parity (read with EPOCH only)
    * - 0x02
      - STATUS
      - core
-     - RO, W1C on [15:8]
+     - RO, W1C on [12:8]
      - 0
      - state, flags and sticky errors, see below
    * - 0x03
@@ -649,9 +674,9 @@ reg-domain registers with the reg reset.
      - live
      -
    * - [6]
-     - terminated
-     - live
-     -
+     - terminated, latched
+     - drained with both link inputs of parity p at 1
+     - EPOCH or RESUME taken, core reset
    * - [7]
      - late, OR of the tiles' late flags
      - live
@@ -676,6 +701,14 @@ reg-domain registers with the reg reset.
      - BIST fail, sticky
      - a BIST ended with any column failed
      - W1C, core reset
+   * - [13]
+     - tokens due, the OR of the tiles' ``tokens_due`` as the sequencer sees it
+     - live
+     -
+   * - [14]
+     - epoch parity p
+     - EPOCH taken, from COMMAND[8]
+     - core reset
    * - [18:16]
      - code of the last rejected command
      - a command rejected
@@ -727,7 +760,8 @@ resolves the rising edge late.
      - first cycle a transfer is accepted
    * - ``core_rst_n`` rises
      - top core logic in core_clk cycle 3, tiles in cycle 4
-     - a flit on a tile's input pins in cycle 4 (the array must not send before cycle 5)
+     - a flit on a tile's input pins in cycle 4. The array's ends of the channels, reset by the same
+       reset, must not send a flit or return a credit before cycle 5.
    * - ``core_rst_n`` rises
      - the register port stops treating the core as in reset 2 or 3 reg_clk cycles later
      - a core-domain access presented in the next reg_clk cycle goes through the crossing
@@ -738,8 +772,8 @@ resolves the rising edge late.
 Minimum lengths
 ---------------
 
-``core_rst_n`` must be low for at least 32 core_clk cycles and at least 4 reg_clk cycles, whichever is
-longer, and ``reg_rst_n`` for at least 8 reg_clk cycles. The derivation is in "Jaspilite-QDC
+``core_rst_n`` must be low for at least 36 core_clk cycles and at least 4 reg_clk cycles plus 4 core_clk
+cycles, whichever is longer, and ``reg_rst_n`` for at least 8 reg_clk cycles. The derivation is in "Jaspilite-QDC
 specification, Minimum reset lengths".
 
 A reset of one domain alone
@@ -752,20 +786,21 @@ A reset of one domain alone
      - core reset alone
      - reg reset alone
    * - channel inputs (``*_valid``, ``*_side``, ``*_data``)
-     - ignored, the array's senders are held in reset by the same reset and must not send before the
-       release
+     - ignored, the array's senders are held in reset by the same reset and must not send before
+       cycle 5 of the release
      - unaffected
    * - channel outputs and credit outputs
      - valid and credit 0, no credit owed after reset, downstream counters at RX_DEPTH
      - unaffected
    * - credit inputs
-     - ignored, the array's receivers are reset by the same reset
+     - ignored, the array's receivers are reset by the same reset and must not return a credit before
+       cycle 5 of the release
      - unaffected
    * - snapshot ports
      - ready 0, beats ignored
      - unaffected
    * - termination links
-     - outputs 0
+     - outputs 0, terminated 0, epoch parity 0
      - unaffected
    * - DMA port
      - valid and last 0, a readout in progress ends
@@ -781,7 +816,7 @@ A reset of one domain alone
      - completed by the core or never seen by it (order free), never executed twice, and never
        acknowledged to the host
    * - core state
-     - sequencer IDLE, tiles empty, snapshot-valid 0, BIST results 0, STATUS 0
+     - sequencer IDLE, tiles empty with no token due, snapshot-valid 0, BIST results 0, STATUS 0
      - keeps running, a snapshot, readout or BIST in progress goes on
 
 Requests that meet
@@ -819,9 +854,23 @@ Requests that meet
      - A flit on the pins in cycle t-1 or earlier, in the late window, sets ``late``, which the RESUME
        clears by cycle m+2. Whether a flit on the pins in cycle t sets ``late`` for a cycle is free. A
        flit on the pins in cycle t+1 or later does not set it. Every such flit owes its credit as in
-       normal operation once it leaves, and leaves after every older flit of its lane.
-   * - a RESUME while the token is about to be sent
-     - A token on the output pins by cycle m (m = t+2) counts as sent, a later one is cancelled.
+       normal operation once it leaves, and leaves after the RESUME token and every older flit of its
+       lane.
+   * - RESUME before the BARRIER token left (RESUME on ``cmd_valid`` in cycle t, token not loaded by
+       cycle m = t+2)
+     - Nothing is cancelled. The channel keeps its barrier count and sends the rest of the flits ahead,
+       the BARRIER token, the RESUME token and the flits behind, in that order and each when a credit
+       allows. Kept credits are returned from cycle m+2 on. This is also the recovery after a drain
+       timeout.
+   * - EPOCH while tokens are due
+     - The sequencer is still in RESUME, so the command is rejected (STATUS[8], code 1 in
+       STATUS[18:16]). RESUME lasts until STATUS[13] is 0, so a second barrier never reaches a channel
+       whose token is still due.
+   * - the parity of the two link bits
+     - Only bit p of each output is driven and only bit p of each input is read. A neighbour's flag of
+       the previous epoch is on the other bit and is not read. Two neighbours that run one epoch with
+       different parities never see each other's flag, so neither is terminated. COMMAND[8] with any
+       command other than EPOCH is ignored.
    * - a flit written in the cycle BARRIER or SNAPSHOT reaches the channel
      - Behind the barrier, and late rather than frozen.
    * - two ports' snapshot beats in one cycle

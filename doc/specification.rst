@@ -60,11 +60,13 @@ count, and the trial figure in the table was taken before their last change.
      - ``qdc_channel``
      - tile, 8 copies
      - input register, D-entry buffer with a write clock gate per entry, read multiplexer, output
-       register, downstream credit counter, withheld-credit counter, barrier marker
+       register, downstream credit counter, withheld-credit counter, barrier count, BARRIER and RESUME
+       tokens
    * - epoch control
      - ``qdc_tile_epoch``
      - tile
-     - command register, barrier and resume to the channels, the tile's drained flag, late flag
+     - command register, barrier and resume to the channels, the tile's drained and tokens-due flags,
+       late flag
    * - snapshot writer
      - ``qdc_snapshot_writer``, ``qdc_secded_enc``, ``qdc_misr``
      - tile
@@ -89,7 +91,7 @@ count, and the trial figure in the table was taken before their last change.
    * - termination detector
      - ``qdc_term_detect``
      - top
-     - region drained flag and the two termination links
+     - region drained flag, the two termination links by epoch parity, latched terminated flag
    * - SRAM port
      - ``qdc_sram_port``
      - top, 8 copies
@@ -140,7 +142,10 @@ The sizes and codes are held in the package ``qdc_pkg``.
      - largest snapshot in words
    * - ``TOKEN_SIDE``
      - 8'hFF
-     - sideband code of the barrier token
+     - sideband code of the BARRIER token
+   * - ``RESUME_SIDE``
+     - 8'hFE
+     - sideband code of the RESUME token
    * - ``MISR_SEED``, ``MISR_POLY``
      - 32'hFFFF_FFFF, 32'h04C1_1DB7
      - MISR seed and the CRC-32 polynomial
@@ -425,16 +430,22 @@ registers sit in the centre gap beside the sequencer, and its link registers at 
      - sequencer register, group register (column 2 or 6), tile command register, channel marker
      - 3
      - 5
-   * - drained, last credit pulse to ``e_term_out[0]`` and ``w_term_out[0]``
+   * - drained, last credit pulse to ``e_term_out[p]`` and ``w_term_out[p]`` (far inputs at 1)
      - credit counter, tile drained register, group register (column 2 or 6), centre register, link
        repeater (column 2 or 6), edge register
      - 6
      - 6
+   * - tokens due, channel state to the sequencer
+     - tile tokens-due register, group register (column 2 or 6), sequencer register
+     - 3
+     - 4, so that the 8th RESUME cycle shows the channels after RESUME reached them
 
 The barrier has 2 cycles of margin. The drained path has none, since the link repeater took the spare
 cycle, and the top testbench measures the flag at both edges exactly 6 cycles after the last credit
 pulse (``top +test=latency``). The sequencer reads the centre register, so the link repeater does not
 change the drain timing of section `Drain and its timeout`_ or the RESUME wait of section `Resume`_.
+The tokens-due path has one cycle of margin. Its group registers run on the free clock beside those of
+the drained flags.
 
 The other strip-crossing paths gain cycles as listed below. Each is paced by a handshake, a credit
 count or a fixed wait in the unit that starts it, so only the latencies in the last column change.
@@ -459,7 +470,7 @@ count or a fixed wait in the unit that starts it, so only the latencies in the l
      - the BIST waits 12 cycles after its last operation for the fail flags
    * - termination link inputs to the centre
      - edge register, then column 2 or 6
-     - the terminated flag follows an input within 4 cycles, the far cumulative output within 5
+     - the terminated flag is set within 4 cycles of an input, the far cumulative output follows within 5
 
 Resets
 ======
@@ -515,18 +526,28 @@ logic behind the last stage needs, plus the synchronizer's uncertainty.
      - 1 core_clk
    * - core side in all
      - 3 core_clk
-   * - the reg domain's synchronizer of ``core_rst_n`` may shorten the pulse by one cycle
+   * - the core's synchronizer may shorten the pulse by one cycle
+     - 1 core_clk
+   * - the reg domain's synchronizer of the core reset, taken from the register port's leaf of the
+       tree, may resolve one cycle late
      - 1 reg_clk
    * - its two stages pass the reset, so the port sees the core in reset
      - 2 reg_clk
-   * - the port acknowledges the access in flight with read data 0 and clears its side of the crossing
+   * - the port acknowledges the access in flight with read data 0 and drops its request
      - 1 reg_clk
+   * - the request's fall passes the core's request synchronizer, two stages and one more if it
+       resolves late, before the core leaves reset
+     - 3 core_clk
    * - reg side in all
-     - 4 reg_clk = 20 ns = 27 core_clk
+     - 4 reg_clk + 4 core_clk = 23.0 ns = 31 core_clk
 
-``core_rst_n`` must therefore be low for at least 4 reg_clk cycles, and for at least 32 core_clk cycles
-(23.7 ns), which covers the 27 with margin at the nominal clocks. Whichever is longer applies. The
-testbench holds it for 40 core_clk cycles.
+The core side of the crossing resets into the state that waits for the request to fall, so an access
+whose request is still high when the core leaves reset is never taken a second time. The last row makes
+sure that the core leaves every reset with the crossing idle as well. ``core_rst_n`` must therefore be
+low for at least 4 reg_clk cycles plus 4 core_clk cycles, and for at least 36 core_clk cycles (26.7 ns),
+which covers the 31 with 5 cycles of margin at the nominal clocks. Whichever is longer applies. The
+earlier minimum of 32 core_clk cycles would have left one cycle. The testbench holds it for 40
+core_clk cycles.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +588,8 @@ A reset of one domain alone
 ---------------------------
 
 A core reset returns all core state to reset: the sequencer to IDLE, the tiles to empty, the
-downstream credit counters to RX_DEPTH, snapshot-valid and the BIST results to 0. The register port
+downstream credit counters to RX_DEPTH, snapshot-valid, the epoch parity and the BIST results to 0. It
+also resets the array's ends of the channels (section `The array's obligation`_). The register port
 stays alive, and reg-domain registers keep their values. A reg reset returns the reg-domain registers to
 their reset values, while the core runs on. What each port shows and accepts during and after each
 reset is given in "Jaspilite-QDC interface, Resets at the ports".
@@ -593,8 +615,8 @@ Every flit that leaves the buffer owes one credit upstream. In normal operation 
 registered together with the flit and appears in the same cycle. Owed credits that cannot be returned
 at once collect in the withheld-credit counter and go out one per cycle.
 
-The array never sends sideband 8'hFF. A flit with that code from the array is forwarded unchanged and is
-not taken as a token by the tile.
+The array never sends sideband 8'hFF or 8'hFE, the codes of the BARRIER and RESUME tokens. A flit with
+either code from the array is forwarded unchanged and is not taken as a token by the tile.
 
 Credit loop
 -----------
@@ -643,18 +665,24 @@ operation. A flit in the input register in cycle b is written at the end of b an
 barrier, and so is every later write. No credit is loaded into the credit output register in cycle b
 or later, so a flit that leaves in cycle b already owes its credit to the withheld-credit counter.
 
-The channel forwards the barrier count of flits, then sends one token flit (sideband 8'hFF, data 0),
+The channel forwards the barrier count of flits, then sends the BARRIER token (sideband 8'hFF, data 0),
 which needs and uses one downstream credit. The token is loaded at the end of cycle b+1 at the earliest,
 once the count is 0 and a credit is available, so the token of an idle channel is on the output pins in
-cycle b+2, 4 cycles after the command on the tile's ``cmd_valid`` pin. After the token it forwards
-nothing until RESUME. Flits that arrive after the barrier, paid by credits the sender already held, are
-written into the buffer and stay there, frozen. The buffer cannot overflow, because every entry is
-covered by a credit the sender holds or a credit still owed.
+cycle b+2, 4 cycles after the command on the tile's ``cmd_valid`` pin. After the token the channel is
+sealed and forwards nothing until its RESUME token has gone. Flits that arrive after the barrier, paid by
+credits the sender already held, are written into the buffer and stay there, frozen. The buffer cannot
+overflow, because every entry is covered by a credit the sender holds or a credit still owed.
+
+The send decision is taken from registers and the credit pin alone. The three candidates (a flit, the
+BARRIER token and the RESUME token) are formed from registers and are exclusive, and the credit pin
+only qualifies them, so the tokens add no logic between the credit pin and the counters. The output
+side and data registers load whenever a candidate is ready, with or without a credit, and only
+``down_valid`` waits for the credit.
 
 Drain and its timeout
 ---------------------
 
-A channel is drained when its token has been sent and its downstream credit counter is back at
+A channel is drained when its BARRIER token has been sent and its downstream credit counter is back at
 RX_DEPTH, that is, when the receiver has freed every entry up to and including the token. The tile's
 ``drained`` is the registered AND of its 8 channels, and the region is drained when all 8 tiles are.
 The sequencer reads the termination detector's centre register and enters FROZEN when it is 1. It
@@ -671,11 +699,15 @@ sequencer stays in DRAIN even if the region drains later, and only RESUME leaves
 0 means no timeout, and a value of 16 or less always expires. If the region is drained in the cycle the
 timer expires, drained wins and no error is set.
 
+RESUME is also the recovery from a timeout. A channel whose BARRIER token has not gone when RESUME
+reaches it keeps its barrier count, so the tokens of the abandoned epoch still go out in order once the
+receiver frees entries (section `Resume`_). The sequencer waits in RESUME until they have.
+
 The array's obligation
 ----------------------
 
-The drain completes only if the array keeps one obligation: a receiver frees every entry up to and
-including the token without waiting for a credit on any channel through this block.
+The drain completes only if the array keeps its main obligation: a receiver frees every entry up to and
+including the BARRIER token without waiting for a credit on any channel through this block.
 
 The failing case is a processing element that turns traffic around, consuming a southbound flit only
 after it has sent a northbound flit through the same tile. After the barrier, the northbound channel
@@ -683,12 +715,22 @@ withholds its credits, so the element cannot send, so it never frees the southbo
 southbound token never gets its credit back and the region never drains. The drain timeout bounds this
 case and reports it as an error, never as drained.
 
+A processing element that has received the BARRIER token holds its state and sends no new flit into
+this block until it has received the RESUME token. Flits it sent before it saw the BARRIER token are
+buffered, as frozen or late flits. The receiver frees the RESUME token like any flit.
+
+``core_rst_n`` also resets the array's end of every channel, that is the senders' credit counters and
+the receivers' buffers. The array's ends must leave reset no earlier than the tiles: no flit may be sent
+and no credit returned before core_clk cycle 5 after ``core_rst_n`` rises, counted as in "Jaspilite-QDC
+interface, Resets at the ports". The register port takes no core-domain access, and so no EPOCH, until
+it has seen the core out of reset.
+
 Frozen state
 ------------
 
-In FROZEN every channel has sent its token and holds only flits of the next epoch. No channel forwards
-and none returns credits. Senders may still spend credits they held, and those flits are buffered and
-frozen. The tiles' clocks stay on while any channel holds a flit or is owed a credit.
+In FROZEN every channel has sent its BARRIER token and holds only flits of the next epoch. No channel
+forwards and none returns credits. Senders may still spend credits they held, and those flits are
+buffered and frozen. The tiles' clocks stay on while any channel holds a flit or is owed a credit.
 
 Snapshot
 --------
@@ -708,34 +750,70 @@ the signature.
 Resume
 ------
 
-RESUME reaches the markers in cycle r, 3 cycles after the sequencer register, and clears each channel's
-barrier and token state and the tile's late flag. No token is loaded in cycle r, so a RESUME before the
-token was loaded cancels it, while a data flit ahead of the barrier may still leave in cycle r. From
-cycle r+1 the channel is open again, so the first frozen flit and the first withheld credit pulse are on
-the pins in cycle r+2, 4 cycles after RESUME on the tile's ``cmd_valid`` pin. Forwarding restarts with
-the oldest buffered flit (the frozen flits are ordinary flits of the new epoch), and the withheld credits
-are returned one per cycle, merged with newly owed credits so that there is still at most one pulse per
-cycle.
+RESUME reaches the markers in cycle r, 3 cycles after the sequencer register. It ends the withholding of
+upstream credits, clears the tile's late flag and makes the RESUME token (sideband 8'hFE, data 0) due on
+every channel that has had a BARRIER. The token is paid by one downstream credit like any flit. On each
+channel the output pins show, in order:
 
-The withheld-credit counter is never cleared by BARRIER or RESUME. A withheld credit is paid back only
-in a cycle without a send, so at full rate up to D - 8 credits can still be withheld when the next
-BARRIER arrives, and they are kept, not lost. A token already sent when RESUME arrives (an abandoned
-epoch) is delivered to the array and its credit comes back as usual, so a receiver can hold the tokens
-of two epochs at once.
+#. the flits ahead of the barrier,
+#. the BARRIER token,
+#. nothing while the channel is frozen,
+#. the RESUME token,
+#. the buffered flits behind the barrier, oldest first, and then new flits.
 
-The sequencer stays in RESUME for 8 cycles and then enters IDLE. The drained flags fall in cycle r+1,
-and the fall reaches the centre register 8 cycles after the RESUME command is taken. A RESUME state of
-6 cycles is the least with which a new EPOCH never sees the old epoch's drained flag (5 fails in the
-pipeline model), so 8 leaves 2 cycles of margin.
+When the BARRIER token has already gone, the RESUME token is loaded at the end of cycle r+1 at the
+earliest and is on the pins in cycle r+2, 4 cycles after RESUME on the tile's ``cmd_valid`` pin. The
+first buffered flit follows one cycle later at the earliest. Without a downstream credit the token waits
+for one. RESUME never cancels a BARRIER token. A channel whose BARRIER token has not been loaded by cycle
+r keeps its barrier count and goes on forwarding the flits ahead of the barrier, then sends the BARRIER
+token, the RESUME token and the flits behind. The buffered flits are ordinary flits of the new epoch.
+
+The withholding ends in cycle r whether or not the tokens have gone, so the first withheld credit pulse
+is on the pins in cycle r+2. The withheld credits are returned one per cycle, merged with newly owed
+credits so that there is still at most one pulse per cycle. The withheld-credit counter is never cleared
+by BARRIER or RESUME. A withheld credit is paid back only in a cycle without a send, so at full rate up
+to D - 8 credits can still be withheld when the next BARRIER arrives, and they are kept, not lost.
+
+A channel has tokens due from the BARRIER marker until its RESUME token has been loaded. The tile's
+``tokens_due`` is the registered OR of its 8 channels, the group registers in the SRAM ports of columns 2
+and 6 OR the tiles of each half, and the sequencer registers the OR of the two groups, so the sequencer
+sees the channels' flag 3 cycles late. The sequencer stays in RESUME for at least 8 cycles and then
+until that flag is 0. The RESUME taken in cycle s reaches the channels in cycle r = s+4, and the flag
+that the sequencer reads in the 8th RESUME cycle (s+8) shows the channels in cycle r+1, the first cycle
+in which every RESUME token is due. In an idle region the tokens go in cycle r+1, the flag is 0 in the
+sequencer in cycle s+9, and the sequencer enters IDLE after 9 RESUME cycles. Every command is rejected
+in RESUME, so the next EPOCH is only taken once every token of the last epoch has been sent, and a second
+barrier never reaches a channel whose token is still due. A receiver that never frees the BARRIER token
+keeps the sequencer in RESUME, and only a core reset leaves it. The drain timeout has already reported
+that fault.
+
+The drained flags fall in cycle r+1, also on a channel whose RESUME token is still due, and the fall
+reaches the centre register 8 cycles after the RESUME command is taken. A RESUME state of 6 cycles is the
+least with which a new EPOCH never sees the old epoch's drained flag (5 fails in the pipeline model), so
+the RESUME state of 9 cycles or more leaves at least 3 cycles of margin.
 
 Termination links
 -----------------
 
-Each link carries two flags. Bit 0 is the region's own drained flag, sent on both links. Bit 1 is a
-cumulative flag: east-going is drained AND ``w_term_in[1]``, west-going is drained AND
-``e_term_in[1]``. Because each cumulative flag looks only one way, two drained neighbours never wait on
-each other. The chip ties the outer inputs of the end regions to 1. The region is terminated when it is
-drained and both incoming cumulative flags are 1.
+Software gives each epoch a parity with COMMAND[8], consecutive epochs opposite parities and every
+region the same parity for the same epoch. The sequencer keeps the parity p of the last EPOCH taken,
+and a core reset sets it to 0. Each link carries one cumulative flag per parity, and only bit p is
+driven. East-going bit p is the region's drained flag AND ``w_term_in[p]``, west-going bit p is drained
+AND ``e_term_in[p]``, and the other bit is 0. Because each cumulative flag looks only one way, two drained
+neighbours never wait on each other, and a neighbour's flag left over from the previous epoch is on the
+other bit, where it is not read. The chip ties the outer inputs of the end regions to 2'b11, which
+serves either parity.
+
+The region is terminated when it is drained and ``e_term_in[p]`` and ``w_term_in[p]`` are both 1.
+Terminated is latched. It stays 1 until the sequencer takes EPOCH or RESUME, or a core reset. Software
+resumes a region only after it has seen terminated, so a neighbour that resumes cannot take
+termination away from a region still waiting for it, except within the few cycles of link delay.
+
+The termination detector splits the centre drained register by parity, so that each link bit still needs
+one gate after it and the link latencies of section `Command, drained and register latency`_ are
+unchanged. Its clock runs while an epoch is open, from the EPOCH command to the RESUME, so that the link
+inputs have passed the edge, repeater and centre registers afresh before the region can drain. A stale
+input of the current parity would otherwise set the latched flag.
 
 Snapshot format
 ===============
@@ -953,7 +1031,7 @@ nothing else. Command codes 0, 6 and 7 are rejected in every state.
      - March C- done on both backgrounds
      - back to the state it came from, BIST results set
    * - RESUME
-     - 8 cycles
+     - at least 8 cycles, and the tiles' tokens-due flag 0
      - IDLE
 
 A command is judged against the state it arrives in. A command that is taken wins over any event in
@@ -961,9 +1039,13 @@ the same cycle, which is dropped: a RESUME in the cycle the region drains goes t
 in the cycle the drain timer expires sets no timeout error. A rejected command does not stop an event,
 so a SNAPSHOT in the cycle the region drains is rejected and the sequencer still enters FROZEN.
 
-Three states wait for the outside. A snapshot port that never delivers its beats holds the sequencer
-in SNAPSHOT, and a DMA port that never takes a word holds it in READOUT. Both reject every command, so
-only a core reset leaves them. A drain that never ends is left by RESUME.
+Four states wait for the outside. A snapshot port that never delivers its beats holds the sequencer
+in SNAPSHOT, a DMA port that never takes a word holds it in READOUT, and a receiver that never frees a
+BARRIER token holds it in RESUME. These states reject every command, so only a core reset leaves them.
+A drain that never ends is left by RESUME.
+
+A taken EPOCH also loads the epoch parity from COMMAND[8] (section `Termination links`_). The parity is
+ignored with every other command.
 
 SRAM ownership
 ==============
@@ -1063,8 +1145,8 @@ The idle budget leaves no room for an ungated clock tree, so gating is hierarchi
      - at the unit
      - the unit active or the SRAM owned, or reset
 
-A channel is busy while it holds a flit, owes or is owed a credit, has a valid output or a pending
-barrier. A credit can only arrive while it is owed, so the credit counters sit behind the root gate and
+A channel is busy while it holds a flit, owes or is owed a credit, has a valid output or a token
+due. A credit can only arrive while it is owed, so the credit counters sit behind the root gate and
 take the credit pins directly.
 
 The always-on branch holds only the 8 input valid flip-flops, the command register, the reset stage, the
@@ -1192,12 +1274,13 @@ run a receiver that turns traffic around, with and without the array's obligatio
 
 With the obligation both models finish without error and reach every cover (1,987,800 and 2,584,572
 states). Without it both deadlock, in a 12-step and an 8-cycle trace, and with the deadlock check off
-nothing else fails. This confirms the case of section `The array's obligation`_. The cycle timing of
-this specification needs no change. The channel behaviour in sections `Barrier`_ and `Resume`_ (the
-barrier count with a flit leaving in cycle b, the flit in the input register being behind, no credit
-loaded from cycle b, the send decision from registered state and the credit pin, the earliest token, the
-cancelled token, the withheld counter kept across epochs, and the RESUME wait) is exactly what the
-models check. The models also show that the counter never exceeds RX_DEPTH and that the buffer is never
+nothing else fails. This confirms the case of section `The array's obligation`_. The barrier count
+with a flit leaving in cycle b, the flit in the input register being behind, no credit loaded from
+cycle b, the send decision from registered state and the credit pin, the earliest BARRIER token and the
+withheld counter kept across epochs are what the models check. The models were written for the channel
+before the RESUME token, in which RESUME cancelled an unsent BARRIER token and the sequencer left RESUME
+after a fixed 8 cycles. The RESUME token, the tokens-due wait and the epoch parity of the links are not
+yet covered by them. The models also show that the counter never exceeds RX_DEPTH and that the buffer is never
 written while full, so the channel needs no full-buffer handling. An assertion of that property was
 removed from the channel, because it fired at the first clock edge from a random start state, before
 the reset had reached the channel (finding B1 of "Jaspilite-QDC design review").

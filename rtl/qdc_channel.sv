@@ -28,7 +28,8 @@ module qdc_channel
 
   output logic                   write,
   output logic                   busy,
-  output logic                   drained
+  output logic                   drained,
+  output logic                   tokens_due
 );
 
   localparam logic [COUNT_WIDTH-1:0] CREDITS_FULL = COUNT_WIDTH'(RX_DEPTH);
@@ -46,12 +47,19 @@ module qdc_channel
   logic [COUNT_WIDTH-1:0] count;
   logic [COUNT_WIDTH-1:0] down_credits;
   logic [COUNT_WIDTH-1:0] withheld;
-  logic                   barrier_pending;
-  logic                   token_sent;
+  logic                   withholding;
+  logic                   barrier_due;
+  logic                   resume_due;
+  logic                   sealed;
   logic [COUNT_WIDTH-1:0] barrier_left;
   logic                   credit_ok;
   logic                   forward_ok;
+  logic                   barrier_ok;
+  logic                   resume_ok;
+  logic                   token_ok;
   logic                   send_flit;
+  logic                   send_barrier;
+  logic                   send_resume;
   logic                   send_token;
   logic                   send;
   logic                   returning;
@@ -121,12 +129,18 @@ module qdc_channel
     end
   end
 
-  // send decision, with the credit pin counted in its own cycle. a flit ahead of the barrier can
-  // still leave in the marker cycle, and resume cancels a token that has not left.
+  // Send decision, with the credit pin counted in its own cycle. Only the credit term may come
+  // late, so the three candidates are formed from registers alone and are exclusive: sealed stops
+  // the flits between the two tokens, and a barrier count of 0 stops them before the first.
   assign credit_ok = down_credits != '0 || down_credit;
-  assign forward_ok = !token_sent && !snapshot_hold && !snapshot && (barrier_pending ? barrier_left != '0 : count != '0);
+  assign forward_ok = !sealed && !snapshot_hold && !snapshot && (barrier_due ? barrier_left != '0 : count != '0);
+  assign barrier_ok = barrier_due && barrier_left == '0;
+  assign resume_ok = resume_due && sealed;
+  assign token_ok = barrier_ok || resume_ok;
   assign send_flit = forward_ok && credit_ok;
-  assign send_token = barrier_pending && !token_sent && barrier_left == '0 && credit_ok && !resume;
+  assign send_barrier = barrier_ok && credit_ok;
+  assign send_resume = resume_ok && credit_ok;
+  assign send_token = token_ok && credit_ok;
   assign send = send_flit || send_token;
 
   always_ff @(posedge gated_clk) begin
@@ -137,10 +151,12 @@ module qdc_channel
     end
   end
 
+  // The output data loads whenever a flit or token is ready, with or without a credit, to keep
+  // the credit pin off its wide enable. Side and data are not defined while down_valid is 0.
   always_ff @(posedge gated_clk) begin
-    if (send) begin
-      down_side <= send_token ? TOKEN_SIDE : read_entry[71:64];
-      down_data <= send_token ? 64'h0 : read_entry[63:0];
+    if (forward_ok || token_ok) begin
+      down_side <= token_ok ? (barrier_ok ? TOKEN_SIDE : RESUME_SIDE) : read_entry[71:64];
+      down_data <= token_ok ? 64'h0 : read_entry[63:0];
     end
   end
 
@@ -163,8 +179,8 @@ module qdc_channel
     end
   end
 
-  // upstream credits, withheld from the barrier until resume
-  assign returning = !barrier_pending && !barrier;
+  // upstream credits, withheld from the barrier until resume reaches the channel
+  assign returning = !withholding && !barrier;
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
@@ -179,21 +195,47 @@ module qdc_channel
     end
   end
 
-  // barrier count and token, the flit in the input register falls behind the barrier
+  // barrier count, the flit in the input register falls behind the barrier
   always_ff @(posedge gated_clk) begin
-    if (!reset_n || resume) begin
-      barrier_pending <= 1'b0;
-      token_sent <= 1'b0;
+    if (!reset_n) begin
       barrier_left <= '0;
-    end else if (barrier && !barrier_pending) begin
-      barrier_pending <= 1'b1;
+    end else if (barrier && !withholding) begin
       barrier_left <= count - COUNT_WIDTH'(send_flit);
+    end else if (send_flit && barrier_due) begin
+      barrier_left <= barrier_left - COUNT_WIDTH'(1);
+    end
+  end
+
+  // Epoch flags. Resume ends the withholding at once but keeps a barrier token that has not
+  // left, so the flits ahead, the barrier token and the resume token still go in that order.
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      withholding <= 1'b0;
+      barrier_due <= 1'b0;
+      resume_due <= 1'b0;
+      sealed <= 1'b0;
     end else begin
-      if (send_flit && barrier_pending) begin
-        barrier_left <= barrier_left - COUNT_WIDTH'(1);
+      if (barrier && !withholding) begin
+        withholding <= 1'b1;
+        barrier_due <= 1'b1;
+      end else if (resume) begin
+        withholding <= 1'b0;
       end
-      if (send_token) begin
-        token_sent <= 1'b1;
+
+      if (send_barrier) begin
+        barrier_due <= 1'b0;
+      end
+
+      if (resume && withholding) begin
+        resume_due <= 1'b1;
+      end else if (send_resume) begin
+        resume_due <= 1'b0;
+      end
+
+      if (send_barrier) begin
+        sealed <= 1'b1;
+      end else if (send_resume) begin
+        sealed <= 1'b0;
       end
     end
   end
@@ -207,8 +249,11 @@ module qdc_channel
     end
   end
 
-  assign drained = token_sent && down_credits == CREDITS_FULL;
+  // drained falls with resume, also while the resume token still waits
+  assign drained = sealed && !resume_due && down_credits == CREDITS_FULL;
+  assign tokens_due = barrier_due || resume_due;
+
   // the markers count as busy, because the state they set acts one edge later behind the gate
-  assign busy = barrier || snapshot || resume || down_valid || up_credit || down_credits != CREDITS_FULL || (!token_sent && (count != '0 || barrier_pending)) || (withheld != '0 && !barrier_pending);
+  assign busy = barrier || snapshot || resume || down_valid || up_credit || down_credits != CREDITS_FULL || tokens_due || (!sealed && count != '0) || (withheld != '0 && !withholding);
 
 endmodule

@@ -14,6 +14,7 @@ package qdc_pkg;
 
   // flit and snapshot formats
   localparam logic [7:0] TOKEN_SIDE = 8'hFF;
+  localparam logic [7:0] RESUME_SIDE = 8'hFE;
   localparam int SNAPSHOT_WORD_LIMIT = 1800;
   localparam logic [7:0] SNAPSHOT_TAG = 8'h51;
   localparam logic [31:0] MISR_SEED = 32'hFFFF_FFFF;

@@ -7,6 +7,7 @@ module qdc_sequencer
 
   input  logic                 command_valid,
   input  logic [2:0]           command_code,
+  input  logic                 command_parity,
   input  logic [9:0]           command_beats_north,
   input  logic [9:0]           command_beats_south,
   input  logic [10:0]          command_beat_sum,
@@ -24,8 +25,11 @@ module qdc_sequencer
   output logic [9:0]           tile_beats_south,
   input  logic [1:0]           done_group,
   input  logic [1:0]           late_group,
+  input  logic [1:0]           tokens_due_group,
   input  logic                 region_drained,
   input  logic                 terminated,
+  output logic                 epoch_parity,
+  output logic                 epoch_open,
 
   output logic                 owner_tile,
   output logic                 owner_bist,
@@ -65,6 +69,7 @@ module qdc_sequencer
   logic              pending_bist;
   logic              pending_resume;
   logic [2:0]        pending_code;
+  logic              pending_parity;
   logic [10:0]       pending_sum;
   logic [9:0]        pending_north;
   logic [9:0]        pending_south;
@@ -75,6 +80,7 @@ module qdc_sequencer
   logic              done_all;
   logic              readout_finished;
   logic              late_any;
+  logic              tokens_due_any;
 
   logic              illegal_seen;
   logic              timeout_seen;
@@ -109,8 +115,10 @@ module qdc_sequencer
                || ecc_uncorrectable
                || done_group != '0
                || late_group != '0
+               || tokens_due_group != '0
                || done_all
                || late_any
+               || tokens_due_any
                || settle != '0;
 
   qdc_clock_gate u_clock_gate (
@@ -125,10 +133,12 @@ module qdc_sequencer
     if (!rst_n) begin
       done_all <= 1'b0;
       late_any <= 1'b0;
+      tokens_due_any <= 1'b0;
       readout_finished <= 1'b0;
     end else begin
       done_all <= &done_group;
       late_any <= |late_group;
+      tokens_due_any <= |tokens_due_group;
       readout_finished <= readout_done;
     end
   end
@@ -143,6 +153,7 @@ module qdc_sequencer
       pending_bist <= 1'b0;
       pending_resume <= 1'b0;
       pending_code <= '0;
+      pending_parity <= 1'b0;
       pending_sum <= '0;
       pending_north <= '0;
       pending_south <= '0;
@@ -158,6 +169,7 @@ module qdc_sequencer
       // The fields are copied in every cycle. The register port holds them from before the command
       // until after its acknowledge, so they are right in the cycle after command_valid.
       pending_code <= command_code;
+      pending_parity <= command_parity;
       pending_sum <= command_beat_sum;
       pending_north <= command_beats_north;
       pending_south <= command_beats_south;
@@ -210,6 +222,8 @@ module qdc_sequencer
       settle <= '0;
       timer_armed <= 1'b0;
       timed_out <= 1'b0;
+      epoch_parity <= 1'b0;
+      epoch_open <= 1'b0;
       command_done <= 1'b0;
     end else begin
       command_done <= pending_valid;
@@ -221,6 +235,8 @@ module qdc_sequencer
       if (take_epoch) begin
         timer_armed <= pending_timeout != '0;
         timed_out <= 1'b0;
+        epoch_parity <= pending_parity;
+        epoch_open <= 1'b1;
         settle <= SETTLE_CYCLES;
         state <= STATE_DRAIN;
       end else if (take_snapshot) begin
@@ -236,6 +252,7 @@ module qdc_sequencer
         state <= STATE_BIST;
       end else if (take_resume) begin
         timer_armed <= 1'b0;
+        epoch_open <= 1'b0;
         settle <= RESUME_CYCLES;
         state <= STATE_RESUME;
       end else begin
@@ -266,8 +283,11 @@ module qdc_sequencer
               state <= return_saved ? STATE_SAVED : STATE_IDLE;
             end
           end
+          // The tiles' tokens-due flag reaches this register 3 cycles after the channels, so in
+          // the last of the fixed cycles it already shows the channels in the cycle after the
+          // resume marker, when every resume token is due.
           STATE_RESUME: begin
-            if (flags_settled) begin
+            if (flags_settled && !tokens_due_any) begin
               state <= STATE_IDLE;
             end
           end
@@ -358,7 +378,9 @@ module qdc_sequencer
   assign status_word = {
     13'd0,
     rejected_code,
-    3'd0,
+    1'b0,
+    epoch_parity,
+    tokens_due_any,
     bist_fail_seen,
     corrected_seen,
     uncorrectable_seen,

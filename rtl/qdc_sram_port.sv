@@ -44,8 +44,8 @@ module qdc_sram_port #(
 
   input  logic [RELAY_WIDTH-1:0]     relay_in,
   output logic [RELAY_WIDTH-1:0]     relay_out,
-  input  logic [2:0]                 tile_flags_in,
-  output logic [2:0]                 tile_flags_out,
+  input  logic [3:0]                 tile_flags_in,
+  output logic [3:0]                 tile_flags_out,
   input  logic                       command_valid,
   input  logic [1:0]                 command_code,
   input  logic [9:0]                 command_beats_north,
@@ -347,8 +347,8 @@ module qdc_sram_port #(
   // registers run on the free clock.
   if (TILE_FLAGS > 0) begin : g_tile_flags
     qdc_relay #(
-      .FLAGS(3),
-      .WIDTH(3),
+      .FLAGS(4),
+      .WIDTH(4),
       .GATED(1'b0)
     ) u_tile_flags (
       .clk(clk),

@@ -5,6 +5,8 @@ module qdc_term_detect (
   input  logic       rst_n_east,
   input  logic       scan_en,
   input  logic [1:0] group_drained,
+  input  logic       epoch_parity,
+  input  logic       epoch_open,
   input  logic [1:0] e_term_in,
   input  logic [1:0] w_term_in,
   output logic [1:0] e_term_out,
@@ -13,10 +15,10 @@ module qdc_term_detect (
   output logic [1:0] west_link,
   input  logic [1:0] east_link_relayed,
   input  logic [1:0] west_link_relayed,
-  output logic       east_input,
-  output logic       west_input,
-  input  logic       east_input_relayed,
-  input  logic       west_input_relayed,
+  output logic [1:0] east_input,
+  output logic [1:0] west_input,
+  input  logic [1:0] east_input_relayed,
+  input  logic [1:0] west_input_relayed,
   output logic       region_drained,
   output logic       terminated
 );
@@ -24,16 +26,18 @@ module qdc_term_detect (
   logic       gated_clk;
   logic       active;
   logic [1:0] drained_tail;
-  logic       east_flag;
-  logic       west_flag;
+  logic [1:0] drained_parity;
+  logic [1:0] east_flag;
+  logic [1:0] west_flag;
   logic [1:0] e_term_out_n;
   logic [1:0] w_term_out_n;
-  logic       unused_own_flags;
 
-  // The link inputs are only read together with the region's drained flag, so the unit may stop
-  // while every drained flag is 0 and let them go stale. The tail keeps the clock for the two
-  // cycles in which a falling flag still crosses the link repeaters.
-  assign active = group_drained != '0
+  // The unit runs while an epoch is open, so that the link inputs have passed the edge, repeater
+  // and centre registers afresh before the region can drain. A stale input of the same parity
+  // would otherwise set the latched terminated flag. The tail keeps the clock for the two cycles
+  // in which a falling flag still crosses the link repeaters.
+  assign active = epoch_open
+               || group_drained != '0
                || region_drained
                || drained_tail != '0
                || terminated;
@@ -45,54 +49,54 @@ module qdc_term_detect (
     .gated_clk(gated_clk)
   );
 
-  // centre registers, the link inputs come through the repeaters in columns 2 and 6
+  // Centre registers, the link inputs come through the repeaters in columns 2 and 6. The drained
+  // flag is also kept split by epoch parity, so that each link bit needs one gate after it.
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      east_flag <= 1'b0;
-      west_flag <= 1'b0;
+      east_flag <= '0;
+      west_flag <= '0;
       region_drained <= 1'b0;
+      drained_parity <= '0;
       drained_tail <= '0;
       terminated <= 1'b0;
     end else begin
       east_flag <= east_input_relayed;
       west_flag <= west_input_relayed;
       region_drained <= &group_drained;
+      drained_parity <= {&group_drained && epoch_parity, &group_drained && !epoch_parity};
       drained_tail <= {drained_tail[0], region_drained};
-      terminated <= region_drained && east_flag && west_flag;
+      terminated <= epoch_open && (terminated || (drained_parity & east_flag & west_flag) != '0);
     end
   end
 
-  // both cumulative flags leave the centre ready, so the edge registers only copy them
-  assign east_link = {region_drained && west_flag, region_drained};
-  assign west_link = {region_drained && east_flag, region_drained};
+  // cumulative flags per parity, both leave the centre ready
+  assign east_link = drained_parity & west_flag;
+  assign west_link = drained_parity & east_flag;
 
   // Edge registers, each on the reset copy of its own end. The output registers hold the inverted
   // flags, because the kit's flops have only an inverted output and an inverter between the flop
   // and the port costs the output budget.
   always_ff @(posedge gated_clk) begin
     if (!rst_n_east) begin
-      east_input <= 1'b0;
+      east_input <= '0;
       e_term_out_n <= '1;
     end else begin
-      east_input <= e_term_in[1];
+      east_input <= e_term_in;
       e_term_out_n <= ~east_link_relayed;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n_west) begin
-      west_input <= 1'b0;
+      west_input <= '0;
       w_term_out_n <= '1;
     end else begin
-      west_input <= w_term_in[1];
+      west_input <= w_term_in;
       w_term_out_n <= ~west_link_relayed;
     end
   end
 
   assign e_term_out = ~e_term_out_n;
   assign w_term_out = ~w_term_out_n;
-
-  // the neighbours' own drained flags are not needed here
-  assign unused_own_flags = e_term_in[0] ^ w_term_in[0];
 
 endmodule

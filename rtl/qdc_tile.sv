@@ -36,6 +36,7 @@ module qdc_tile
   input  logic [9:0]             cmd_beats_north,
   input  logic [9:0]             cmd_beats_south,
   output logic                   drained,
+  output logic                   tokens_due,
 
   output logic                   sram_we,
   output logic [10:0]            sram_addr,
@@ -67,6 +68,7 @@ module qdc_tile
   logic [LANES-1:0]                  lane_write;
   logic [LANES-1:0]                  lane_busy;
   logic [LANES-1:0]                  lane_drained;
+  logic [LANES-1:0]                  lane_tokens_due;
   logic [LANES-1:0][D-1:0]           lane_head;
   logic [LANES-1:0][COUNT_WIDTH-1:0] lane_frozen;
   logic [LANES-1:0][71:0]            lane_entry;
@@ -93,8 +95,11 @@ module qdc_tile
   assign {n_nb_side, s_sb_side} = lane_out_side;
   assign {n_nb_data, s_sb_data} = lane_out_data;
 
+  logic                              unused_scan_in;
+
   // chains are stitched after synthesis
   assign scan_out = '0;
+  assign unused_scan_in = ^scan_in;
 
   qdc_tile_clocks u_clocks (
     .clk(core_clk),
@@ -121,6 +126,7 @@ module qdc_tile
     .cmd_beats_north(cmd_beats_north),
     .cmd_beats_south(cmd_beats_south),
     .channel_drained(lane_drained),
+    .channel_tokens_due(lane_tokens_due),
     .channel_write(lane_write),
     .command_valid(command_valid),
     .barrier(barrier),
@@ -131,6 +137,7 @@ module qdc_tile
     .beats_north(beats_north),
     .beats_south(beats_south),
     .drained(drained),
+    .tokens_due(tokens_due),
     .late(late)
   );
 
@@ -159,7 +166,8 @@ module qdc_tile
       .frozen(lane_frozen[lane]),
       .write(lane_write[lane]),
       .busy(lane_busy[lane]),
-      .drained(lane_drained[lane])
+      .drained(lane_drained[lane]),
+      .tokens_due(lane_tokens_due[lane])
     );
   end
 

@@ -9,6 +9,7 @@ module qdc_tile_epoch
   input  logic [9:0]       cmd_beats_north,
   input  logic [9:0]       cmd_beats_south,
   input  logic [LANES-1:0] channel_drained,
+  input  logic [LANES-1:0] channel_tokens_due,
   input  logic [LANES-1:0] channel_write,
   output logic             command_valid,
   output logic [LANES-1:0] barrier,
@@ -19,6 +20,7 @@ module qdc_tile_epoch
   output logic [9:0]       beats_north,
   output logic [9:0]       beats_south,
   output logic             drained,
+  output logic             tokens_due,
   output logic             late
 );
 
@@ -67,12 +69,14 @@ module qdc_tile_epoch
     end
   end
 
-  // tile drained
+  // tile drained and tokens due
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       drained <= 1'b0;
+      tokens_due <= 1'b0;
     end else begin
       drained <= &channel_drained;
+      tokens_due <= |channel_tokens_due;
     end
   end
 

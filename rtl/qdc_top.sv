@@ -58,16 +58,16 @@ module qdc_top
   // repeater bundles in the ports of columns 1 to 6, flags first
   localparam int RELAY_1_FLAGS = 11;
   localparam int RELAY_1_WIDTH = 151;
-  localparam int RELAY_2_FLAGS = 15;
-  localparam int RELAY_2_WIDTH = 127;
+  localparam int RELAY_2_FLAGS = 16;
+  localparam int RELAY_2_WIDTH = 128;
   localparam int RELAY_3_FLAGS = 7;
   localparam int RELAY_3_WIDTH = 173;
   localparam int RELAY_4_FLAGS = 8;
   localparam int RELAY_4_WIDTH = 118;
   localparam int RELAY_5_FLAGS = 9;
   localparam int RELAY_5_WIDTH = 106;
-  localparam int RELAY_6_FLAGS = 18;
-  localparam int RELAY_6_WIDTH = 136;
+  localparam int RELAY_6_FLAGS = 19;
+  localparam int RELAY_6_WIDTH = 137;
 
   // resets
   logic [COLUMNS-1:0]       core_rst_n_column;
@@ -107,6 +107,7 @@ module qdc_top
   logic [23:0]              timeout_3;
   logic [2:0]               column_3;
   logic [4:0]               clear_mask_3;
+  logic                     command_parity_3;
   logic                     command_done_3;
 
   // register reads: selects out through the repeaters, words gathered on the way back
@@ -173,6 +174,9 @@ module qdc_top
   logic [1:0]               done_group_port;
   logic [1:0]               late_group;
   logic [1:0]               late_group_port;
+  logic [1:0]               tokens_due_group;
+  logic                     epoch_parity;
+  logic                     epoch_open;
 
   // termination
   logic [1:0]               drained_group;
@@ -182,10 +186,10 @@ module qdc_top
   logic [1:0]               west_link;
   logic [1:0]               east_link_relayed;
   logic [1:0]               west_link_relayed;
-  logic                     east_input;
-  logic                     west_input;
-  logic                     east_input_relayed;
-  logic                     west_input_relayed;
+  logic [1:0]               east_input;
+  logic [1:0]               west_input;
+  logic [1:0]               east_input_relayed;
+  logic [1:0]               west_input_relayed;
 
   // tiles
   logic [COLUMNS-1:0]       tile_command_valid;
@@ -193,6 +197,7 @@ module qdc_top
   logic [COLUMNS-1:0][9:0]  tile_beats_north;
   logic [COLUMNS-1:0][9:0]  tile_beats_south;
   logic [COLUMNS-1:0]       tile_drained;
+  logic [COLUMNS-1:0]       tile_tokens_due;
   logic [COLUMNS-1:0]       tile_sram_write;
   logic [COLUMNS-1:0][10:0] tile_sram_address;
   logic [COLUMNS-1:0][38:0] tile_sram_data;
@@ -313,12 +318,17 @@ module qdc_top
     .read_word(gather_word_1 | port_word[0])
   );
 
+  // The epoch parity is COMMAND[8], which the crossing already carries as the low bit of the
+  // STATUS clear mask (write data [12:8]), so it needs no wires of its own.
+  assign command_parity_3 = clear_mask_3[0];
+
   qdc_sequencer u_sequencer (
     .clk(core_clk),
     .rst_n(core_rst_n_centre),
     .scan_en(scan_en),
     .command_valid(command_valid_3),
     .command_code(command_code_3),
+    .command_parity(command_parity_3),
     .command_beats_north(beats_north_3),
     .command_beats_south(beats_south_3),
     .command_beat_sum(beat_sum_3),
@@ -335,8 +345,11 @@ module qdc_top
     .tile_beats_south(sequencer_beats_south),
     .done_group(done_group),
     .late_group(late_group),
+    .tokens_due_group(tokens_due_group),
     .region_drained(region_drained),
     .terminated(terminated),
+    .epoch_parity(epoch_parity),
+    .epoch_open(epoch_open),
     .owner_tile(owner_tile),
     .owner_bist(owner_bist),
     .owner_readout(owner_readout),
@@ -357,6 +370,8 @@ module qdc_top
     .rst_n_east(core_rst_n_east),
     .scan_en(scan_en),
     .group_drained(drained_group),
+    .epoch_parity(epoch_parity),
+    .epoch_open(epoch_open),
     .e_term_in(e_term_in),
     .w_term_in(w_term_in),
     .e_term_out(e_term_out),
@@ -436,8 +451,8 @@ module qdc_top
 
     logic [RELAY_WIDTH-1:0]       relay_in;
     logic [RELAY_WIDTH-1:0]       relay_out;
-    logic [2:0]                   tile_flags_in;
-    logic [2:0]                   tile_flags_out;
+    logic [3:0]                   tile_flags_in;
+    logic [3:0]                   tile_flags_out;
     logic [FANOUT_TILES-1:0]      fanout_valid;
     logic [FANOUT_TILES-1:0][1:0] fanout_code;
     logic [FANOUT_TILES-1:0][9:0] fanout_north;
@@ -479,6 +494,7 @@ module qdc_top
       .cmd_beats_north(tile_beats_north[c]),
       .cmd_beats_south(tile_beats_south[c]),
       .drained(tile_drained[c]),
+      .tokens_due(tile_tokens_due[c]),
       .sram_we(tile_sram_write[c]),
       .sram_addr(tile_sram_address[c]),
       .sram_wdata(tile_sram_data[c]),
@@ -548,7 +564,7 @@ module qdc_top
       .COLUMN(c),
       .RELAY_FLAGS(RELAY_FLAGS),
       .RELAY_WIDTH(RELAY_WIDTH),
-      .TILE_FLAGS(GROUP_PORT ? 3 : 0),
+      .TILE_FLAGS(GROUP_PORT ? 4 : 0),
       .FANOUT_TILES(FANOUT_TILES)
     ) u_sram_port (
       .clk(core_clk),
@@ -858,15 +874,17 @@ module qdc_top
       assign unused_relay = ^relay_out;
     end
 
-    // Tile command, done, late and drained flags of each half, through its group port. The drained
-    // flags come straight from the tiles, because the drained path has no cycle to spare.
+    // Tile command, done, late, drained and tokens-due flags of each half, through its group port.
+    // The drained and tokens-due flags come straight from the tiles, because the drained path has
+    // no cycle to spare and the tokens-due path is counted against the RESUME state.
     if (GROUP_PORT) begin : g_group
       assign tile_flags_in = {
+        |tile_tokens_due[FIRST_TILE +: TILE_LANES],
         |tile_late_copy[FIRST_TILE +: TILE_LANES],
         &tile_done_copy[FIRST_TILE +: TILE_LANES],
         &tile_drained[FIRST_TILE +: TILE_LANES]
       };
-      assign {late_group_port[c / 4], done_group_port[c / 4], drained_group[c / 4]} = tile_flags_out;
+      assign {tokens_due_group[c / 4], late_group_port[c / 4], done_group_port[c / 4], drained_group[c / 4]} = tile_flags_out;
       assign tile_command_valid[FIRST_TILE +: TILE_LANES] = fanout_valid;
       assign tile_command_code[FIRST_TILE +: TILE_LANES] = fanout_code;
       assign tile_beats_north[FIRST_TILE +: TILE_LANES] = fanout_north;

@@ -296,7 +296,7 @@ def check_tile(check, design, lef, args):
     check.expect(top_layer is not None and layer_number(top_layer) <= 6, "tile signal routing up to %s, limit M6" % top_layer)
     placement(check, design, lef)
     utilization(check, design, lef)
-    south_logic = r"^(cmd_|drained|sram_|snap_|late|scan_|rst_n|core_clk)"
+    south_logic = r"^(cmd_|drained|tokens_due|sram_|snap_|late|scan_|rst_n|core_clk)"
     pins_on_edges(check, design, [(r"^n_", "north", ["M5"]), (r"^s_", "south", ["M5"]), (south_logic, "south", None)])
     for edge in ("n", "s"):
         list(lane_order(check, design, edge, 0, None))

@@ -25,7 +25,7 @@ load_ff = 5
 
 # top logic, registered on both sides
 [[timing.port]]
-name = ["rst_n", "cmd_*", "drained", "late", "sram_*", "snap_*", "scan_*"]
+name = ["rst_n", "cmd_*", "drained", "tokens_due", "late", "sram_*", "snap_*", "scan_*"]
 input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
