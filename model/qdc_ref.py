@@ -17,6 +17,7 @@ LANES = 8
 SNAPSHOT_WORD_LIMIT = 1800
 SRAM_WORDS = 2048
 TOKEN_SIDE = 0xFF
+RESUME_SIDE = 0xFE
 HEADER_TAG = 0x51
 MISR_SEED = 0xFFFF_FFFF
 MISR_POLY = 0x04C1_1DB7
@@ -158,7 +159,8 @@ class Flit(NamedTuple):
     data: int
 
 
-TOKEN = Flit(TOKEN_SIDE, 0)
+BARRIER_TOKEN = Flit(TOKEN_SIDE, 0)
+RESUME_TOKEN = Flit(RESUME_SIDE, 0)
 
 
 def snapshot_word_count(depth, beats_north, beats_south):
@@ -372,6 +374,7 @@ class Sequencer:
     drain_timeout: int = DRAIN_TIMEOUT_RESET
     drain_cycles: int = 0
     resume_cycles: int = 0
+    parity: int = 0
 
     def reject(self, code):
         self.illegal = True
@@ -386,10 +389,12 @@ class Sequencer:
             self.resume_cycles = 0
         return Outcome(True, state, broadcast)
 
-    def command(self, code, beats_north=0, beats_south=0, drain_timeout=DRAIN_TIMEOUT_RESET):
+    def command(self, code, beats_north=0, beats_south=0, drain_timeout=DRAIN_TIMEOUT_RESET,
+                parity=0):
         state = self.state
         if state == STATE_IDLE and code == CMD_EPOCH:
             self.drain_timeout = drain_timeout
+            self.parity = parity & 1
             return self.enter(STATE_DRAIN, TILE_BARRIER)
         if state in (STATE_IDLE, STATE_SAVED) and code == CMD_BIST:
             self.origin = state
@@ -408,7 +413,8 @@ class Sequencer:
             return self.enter(STATE_RESUME, TILE_RESUME)
         return self.reject(code)
 
-    def tick(self, region_drained=False, tiles_done=False, readout_done=False, bist_done=False):
+    def tick(self, region_drained=False, tiles_done=False, readout_done=False, bist_done=False,
+             tokens_due=False):
         if self.state == STATE_DRAIN:
             self.drain_cycles += 1
             if region_drained:
@@ -424,18 +430,68 @@ class Sequencer:
             self.bist_done = True
             self.enter(self.origin)
         elif self.state == STATE_RESUME:
-            self.resume_cycles += 1
-            if self.resume_cycles == RESUME_CYCLES:
+            self.resume_cycles = min(self.resume_cycles + 1, RESUME_CYCLES)
+            if self.resume_cycles == RESUME_CYCLES and not tokens_due:
                 self.enter(STATE_IDLE)
 
     def status(self, region_drained=False, terminated=False, late=False, ecc_uncorrectable=False,
-               ecc_corrected=False, bist_fail=False):
+               ecc_corrected=False, bist_fail=False, tokens_due=False):
         flags = (self.snapshot_valid, region_drained, terminated, late, self.illegal,
-                 self.drain_timeout_error, ecc_uncorrectable, ecc_corrected, bist_fail)
+                 self.drain_timeout_error, ecc_uncorrectable, ecc_corrected, bist_fail,
+                 tokens_due, self.parity)
         word = self.state
         for bit, flag in enumerate(flags, start=4):
             word |= int(bool(flag)) << bit
         return word | self.rejected_code << 16
+
+
+# termination links
+
+OUTER_LINK = 0b11
+
+
+def link_outputs(drained, parity, east_in, west_in):
+    east = int(bool(drained) and bool(west_in >> parity & 1)) << parity
+    west = int(bool(drained) and bool(east_in >> parity & 1)) << parity
+    return east, west
+
+
+@dataclass
+class Region:
+    parity: int = 0
+    drained: bool = False
+    terminated: bool = False
+    east_out: int = 0
+    west_out: int = 0
+
+    def epoch(self, parity):
+        self.parity = parity & 1
+        self.drained = False
+        self.terminated = False
+
+    def resume(self):
+        self.drained = False
+        self.terminated = False
+
+    def step(self, east_in, west_in):
+        bit = self.parity
+        if self.drained and east_in >> bit & 1 and west_in >> bit & 1:
+            self.terminated = True
+        self.east_out, self.west_out = link_outputs(self.drained, bit, east_in, west_in)
+
+
+def settle_row(regions, steps=None):
+    """Clock a row of regions, west to east, until the links stop changing."""
+    steps = 2 * len(regions) + 2 if steps is None else steps
+    for _ in range(steps):
+        inputs = []
+        for index in range(len(regions)):
+            west_in = regions[index - 1].east_out if index else OUTER_LINK
+            east_in = regions[index + 1].west_out if index + 1 < len(regions) else OUTER_LINK
+            inputs.append((east_in, west_in))
+        for region, (east_in, west_in) in zip(regions, inputs):
+            region.step(east_in, west_in)
+    return [region.terminated for region in regions]
 
 
 def state_table(depth):
@@ -461,9 +517,12 @@ class LaneTrace:
     commands: dict
     flits_in: list = field(default_factory=list)
     flits_out: list = field(default_factory=list)
+    barrier_tokens: list = field(default_factory=list)
+    resume_tokens: list = field(default_factory=list)
     credits_out: list = field(default_factory=list)
     credits_in: list = field(default_factory=list)
     drained: list = field(default_factory=list)
+    tokens_due: list = field(default_factory=list)
     late: list = field(default_factory=list)
     occupancy: list = field(default_factory=list)
     counter: list = field(default_factory=list)
@@ -474,8 +533,9 @@ class LaneTrace:
     sender_credits: int = 0
 
     @property
-    def token_cycles(self):
-        return [cycle for cycle, flit in self.flits_out if flit == TOKEN]
+    def forwarded(self):
+        tokens = set(self.barrier_tokens) | set(self.resume_tokens)
+        return [(cycle, flit) for cycle, flit in self.flits_out if cycle not in tokens]
 
 
 def always(cycle):
@@ -488,9 +548,8 @@ def simulate_lane(depth, cycles, flits, commands=None, send_when=always, return_
     """Run one channel for `cycles` cycles from reset.
 
     Every value belongs to a cycle: register outputs and pins as they are during that cycle.
-    A command in `commands` (cycle: "BARRIER", "SNAPSHOT" or "RESUME") is the cycle in which
-    the channel acts on it, i.e. its marker holds it. The barrier count is the buffer content
-    of that cycle, and the credit decision of that cycle is already withheld.
+    A command in `commands` (cycle: "BARRIER", "SNAPSHOT" or "RESUME") is listed in the cycle in
+    which the channel's marker holds it, two cycles after it is on the tile's cmd_valid pin.
     """
     commands = dict(commands or {})
     trace = LaneTrace(depth, rx_depth, cycles, commands)
@@ -499,15 +558,18 @@ def simulate_lane(depth, cycles, flits, commands=None, send_when=always, return_
     in_reg = None
     buffer = deque()
     out_reg = None
+    out_kind = None
     credit_reg = False
     counter = rx_depth
     withheld = 0
-    barrier = False
-    remaining = 0
-    token_sent = False
-    snapshot_active = False
+    barrier_pending = False
+    barrier_left = 0
+    barrier_token_sent = False
+    resumed = False
+    snapshot_hold = False
     late = False
     drained_reg = False
+    due_reg = False
 
     sender_available = depth if sender_credits is None else sender_credits
     sender_pending = deque()
@@ -517,29 +579,20 @@ def simulate_lane(depth, cycles, flits, commands=None, send_when=always, return_
 
     for cycle in range(cycles):
         command = commands.get(cycle)
-        if command == "BARRIER":
-            barrier = True
-            remaining = len(buffer)
-            token_sent = False
-            trace.barrier_counts[cycle] = remaining
-        elif command == "SNAPSHOT":
-            snapshot_active = True
-            trace.frozen[cycle] = list(buffer)
-        elif command == "RESUME":
-            barrier = False
-            remaining = 0
-            token_sent = False
-            snapshot_active = False
-            late = False
-        elif command is not None:
+        if command not in (None, "BARRIER", "SNAPSHOT", "RESUME"):
             raise ValueError(f"unknown lane command {command!r}")
 
         # output pins
         if out_reg is not None:
             trace.flits_out.append((cycle, out_reg))
+            if out_kind == "barrier":
+                trace.barrier_tokens.append(cycle)
+            elif out_kind == "resume":
+                trace.resume_tokens.append(cycle)
         if credit_reg:
             trace.credits_out.append(cycle)
         trace.drained.append(drained_reg)
+        trace.tokens_due.append(due_reg)
         trace.late.append(late)
         trace.occupancy.append(len(buffer))
         trace.counter.append(counter)
@@ -569,29 +622,32 @@ def simulate_lane(depth, cycles, flits, commands=None, send_when=always, return_
             returned += 1
             trace.credits_in.append(cycle)
 
-        # send decision, loads the output register; the credit pin counts in its own cycle
-        available = counter + credit_in
+        # send decision from registered state and the credit pin of this cycle
+        credit_ok = counter > 0 or credit_in
+        if barrier_pending:
+            forward = barrier_left > 0
+        else:
+            forward = bool(buffer) and not snapshot_hold and command != "SNAPSHOT"
+        send_flit = forward and credit_ok
+        send_barrier = (barrier_pending and not barrier_token_sent and barrier_left == 0
+                        and credit_ok)
+        send_resume = barrier_pending and barrier_token_sent and resumed and credit_ok
         send = None
-        token_now = False
-        owed = 0
-        if available:
-            if not barrier and buffer:
-                send = buffer.popleft()
-                owed = 1
-            elif barrier and remaining:
-                send = buffer.popleft()
-                remaining -= 1
-                owed = 1
-            elif barrier and not token_sent:
-                send = TOKEN
-                token_now = True
-        counter_next = available - (send is not None)
+        kind = None
+        if send_flit:
+            send = buffer.popleft()
+        elif send_barrier:
+            send, kind = BARRIER_TOKEN, "barrier"
+        elif send_resume:
+            send, kind = RESUME_TOKEN, "resume"
+        counter_next = counter + credit_in - (send is not None)
         if counter_next > rx_depth:
             raise ModelMismatch(f"downstream credit counter above {rx_depth} in cycle {cycle}")
 
-        # upstream credit, withheld under a barrier
-        owed += withheld
-        pulse = not barrier and owed > 0
+        # upstream credit, withheld from the barrier until resume reaches the channel
+        returning = (not barrier_pending or resumed) and command != "BARRIER"
+        owed = withheld + send_flit
+        pulse = returning and owed > 0
         withheld = owed - pulse
 
         # buffer write and late flag
@@ -600,17 +656,44 @@ def simulate_lane(depth, cycles, flits, commands=None, send_when=always, return_
             buffer.append(in_reg)
             if len(buffer) > depth:
                 raise ModelMismatch(f"buffer overflow in cycle {cycle}")
-            late_next = late or snapshot_active
+            late_next = late or snapshot_hold or command == "SNAPSHOT"
 
-        drained_now = barrier and token_sent and counter == rx_depth
+        # tile flags, registered
+        drained_now = barrier_token_sent and not resumed and counter == rx_depth
+        due_now = barrier_pending
+
+        # epoch state
+        if command == "BARRIER":
+            if barrier_pending:
+                raise ModelMismatch(f"BARRIER in cycle {cycle} with tokens still due")
+            barrier_pending = True
+            barrier_left = len(buffer) - (in_reg is not None)
+            barrier_token_sent = False
+            resumed = False
+            trace.barrier_counts[cycle] = barrier_left
+        elif barrier_pending:
+            barrier_left -= send_flit
+        if command == "SNAPSHOT":
+            snapshot_hold = True
+            trace.frozen[cycle] = list(buffer)[:len(buffer) - (in_reg is not None)]
+        if command == "RESUME":
+            if not barrier_pending:
+                raise ModelMismatch(f"RESUME in cycle {cycle} without a barrier")
+            resumed = True
+            snapshot_hold = False
+            late_next = False
+        barrier_token_sent = barrier_token_sent or send_barrier
+        if send_resume:
+            barrier_pending = barrier_token_sent = resumed = False
 
         in_reg = in_pin
         out_reg = send
+        out_kind = kind
         credit_reg = pulse
         counter = counter_next
         late = late_next
         drained_reg = drained_now
-        token_sent = token_sent or token_now
+        due_reg = due_now
 
     trace.buffer = list(buffer)
     trace.withheld = withheld
@@ -618,14 +701,23 @@ def simulate_lane(depth, cycles, flits, commands=None, send_when=always, return_
     return trace
 
 
+def lane_epochs(trace):
+    epochs = []
+    for cycle in sorted(trace.commands):
+        if trace.commands[cycle] == "BARRIER":
+            epochs.append([cycle, None])
+        elif trace.commands[cycle] == "RESUME" and epochs and epochs[-1][1] is None:
+            epochs[-1][1] = cycle
+    return epochs
+
+
 def check_lane_trace(trace):
     """Pin-level rules of one lane, applicable to a trace taken from the RTL as well."""
     sent = [flit for _, flit in trace.flits_in]
-    forwarded = [flit for _, flit in trace.flits_out if flit != TOKEN]
-    check_equal("flit order", forwarded, sent[:len(forwarded)])
+    forwarded = trace.forwarded
+    check_equal("flit order", [flit for _, flit in forwarded], sent[:len(forwarded)])
 
-    forwarded_cycles = [cycle for cycle, flit in trace.flits_out if flit != TOKEN]
-    for (in_cycle, _), out_cycle in zip(trace.flits_in, forwarded_cycles):
+    for (in_cycle, _), (out_cycle, _) in zip(trace.flits_in, forwarded):
         if out_cycle < in_cycle + 3:
             raise ModelMismatch(f"flit in at {in_cycle} out at {out_cycle}, latency below 3")
 
@@ -634,41 +726,77 @@ def check_lane_trace(trace):
     if len(trace.credits_out) > len(trace.flits_in):
         raise ModelMismatch("more upstream credits than flits received")
 
-    epochs = []
-    for cycle in sorted(trace.commands):
-        if trace.commands[cycle] == "BARRIER":
-            epochs.append([cycle, None])
-        elif trace.commands[cycle] == "RESUME" and epochs and epochs[-1][1] is None:
-            epochs[-1][1] = cycle
-    for barrier, resume in epochs:
-        end = trace.cycles if resume is None else resume
-        tokens = [c for c in trace.token_cycles if barrier < c <= end]
-        if len(tokens) > 1:
-            raise ModelMismatch(f"{len(tokens)} tokens after the barrier in cycle {barrier}")
-        if tokens:
-            after = [c for c, flit in trace.flits_out if tokens[0] < c <= end]
-            if after:
+    epochs = lane_epochs(trace)
+    starts = [barrier for barrier, _ in epochs] + [trace.cycles]
+    for (barrier, resume), following in zip(epochs, starts[1:]):
+        window = range(barrier + 1, following + 2)
+        barrier_tokens = [c for c in trace.barrier_tokens if c in window]
+        resume_tokens = [c for c in trace.resume_tokens if c in window]
+        if len(barrier_tokens) > 1 or len(resume_tokens) > 1:
+            raise ModelMismatch(f"{len(barrier_tokens)} barrier and {len(resume_tokens)} resume"
+                                f" tokens for the barrier in cycle {barrier}")
+        if resume is None and resume_tokens:
+            raise ModelMismatch(f"resume token in cycle {resume_tokens[0]} without RESUME")
+        if barrier_tokens and barrier_tokens[0] < barrier + 2:
+            raise ModelMismatch(f"barrier token in cycle {barrier_tokens[0]} before b+2")
+
+        # flits ahead: on the input pins by b-2 and not on the output pins by b+1
+        arrived = sum(1 for c, _ in trace.flits_in if c <= barrier - 2)
+        left = sum(1 for c, _ in forwarded if c <= barrier + 1)
+        stop = barrier_tokens[0] if barrier_tokens else following + 2
+        ahead = sum(1 for c, _ in forwarded if barrier + 1 < c < stop)
+        if barrier_tokens and ahead != arrived - left:
+            raise ModelMismatch(f"{ahead} flits ahead of the barrier token in cycle"
+                                f" {barrier_tokens[0]}, expected {arrived - left}")
+
+        if barrier_tokens:
+            stop = resume_tokens[0] if resume_tokens else following + 2
+            between = [c for c, _ in forwarded if barrier_tokens[0] < c < stop]
+            if between:
                 raise ModelMismatch(
-                    f"flit in cycle {after[0]} after the token in cycle {tokens[0]}")
-        late_credits = [c for c in trace.credits_out if barrier < c <= end]
-        if late_credits:
-            raise ModelMismatch(f"upstream credit in cycle {late_credits[0]} under the barrier")
+                    f"flit in cycle {between[0]} after the barrier token in cycle"
+                    f" {barrier_tokens[0]}")
+        if resume_tokens:
+            if not barrier_tokens or resume_tokens[0] < max(barrier_tokens[0], resume + 1) + 1:
+                raise ModelMismatch(f"resume token in cycle {resume_tokens[0]} out of order")
+
+        end = following + 1 if resume is None else resume + 1
+        held = [c for c in trace.credits_out if barrier < c <= end]
+        if held:
+            raise ModelMismatch(f"upstream credit in cycle {held[0]} under the barrier")
+
+        end = resume_tokens[0] if resume_tokens else following + 1
+        for cycle in range(barrier + 2, min(end, trace.cycles - 1) + 1):
+            if not trace.tokens_due[cycle]:
+                raise ModelMismatch(f"tokens_due low in cycle {cycle} with a token to send")
+
+    due_windows = []
+    for barrier, _ in epochs:
+        tokens = [c for c in trace.resume_tokens if c > barrier]
+        due_windows.append((barrier + 2, tokens[0] if tokens else trace.cycles))
+    for cycle, due in enumerate(trace.tokens_due):
+        if due and not any(start <= cycle <= end for start, end in due_windows):
+            raise ModelMismatch(f"tokens_due high in cycle {cycle} with no token to send")
 
     for cycle, drained in enumerate(trace.drained):
         if not drained:
             continue
         out_count = sum(1 for c, _ in trace.flits_out if c <= cycle - 1)
         in_count = sum(1 for c in trace.credits_in if c <= cycle - 2)
-        token_seen = any(c <= cycle - 1 for c in trace.token_cycles)
+        token_seen = any(c <= cycle - 1 for c in trace.barrier_tokens)
         if out_count != in_count or not token_seen:
             state = "sent" if token_seen else "not sent"
             raise ModelMismatch(
                 f"drained in cycle {cycle} with {out_count - in_count} credits out,"
                 f" token {state}")
+        open_epoch = [barrier for barrier, resume in epochs
+                      if barrier < cycle and (resume is None or cycle <= resume + 1)]
+        if not open_epoch:
+            raise ModelMismatch(f"drained in cycle {cycle} after RESUME")
 
 
 def lane_rate(trace, start, stop):
-    count = sum(1 for cycle, flit in trace.flits_out if start <= cycle < stop and flit != TOKEN)
+    count = sum(1 for cycle, _ in trace.forwarded if start <= cycle < stop)
     return count / (stop - start)
 
 
@@ -777,7 +905,7 @@ def lane_example_lines(depth, rng):
         fields.append(str(int(cycle in credits_in)))
         fields += pin_fields(flit_out)
         fields += [str(int(cycle in credits_out)), str(int(trace.drained[cycle])),
-                   str(int(trace.late[cycle]))]
+                   str(int(trace.late[cycle])), str(int(trace.tokens_due[cycle]))]
         lines.append(" ".join(fields))
     return lines
 
@@ -797,11 +925,18 @@ def vector_files(depth=None):
     }
 
 
+GENERATED_LINE = "# generated by model/qdc_ref.py (python3 -m model.qdc_ref vectors), do not edit"
+
+
 def write_vectors(folder, depth=None):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     for name, lines in vector_files(depth).items():
-        (folder / name).write_text("\n".join(lines) + "\n")
+        (folder / name).write_text("\n".join([GENERATED_LINE] + lines) + "\n")
+
+
+def read_vector_lines(path):
+    return [line for line in Path(path).read_text().splitlines() if not line.startswith("#")]
 
 
 def main(argv=None):

@@ -37,6 +37,13 @@ def test_constants_match_package():
     assert 4 <= package["BUFFER_DEPTH"] <= 12
 
 
+def test_resume_code_matches_package():
+    package = ref.read_package()
+    if "RESUME_SIDE" not in package:
+        pytest.skip("qdc_pkg has no RESUME_SIDE yet")
+    assert package["RESUME_SIDE"] == ref.RESUME_SIDE == 0xFE
+
+
 # sec-ded
 
 def hamming_reference(data):
@@ -437,24 +444,25 @@ def test_barrier_count_token_and_frozen_flits():
     trace = run(DEPTH, 200, 200, commands={barrier: "BARRIER"},
                 return_when=lambda c: not 20 <= c < 28)
     count = trace.barrier_counts[barrier]
-    assert count == trace.occupancy[barrier] > 0
+    assert count == trace.occupancy[barrier] - 1 > 0
 
+    forwarded = [f for _, f in trace.forwarded]
     written_before = [f for c, f in trace.flits_in if c + 1 <= barrier - 1]
-    before_barrier = [f for c, f in trace.flits_out if c <= barrier and f != ref.TOKEN]
-    frozen_start = len(before_barrier) + count
+    left_by_barrier = [f for c, f in trace.forwarded if c <= barrier + 1]
+    frozen_start = len(left_by_barrier) + count
     assert written_before == [f for _, f in trace.flits_in][:frozen_start]
+    assert forwarded == written_before
 
-    token = trace.token_cycles
-    assert len(token) == 1
-    out_after = [c for c, f in trace.flits_out if c > barrier]
-    assert len(out_after) == count + 1 and out_after[-1] == token[0]
+    assert len(trace.barrier_tokens) == 1 and trace.resume_tokens == []
+    out_after = [c for c, _ in trace.flits_out if c > barrier + 1]
+    assert len(out_after) == count + 1 and out_after[-1] == trace.barrier_tokens[0]
 
     in_register = [f for c, f in trace.flits_in if c == barrier - 1]
     assert in_register and trace.buffer[0] == in_register[0]
     assert trace.buffer == [f for _, f in trace.flits_in][frozen_start:]
 
     assert pulses(trace.credits_out, barrier + 1, 200) == []
-    assert trace.withheld == count
+    assert trace.withheld == count + 1
     assert trace.sender_credits == 0
 
 
@@ -463,7 +471,7 @@ def test_drained_only_when_empty_and_timing():
     trace = run(DEPTH, 200, 25, commands={barrier: "BARRIER"},
                 return_when=lambda c: not 32 <= c < 50)
     last_credit = trace.credits_in[-1]
-    assert trace.token_cycles == [31]
+    assert trace.barrier_tokens == [barrier + 2]
     assert pulses(trace.credits_in, 32, 200) == [50, 51, 52, 53]
     assert not any(trace.drained[:55])
     assert len(trace.credits_in) == len(trace.flits_out)
@@ -475,39 +483,67 @@ def test_drained_only_when_empty_and_timing():
 def test_drained_with_empty_channel():
     trace = run(DEPTH, 40, 0, commands={10: "BARRIER"})
     assert trace.barrier_counts[10] == 0
-    assert trace.token_cycles == [11]
-    assert trace.credits_in == [18]
-    assert trace.drained.index(True) == 20
+    assert trace.barrier_tokens == [12]
+    assert trace.credits_in == [19]
+    assert trace.drained.index(True) == 21
+    assert trace.tokens_due.index(True) == 12 and all(trace.tokens_due[12:])
 
 
-def test_resume_returns_credits_and_restarts_with_oldest():
+def test_resume_token_then_oldest_flit_and_credits():
     barrier, snapshot, resume = 30, 60, 90
     epoch = {barrier: "BARRIER", snapshot: "SNAPSHOT", resume: "RESUME"}
     trace = run(DEPTH, 300, 120, commands=epoch,
                 send_when=lambda c: c < 34 or c >= 70)
     frozen = trace.frozen[snapshot]
     assert frozen
-    after = [(c, f) for c, f in trace.flits_out if c > resume]
-    assert after[0] == (resume + 1, frozen[0])
+    assert trace.resume_tokens == [resume + 2]
+    after = [(c, f) for c, f in trace.forwarded if c > resume]
+    assert after[0] == (resume + 3, frozen[0])
     assert [f for _, f in after[:len(frozen)]] == frozen
 
-    withheld = trace.barrier_counts[barrier]
+    withheld = trace.barrier_counts[barrier] + 1
     returned = pulses(trace.credits_out, resume + 1, 300)
     owed_now = withheld + trace.occupancy[resume]
     assert trace.occupancy[resume] > len(frozen)
-    assert returned[:owed_now] == list(range(resume + 1, resume + 1 + owed_now))
+    assert returned[:owed_now] == list(range(resume + 2, resume + 2 + owed_now))
     assert len(trace.credits_out) == len(trace.flits_in) == 120
     assert trace.sender_credits == DEPTH
-    assert not any(trace.drained[resume + 1:])
+    assert all(trace.drained[barrier + 12:resume + 2])
+    assert not any(trace.drained[resume + 2:])
+    assert not any(trace.tokens_due[resume + 3:])
 
 
-def test_resume_before_token_cancels_it():
+def test_array_codes_are_forwarded_as_data():
+    codes = [Flit(ref.TOKEN_SIDE, 0), Flit(ref.RESUME_SIDE, 0)] * 3
+    epoch = {20: "BARRIER", 40: "RESUME"}
+    trace = ref.simulate_lane(DEPTH, 80, codes, epoch, send_when=lambda c: c < 3 or c >= 50)
+    ref.check_lane_trace(trace)
+    assert [f for _, f in trace.forwarded] == codes
+    assert len(trace.barrier_tokens) == len(trace.resume_tokens) == 1
+    assert trace.barrier_counts[20] == 0
+
+
+def test_resume_before_barrier_token_keeps_it():
     barrier, resume = 30, 40
     trace = run(DEPTH, 200, 60, commands={barrier: "BARRIER", resume: "RESUME"},
                 return_when=lambda c: c < 20 or c >= 45)
-    assert trace.token_cycles == []
-    assert len(trace.flits_out) == 60
+    assert len(trace.barrier_tokens) == len(trace.resume_tokens) == 1
+    assert trace.barrier_tokens[0] > resume
+    assert trace.resume_tokens[0] == trace.barrier_tokens[0] + 1
+    assert pulses(trace.credits_out, barrier + 1, resume + 2) == []
+    assert len(trace.forwarded) == 60
     assert trace.sender_credits == DEPTH
+    assert not any(trace.drained)
+
+
+def test_resume_token_waits_for_a_credit():
+    barrier, resume = 10, 40
+    trace = run(DEPTH, 120, 0, commands={barrier: "BARRIER", resume: "RESUME"},
+                return_when=lambda c: c >= 60, rx_depth=1)
+    assert trace.barrier_tokens == [12]
+    assert trace.credits_in == [60, 68]
+    assert trace.resume_tokens == [61]
+    assert trace.tokens_due[61] and not trace.tokens_due[62]
 
 
 def test_late_flag():
@@ -517,8 +553,8 @@ def test_late_flag():
                 send_when=lambda c: c < 32 or c >= 80)
     first_late_flit = min(c for c, _ in trace.flits_in if c >= 80)
     assert not any(trace.late[:first_late_flit + 2])
-    assert all(trace.late[first_late_flit + 2:resume])
-    assert not any(trace.late[resume:])
+    assert all(trace.late[first_late_flit + 2:resume + 1])
+    assert not any(trace.late[resume + 1:])
 
     quiet = run(DEPTH, 150, 60, commands=epoch,
                 send_when=lambda c: c < 32 or c >= resume)
@@ -526,26 +562,38 @@ def test_late_flag():
 
 
 def test_second_epoch_and_random_traffic():
-    for seed in range(40):
+    for seed in range(60):
         rng = random.Random(seed)
         depth = rng.randrange(4, 13)
         barrier = rng.randrange(5, 60)
         commands = {barrier: "BARRIER"}
-        if rng.random() < 0.8:
+        if rng.random() < 0.6:
             snapshot = barrier + rng.randrange(1, 40)
             commands[snapshot] = "SNAPSHOT"
             resume = snapshot + rng.randrange(1, 40)
         else:
             resume = barrier + rng.randrange(1, 10)
         commands[resume] = "RESUME"
-        commands[resume + rng.randrange(20, 60)] = "BARRIER"
-        send_mask = [rng.random() < 0.7 for _ in range(400)]
-        return_mask = [rng.random() < 0.6 for _ in range(400)]
-        trace = ref.simulate_lane(depth, 400, flits(300, rng), commands,
-                                  send_when=send_mask.__getitem__,
-                                  return_when=return_mask.__getitem__)
+        send_mask = [rng.random() < 0.7 for _ in range(500)]
+        return_mask = [rng.random() < 0.6 for _ in range(500)]
+        flits_sent = flits(300, rng)
+        options = dict(send_when=send_mask.__getitem__, return_when=return_mask.__getitem__)
+        first = ref.simulate_lane(depth, 500, flits_sent, commands, **options)
+        again = resume_token_cycle(first, resume) + rng.randrange(0, 30)
+        commands[again] = "BARRIER"
+        trace = ref.simulate_lane(depth, 500, flits_sent, commands, **options)
         ref.check_lane_trace(trace)
-        assert len(trace.token_cycles) <= 2
+        assert len(trace.barrier_tokens) <= 2 and len(trace.resume_tokens) <= 1
+
+
+def resume_token_cycle(trace, resume):
+    return min(c for c in trace.resume_tokens if c > resume)
+
+
+def test_barrier_over_an_unsent_token_is_refused():
+    commands = {10: "BARRIER", 30: "RESUME", 35: "BARRIER"}
+    with pytest.raises(ModelMismatch, match="tokens still due"):
+        ref.simulate_lane(DEPTH, 60, [], commands, return_when=lambda c: False, rx_depth=1)
 
 
 def test_lanes_fill_a_snapshot():
@@ -561,6 +609,176 @@ def test_lanes_fill_a_snapshot():
     assert image[-2] >> 1 & 0x7F == 28
     assert image[1 + 3 * (7 * DEPTH + 6) + 2] == 0x100 | frozen[7][6].side
     assert image[1 + 3 * (7 * DEPTH + 7):1 + 24 * DEPTH] == [0] * 9
+
+
+def test_sequencer_waits_for_tokens_due_and_keeps_parity():
+    sequencer = ref.Sequencer(DEPTH)
+    assert sequencer.command(EPOCH, parity=1).taken and sequencer.parity == 1
+    sequencer.tick(region_drained=True)
+    assert sequencer.command(RESUME).taken
+    for _ in range(3 * ref.RESUME_CYCLES):
+        sequencer.tick(tokens_due=True)
+        assert sequencer.state == RESUMING
+        assert not sequencer.command(EPOCH, parity=0).taken
+    assert sequencer.status(tokens_due=True) == RESUMING | 1 << 8 | 1 << 13 | 1 << 14 | EPOCH << 16
+    sequencer.tick()
+    assert sequencer.state == IDLE and sequencer.parity == 1
+    assert sequencer.command(EPOCH, parity=0).taken and sequencer.parity == 0
+    assert sequencer.status() & 1 << 14 == 0
+
+    assert ref.Sequencer(DEPTH).parity == 0
+    sequencer = ref.Sequencer(DEPTH)
+    assert not sequencer.command(SNAPSHOT, parity=1).taken and sequencer.parity == 0
+
+
+# review cases
+
+def sequencer_seen(trace, cycle):
+    """The ORed tokens_due as the sequencer reads it, behind the group and centre registers."""
+    return cycle >= 2 and trace.tokens_due[cycle - 2]
+
+
+def run_resume_state(sequencer, trace, taken, attempts):
+    """Clock the sequencer from the cycle after it took RESUME until it is IDLE again."""
+    cycle = taken
+    while sequencer.state == RESUMING:
+        cycle += 1
+        sequencer.tick(tokens_due=sequencer_seen(trace, cycle))
+        if sequencer.state == RESUMING:
+            attempts.append((cycle, sequencer.command(EPOCH, parity=1).taken))
+    return cycle
+
+
+def test_case_idle_barrier_and_resume():
+    epoch_taken, resume_taken = 6, 26
+    barrier, resume = epoch_taken + 4, resume_taken + 4
+    trace = run(DEPTH, 80, 8, commands={barrier: "BARRIER", resume: "RESUME"},
+                send_when=lambda c: c >= resume + 10)
+
+    assert trace.barrier_counts[barrier] == 0
+    assert trace.barrier_tokens == [barrier + 2]
+    assert trace.resume_tokens == [resume + 2]
+    assert trace.credits_in[:2] == [barrier + 9, resume + 9]
+    assert trace.credits_out == [c for c, _ in trace.forwarded]
+    assert trace.drained.index(True) == barrier + 11
+    assert not any(trace.drained[resume + 2:])
+    due = [c for c, flag in enumerate(trace.tokens_due) if flag]
+    assert due == list(range(barrier + 2, resume + 3))
+    assert trace.forwarded[0][0] == resume + 13
+    assert trace.counter[-1] == ref.RX_DEPTH
+
+    sequencer = ref.Sequencer(DEPTH, state=FROZEN)
+    assert sequencer.command(RESUME).taken
+    attempts = []
+    left = run_resume_state(sequencer, trace, resume_taken, attempts)
+    assert left == resume + 5 == resume_taken + 9
+    assert attempts and not any(taken for _, taken in attempts)
+    assert sequencer.command(EPOCH, parity=1).taken
+
+
+def links_before_parity(drained, east_in, west_in):
+    cumulative_east = int(drained and bool(west_in & 2))
+    cumulative_west = int(drained and bool(east_in & 2))
+    return int(drained) | cumulative_east << 1, int(drained) | cumulative_west << 1
+
+
+def test_case_neighbour_frozen_in_old_epoch():
+    regions = [ref.Region() for _ in range(3)]
+    for region in regions:
+        region.epoch(0)
+        region.drained = True
+    assert ref.settle_row(regions) == [True, True, True]
+
+    # regions 0 and 1 move on, region 2 stays frozen and drained in the old epoch
+    for region in regions[:2]:
+        region.resume()
+        region.epoch(1)
+    assert ref.settle_row(regions) == [False, False, True]
+    for region in regions[:2]:
+        region.drained = True
+    assert ref.settle_row(regions) == [False, False, True]
+    assert regions[2].west_out == 0b01 and regions[1].west_out == 0
+
+    # without the parity bit, region 2's flag from the old epoch would terminate region 1
+    west_in = links_before_parity(True, east_in=0b11, west_in=ref.OUTER_LINK)[0]
+    east_in = links_before_parity(regions[2].drained, east_in=ref.OUTER_LINK, west_in=0b11)[1]
+    assert regions[1].drained and west_in & 2 and east_in & 2
+
+    regions[2].resume()
+    regions[2].epoch(1)
+    assert ref.settle_row(regions) == [False, False, False]
+    regions[2].drained = True
+    assert ref.settle_row(regions) == [True, True, True]
+
+    # latched: a neighbour that resumes leaves termination standing
+    regions[0].resume()
+    assert ref.settle_row(regions) == [False, True, True]
+
+
+def test_link_outputs_per_parity():
+    for parity in (0, 1):
+        other = 1 - parity
+        assert ref.link_outputs(True, parity, 0b11, 0b11) == (1 << parity, 1 << parity)
+        assert ref.link_outputs(True, parity, 1 << other, 1 << other) == (0, 0)
+        assert ref.link_outputs(False, parity, 0b11, 0b11) == (0, 0)
+        assert ref.link_outputs(True, parity, 1 << parity, 0) == (0, 1 << parity)
+
+
+def test_case_timeout_then_resume_with_token_waiting():
+    epoch_taken, resume_taken, release = 10, 44, 90
+    barrier, resume = epoch_taken + 4, resume_taken + 4
+    stream = flits(40)
+    blocked = dict(send_when=lambda c: c < 30 or c >= 70,
+                   return_when=lambda c: c < 5 or 20 <= c < 22 or c >= release)
+    first = ref.simulate_lane(DEPTH, 200, stream, {barrier: "BARRIER", resume: "RESUME"},
+                              **blocked)
+    ref.check_lane_trace(first)
+    ahead = first.barrier_counts[barrier]
+    assert ahead > 0
+
+    sequencer = ref.Sequencer(DEPTH)
+    assert sequencer.command(EPOCH, drain_timeout=20, parity=0).taken
+    for cycle in range(epoch_taken + 1, resume_taken + 1):
+        sequencer.tick(region_drained=cycle >= 2 and first.drained[cycle - 2])
+    assert sequencer.drain_timeout_error and sequencer.state == DRAIN
+    assert sequencer.command(RESUME).taken
+
+    attempts = []
+    left = run_resume_state(sequencer, first, resume_taken, attempts)
+    resume_token = first.resume_tokens[0]
+    assert resume_token > release
+    assert all(not taken for _, taken in attempts)
+    assert max(cycle for cycle, _ in attempts) >= resume_token
+    assert left == resume_token + 3
+    assert sequencer.rejected_code == EPOCH
+    assert sequencer.command(EPOCH, parity=1).taken
+    second = left + 1 + 4
+
+    trace = ref.simulate_lane(DEPTH, 200, stream, {barrier: "BARRIER", resume: "RESUME",
+                                                    second: "BARRIER"}, **blocked)
+    ref.check_lane_trace(trace)
+    assert [out for out in trace.flits_out if out[0] <= second + 1] == \
+        [out for out in first.flits_out if out[0] <= second + 1]
+
+    # flits ahead, barrier token, resume token, then the flits behind
+    kinds = []
+    for cycle, _ in trace.flits_out:
+        if cycle in trace.barrier_tokens:
+            kinds.append("B")
+        elif cycle in trace.resume_tokens:
+            kinds.append("R")
+        elif cycle > barrier + 1:
+            kinds.append("f")
+    assert "".join(kinds).startswith("f" * ahead + "BR")
+    assert trace.barrier_tokens[0] == trace.resume_tokens[0] - 1
+    assert trace.barrier_tokens[1] >= second + 2
+
+    # kept credits come back from m+2, before any token has gone
+    returned = pulses(trace.credits_out, barrier + 1, release)
+    assert returned == [resume + 2, resume + 3]
+    assert not any(trace.drained[:second + 2])
+    assert all(trace.tokens_due[barrier + 2:resume_token + 1])
+    assert not any(trace.tokens_due[resume_token + 1:second + 2])
 
 
 # checkers catch errors
@@ -584,16 +802,55 @@ def test_checkers_reject_wrong_values():
         ref.check_lane_trace(swapped)
 
     leaked = ref.simulate_lane(DEPTH, 80, flits(30), {20: "BARRIER", 60: "RESUME"})
-    token = [flit for _, flit in leaked.flits_out].index(ref.TOKEN)
-    (early_cycle, early_flit), (late_cycle, _) = leaked.flits_out[token - 1:token + 1]
-    leaked.flits_out[token - 1:token + 1] = [(early_cycle, ref.TOKEN), (late_cycle, early_flit)]
-    with pytest.raises(ModelMismatch, match="after the token"):
+    token = leaked.barrier_tokens[0]
+    position = [c for c, _ in leaked.flits_out].index(token)
+    (early_cycle, early_flit), (late_cycle, _) = leaked.flits_out[position - 1:position + 1]
+    leaked.flits_out[position - 1:position + 1] = [(early_cycle, ref.BARRIER_TOKEN),
+                                                   (late_cycle, early_flit)]
+    leaked.barrier_tokens = [early_cycle]
+    with pytest.raises(ModelMismatch, match="barrier token"):
         ref.check_lane_trace(leaked)
 
+    passed = ref.simulate_lane(DEPTH, 90, flits(30), {20: "BARRIER", 60: "RESUME"})
+    resume_token = passed.resume_tokens[0]
+    position = [c for c, _ in passed.flits_out].index(resume_token)
+    (token_cycle, token), (flit_cycle, flit) = passed.flits_out[position:position + 2]
+    passed.flits_out[position:position + 2] = [(token_cycle, flit), (flit_cycle, token)]
+    passed.resume_tokens = [flit_cycle]
+    with pytest.raises(ModelMismatch, match="after the barrier token"):
+        ref.check_lane_trace(passed)
+
+    twice = ref.simulate_lane(DEPTH, 90, [], {20: "BARRIER", 60: "RESUME"})
+    twice.flits_out.append((80, ref.RESUME_TOKEN))
+    twice.resume_tokens.append(80)
+    with pytest.raises(ModelMismatch, match="2 resume"):
+        ref.check_lane_trace(twice)
+
     early = ref.simulate_lane(DEPTH, 80, flits(30), {20: "BARRIER", 60: "RESUME"})
-    early.drained[early.token_cycles[0]] = True
+    early.drained[early.barrier_tokens[0]] = True
     with pytest.raises(ModelMismatch, match="drained"):
         ref.check_lane_trace(early)
+
+    stale = ref.simulate_lane(DEPTH, 80, [], {20: "BARRIER", 60: "RESUME"})
+    stale.drained[62] = True
+    with pytest.raises(ModelMismatch, match="after RESUME"):
+        ref.check_lane_trace(stale)
+
+    quiet = ref.simulate_lane(DEPTH, 80, [], {20: "BARRIER", 60: "RESUME"})
+    quiet.tokens_due[61] = False
+    with pytest.raises(ModelMismatch, match="tokens_due low"):
+        ref.check_lane_trace(quiet)
+
+    quiet.tokens_due[61] = True
+    quiet.tokens_due[63] = True
+    with pytest.raises(ModelMismatch, match="tokens_due high"):
+        ref.check_lane_trace(quiet)
+
+    leaking = ref.simulate_lane(DEPTH, 80, flits(30), {20: "BARRIER", 60: "RESUME"})
+    leaking.credits_out.append(61)
+    leaking.credits_out.sort()
+    with pytest.raises(ModelMismatch):
+        ref.check_lane_trace(leaking)
 
 
 # vectors
@@ -606,7 +863,7 @@ def test_vectors_match_committed_cases(tmp_path):
 
 
 def test_vectors_decode_as_listed():
-    lines = (ROOT / "tests" / "cases" / "secded_vectors.txt").read_text().split("\n")[:-1]
+    lines = ref.read_vector_lines(ROOT / "tests" / "cases" / "secded_vectors.txt")
     statuses = [0, 0, 0]
     for line in lines:
         data, codeword, received, decoded, status = (int(field, 16) for field in line.split())

@@ -2,6 +2,7 @@ const
   D: 2;
   RX_DEPTH: 2;
   OBLIGATION: true;
+  WAIT_TOKENS: true;
   RESUME_CYCLES: 8;
   SOUTH: 0;
   NORTH: 1;
@@ -16,6 +17,7 @@ type
   flit_in_t: 0..3;
   phase_t: enum { OPEN, DRAINING, TOKEN_SENT };
   command_t: enum { NO_COMMAND, BARRIER, RESUME };
+  kind_t: enum { DATA, BARRIER_TOKEN, RESUME_TOKEN };
   sequencer_t: enum { IDLE, DRAIN, FROZEN, RESUMING };
 
   entry_t: record
@@ -30,13 +32,14 @@ type
     read_pointer: pointer_t;
     count: depth_t;
     output_valid: boolean;
-    output_token: boolean;
+    output_kind: kind_t;
     output_color: color_t;
     credit_out: boolean;
     credits: rx_t;
     withheld: depth_t;
     marker: command_t;
     phase: phase_t;
+    resumed: boolean;
     ahead: depth_t;
   end;
 
@@ -50,6 +53,9 @@ var
   tile_drained: boolean;
   group_drained: boolean;
   centre_drained: boolean;
+  tile_due: boolean;
+  group_due: boolean;
+  centre_due: boolean;
 
   channel: array [channel_t] of channel_state_t;
 
@@ -60,13 +66,19 @@ var
 
   receiver: array [channel_t] of record
     count: rx_t;
-    token: array [rx_slot_t] of boolean;
+    kind: array [rx_slot_t] of kind_t;
+    holding: boolean;
     mark: color_t;
   end;
 
 function drained(ch: channel_state_t): boolean;
 begin
-  return ch.phase = TOKEN_SENT & ch.credits = RX_DEPTH;
+  return ch.phase = TOKEN_SENT & !ch.resumed & ch.credits = RX_DEPTH;
+end;
+
+function due(ch: channel_state_t): boolean;
+begin
+  return ch.phase != OPEN;
 end;
 
 function slot(ch: channel_state_t; i: depth_t): pointer_t;
@@ -94,10 +106,12 @@ begin
   return sequencer = DRAIN | sequencer = FROZEN;
 end;
 
--- only lane 0 carries the marked flits that check order, to keep the run short
+-- only lane 0 carries the marked flits that check order, to keep the run short. a PE that
+-- holds between the tokens of the other lane sends nothing.
 function legal_flit(c: channel_t; flit: flit_in_t): boolean;
 begin
-  return flit = 0 | sender[c].credits > 0 & (flit = 1 | c = SOUTH & flit - 1 = sender[c].mark + 1);
+  return flit = 0 | sender[c].credits > 0 & !receiver[1 - c].holding &
+         (flit = 1 | c = SOUTH & flit - 1 = sender[c].mark + 1);
 end;
 
 procedure check_mark(var mark: color_t; color: color_t);
@@ -119,7 +133,8 @@ end;
 procedure clock_channel(c: channel_t; old: channel_state_t; flit_in: flit_in_t; credit_in: boolean; command: command_t);
 var
   send_flit: boolean;
-  send_token: boolean;
+  send_barrier: boolean;
+  send_resume: boolean;
   available: boolean;
   returning: boolean;
   pulse: boolean;
@@ -133,32 +148,31 @@ begin
     available := old.credits > 0 | credit_in;
     send_flit := old.count > 0 & available &
                  (old.phase = OPEN | old.phase = DRAINING & old.ahead > 0);
-    send_token := old.phase = DRAINING & available & old.marker != RESUME;
-    if send_token then
-      send_token := old.ahead = 0;
+    send_barrier := old.phase = DRAINING & available;
+    if send_barrier then
+      send_barrier := old.ahead = 0;
     end;
+    send_resume := old.phase = TOKEN_SENT & old.resumed & available;
 
     -- output register
-    undefine ch.output_token;
+    undefine ch.output_kind;
     undefine ch.output_color;
-    ch.output_valid := send_flit | send_token;
+    ch.output_valid := send_flit | send_barrier | send_resume;
     if send_flit then
       if old.entry[old.read_pointer].behind then
-        error "flit behind the barrier passes the token";
+        error "flit behind the barrier passes the resume token";
       end;
-      ch.output_token := false;
+      ch.output_kind := DATA;
       ch.output_color := old.entry[old.read_pointer].color;
       undefine ch.entry[old.read_pointer];
       ch.read_pointer := (old.read_pointer + 1) % D;
-    elsif send_token then
-      for i: depth_t do
-        if i < old.count then
-          if !old.entry[slot(old, i)].behind then
-            error "token passes a flit ahead of the barrier";
-          end;
-        end;
+    elsif send_barrier then
+      if flits_ahead(old) != 0 then
+        error "barrier token passes a flit ahead of the barrier";
       end;
-      ch.output_token := true;
+      ch.output_kind := BARRIER_TOKEN;
+    elsif send_resume then
+      ch.output_kind := RESUME_TOKEN;
     end;
 
     -- downstream credit counter
@@ -166,7 +180,7 @@ begin
     if credit_in then
       credits := credits + 1;
     end;
-    if send_flit | send_token then
+    if ch.output_valid then
       credits := credits - 1;
     end;
     if credits > RX_DEPTH then
@@ -174,8 +188,8 @@ begin
     end;
     ch.credits := credits;
 
-    -- upstream credit, at most one pulse a cycle
-    returning := old.phase = OPEN & old.marker != BARRIER;
+    -- upstream credit, withheld from the barrier until resume, at most one pulse a cycle
+    returning := (old.phase = OPEN | old.resumed) & old.marker != BARRIER;
     pulse := returning & (send_flit | old.withheld > 0);
     ch.credit_out := pulse;
     if send_flit & !pulse then
@@ -209,56 +223,78 @@ begin
 
     -- marker and epoch state
     ch.marker := command;
-    switch old.marker
-    case BARRIER:
+    if old.marker = BARRIER then
       if old.phase != OPEN then
-        error "BARRIER while an epoch is closing";
+        error "BARRIER overwrites a token not yet sent";
       end;
       ch.phase := DRAINING;
       ch.ahead := send_flit ? old.count - 1 : old.count;
-    case RESUME:
-      if old.phase = OPEN then
-        error "RESUME without BARRIER";
-      end;
-      ch.phase := OPEN;
-      undefine ch.ahead;
-      for i: depth_t do
-        if i < ch.count then
-          ch.entry[slot(ch, i)].behind := false;
-        end;
-      end;
     else
       if send_flit & old.phase = DRAINING then
         ch.ahead := old.ahead - 1;
       end;
-      if send_token then
+      if send_barrier then
         ch.phase := TOKEN_SENT;
         undefine ch.ahead;
+      end;
+      if send_resume then
+        ch.phase := OPEN;
+        ch.resumed := false;
+        for i: depth_t do
+          if i < ch.count then
+            ch.entry[slot(ch, i)].behind := false;
+          end;
+        end;
+      end;
+      if old.marker = RESUME then
+        if old.phase = OPEN | old.resumed then
+          error "RESUME without BARRIER";
+        end;
+        ch.resumed := true;
       end;
     end;
   end;
 end;
 
+-- what came before an arrival is the receiver's last entry or, with the receiver empty, the PE's hold
 procedure clock_receiver(c: channel_t; old: channel_state_t; free: boolean);
+var
+  after_barrier: boolean;
 begin
   alias rx: receiver[c] do
     if old.output_valid & rx.count = RX_DEPTH then
       error "flit arrives at a full receiver";
     end;
     if free then
+      if rx.kind[0] = BARRIER_TOKEN then
+        rx.holding := true;
+      elsif rx.kind[0] = RESUME_TOKEN then
+        rx.holding := false;
+      end;
       for i: rx_slot_t do
         if i + 1 < rx.count then
-          rx.token[i] := rx.token[i + 1];
+          rx.kind[i] := rx.kind[i + 1];
         end;
       end;
       rx.count := rx.count - 1;
-      undefine rx.token[rx.count];
+      undefine rx.kind[rx.count];
     end;
     if old.output_valid then
-      if !old.output_token then
+      if rx.count > 0 then
+        after_barrier := rx.kind[rx.count - 1] = BARRIER_TOKEN;
+      else
+        after_barrier := rx.holding;
+      end;
+      if after_barrier & old.output_kind != RESUME_TOKEN then
+        error "flit or barrier token between the barrier and resume tokens";
+      end;
+      if !after_barrier & old.output_kind = RESUME_TOKEN then
+        error "resume token without a barrier token before it";
+      end;
+      if old.output_kind = DATA then
         check_mark(rx.mark, old.output_color);
       end;
-      rx.token[rx.count] := old.output_token;
+      rx.kind[rx.count] := old.output_kind;
       rx.count := rx.count + 1;
     end;
   end;
@@ -293,6 +329,9 @@ begin
   tile_drained := false;
   group_drained := false;
   centre_drained := false;
+  tile_due := false;
+  group_due := false;
+  centre_due := false;
   for c: channel_t do
     undefine channel[c];
     channel[c].input_valid := false;
@@ -304,10 +343,12 @@ begin
     channel[c].withheld := 0;
     channel[c].marker := NO_COMMAND;
     channel[c].phase := OPEN;
+    channel[c].resumed := false;
     sender[c].credits := D;
     sender[c].mark := 0;
     receiver[c].count := 0;
-    undefine receiver[c].token;
+    undefine receiver[c].kind;
+    receiver[c].holding := false;
     receiver[c].mark := 0;
   end;
 end;
@@ -318,7 +359,7 @@ ruleset south_flit: flit_in_t; north_flit: flit_in_t; south_free: boolean; north
   rule "cycle"
     legal_flit(SOUTH, south_flit) & legal_flit(NORTH, north_flit) &
     (!south_free | receiver[SOUTH].count > 0 &
-      (receiver[SOUTH].token[0] | north_flit != 0 | OBLIGATION & closing())) &
+      (receiver[SOUTH].kind[0] != DATA | north_flit != 0 | OBLIGATION & closing())) &
     (!north_free | receiver[NORTH].count > 0) &
     (host = 0 |
      host = 2 & sequencer = IDLE |
@@ -328,6 +369,7 @@ ruleset south_flit: flit_in_t; north_flit: flit_in_t; south_free: boolean; north
     old: array [channel_t] of channel_state_t;
     all_drained: boolean;
     region_drained: boolean;
+    due_seen: boolean;
     command: command_t;
   begin
     old := channel;
@@ -335,12 +377,16 @@ ruleset south_flit: flit_in_t; north_flit: flit_in_t; south_free: boolean; north
     -- region drained is the centre register, three stages behind the channels, so it can
     -- still show the last epoch for a few cycles after RESUME
     region_drained := centre_drained;
+    due_seen := centre_due;
 
     -- top command and drained paths
     all_drained := forall c: channel_t do drained(old[c]) end;
     centre_drained := group_drained;
     group_drained := tile_drained;
     tile_drained := all_drained;
+    centre_due := group_due;
+    group_due := tile_due;
+    tile_due := exists c: channel_t do due(old[c]) end;
     tile_command := group_command;
     group_command := sequencer_command;
 
@@ -370,11 +416,11 @@ ruleset south_flit: flit_in_t; north_flit: flit_in_t; south_free: boolean; north
         sequencer := RESUMING;
       end;
     case RESUMING:
-      if resume_count = RESUME_CYCLES - 1 then
+      if resume_count < RESUME_CYCLES - 1 then
+        resume_count := resume_count + 1;
+      elsif !WAIT_TOKENS | !due_seen then
         undefine resume_count;
         sequencer := IDLE;
-      else
-        resume_count := resume_count + 1;
       end;
     end;
 
@@ -408,7 +454,7 @@ invariant "barrier count matches flits ahead"
     channel[c].phase = DRAINING -> channel[c].ahead = flits_ahead(channel[c])
   end;
 
-invariant "nothing ahead of the token stays in the buffer"
+invariant "nothing ahead of the barrier token stays in the buffer"
   forall c: channel_t do
     channel[c].phase = TOKEN_SENT -> flits_ahead(channel[c]) = 0
   end;
@@ -435,8 +481,17 @@ cover "BARRIER meets a credit pulse to the sender"
 cover "BARRIER meets a flit leaving"
   exists c: channel_t do channel[c].marker = BARRIER & channel[c].count > 0 & channel[c].credits > 0 end;
 
-cover "RESUME cancels a token"
+cover "RESUME reaches a channel before its barrier token"
   exists c: channel_t do channel[c].marker = RESUME & channel[c].phase = DRAINING & channel[c].ahead = 0 end;
+
+cover "kept credit returned before the tokens"
+  exists c: channel_t do channel[c].credit_out & channel[c].phase = DRAINING end;
+
+cover "sequencer waits for tokens due"
+  sequencer = RESUMING & resume_count = RESUME_CYCLES - 1 & centre_due;
+
+cover "PE holds between the tokens with a credit"
+  exists c: channel_t do receiver[c].holding & sender[1 - c].credits > 0 end;
 
 cover "frozen buffer full"
   sequencer = FROZEN & exists c: channel_t do channel[c].count = D end;

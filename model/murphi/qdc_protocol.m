@@ -2,6 +2,7 @@ const
   D: 2;
   RX_DEPTH: 3;
   OBLIGATION: true;
+  WAIT_TOKENS: true;
   SOUTH: 0;
   NORTH: 1;
 
@@ -13,6 +14,7 @@ type
   channel_t: 0..1;
   phase_t: enum { OPEN, DRAINING, TOKEN_SENT };
   command_t: enum { NO_COMMAND, BARRIER, RESUME };
+  kind_t: enum { DATA, BARRIER_TOKEN, RESUME_TOKEN };
   sequencer_t: enum { IDLE, DRAIN, FROZEN, RESUMING };
 
 
@@ -28,6 +30,7 @@ var
     count: depth_t;
     behind: array [slot_t] of boolean;
     phase: phase_t;
+    resumed: boolean;
     ahead: depth_t;
     credits: rx_t;
     withheld: depth_t;
@@ -37,12 +40,24 @@ var
 
   receiver: array [channel_t] of record
     count: rx_t;
-    token: array [rx_slot_t] of boolean;
+    kind: array [rx_slot_t] of kind_t;
+    holding: boolean;
   end;
 
 function drained(c: channel_t): boolean;
 begin
-  return channel[c].phase = TOKEN_SENT & channel[c].credits = RX_DEPTH;
+  return channel[c].phase = TOKEN_SENT & !channel[c].resumed & channel[c].credits = RX_DEPTH;
+end;
+
+function tokens_due(): boolean;
+begin
+  return exists c: channel_t do channel[c].phase != OPEN end;
+end;
+
+-- channel c is fed by the PE at the far end of the other channel
+function sender_holds(c: channel_t): boolean;
+begin
+  return receiver[1 - c].holding;
 end;
 
 function flits_ahead(c: channel_t): depth_t;
@@ -83,26 +98,47 @@ begin
   end;
 end;
 
-procedure deliver(c: channel_t; token: boolean);
+-- what came before is the receiver's last entry or, with the receiver empty, the PE's hold
+procedure deliver(c: channel_t; kind: kind_t);
+var
+  after_barrier: boolean;
 begin
   alias rx: receiver[c] do
     if rx.count = RX_DEPTH then
       error "message arrives at a full receiver";
     end;
-    rx.token[rx.count] := token;
+    if rx.count > 0 then
+      after_barrier := rx.kind[rx.count - 1] = BARRIER_TOKEN;
+    else
+      after_barrier := rx.holding;
+    end;
+    if after_barrier & kind != RESUME_TOKEN then
+      error "flit or barrier token between the barrier and resume tokens";
+    end;
+    if !after_barrier & kind = RESUME_TOKEN then
+      error "resume token without a barrier token before it";
+    end;
+    rx.kind[rx.count] := kind;
     rx.count := rx.count + 1;
   end;
 end;
 
 procedure pop_receiver(c: channel_t);
 begin
-  for i: rx_slot_t do
-    if i + 1 < receiver[c].count then
-      receiver[c].token[i] := receiver[c].token[i + 1];
+  alias rx: receiver[c] do
+    if rx.kind[0] = BARRIER_TOKEN then
+      rx.holding := true;
+    elsif rx.kind[0] = RESUME_TOKEN then
+      rx.holding := false;
     end;
+    for i: rx_slot_t do
+      if i + 1 < rx.count then
+        rx.kind[i] := rx.kind[i + 1];
+      end;
+    end;
+    rx.count := rx.count - 1;
+    undefine rx.kind[rx.count];
   end;
-  receiver[c].count := receiver[c].count - 1;
-  undefine receiver[c].token[receiver[c].count];
   credits_down[c] := credits_down[c] + 1;
 end;
 
@@ -117,12 +153,14 @@ begin
     channel[c].count := 0;
     undefine channel[c].behind;
     channel[c].phase := OPEN;
+    channel[c].resumed := false;
     undefine channel[c].ahead;
     channel[c].credits := RX_DEPTH;
     channel[c].withheld := 0;
     credits_down[c] := 0;
     receiver[c].count := 0;
-    undefine receiver[c].token;
+    undefine receiver[c].kind;
+    receiver[c].holding := false;
   end;
 end;
 
@@ -161,7 +199,7 @@ begin
 end;
 
 rule "resume done"
-  sequencer = RESUMING & commands_taken()
+  sequencer = RESUMING & commands_taken() & (!WAIT_TOKENS | !tokens_due())
 ==>
 begin
   sequencer := IDLE;
@@ -172,7 +210,7 @@ ruleset c: channel_t do
   -- senders
 
   rule "sender sends"
-    sender_credits[c] > 0
+    sender_credits[c] > 0 & !sender_holds(c)
   ==>
   begin
     write_flit(c);
@@ -199,21 +237,15 @@ ruleset c: channel_t do
       switch command[c]
       case BARRIER:
         if ch.phase != OPEN then
-          error "BARRIER while an epoch is closing";
+          error "BARRIER overwrites a token not yet sent";
         end;
         ch.phase := DRAINING;
         ch.ahead := ch.count;
       case RESUME:
-        if ch.phase = OPEN then
+        if ch.phase = OPEN | ch.resumed then
           error "RESUME without BARRIER";
         end;
-        ch.phase := OPEN;
-        undefine ch.ahead;
-        for i: slot_t do
-          if i < ch.count then
-            ch.behind[i] := false;
-          end;
-        end;
+        ch.resumed := true;
       end;
     end;
     command[c] := NO_COMMAND;
@@ -226,9 +258,9 @@ ruleset c: channel_t do
   begin
     alias ch: channel[c] do
       if ch.behind[0] then
-        error "flit behind the barrier passes the token";
+        error "flit behind the barrier passes the resume token";
       end;
-      deliver(c, false);
+      deliver(c, DATA);
       ch.credits := ch.credits - 1;
       for i: slot_t do
         if i + 1 < ch.count then
@@ -237,34 +269,51 @@ ruleset c: channel_t do
       end;
       ch.count := ch.count - 1;
       undefine ch.behind[ch.count];
-      if ch.phase = OPEN then
+      if ch.phase != OPEN then
+        ch.ahead := ch.ahead - 1;
+      end;
+      if ch.phase = OPEN | ch.resumed then
         credits_up[c] := credits_up[c] + 1;
       else
-        ch.ahead := ch.ahead - 1;
         ch.withheld := ch.withheld + 1;
       end;
     end;
   end;
 
-  rule "channel sends token"
+  rule "channel sends barrier token"
     channel[c].phase = DRAINING & channel[c].ahead = 0 & channel[c].credits > 0
   ==>
   begin
     alias ch: channel[c] do
-      for i: slot_t do
-        if i < ch.count & !ch.behind[i] then
-          error "token passes a flit ahead of the barrier";
-        end;
+      if flits_ahead(c) != 0 then
+        error "barrier token passes a flit ahead of the barrier";
       end;
-      deliver(c, true);
+      deliver(c, BARRIER_TOKEN);
       ch.credits := ch.credits - 1;
       ch.phase := TOKEN_SENT;
       undefine ch.ahead;
     end;
   end;
 
+  rule "channel sends resume token"
+    channel[c].phase = TOKEN_SENT & channel[c].resumed & channel[c].credits > 0
+  ==>
+  begin
+    alias ch: channel[c] do
+      deliver(c, RESUME_TOKEN);
+      ch.credits := ch.credits - 1;
+      ch.phase := OPEN;
+      ch.resumed := false;
+      for i: slot_t do
+        if i < ch.count then
+          ch.behind[i] := false;
+        end;
+      end;
+    end;
+  end;
+
   rule "channel returns withheld credit"
-    channel[c].phase = OPEN & channel[c].withheld > 0
+    (channel[c].phase = OPEN | channel[c].resumed) & channel[c].withheld > 0
   ==>
   begin
     channel[c].withheld := channel[c].withheld - 1;
@@ -286,7 +335,7 @@ ruleset c: channel_t do
 
   rule "receiver frees entry"
     receiver[c].count > 0 &
-    (c = NORTH | receiver[c].token[0] | OBLIGATION & closing())
+    (c = NORTH | receiver[c].kind[0] != DATA | OBLIGATION & closing())
   ==>
   begin
     pop_receiver(c);
@@ -297,7 +346,8 @@ end;
 -- the south PE frees a southbound data entry by sending a northbound flit, or
 -- under the obligation also without one while an epoch is closing
 rule "south PE turns flit around"
-  receiver[SOUTH].count > 0 & !receiver[SOUTH].token[0] & sender_credits[NORTH] > 0
+  receiver[SOUTH].count > 0 & receiver[SOUTH].kind[0] = DATA &
+  sender_credits[NORTH] > 0 & !sender_holds(NORTH)
 ==>
 begin
   pop_receiver(SOUTH);
@@ -316,17 +366,21 @@ invariant "receiver entries conserved"
     channel[c].credits + receiver[c].count + credits_down[c] = RX_DEPTH
   end;
 
+-- order
+
 invariant "barrier count matches flits ahead"
   forall c: channel_t do
     channel[c].phase = DRAINING ->
       channel[c].ahead = flits_ahead(c)
   end;
 
-invariant "nothing ahead of the token stays in the buffer"
+invariant "nothing ahead of the barrier token stays in the buffer"
   forall c: channel_t do
     channel[c].phase = TOKEN_SENT ->
       forall i: slot_t do i < channel[c].count -> channel[c].behind[i] end
   end;
+
+-- drain
 
 invariant "frozen only when drained and empty"
   sequencer = FROZEN ->
@@ -348,12 +402,24 @@ cover "BARRIER meets a credit on its way to the channel"
 cover "BARRIER meets credits withheld from the last epoch"
   exists c: channel_t do command[c] = BARRIER & channel[c].withheld > 0 end;
 
-cover "RESUME cancels a token"
+cover "RESUME reaches a channel before its barrier token"
   exists c: channel_t do command[c] = RESUME & channel[c].phase = DRAINING end;
+
+cover "kept credit returned before the tokens"
+  exists c: channel_t do
+    channel[c].resumed & channel[c].phase = DRAINING & credits_up[c] > 0
+  end;
+
+cover "sequencer waits for tokens due"
+  sequencer = RESUMING & commands_taken() & tokens_due();
+
+cover "PE holds between the tokens with a credit"
+  exists c: channel_t do receiver[c].holding & sender_credits[1 - c] > 0 end;
 
 cover "tokens of two epochs in one receiver"
   exists c: channel_t do
-    receiver[c].count = RX_DEPTH & receiver[c].token[0] & receiver[c].token[RX_DEPTH - 1]
+    receiver[c].count = RX_DEPTH & receiver[c].kind[0] = BARRIER_TOKEN &
+    receiver[c].kind[RX_DEPTH - 1] = BARRIER_TOKEN
   end;
 
 cover "frozen buffer full"
