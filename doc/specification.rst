@@ -1272,18 +1272,21 @@ token and a marked flit keeps its place), that drained means empty, and freedom 
 run a receiver that turns traffic around, with and without the array's obligation. They run with
 ``make model``.
 
-With the obligation both models finish without error and reach every cover (1,987,800 and 2,584,572
-states). Without it both deadlock, in a 12-step and an 8-cycle trace, and with the deadlock check off
-nothing else fails. This confirms the case of section `The array's obligation`_. The barrier count
-with a flit leaving in cycle b, the flit in the input register being behind, no credit loaded from
-cycle b, the send decision from registered state and the credit pin, the earliest BARRIER token and the
-withheld counter kept across epochs are what the models check. The models were written for the channel
-before the RESUME token, in which RESUME cancelled an unsent BARRIER token and the sequencer left RESUME
-after a fixed 8 cycles. The RESUME token, the tokens-due wait and the epoch parity of the links are not
-yet covered by them. The models also show that the counter never exceeds RX_DEPTH and that the buffer is never
-written while full, so the channel needs no full-buffer handling. An assertion of that property was
-removed from the channel, because it fired at the first clock edge from a random start state, before
-the reset had reached the channel (finding B1 of "Jaspilite-QDC design review").
+With the obligation both models finish without error and reach every cover (2,085,904 and 3,719,932
+states, in the runs of ``make model`` given in "Jaspilite-QDC protocol models"). Without it both
+deadlock, in an 11-step and an 8-cycle trace, and with the deadlock check off nothing else fails. This
+confirms the case of section `The array's obligation`_. Both models carry the RESUME token, the rule
+that RESUME never cancels a BARRIER token, and the sequencer's wait in RESUME until no token is due. A
+variant of each model that leaves RESUME without that wait finds a BARRIER reaching a channel that
+still owes a token, which is the case the wait exists for. The barrier count with a flit leaving in
+cycle b, the flit in the input register being behind, no credit loaded from cycle b, the send decision
+from registered state and the credit pin, the earliest tokens and the withheld counter kept across
+epochs are what the models check. The epoch parity of the termination links is not in the models; the
+reference model and the top testbench cover it. The models also show that the counter never exceeds
+RX_DEPTH and that the buffer is never written while full, so the channel needs no full-buffer
+handling. An assertion of that property was removed from the channel, because it fired at the first
+clock edge from a random start state, before the reset had reached the channel (finding B1 of
+"Jaspilite-QDC design review").
 
 .. list-table::
    :header-rows: 1
