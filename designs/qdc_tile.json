@@ -43,7 +43,8 @@
       "+test=late",
       "+test=turnaround",
       "+test=reset",
-      "+test=random"
+      "+test=random",
+      "+test=tokens"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,6 +7,434 @@ module qdc_tile_tb;
   localparam int RESET_EDGES = 1;
   localparam int QUIET_EDGES = 4;
 
+  localparam logic [7:0] BARRIER_CODE = 8'hFF;
+  localparam logic [7:0] RESUME_CODE = 8'hFE;
+
+  // a token may come one cycle after its earliest cycle, and so may the first flit after RESUME
+  localparam int TOKEN_LAG = 1;
+
+  // the array's sender before the tile, its receiver after it, and the lane's scoreboard
+  class tile_lane;
+    string name;
+    int depth;
+    int rx_depth;
+    qdc_random random;
+    bit active;
+    bit trace;
+
+    // sender
+    int credits;
+    longint credit_due[$];
+    bit send_random;
+    int send_percent;
+    int foreign_percent;
+    int keep_credits;
+    int send_budget;
+    bit send_replies;
+    bit keep_rule;
+    tile_lane partner;
+    flit_t replies[$];
+    longint replies_sent;
+    sent_flit_t outstanding[$];
+    longint first_send;
+    longint last_send;
+
+    // receiver
+    rx_entry_t held[$];
+    int stall_percent;
+    bit hold;
+    int free_limit;
+    bit turnaround;
+    bit break_obligation;
+    tile_lane reply_lane;
+    longint replies_asked;
+
+    // channel
+    int counter;
+    longint delivered;
+    longint pulses;
+    longint last_delivered_send;
+
+    // epoch
+    longint barrier_pin;
+    longint resume_pin;
+    longint barrier_due;
+    longint resume_due;
+    longint barrier_cycle;
+    longint resume_cycle;
+    longint token_delay;
+    bit due_required;
+    bit due_allowed;
+
+    function new(string name_value, int depth_value, int rx_depth_value, longint unsigned seed);
+      name = name_value;
+      depth = depth_value;
+      rx_depth = rx_depth_value;
+      random = new(seed);
+      send_random = 0;
+      send_percent = 100;
+      foreign_percent = 0;
+      keep_credits = 0;
+      send_budget = -1;
+      send_replies = 0;
+      keep_rule = 0;
+      partner = null;
+      stall_percent = 0;
+      hold = 0;
+      free_limit = -1;
+      turnaround = 0;
+      break_obligation = 0;
+      reply_lane = null;
+      trace = 0;
+      token_delay = 0;
+      reset_model();
+      active = 0;
+    endfunction
+
+    // both ends are reset with the tile
+    function void reset_model();
+      credits = depth;
+      credit_due.delete();
+      replies.delete();
+      replies_sent = 0;
+      outstanding.delete();
+      held.delete();
+      replies_asked = 0;
+      counter = rx_depth;
+      delivered = 0;
+      pulses = 0;
+      last_delivered_send = -1;
+      first_send = -1;
+      last_send = -1;
+      barrier_pin = -1;
+      resume_pin = -1;
+      barrier_due = -1;
+      resume_due = -1;
+      barrier_cycle = -1;
+      resume_cycle = -1;
+      due_required = 0;
+      due_allowed = 0;
+    endfunction
+
+    function bit token_pending();
+      return barrier_pin >= 0 && (barrier_cycle < 0 || (resume_pin >= 0 && resume_cycle < 0));
+    endfunction
+
+    function bit in_epoch();
+      return barrier_pin >= 0 && resume_cycle < 0;
+    endfunction
+
+    // commands in the cycle they are on the tile's cmd pins
+    function void barrier(longint pin_cycle);
+      if (token_pending()) begin
+        fail($sformatf("%s barrier issued over a token still to be sent", name));
+      end
+      barrier_pin = pin_cycle;
+      resume_pin = -1;
+      barrier_due = -1;
+      resume_due = -1;
+      barrier_cycle = -1;
+      resume_cycle = -1;
+    endfunction
+
+    function void resume(longint pin_cycle);
+      if (barrier_pin < 0 || resume_pin >= 0) begin
+        fail($sformatf("%s resume issued without a barrier", name));
+      end
+      resume_pin = pin_cycle;
+    endfunction
+
+    // the processing element of this receiver has the BARRIER token and not yet the RESUME token
+    function bit holds_element(longint cycle);
+      return barrier_cycle >= 0 && barrier_cycle < cycle && !(resume_cycle >= 0 && resume_cycle < cycle);
+    endfunction
+
+    function longint owed();
+      return delivered - pulses;
+    endfunction
+
+    function bit settled();
+      return outstanding.size() == 0 && held.size() == 0 && pulses == delivered
+             && credits + credit_due.size() == depth && counter == rx_depth && replies.size() == 0
+             && !in_epoch();
+    endfunction
+
+    function string state_text();
+      return $sformatf("%s: %0d in flight, %0d held by the receiver, %0d credits owed, sender credits %0d+%0d of %0d, tile credits %0d of %0d, %0d replies waiting, barrier %0d/%0d, resume %0d/%0d",
+                       name, outstanding.size(), held.size(), owed(), credits, credit_due.size(), depth,
+                       counter, rx_depth, replies.size(), barrier_pin, barrier_cycle, resume_pin, resume_cycle);
+    endfunction
+
+    function void check_settled();
+      if (!settled()) begin
+        fail($sformatf("lane not settled, %s", state_text()));
+      end
+    endfunction
+
+    // channel drained as the tile sees it at the end of this cycle; the resume clears it where it
+    // reaches the channel
+    function bit drained_now(longint cycle);
+      return barrier_pin >= 0 && barrier_cycle >= 0 && counter == rx_depth && !(resume_pin >= 0 && cycle >= resume_pin + 2);
+    endfunction
+
+    // a token code with data other than 0 is data, which the tile must forward unchanged
+    function flit_t random_flit();
+      flit_t flit;
+      flit.side = 8'(random.below(254));
+      flit.data = random.next64();
+      if (random.chance(foreign_percent)) begin
+        flit.side = random.chance(50) ? BARRIER_CODE : RESUME_CODE;
+        flit.data[0] = 1'b1;
+      end
+      return flit;
+    endfunction
+
+    // one cycle: outputs seen in the cycle in, inputs for the cycle out
+    function void step(longint cycle, logic out_valid, flit_t out_flit, logic up_credit,
+                       output logic in_valid, output flit_t in_flit, output logic down_credit);
+      bit is_barrier;
+      bit is_resume;
+      bit is_data;
+      bit barrier_left;
+      bit resume_left;
+      bit head_ready;
+      bit head_ahead;
+      bit expect_data;
+      bit allow_data;
+      bit need_barrier;
+      bit allow_barrier;
+      bit need_resume;
+      bit allow_resume;
+      bit withheld;
+      bit expect_pulse;
+      bit send;
+      longint owed_before;
+      longint earliest;
+      rx_entry_t entry;
+      flit_t flit;
+
+      in_valid = 0;
+      in_flit = '0;
+      down_credit = 0;
+      due_required = 0;
+      due_allowed = 0;
+      if (!active) begin
+        return;
+      end
+
+      if ($isunknown(out_valid) || $isunknown(up_credit)) begin
+        fail($sformatf("%s valid or credit output unknown", name));
+        return;
+      end
+      if (out_valid && $isunknown(out_flit)) begin
+        fail($sformatf("%s flit output unknown", name));
+      end
+
+      is_barrier = out_valid && out_flit.side == BARRIER_CODE && out_flit.data == 64'h0;
+      is_resume = out_valid && out_flit.side == RESUME_CODE && out_flit.data == 64'h0;
+      is_data = out_valid && !is_barrier && !is_resume;
+
+      // tokens still to be sent, as tokens_due shows them one register later
+      barrier_left = barrier_pin >= 0 && barrier_cycle < 0;
+      resume_left = resume_pin >= 0 && resume_cycle < 0;
+      due_allowed = (barrier_left && cycle >= barrier_pin + 3) || (resume_left && cycle >= resume_pin + 3);
+      due_required = (barrier_left && cycle >= barrier_pin + 4 && !is_barrier)
+                     || (resume_left && cycle >= resume_pin + 4 && !is_resume);
+
+      // channel model: what the tile must put out in this cycle
+      head_ready = outstanding.size() > 0 && outstanding[0].cycle + 3 <= cycle && counter > 0;
+      head_ahead = outstanding.size() > 0 && outstanding[0].cycle <= barrier_pin;
+      expect_data = 0;
+      allow_data = 0;
+      need_barrier = 0;
+      allow_barrier = 0;
+      need_resume = 0;
+      allow_resume = 0;
+      if (!in_epoch()) begin
+        if (resume_cycle >= 0 && cycle == resume_cycle + 1) begin
+          allow_data = head_ready;
+        end else begin
+          expect_data = head_ready;
+        end
+      end else if (barrier_cycle < 0) begin
+        if (head_ahead) begin
+          expect_data = head_ready;
+        end else if (cycle >= barrier_pin + 3 && counter > 0) begin
+          if (barrier_due < 0) begin
+            barrier_due = cycle;
+          end
+          allow_barrier = cycle >= barrier_pin + 4;
+          need_barrier = cycle >= barrier_due + TOKEN_LAG;
+        end
+      end else if (resume_pin >= 0 && cycle >= resume_pin + 3 && counter > 0) begin
+        if (resume_due < 0) begin
+          resume_due = cycle;
+        end
+        allow_resume = cycle >= resume_pin + 4;
+        need_resume = cycle >= resume_due + TOKEN_LAG;
+      end
+
+      if (trace) begin
+        $display("trace %s cycle %0d: out %0b side %02h credit %0b, expect data %0b barrier %0b resume %0b, counter %0d, barrier %0d/%0d resume %0d/%0d, head %0d",
+                 name, cycle, out_valid, out_flit.side, up_credit, expect_data, need_barrier, need_resume, counter,
+                 barrier_pin, barrier_cycle, resume_pin, resume_cycle, outstanding.size() > 0 ? outstanding[0].cycle : -1);
+      end
+      if (need_barrier && !is_barrier) begin
+        fail($sformatf("%s BARRIER token due, output valid %0b side %02h", name, out_valid, out_flit.side));
+      end
+      if (need_resume && !is_resume) begin
+        fail($sformatf("%s RESUME token due, output valid %0b side %02h", name, out_valid, out_flit.side));
+      end
+      if (expect_data && !is_data) begin
+        fail($sformatf("%s flit sent in cycle %0d due at the output, valid %0b side %02h",
+                       name, outstanding[0].cycle, out_valid, out_flit.side));
+      end
+      if (out_valid && !(is_data && (expect_data || allow_data)) && !(is_barrier && allow_barrier)
+          && !(is_resume && allow_resume)) begin
+        fail($sformatf("%s output valid (side %02h) where none was due: %s", name, out_flit.side, state_text()));
+      end
+
+      // receiver: one BARRIER token, then one RESUME token, per epoch
+      owed_before = owed();
+      if (is_barrier) begin
+        if (barrier_pin < 0 || barrier_cycle >= 0) begin
+          fail($sformatf("%s BARRIER token outside an epoch or a second one", name));
+        end else begin
+          barrier_cycle = cycle;
+          earliest = barrier_due > barrier_pin + 4 ? barrier_due : barrier_pin + 4;
+          if (cycle - earliest > token_delay) begin
+            token_delay = cycle - earliest;
+          end
+          if (last_delivered_send > barrier_pin || (outstanding.size() > 0 && outstanding[0].cycle <= barrier_pin)) begin
+            fail($sformatf("%s BARRIER token between flits sent in cycles %0d and %0d, barrier at the pins in cycle %0d",
+                           name, last_delivered_send, outstanding.size() > 0 ? outstanding[0].cycle : -1, barrier_pin));
+          end
+        end
+      end
+      if (is_resume) begin
+        if (barrier_cycle < 0 || resume_pin < 0 || resume_cycle >= 0) begin
+          fail($sformatf("%s RESUME token without a BARRIER token and a resume before it, or a second one", name));
+        end else begin
+          resume_cycle = cycle;
+          earliest = resume_due > resume_pin + 4 ? resume_due : resume_pin + 4;
+          if (cycle - earliest > token_delay) begin
+            token_delay = cycle - earliest;
+          end
+        end
+      end
+      if (is_data) begin
+        if (in_epoch() && barrier_cycle >= 0) begin
+          fail($sformatf("%s flit between the BARRIER and RESUME tokens", name));
+        end else if (in_epoch() && (outstanding.size() == 0 || outstanding[0].cycle > barrier_pin)) begin
+          fail($sformatf("%s flit behind the barrier ahead of the BARRIER token", name));
+        end
+        if (outstanding.size() == 0) begin
+          fail($sformatf("%s flit %02h_%016h that was never sent (or sent twice)", name, out_flit.side, out_flit.data));
+        end else begin
+          if (outstanding[0].flit !== out_flit) begin
+            fail($sformatf("%s flit %02h_%016h where %02h_%016h (sent in cycle %0d) was due",
+                           name, out_flit.side, out_flit.data, outstanding[0].flit.side,
+                           outstanding[0].flit.data, outstanding[0].cycle));
+          end
+          last_delivered_send = outstanding[0].cycle;
+          void'(outstanding.pop_front());
+        end
+        delivered++;
+      end
+
+      // upstream credits: kept from the barrier, returned from two cycles after the resume reaches the channel
+      withheld = barrier_pin >= 0 && cycle >= barrier_pin + 3 && !(resume_pin >= 0 && cycle >= resume_pin + 3);
+      if (resume_pin >= 0 && cycle == resume_pin + 3) begin
+        if (up_credit && !is_data) begin
+          fail($sformatf("%s kept credit returned one cycle before the resume allows", name));
+        end
+      end else if (withheld) begin
+        if (up_credit) begin
+          fail($sformatf("%s credit pulse after the barrier", name));
+        end
+      end else begin
+        expect_pulse = owed_before > 0 || is_data;
+        if (up_credit != expect_pulse) begin
+          fail($sformatf("%s credit pulse %0b, expected %0b (%0d owed before, flit out %0b)",
+                         name, up_credit, expect_pulse, owed_before, is_data));
+        end
+      end
+      if (up_credit) begin
+        pulses++;
+        credit_due.push_back(cycle + 5);
+      end
+      if (pulses > delivered) begin
+        fail($sformatf("%s credit returned for a flit that has not left", name));
+        pulses = delivered;
+      end
+
+      // receiver frees every entry, tokens included, 7 cycles after it arrived at the earliest
+      if (out_valid) begin
+        if (counter <= 0) begin
+          fail($sformatf("%s output with no downstream credit", name));
+        end
+        counter--;
+        entry.arrival = cycle;
+        entry.reply = 0;
+        if (turnaround && is_data && reply_lane != null) begin
+          flit.side = 8'((out_flit.side + 1) % 254);
+          flit.data = ~out_flit.data;
+          reply_lane.replies.push_back(flit);
+          replies_asked++;
+          entry.reply = replies_asked;
+        end
+        held.push_back(entry);
+        if (held.size() > rx_depth) begin
+          fail($sformatf("%s receiver overflow: %0d entries held, depth %0d", name, held.size(), rx_depth));
+        end
+      end
+      if (held.size() > 0 && !hold && free_limit != 0 && held[0].arrival + 7 <= cycle
+          && !random.chance(stall_percent)) begin
+        if (!(break_obligation && reply_lane != null && held[0].reply > reply_lane.replies_sent)) begin
+          void'(held.pop_front());
+          down_credit = 1;
+          counter++;
+          if (free_limit > 0) begin
+            free_limit--;
+          end
+        end
+      end
+
+      // sender
+      while (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+        void'(credit_due.pop_front());
+        credits++;
+      end
+      if (credits + credit_due.size() > depth) begin
+        fail($sformatf("%s sender holds more credits than the buffer has entries", name));
+      end
+      send = 0;
+      if (credits > keep_credits && send_budget != 0 && !(keep_rule && partner != null && partner.holds_element(cycle))) begin
+        if (send_replies && replies.size() > 0) begin
+          flit = replies.pop_front();
+          replies_sent++;
+          send = 1;
+        end else if (send_random && random.chance(send_percent)) begin
+          flit = random_flit();
+          send = 1;
+        end
+      end
+      if (send) begin
+        credits--;
+        if (send_budget > 0) begin
+          send_budget--;
+        end
+        outstanding.push_back('{flit, cycle});
+        if (first_send < 0) begin
+          first_send = cycle;
+        end
+        last_send = cycle;
+        in_valid = 1;
+        in_flit = flit;
+      end
+    endfunction
+  endclass
+
   // beats of the largest snapshot under the word limit
   localparam int LARGEST_BEATS = (SNAPSHOT_WORD_LIMIT - 24 * DEPTH - 3) / 2;
 
@@ -47,6 +475,7 @@ module qdc_tile_tb;
   logic [10:0] snap_words;
   logic [31:0] snap_misr;
   logic late;
+  logic tokens_due;
   logic scan_en = 1'b0;
   logic [TILE_CHAINS-1:0] scan_in = '0;
   logic [TILE_CHAINS-1:0] scan_out;
@@ -73,7 +502,7 @@ module qdc_tile_tb;
   string test = "workload";
   longint cycle = 0;
   qdc_random random;
-  qdc_lane lanes[LANES];
+  tile_lane lanes[LANES];
   qdc_stream north_stream;
   qdc_stream south_stream;
   event stepped;
@@ -81,6 +510,7 @@ module qdc_tile_tb;
 
   int high_edges = 0;
   int low_edges = 0;
+  longint release_cycle = -1;
   bit models_active = 1'b0;
   bit judge = 1'b0;
 
@@ -128,14 +558,14 @@ module qdc_tile_tb;
   function automatic void check_quiet();
     logic [31:0] flags;
     flags = {n_sb_credit, s_sb_valid, s_nb_credit, n_nb_valid, n_snap_ready, s_snap_ready, drained,
-             sram_we, snap_done, late};
+             sram_we, snap_done, late, tokens_due};
     if (flags !== 32'h0) begin
-      fail($sformatf("outputs not quiet in reset: %b", flags[21:0]));
+      fail($sformatf("outputs not quiet in reset: %b", flags[22:0]));
     end
   endfunction
 
   function automatic void check_known();
-    if ($isunknown({drained, sram_we, snap_done, late, n_snap_ready, s_snap_ready})) begin
+    if ($isunknown({drained, sram_we, snap_done, late, n_snap_ready, s_snap_ready, tokens_due})) begin
       fail("a control output of the tile is unknown after reset");
     end
   endfunction
@@ -149,6 +579,8 @@ module qdc_tile_tb;
     logic [63:0] stream_data;
     bit all_drained;
     bit expect_late;
+    bit due_required;
+    bit due_allowed;
 
     cycle++;
     now = cycle;
@@ -183,6 +615,7 @@ module qdc_tile_tb;
       end
       models_active = 1;
       judge = 1;
+      release_cycle = cycle;
     end
 
     // lanes
@@ -230,7 +663,7 @@ module qdc_tile_tb;
       // drained: every channel's token sent and its credits back, two registers later
       all_drained = 1;
       foreach (lanes[k]) begin
-        all_drained = all_drained && lanes[k].drained_now();
+        all_drained = all_drained && lanes[k].drained_now(cycle);
       end
       // a resume clears it within a few cycles; until then it may still follow the drain
       if (cycle >= resume_pin + 2 && cycle <= resume_pin + 7) begin
@@ -242,6 +675,21 @@ module qdc_tile_tb;
       end
       drained_pipe[0] = drained_pipe[1];
       drained_pipe[1] = all_drained;
+
+      // tokens due: rises 1 or 2 cycles after the command reaches the channels, falls 0 or 1 cycle
+      // after the last token is on the pins
+      due_required = 0;
+      due_allowed = 0;
+      foreach (lanes[k]) begin
+        due_required = due_required || lanes[k].due_required;
+        due_allowed = due_allowed || lanes[k].due_allowed;
+      end
+      if (due_required && tokens_due !== 1'b1) begin
+        fail($sformatf("tokens_due %b with a token still to be sent", tokens_due));
+      end
+      if (!due_allowed && tokens_due !== 1'b0) begin
+        fail($sformatf("tokens_due %b with no token to be sent", tokens_due));
+      end
 
       // late arrival flag
       if (cycle == resume_pin + 2) begin
@@ -340,8 +788,28 @@ module qdc_tile_tb;
     cmd_beats_south = '0;
   endtask
 
+  // the top issues no barrier while a token of the last epoch is still to be sent
   task automatic barrier(output longint pin);
+    wait_tokens_sent(2000);
     issue(TILE_BARRIER, 0, 0, pin);
+  endtask
+
+  task automatic wait_tokens_sent(int limit);
+    bit pending;
+    repeat (limit) begin
+      pending = 0;
+      foreach (lanes[k]) begin
+        pending = pending || lanes[k].token_pending();
+      end
+      if (!pending) begin
+        return;
+      end
+      @(stepped);
+    end
+    fail($sformatf("tokens of the last epoch not sent within %0d cycles", limit));
+    foreach (lanes[k]) begin
+      $display("  %s", lanes[k].state_text());
+    end
   endtask
 
   task automatic resume();
@@ -402,6 +870,8 @@ module qdc_tile_tb;
       lanes[k].keep_credits = 0;
       lanes[k].send_budget = -1;
       lanes[k].break_obligation = 0;
+      lanes[k].free_limit = -1;
+      lanes[k].foreign_percent = 0;
     end
     done = 0;
     repeat (limit) begin
@@ -754,7 +1224,7 @@ module qdc_tile_tb;
     unpause_senders();
     cycles(200);
 
-    // tokens held back by full receivers are cancelled by the resume
+    // tokens held in the tile by full receivers leave after the resume, in order
     lanes[1].hold = 1;
     lanes[6].hold = 1;
     cycles(60);
@@ -962,7 +1432,195 @@ module qdc_tile_tb;
     cycles(200);
     reset_tile(32);
     cycles(100);
+
+    full_buffer_reset();
     quiesce(600);
+  endtask
+
+  // core reset with full buffers, full receivers and the senders at 0 credits; the array's ends are
+  // reset with the tile and send again in the first cycle that the tile allows
+  task automatic full_buffer_reset();
+    longint start[LANES];
+    int rate;
+    quiesce(600);
+    foreach (lanes[k]) begin
+      lanes[k].send_random = 1;
+      lanes[k].send_percent = 100;
+      lanes[k].stall_percent = 0;
+    end
+    fill_buffers(200);
+    foreach (lanes[k]) begin
+      if (lanes[k].credits != 0 || lanes[k].credit_due.size() != 0) begin
+        fail($sformatf("%s sender not at 0 credits before the reset: %s", lanes[k].name, lanes[k].state_text()));
+      end
+    end
+    @(stepped);
+    rst_n = 1'b0;
+    foreach (lanes[k]) begin
+      lanes[k].hold = 0;
+      lanes[k].send_budget = -1;
+    end
+    cycles(32);
+    rst_n = 1'b1;
+    cycles(RESET_EDGES + 1);
+    foreach (lanes[k]) begin
+      if (lanes[k].first_send != release_cycle) begin
+        fail($sformatf("%s sent first in cycle %0d, the reset released in cycle %0d", lanes[k].name,
+                       lanes[k].first_send, release_cycle));
+      end
+      start[k] = lanes[k].delivered;
+    end
+    cycles(1000);
+    rate = lowest_delivered(start, 8'hFF);
+    $display("after the full-buffer reset: lowest lane %0d flits in 1000 cycles", rate);
+    if (rate * 8 < 990 * (DEPTH < 8 ? DEPTH : 8)) begin
+      fail($sformatf("lowest lane carried %0d flits in the 1000 cycles after the reset", rate));
+    end
+  endtask
+
+  // BARRIER and RESUME on idle channels: each token on every lane at its earliest cycle
+  task automatic idle_epoch();
+    longint pin;
+    longint resume_at;
+    barrier(pin);
+    cycles(5);
+    foreach (lanes[k]) begin
+      if (lanes[k].barrier_cycle != pin + 4) begin
+        fail($sformatf("%s BARRIER token in cycle %0d, expected %0d", lanes[k].name, lanes[k].barrier_cycle, pin + 4));
+      end
+    end
+    expect_drained(40);
+    cycles(2);
+    issue(TILE_RESUME, 0, 0, resume_at);
+    cycles(5);
+    foreach (lanes[k]) begin
+      if (lanes[k].resume_cycle != resume_at + 4) begin
+        fail($sformatf("%s RESUME token in cycle %0d, expected %0d", lanes[k].name, lanes[k].resume_cycle,
+                       resume_at + 4));
+      end
+    end
+    settle(40);
+    foreach (lanes[k]) begin
+      if (lanes[k].counter != RX_DEPTH) begin
+        fail($sformatf("%s token credits not back: %s", lanes[k].name, lanes[k].state_text()));
+      end
+    end
+  endtask
+
+  // receivers that keep every credit hold the tokens in the tile, and the resume finds them unsent;
+  // lane stuck keeps its BARRIER token, lane late_lane sends it and keeps the RESUME token
+  task automatic stuck_epoch(int stuck, int late_lane);
+    longint pin;
+    longint owed_at_resume[LANES];
+    int ahead;
+    bit full;
+    traffic(60, 0);
+    foreach (lanes[k]) begin
+      lanes[k].keep_rule = 1;
+      lanes[k].foreign_percent = 5;
+    end
+    lanes[stuck].hold = 1;
+    lanes[late_lane].hold = 1;
+    full = 0;
+    repeat (400) begin
+      @(stepped);
+      full = lanes[stuck].counter == 0 && lanes[late_lane].counter == 0 && lanes[stuck].outstanding.size() >= 3
+             && lanes[late_lane].outstanding.size() >= 3;
+      if (full) begin
+        break;
+      end
+    end
+    if (!full) begin
+      fail("held receivers did not fill");
+    end
+    barrier(pin);
+    ahead = 0;
+    foreach (lanes[late_lane].outstanding[j]) begin
+      if (lanes[late_lane].outstanding[j].cycle <= pin) begin
+        ahead++;
+      end
+    end
+    lanes[late_lane].hold = 0;
+    lanes[late_lane].free_limit = ahead + 1;
+    cycles(60);
+    if (lanes[stuck].barrier_cycle >= 0 || lanes[late_lane].barrier_cycle < 0) begin
+      fail($sformatf("BARRIER tokens of lanes %0d and %0d not as held", stuck, late_lane));
+    end
+    if (tokens_due !== 1'b1 || drained !== 1'b0) begin
+      fail($sformatf("tokens_due %b and drained %b with a BARRIER token held", tokens_due, drained));
+    end
+    foreach (lanes[k]) begin
+      owed_at_resume[k] = lanes[k].owed();
+    end
+    resume();
+    cycles(40);
+    foreach (lanes[k]) begin
+      if (lanes[k].owed() != 0 && lanes[k].owed() >= owed_at_resume[k]) begin
+        fail($sformatf("%s kept credits not returned after the resume: %s", lanes[k].name, lanes[k].state_text()));
+      end
+    end
+    if (lanes[stuck].barrier_cycle >= 0 || lanes[late_lane].resume_cycle >= 0 || tokens_due !== 1'b1) begin
+      fail("tokens left a full receiver, or tokens_due fell while they wait");
+    end
+
+    // the held tokens leave once the receivers free their entries
+    lanes[stuck].hold = 0;
+    lanes[stuck].stall_percent = 70;
+    cycles(120);
+    if (lanes[stuck].resume_cycle < 0) begin
+      fail($sformatf("%s tokens not sent after its receiver freed entries", lanes[stuck].name));
+    end
+    lanes[late_lane].free_limit = -1;
+    cycles(40);
+    if (lanes[late_lane].resume_cycle < 0 || tokens_due !== 1'b0) begin
+      fail($sformatf("%s RESUME token not sent, or tokens_due %b", lanes[late_lane].name, tokens_due));
+    end
+    lanes[stuck].stall_percent = 0;
+    cycles(100);
+  endtask
+
+  // tokens on idle channels, tokens held by full receivers, and a reset with tokens unsent
+  task automatic run_tokens();
+    longint pin;
+    idle_epoch();
+    cycles(4);
+    idle_epoch();
+
+    stuck_epoch(1, 6);
+    quiesce(600);
+    stuck_epoch(7, 2);
+    barrier(pin);
+    expect_drained(600);
+    cycles(10);
+    resume();
+    quiesce(600);
+
+    // reset while tokens are still to be sent
+    traffic(60, 0);
+    lanes[3].hold = 1;
+    cycles(100);
+    barrier(pin);
+    cycles(20);
+    if (tokens_due !== 1'b1) begin
+      fail("tokens_due low with a BARRIER token held by a full receiver");
+    end
+    lanes[3].hold = 0;
+    reset_tile(32);
+    cycles(100);
+    quiesce(600);
+    idle_epoch();
+
+    // empty buffers and no beats, the check value of the specification at D = 12
+    barrier(pin);
+    expect_drained(40);
+    cycles(6);
+    snapshot(0, 0, 100, 100);
+    if (DEPTH == 12 && (snap_words !== 11'd291 || snap_misr !== 32'h8FDA_C0C7)) begin
+      fail($sformatf("empty snapshot: %0d words, signature %08h", snap_words, snap_misr));
+    end
+    cycles(4);
+    resume();
+    settle(60);
   endtask
 
   // random epochs with random loads, snapshots, cancels, late flits and resets
@@ -981,6 +1639,8 @@ module qdc_tile_tb;
       traffic(send_percent, stall_percent);
       foreach (lanes[k]) begin
         lanes[k].keep_credits = random.chance(30) ? int'(random.below(3)) : 0;
+        lanes[k].keep_rule = random.chance(50);
+        lanes[k].foreign_percent = random.chance(20) ? 5 : 0;
       end
 
       // a barrier soon after a resume meets credits still owed from the last epoch
@@ -991,7 +1651,7 @@ module qdc_tile_tb;
       end
       barrier(pin);
       if (random.chance(20)) begin
-        cycles(int'(random.below(12)));
+        cycles(6 + int'(random.below(12)));
         resume();
         cycles(50);
         continue;
@@ -1042,7 +1702,9 @@ module qdc_tile_tb;
     random = new(longint'(seed) * 7919);
     for (int k = 0; k < LANES; k++) begin
       lanes[k] = new($sformatf("lane %0d", k), DEPTH, RX_DEPTH, longint'(seed) * 1000 + k);
-      lanes[k].exact_commands = 1;
+    end
+    foreach (lanes[k]) begin
+      lanes[k].partner = lanes[k ^ 4];
     end
     if ($value$plusargs("trace_lane=%d", traced)) begin
       lanes[traced].trace = 1;
@@ -1062,6 +1724,7 @@ module qdc_tile_tb;
       "turnaround": run_turnaround();
       "reset": run_reset();
       "random": run_random();
+      "tokens": run_tokens();
       default: fail($sformatf("unknown test %s", test));
     endcase
     foreach (lanes[k]) begin
