@@ -7,6 +7,13 @@ package qdc_tb_pkg;
   // the channel loads its token no earlier than the cycle after the marker's, one later than its first send
   localparam int TOKEN_SLACK = 1;
 
+  // token codes on the sideband; the array may send either code as data, which the tile forwards
+  localparam logic [7:0] BARRIER_TOKEN_SIDE = 8'hFF;
+  localparam logic [7:0] RESUME_TOKEN_SIDE = 8'hFE;
+
+  // the first buffered flit follows the RESUME token by one cycle at the earliest, and by one more at most
+  localparam int RESUME_SLACK = 1;
+
   typedef struct packed {
     logic [7:0] side;
     logic [63:0] data;
@@ -320,6 +327,14 @@ package qdc_tb_pkg;
     sent_flit_t outstanding[$];
     longint last_send;
 
+    // the sending element stops between the tokens on any of the lanes it receives
+    qdc_lane element_inputs[$];
+
+    // flits the sender has paid for but that are held on their way to the tile
+    int park_flits;
+    int link_release;
+    flit_t link[$];
+
     // receiver
     rx_entry_t held[$];
     int stall_percent;
@@ -329,6 +344,7 @@ package qdc_tb_pkg;
     qdc_lane reply_lane;
     longint replies_asked;
     longint last_credit;
+    bit between_tokens;
 
     // channel model and scoreboard
     int counter;
@@ -345,12 +361,18 @@ package qdc_tb_pkg;
     bit resume_asked;
     longint token_due;
     longint token_delay;
-    bit data_after_resume;
     bit token_seen;
     longint token_cycle;
+    bit resume_token_seen;
+    longint resume_token_cycle;
+    longint predict_from;
+    longint ahead_limit;
+    longint behind_limit;
+    int token_wait;
     longint split_last;
     longint split_next;
     longint epoch_last_pulse;
+    longint epochs;
     credit_state_t credit_state;
 
     function new(string name_value, int depth_value, int rx_depth_value, longint unsigned seed);
@@ -381,8 +403,12 @@ package qdc_tb_pkg;
       replies.delete();
       replies_sent = 0;
       outstanding.delete();
+      park_flits = 0;
+      link_release = 0;
+      link.delete();
       held.delete();
       replies_asked = 0;
+      between_tokens = 0;
       counter = rx_depth;
       delivered = 0;
       pulses = 0;
@@ -396,30 +422,65 @@ package qdc_tb_pkg;
       resume_asked = 0;
       token_due = -1;
       token_delay = 0;
-      data_after_resume = 0;
       token_seen = 0;
       token_cycle = -1;
+      resume_token_seen = 0;
+      resume_token_cycle = -1;
+      predict_from = NEVER;
+      ahead_limit = -1;
+      behind_limit = NEVER;
+      token_wait = 0;
       split_last = -1;
       split_next = NEVER;
       epoch_last_pulse = -1;
+      epochs = 0;
       credit_state = CREDIT_NORMAL;
     endfunction
 
-    // commands as they reach this lane's tile
+    // commands as they reach this lane's tile; without a pin cycle the barrier's place is open until
+    // set_barrier_window bounds it
     function void barrier(longint pin_cycle);
+      if (active && epoch && !resume_token_seen) begin
+        fail($sformatf("%s new barrier before the tokens of the last epoch: BARRIER token %0b, RESUME token %0b",
+                       name, token_seen, resume_token_seen));
+      end
+      if (epoch && resume_token_seen) begin
+        epochs++;
+      end
       epoch = 1;
       barrier_pin = pin_cycle;
       resume_pin = -1;
       resume_effective = NEVER;
       resume_asked = 0;
       token_due = -1;
-      data_after_resume = 0;
       token_seen = 0;
       token_cycle = -1;
+      resume_token_seen = 0;
+      resume_token_cycle = -1;
+      predict_from = NEVER;
+      ahead_limit = pin_cycle;
+      behind_limit = pin_cycle >= 0 ? pin_cycle : NEVER;
+      token_wait = 0;
       split_last = -1;
       split_next = NEVER;
       epoch_last_pulse = -1;
       credit_state = exact_commands ? CREDIT_NORMAL : CREDIT_BEFORE_BARRIER;
+    endfunction
+
+    // flits on the input pins up to cycle low are ahead of the barrier, and those after cycle high behind it
+    function void set_barrier_window(longint low, longint high);
+      ahead_limit = low;
+      behind_limit = high;
+      if (token_seen) begin
+        check_split();
+      end
+    endfunction
+
+    function void check_split();
+      if (split_last > behind_limit || split_next <= ahead_limit) begin
+        fail($sformatf("%s BARRIER token between flits sent in cycles %0d and %0d, barrier between cycles %0d and %0d",
+                       name, split_last, split_next, ahead_limit, behind_limit));
+      end
     endfunction
 
     // forwarding and the owed credits restart together, up to three cycles after the earliest one;
@@ -431,16 +492,6 @@ package qdc_tb_pkg;
       if (!exact_commands) begin
         credit_state = CREDIT_RESUMING;
       end
-    endfunction
-
-    function bit resumed(longint cycle);
-      if (!resume_asked) begin
-        return 0;
-      end
-      if (exact_commands) begin
-        return cycle >= resume_pin + 3;
-      end
-      return 1;
     endfunction
 
     function bit resume_certain(longint cycle);
@@ -457,19 +508,32 @@ package qdc_tb_pkg;
       return !resume_certain(cycle);
     endfunction
 
+    function bit element_frozen();
+      foreach (element_inputs[i]) begin
+        if (element_inputs[i].between_tokens) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     function longint owed();
       return delivered - pulses;
     endfunction
 
     function bit settled();
-      return outstanding.size() == 0 && held.size() == 0 && pulses == delivered
+      return outstanding.size() == 0 && held.size() == 0 && pulses == delivered && link.size() == 0
              && credits + credit_due.size() == depth && counter == rx_depth && replies.size() == 0;
     endfunction
 
+    function bit tokens_closed();
+      return !epoch || resume_token_seen;
+    endfunction
+
     function string state_text();
-      return $sformatf("%s: %0d in flight, %0d held by the receiver, %0d credits owed, sender credits %0d+%0d of %0d, tile credits %0d of %0d, %0d replies waiting",
+      return $sformatf("%s: %0d in flight, %0d held by the receiver, %0d credits owed, sender credits %0d+%0d of %0d, tile credits %0d of %0d, %0d replies waiting, %0d parked",
                        name, outstanding.size(), held.size(), owed(), credits, credit_due.size(), depth,
-                       counter, rx_depth, replies.size());
+                       counter, rx_depth, replies.size(), link.size());
     endfunction
 
     function void check_settled();
@@ -480,7 +544,7 @@ package qdc_tb_pkg;
 
     // channel drained as the tile sees it at the end of this cycle
     function bit drained_now();
-      return epoch && token_seen && counter == rx_depth;
+      return epoch && token_seen && !resume_token_seen && counter == rx_depth;
     endfunction
 
     function flit_t random_flit();
@@ -493,7 +557,9 @@ package qdc_tb_pkg;
     // one cycle: outputs seen in the cycle in, inputs for the cycle out
     function void step(longint cycle, logic out_valid, flit_t out_flit, logic up_credit,
                        output logic in_valid, output flit_t in_flit, output logic down_credit);
-      bit is_token;
+      bit head_match;
+      bit is_barrier;
+      bit is_resume;
       bit is_data;
       bit predicted;
       bit expect_token;
@@ -501,11 +567,12 @@ package qdc_tb_pkg;
       bit head_ready;
       bit head_ahead;
       bit may_forward;
-      bit ahead_left;
       bit expect_pulse;
       bit token_optional;
+      bit resumed_phase;
       bit uncertain;
       bit send;
+      bit chosen;
       longint owed_before;
       rx_entry_t entry;
       flit_t flit;
@@ -525,29 +592,35 @@ package qdc_tb_pkg;
         fail($sformatf("%s flit output unknown", name));
       end
 
-      // commands that have run their course
-      if (epoch && exact_commands && resume_certain(cycle)) begin
+      // an epoch ends once its RESUME token is out and the buffered flits may follow
+      if (epoch && resume_token_seen && cycle >= predict_from && (!exact_commands || resume_certain(cycle))) begin
         epoch = 0;
-        credit_state = CREDIT_NORMAL;
+        epochs++;
+        if (exact_commands) begin
+          credit_state = CREDIT_NORMAL;
+        end
       end
-      uncertain = epoch && exact_commands && resume_asked && cycle >= resume_pin + 3;
+      resumed_phase = epoch && resume_asked && (!exact_commands || cycle >= resume_pin + 3);
+      uncertain = resumed_phase && exact_commands && !resume_certain(cycle);
 
-      is_token = out_valid && out_flit.side == TOKEN_SIDE;
-      is_data = out_valid && !is_token;
+      // a token code that matches the oldest flit in the tile is that flit
+      head_match = outstanding.size() > 0 && outstanding[0].flit === out_flit;
+      is_barrier = out_valid && out_flit.side == BARRIER_TOKEN_SIDE && !head_match;
+      is_resume = out_valid && out_flit.side == RESUME_TOKEN_SIDE && !head_match;
+      is_data = out_valid && !is_barrier && !is_resume;
 
       // channel model: what the tile must put out in this cycle
       head_ready = outstanding.size() > 0 && outstanding[0].cycle + 3 <= cycle && counter > 0;
-      head_ahead = outstanding.size() > 0 && barrier_pin >= 0 && outstanding[0].cycle <= barrier_pin;
-      ahead_left = head_ahead;
+      head_ahead = outstanding.size() > 0 && outstanding[0].cycle <= ahead_limit;
       predicted = 1;
       expect_token = 0;
       expect_data = 0;
       token_optional = 0;
       if (!epoch) begin
         expect_data = head_ready;
-      end else if (exact_commands && !uncertain) begin
+      end else if (exact_commands && !resumed_phase) begin
         may_forward = cycle < barrier_pin + 3 || head_ahead;
-        if (!token_seen && !ahead_left && cycle >= barrier_pin + 3 && counter > 0) begin
+        if (!token_seen && !head_ahead && cycle >= barrier_pin + 3 && counter > 0) begin
           if (token_due < 0) begin
             token_due = cycle;
           end
@@ -561,19 +634,20 @@ package qdc_tb_pkg;
       end
 
       if (trace) begin
-        $display("trace %s cycle %0d: out %0b side %02h credit %0b, expect token %0b data %0b predicted %0b, counter %0d, epoch %0b barrier %0d resume %0d, head %0d",
+        $display("trace %s cycle %0d: out %0b side %02h credit %0b, expect token %0b data %0b predicted %0b, counter %0d, epoch %0b barrier %0d resume %0d, tokens %0b%0b, head %0d",
                  name, cycle, out_valid, out_flit.side, up_credit, expect_token, expect_data, predicted, counter,
-                 epoch, barrier_pin, resume_pin, outstanding.size() > 0 ? outstanding[0].cycle : -1);
+                 epoch, barrier_pin, resume_pin, token_seen, resume_token_seen,
+                 outstanding.size() > 0 ? outstanding[0].cycle : -1);
       end
       if (predicted) begin
-        if (expect_token && !is_token) begin
-          fail($sformatf("%s barrier token expected, output valid %0b side %02h", name, out_valid, out_flit.side));
+        if (expect_token && !is_barrier) begin
+          fail($sformatf("%s BARRIER token expected, output valid %0b side %02h", name, out_valid, out_flit.side));
         end
         if (expect_data && !is_data) begin
           fail($sformatf("%s flit sent in cycle %0d expected at the output, valid %0b side %02h",
                          name, outstanding[0].cycle, out_valid, out_flit.side));
         end
-        if (!expect_token && !expect_data && out_valid && !(token_optional && is_token)) begin
+        if (!expect_token && !expect_data && out_valid && !(token_optional && is_barrier)) begin
           fail($sformatf("%s output valid (side %02h) where none was due: %s", name, out_flit.side, state_text()));
         end
       end else if (out_valid) begin
@@ -585,36 +659,67 @@ package qdc_tb_pkg;
         end
       end
 
+      // tokens after a resume at known pins go out as soon as a credit allows
+      if (exact_commands && resumed_phase) begin
+        if (!token_seen && !head_ahead && counter > 0 && !is_barrier) begin
+          token_wait++;
+        end else if (token_seen && !resume_token_seen && cycle >= resume_pin + 4 && counter > 0 && !is_resume) begin
+          token_wait++;
+        end else begin
+          token_wait = 0;
+        end
+        if (token_wait > TOKEN_SLACK + 1) begin
+          fail($sformatf("%s %s token held back with a credit free", name, token_seen ? "RESUME" : "BARRIER"));
+          token_wait = 0;
+        end
+      end
+
       // scoreboard
       owed_before = owed();
-      if (is_token) begin
+      if (is_barrier) begin
         if (out_flit.data !== 64'h0) begin
-          fail($sformatf("%s token data %016h", name, out_flit.data));
+          fail($sformatf("%s BARRIER token data %016h", name, out_flit.data));
         end
         if (!epoch || token_seen) begin
-          fail($sformatf("%s token outside an epoch or a second token", name));
-        end
-        if (data_after_resume) begin
-          fail($sformatf("%s token after the flits that follow the resume", name));
+          fail($sformatf("%s BARRIER token outside an epoch or a second one", name));
         end
         token_seen = 1;
-        if (exact_commands && cycle - token_due > token_delay) begin
+        if (exact_commands && token_due >= 0 && cycle - token_due > token_delay) begin
           token_delay = cycle - token_due;
         end
         token_cycle = cycle;
         split_last = last_delivered_send;
         split_next = outstanding.size() > 0 ? outstanding[0].cycle : NEVER;
-        if (exact_commands && (split_last > barrier_pin || split_next <= barrier_pin)) begin
-          fail($sformatf("%s token between flits sent in cycles %0d and %0d, barrier at the pins in cycle %0d",
-                         name, split_last, split_next, barrier_pin));
-        end
+        check_split();
         if (credit_state == CREDIT_BEFORE_BARRIER) begin
           credit_state = CREDIT_FROZEN;
         end
       end
+      if (is_resume) begin
+        if (out_flit.data !== 64'h0) begin
+          fail($sformatf("%s RESUME token data %016h", name, out_flit.data));
+        end
+        if (!epoch || !token_seen || resume_token_seen) begin
+          fail($sformatf("%s RESUME token without a BARRIER token ahead of it, or a second one", name));
+        end else if (!resume_asked) begin
+          fail($sformatf("%s RESUME token before the resume", name));
+        end else if (exact_commands && cycle < resume_pin + 4) begin
+          fail($sformatf("%s RESUME token %0d cycles after the resume at the pins, 4 at the earliest", name,
+                         cycle - resume_pin));
+        end
+        if (epoch && token_seen) begin
+          resume_token_seen = 1;
+          resume_token_cycle = cycle;
+          predict_from = cycle + 2 + RESUME_SLACK;
+        end
+      end
       if (is_data) begin
-        if (epoch && token_seen && !resumed(cycle)) begin
-          fail($sformatf("%s flit after the token before resume", name));
+        if (epoch && token_seen && !resume_token_seen) begin
+          fail($sformatf("%s flit between the BARRIER and RESUME tokens", name));
+        end
+        if (epoch && !token_seen && outstanding.size() > 0 && outstanding[0].cycle > behind_limit) begin
+          fail($sformatf("%s flit sent in cycle %0d, behind the barrier, left ahead of the BARRIER token", name,
+                         outstanding[0].cycle));
         end
         if (outstanding.size() == 0) begin
           fail($sformatf("%s flit %02h_%016h that was never sent (or sent twice)", name, out_flit.side, out_flit.data));
@@ -628,9 +733,6 @@ package qdc_tb_pkg;
           void'(outstanding.pop_front());
         end
         delivered++;
-        if (resume_asked && exact_commands && last_delivered_send > barrier_pin) begin
-          data_after_resume = 1;
-        end
       end
       if (out_valid) begin
         counter--;
@@ -673,7 +775,6 @@ package qdc_tb_pkg;
           end
           if (up_credit) begin
             credit_state = CREDIT_NORMAL;
-            epoch = 0;
           end
         end
       endcase
@@ -689,10 +790,16 @@ package qdc_tb_pkg;
         pulses = delivered;
       end
 
-      // receiver
+      // receiver; tokens are freed like flits
       if (out_valid) begin
         entry.arrival = cycle;
         entry.reply = 0;
+        if (is_barrier) begin
+          between_tokens = 1;
+        end
+        if (is_resume) begin
+          between_tokens = 0;
+        end
         if (turnaround && is_data && reply_lane != null) begin
           flit.side = 8'((out_flit.side + 1) % 255);
           flit.data = ~out_flit.data;
@@ -713,7 +820,7 @@ package qdc_tb_pkg;
         end
       end
 
-      // sender
+      // sender; parked flits keep their place ahead of every later one
       while (credit_due.size() > 0 && credit_due[0] <= cycle) begin
         void'(credit_due.pop_front());
         credits++;
@@ -722,21 +829,36 @@ package qdc_tb_pkg;
         fail($sformatf("%s sender holds more credits than the buffer has entries", name));
       end
       send = 0;
-      if (credits > keep_credits && send_budget != 0) begin
+      if (link.size() > 0 && link_release > 0) begin
+        flit = link.pop_front();
+        link_release--;
+        send = 1;
+      end else if (credits > keep_credits && send_budget != 0 && !element_frozen()) begin
+        chosen = 0;
         if (send_replies && replies.size() > 0) begin
           flit = replies.pop_front();
           replies_sent++;
-          send = 1;
+          chosen = 1;
         end else if (send_random && random.chance(send_percent)) begin
           flit = random_flit();
-          send = 1;
+          chosen = 1;
+        end
+        if (chosen) begin
+          credits--;
+          if (send_budget > 0) begin
+            send_budget--;
+          end
+          if (park_flits > 0 || link.size() > 0) begin
+            link.push_back(flit);
+            if (park_flits > 0) begin
+              park_flits--;
+            end
+          end else begin
+            send = 1;
+          end
         end
       end
       if (send) begin
-        credits--;
-        if (send_budget > 0) begin
-          send_budget--;
-        end
         outstanding.push_back('{flit, cycle});
         last_send = cycle;
         in_valid = 1;

@@ -14,6 +14,14 @@ module qdc_top_tb;
   localparam int CORE_RESET_CYCLES = 40;
   localparam int REG_RESET_CYCLES = 8;
 
+  // the array's ends of the channels leave reset in this core_clk cycle after core_rst_n rises
+  localparam int ARRAY_RELEASE_CYCLE = 5;
+
+  // shortest resets; core_rst_n also covers four reg_clk cycles and four core_clk cycles more
+  localparam int CORE_RESET_MINIMUM = 36;
+  localparam int CORE_RESET_MINIMUM_REG = 4;
+  localparam int REG_RESET_MINIMUM = 8;
+
   // registers
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_COMMAND = 8'h01;
@@ -36,6 +44,9 @@ module qdc_top_tb;
   localparam int STATUS_UNCORRECTABLE = 10;
   localparam int STATUS_CORRECTED = 11;
   localparam int STATUS_BIST_FAIL = 12;
+  localparam int STATUS_TOKENS_DUE = 13;
+  localparam int STATUS_PARITY = 14;
+  localparam int COMMAND_PARITY = 8;
 
   // pins
   logic core_clk = 1'b0;
@@ -186,15 +197,41 @@ module qdc_top_tb;
   bit dma_held = 1'b0;
   bit readout_started = 1'b0;
 
-  // termination links
-  bit neighbours_follow = 1'b0;
+  // neighbour regions on the termination links, 0 east and 1 west; each is an end region, so its own far
+  // input is tied and its cumulative flag toward this region is its drained flag at its parity
+  bit neighbour_tied[2] = '{1'b1, 1'b1};
+  bit neighbour_parity[2] = '{1'b0, 1'b0};
+  bit neighbour_drained[2] = '{1'b0, 1'b0};
+  bit neighbour_follow[2] = '{1'b0, 1'b0};
+  logic [1:0] neighbour_pipe[2] = '{2'b11, 2'b11};
+  bit model_parity = 1'b0;
+  bit region_drained = 1'b0;
   bit region_never_drained = 1'b0;
   longint east_rise = -1;
   longint west_rise = -1;
-  logic [1:0] e_out_history[8];
-  logic [1:0] w_out_history[8];
+  bit drained_history[8];
   logic [1:0] e_in_history[8];
   logic [1:0] w_in_history[8];
+
+  function automatic logic [1:0] neighbour_link(int side);
+    if (neighbour_tied[side]) begin
+      return 2'b11;
+    end
+    return neighbour_drained[side] ? 2'(1 << neighbour_parity[side]) : 2'b00;
+  endfunction
+
+  // a neighbour's link passes two of its registers
+  function automatic void step_neighbours();
+    for (int side = 0; side < 2; side++) begin
+      if (neighbour_follow[side] && region_drained) begin
+        neighbour_drained[side] = 1;
+      end
+    end
+    e_term_in = neighbour_pipe[0];
+    w_term_in = neighbour_pipe[1];
+    neighbour_pipe[0] = neighbour_link(0);
+    neighbour_pipe[1] = neighbour_link(1);
+  endfunction
 
   function automatic void check_quiet_core();
     logic [255:0] flags;
@@ -213,57 +250,75 @@ module qdc_top_tb;
     end
   endfunction
 
-  function automatic bit seen_in(logic [1:0] history[8], int bit_index, int first, int last);
-    for (int i = first; i <= last; i++) begin
-      if (history[i][bit_index] === 1'b1) begin
+  function automatic bit drained_seen();
+    for (int i = 1; i < 8; i++) begin
+      if (drained_history[i]) begin
         return 1;
       end
     end
     return 0;
   endfunction
 
-  function automatic bit steady(logic [1:0] history[8], int bit_index);
+  function automatic bit drained_steady();
     for (int i = 1; i < 8; i++) begin
-      if (history[i][bit_index] !== history[0][bit_index]) begin
+      if (drained_history[i] != drained_history[0]) begin
         return 0;
       end
     end
     return 1;
   endfunction
 
-  // cumulative link = own drained AND the far side's cumulative link, within six cycles
+  function automatic bit input_seen(logic [1:0] history[8], int k);
+    for (int i = 1; i < 8; i++) begin
+      if (history[i][k] === 1'b1) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit input_steady(logic [1:0] history[8], int k);
+    for (int i = 1; i < 8; i++) begin
+      if (history[i][k] !== history[0][k]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // east out = drained AND west in, west out = drained AND east in, both at the epoch's parity only
   function automatic void check_links();
+    int p;
     bit expected;
+    p = model_parity;
     for (int i = 7; i > 0; i--) begin
-      e_out_history[i] = e_out_history[i - 1];
-      w_out_history[i] = w_out_history[i - 1];
+      drained_history[i] = drained_history[i - 1];
       e_in_history[i] = e_in_history[i - 1];
       w_in_history[i] = w_in_history[i - 1];
     end
-    e_out_history[0] = e_term_out;
-    w_out_history[0] = w_term_out;
+    drained_history[0] = region_drained;
     e_in_history[0] = e_term_in;
     w_in_history[0] = w_term_in;
-    if (e_term_out[1] === 1'b1 && !(seen_in(e_out_history, 0, 0, 7) && seen_in(w_in_history, 1, 1, 7))) begin
-      fail("east cumulative link set without the region drained and the west link set");
+    if (e_term_out[1 - p] !== 1'b0 || w_term_out[1 - p] !== 1'b0) begin
+      fail($sformatf("link bit of the other parity set: east %b, west %b, parity %0d", e_term_out, w_term_out, p));
     end
-    if (w_term_out[1] === 1'b1 && !(seen_in(w_out_history, 0, 0, 7) && seen_in(e_in_history, 1, 1, 7))) begin
-      fail("west cumulative link set without the region drained and the east link set");
+    if (e_term_out[p] === 1'b1 && !(drained_seen() && input_seen(w_in_history, p))) begin
+      fail("east cumulative link set without the region drained and the west input set");
     end
-    if (steady(e_out_history, 0) && steady(w_in_history, 1)) begin
-      expected = e_out_history[0][0] && w_in_history[0][1];
-      if (e_term_out[1] !== expected) begin
-        fail($sformatf("east cumulative link %b, expected %0b", e_term_out[1], expected));
+    if (w_term_out[p] === 1'b1 && !(drained_seen() && input_seen(e_in_history, p))) begin
+      fail("west cumulative link set without the region drained and the east input set");
+    end
+    if (drained_steady() && input_steady(w_in_history, p)) begin
+      expected = drained_history[0] && w_in_history[0][p] === 1'b1;
+      if (e_term_out[p] !== expected) begin
+        fail($sformatf("east cumulative link %b, expected %0b", e_term_out[p], expected));
       end
     end
-    if (steady(w_out_history, 0) && steady(e_in_history, 1)) begin
-      expected = w_out_history[0][0] && e_in_history[0][1];
-      if (w_term_out[1] !== expected) begin
-        fail($sformatf("west cumulative link %b, expected %0b", w_term_out[1], expected));
+    if (drained_steady() && input_steady(e_in_history, p)) begin
+      expected = drained_history[0] && e_in_history[0][p] === 1'b1;
+      if (w_term_out[p] !== expected) begin
+        fail($sformatf("west cumulative link %b, expected %0b", w_term_out[p], expected));
       end
-    end
-    if (e_term_out[0] !== w_term_out[0] && steady(e_out_history, 0) && steady(w_out_history, 0)) begin
-      fail("east and west links disagree on the region's drained flag");
     end
   endfunction
 
@@ -279,7 +334,7 @@ module qdc_top_tb;
     cycle++;
     now = cycle;
 
-    if (core_rst_n !== 1'b1 || core_high_edges < CORE_RESET_EDGES) begin
+    if (core_rst_n !== 1'b1 || core_high_edges <= ARRAY_RELEASE_CYCLE) begin
       if (core_active) begin
         foreach (lanes[l]) begin
           lanes[l].active = 0;
@@ -309,6 +364,7 @@ module qdc_top_tb;
       core_activated = cycle;
       east_rise = -1;
       west_rise = -1;
+      model_parity = 0;
     end
 
     // lanes
@@ -340,6 +396,12 @@ module qdc_top_tb;
       s_snap_valid[c] = stream_valid;
       s_snap_data[64*c +: 64] = stream_data;
     end
+
+    region_drained = core_active;
+    foreach (lanes[l]) begin
+      region_drained = region_drained && lanes[l].drained_now();
+    end
+    step_neighbours();
 
     // DMA ready for this cycle
     e_dma_ready = !dma_hold && random.chance(dma_ready_percent);
@@ -381,18 +443,14 @@ module qdc_top_tb;
 
       // termination links
       check_links();
-      if (e_term_out[0] === 1'b1 && east_rise < 0) begin
+      if (e_term_out[model_parity] === 1'b1 && east_rise < 0) begin
         east_rise = cycle;
       end
-      if (w_term_out[0] === 1'b1 && west_rise < 0) begin
+      if (w_term_out[model_parity] === 1'b1 && west_rise < 0) begin
         west_rise = cycle;
       end
-      if (region_never_drained && (e_term_out[0] === 1'b1 || w_term_out[0] === 1'b1)) begin
+      if (region_never_drained && (e_term_out !== 2'b00 || w_term_out !== 2'b00)) begin
         fail("region reported drained");
-      end
-      if (neighbours_follow && e_term_out[0] === 1'b1) begin
-        e_term_in = 2'b11;
-        w_term_in = 2'b11;
       end
     end
 
@@ -411,6 +469,9 @@ module qdc_top_tb;
   bit pending_write = 1'b0;
   logic [7:0] pending_address = '0;
   logic [31:0] pending_data = '0;
+  longint host_request_cycle = 0;
+  longint host_request_reg_cycle = 0;
+  longint host_ack_cycle = 0;
 
   function automatic void host_start(bit write, logic [7:0] address, logic [31:0] data);
     w_reg_req = 1'b1;
@@ -419,6 +480,8 @@ module qdc_top_tb;
     w_reg_wdata = data;
     host_busy = 1;
     host_wait = 0;
+    host_request_cycle = cycle;
+    host_request_reg_cycle = reg_cycle;
   endfunction
 
   always @(negedge reg_clk) begin
@@ -463,6 +526,7 @@ module qdc_top_tb;
           host_busy = 0;
           host_release = 1;
           host_latency = host_wait + 1;
+          host_ack_cycle = cycle;
           host_done++;
         end else begin
           host_wait++;
@@ -521,11 +585,23 @@ module qdc_top_tb;
     end
   endtask
 
+  // bits that read 0 in every core-domain register
+  function automatic logic [31:0] reserved_bits(logic [7:0] address);
+    if (address == ADDR_STATUS) return 32'hFFF8_8000;
+    if (address == ADDR_BIST_RESULT) return 32'hFFFF_FE00;
+    if (address >= ADDR_BIST_FAIL && address < ADDR_BIST_FAIL + 8) return 32'h7FFF_0800;
+    if (address >= ADDR_SNAP_INFO && address < ADDR_SNAP_INFO + 8) return 32'hFFFC_F800;
+    if (address == ADDR_COMMAND) return 32'hFFFF_FFFF;
+    return 32'h0;
+  endfunction
+
   task automatic reg_read(logic [7:0] address, output logic [31:0] data);
     bit ok;
     reg_access(0, address, 32'h0, data, ok);
     if (!ok) begin
       fail($sformatf("read of register %02h aborted", address));
+    end else if ((data & reserved_bits(address)) !== 32'h0) begin
+      fail($sformatf("register %02h reads %08h, with bits set that always read 0", address, data));
     end
   endtask
 
@@ -624,15 +700,23 @@ module qdc_top_tb;
     end
   endfunction
 
-  // COMMAND write with the reference's verdict checked in STATUS
+  function automatic logic [31:0] parity_status();
+    return 32'(model_parity) << STATUS_PARITY;
+  endfunction
+
+  // COMMAND write with the reference's verdict checked in STATUS; every EPOCH carries the parity
+  // opposite to the last taken one, and the other commands a random parity, which they ignore
   task automatic command(logic [2:0] code, bit check = 1);
     int outcome;
     logic [31:0] status;
+    bit parity;
     outcome = command_outcome(code, snapshot_words(beats_north, beats_south));
+    parity = code == CMD_EPOCH ? !model_parity : random.chance(50);
     if (outcome == STATE_DRAIN) begin
       foreach (lanes[l]) begin
         lanes[l].barrier(-1);
       end
+      model_parity = parity;
     end else if (outcome == STATE_RESUME) begin
       foreach (lanes[l]) begin
         lanes[l].resume(-1);
@@ -643,11 +727,19 @@ module qdc_top_tb;
     end else if (outcome == STATE_BIST) begin
       model_valid = 0;
     end
-    reg_write(ADDR_COMMAND, {29'b0, code});
+    reg_write(ADDR_COMMAND, 32'({parity, 5'b0, code}));
+    if (outcome == STATE_DRAIN) begin
+      foreach (lanes[l]) begin
+        lanes[l].set_barrier_window(host_request_cycle, host_ack_cycle);
+      end
+    end
     if (!check) begin
       return;
     end
     read_status(status);
+    if (status[STATUS_PARITY] !== model_parity) begin
+      fail($sformatf("command %0d with parity %0b: status %08h, parity expected %0b", code, parity, status, model_parity));
+    end
     if (outcome < 0) begin
       if (status[STATUS_ILLEGAL] !== 1'b1 || status[18:16] !== code || status[3:0] !== model_state) begin
         fail($sformatf("command %0d in state %0d not rejected: status %08h", code, model_state, status));
@@ -725,16 +817,30 @@ module qdc_top_tb;
     end
   endtask
 
-  // after a resume has certainly reached every tile, idle lanes count as resumed
+  // The sequencer leaves RESUME only once every token is out, so each lane has had both tokens. Lanes
+  // that owed no credit count as resumed.
   task automatic resume_settled();
     core_cycles(20);
     foreach (lanes[l]) begin
+      if (!lanes[l].tokens_closed()) begin
+        fail($sformatf("%s: no RESUME token after the sequencer left RESUME (BARRIER token %0b)", lanes[l].name,
+                       lanes[l].token_seen));
+      end
       if (lanes[l].credit_state == CREDIT_RESUMING && lanes[l].owed() == 0) begin
         lanes[l].credit_state = CREDIT_NORMAL;
-        lanes[l].epoch = 0;
       end
     end
   endtask
+
+  // an EPOCH that a reset kept from running leaves no epoch in the lanes
+  function automatic void disarm_lanes();
+    foreach (lanes[l]) begin
+      if (lanes[l].epoch && !lanes[l].token_seen) begin
+        lanes[l].epoch = 0;
+        lanes[l].credit_state = CREDIT_NORMAL;
+      end
+    end
+  endfunction
 
   task automatic reset_both();
     core_rst_n = 1'b0;
@@ -751,6 +857,7 @@ module qdc_top_tb;
     join
     model_state = STATE_IDLE;
     model_valid = 0;
+    model_parity = 0;
     reg_cycles(2);
     core_cycles(CORE_RESET_EDGES + 2);
   endtask
@@ -903,8 +1010,10 @@ module qdc_top_tb;
   task automatic expect_clean_status(logic [3:0] state);
     logic [31:0] status;
     read_status(status);
-    if (status[3:0] !== state || status[15:8] !== 8'h0 || status[31:19] !== 13'h0 || status[15:13] !== 3'h0) begin
-      fail($sformatf("status %08h, expected state %0d and no error", status, state));
+    if (status[3:0] !== state || status[13:8] !== 6'h0 || status[STATUS_PARITY] !== model_parity
+        || status[31:19] !== 13'h0 || status[15] !== 1'b0) begin
+      fail($sformatf("status %08h, expected state %0d, parity %0b, no token due and no error", status, state,
+                     model_parity));
     end
   endtask
 
@@ -936,10 +1045,43 @@ module qdc_top_tb;
     expect_clean_status(STATE_IDLE);
   endtask
 
+  // EPOCH and RESUME on an idle region: every lane has both tokens, each in one cycle for all 64
+  task automatic idle_epoch();
+    logic [31:0] status;
+    longint barrier_cycle;
+    longint resume_cycle;
+    command(CMD_EPOCH);
+    settle(STATE_FROZEN);
+    read_status(status);
+    if (status[STATUS_DRAINED] !== 1'b1 || status[STATUS_TERMINATED] !== 1'b1 || status[STATUS_TOKENS_DUE] !== 1'b0) begin
+      fail($sformatf("idle region frozen: status %08h", status));
+    end
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+    barrier_cycle = lanes[0].token_cycle;
+    resume_cycle = lanes[0].resume_token_cycle;
+    foreach (lanes[l]) begin
+      if (lanes[l].token_cycle != barrier_cycle || lanes[l].resume_token_cycle != resume_cycle) begin
+        fail($sformatf("%s tokens in cycles %0d and %0d, lane 0's in %0d and %0d", lanes[l].name,
+                       lanes[l].token_cycle, lanes[l].resume_token_cycle, barrier_cycle, resume_cycle));
+      end
+    end
+    if (barrier_cycle < 0 || resume_cycle <= barrier_cycle) begin
+      fail($sformatf("BARRIER tokens in cycle %0d, RESUME tokens in cycle %0d", barrier_cycle, resume_cycle));
+    end
+    $display("idle epoch with parity %0b: BARRIER tokens in cycle %0d, RESUME tokens in cycle %0d on all %0d lanes",
+             model_parity, barrier_cycle, resume_cycle, ALL_LANES);
+  endtask
+
   task automatic run_idle();
     int rate;
     check_id();
     load_window(0, 2000, rate);
+    expect_clean_status(STATE_IDLE);
+    idle_epoch();
+    idle_epoch();
+    quiesce(200);
     expect_clean_status(STATE_IDLE);
   endtask
 
@@ -954,10 +1096,43 @@ module qdc_top_tb;
     set_beats(largest_beats() / 2, largest_beats() - largest_beats() / 2);
     traffic(80, 20);
     late_lane = 8 * 3 + 2;
-    lanes[late_lane].keep_credits = 1;
     core_cycles(300);
+
+    // the late lane's last flit before the epoch is held on its way until the snapshot runs
+    lanes[late_lane].park_flits = 1;
+    lanes[late_lane].send_budget = 1;
+    for (int wait_cycles = 0; wait_cycles < 100 && lanes[late_lane].link.size() == 0; wait_cycles++) begin
+      @(core_step);
+    end
+    if (lanes[late_lane].link.size() != 1) begin
+      fail($sformatf("late lane parked no flit: %s", lanes[late_lane].state_text()));
+    end
+
+    // Column 0's receivers hold exactly their depth, so that every BARRIER token of the column waits for a
+    // credit, no element there stops, and each sender freezes a full buffer behind the barrier.
+    for (int k = 0; k < LANES; k++) begin
+      lanes[k].send_budget = 0;
+    end
+    core_cycles(40);
+    for (int k = 0; k < LANES; k++) begin
+      lanes[k].hold = 1;
+      lanes[k].send_budget = RX_DEPTH;
+    end
+    core_cycles(60);
     command(CMD_EPOCH);
+    for (int k = 0; k < LANES; k++) begin
+      lanes[k].send_budget = -1;
+    end
+    core_cycles(40);
+    for (int k = 0; k < LANES; k++) begin
+      lanes[k].hold = 0;
+    end
     settle(STATE_FROZEN);
+    for (int k = 0; k < LANES; k++) begin
+      if (lanes[k].outstanding.size() != DEPTH) begin
+        fail($sformatf("%s froze %0d flits, expected a full buffer", lanes[k].name, lanes[k].outstanding.size()));
+      end
+    end
     read_status(status);
     if (status[STATUS_DRAINED] !== 1'b1 || status[STATUS_TERMINATED] !== 1'b1) begin
       fail($sformatf("frozen without drained and terminated: status %08h", status));
@@ -971,10 +1146,9 @@ module qdc_top_tb;
     started = cycle;
     command(CMD_SNAPSHOT);
 
-    // the late lane spends its held credit while the snapshot runs
+    // the parked flit arrives while the snapshot runs
     core_cycles(300);
-    lanes[late_lane].keep_credits = 0;
-    lanes[late_lane].send_budget = 1;
+    lanes[late_lane].link_release = 1;
     settle(STATE_SAVED);
     seen_done = cycle;
     model_valid = 1;
@@ -1014,7 +1188,7 @@ module qdc_top_tb;
     traffic(80, 20);
     core_cycles(200);
     quiesce(1000);
-    expect_register(ADDR_STATUS, 32'h10, 32'hFFFF_FF1F);
+    expect_register(ADDR_STATUS, 32'h10 | parity_status(), 32'hFFFF_FF1F);
   endtask
 
   // BIST from idle and from saved, and every command while it runs
@@ -1228,23 +1402,48 @@ module qdc_top_tb;
     settle(STATE_IDLE);
     resume_settled();
 
-    // resume from drain abandons the epoch
-    lanes[20].hold = 1;
+    // resume from drain with one BARRIER token held back keeps the sequencer in RESUME until the token and
+    // the RESUME token behind it are out
+    lanes[61].hold = 1;
     core_cycles(100);
     command(CMD_EPOCH);
     core_cycles(50);
     settle(STATE_DRAIN);
     command(CMD_RESUME);
+    core_cycles(50);
+    read_status(status);
+    if (status[3:0] !== STATE_RESUME || status[STATUS_TOKENS_DUE] !== 1'b1) begin
+      fail($sformatf("resume with a BARRIER token held back: status %08h", status));
+    end
+    lanes[61].hold = 0;
     settle(STATE_IDLE);
-    lanes[20].hold = 0;
     resume_settled();
     core_cycles(200);
     quiesce(1000);
-    expect_register(ADDR_STATUS, 32'h10, 32'hFFF8_FFFF);
+    expect_register(ADDR_STATUS, 32'h10 | parity_status(), 32'hFFF8_FFFF);
   endtask
 
-  // barrier arrival at every channel and the drained flag at both edges, with neighbours
-  // that drain before, with and after the region
+  task automatic set_neighbours(bit tied, bit follow, bit parity);
+    for (int side = 0; side < 2; side++) begin
+      neighbour_tied[side] = tied;
+      neighbour_follow[side] = follow;
+      neighbour_drained[side] = 0;
+      neighbour_parity[side] = parity;
+    end
+  endtask
+
+  task automatic expect_links(logic [1:0] east, logic [1:0] west, bit terminated, string when);
+    logic [31:0] status;
+    read_status(status);
+    if (status[STATUS_DRAINED] !== 1'b1 || status[STATUS_TERMINATED] !== terminated || e_term_out !== east
+        || w_term_out !== west) begin
+      fail($sformatf("%s: status %08h, links east %b west %b, expected terminated %0b, links %b %b", when, status,
+                     e_term_out, w_term_out, terminated, east, west));
+    end
+  endtask
+
+  // barrier arrival at every channel and the cumulative flags at both edges, with end-region ties (0),
+  // neighbours that drain with the region (1) and neighbours that drain after it (2)
   task automatic latency_epoch(int variant);
     logic [31:0] status;
     longint split_low;
@@ -1253,12 +1452,12 @@ module qdc_top_tb;
     longint last_credit;
     longint request;
     bit all_tokens;
+    bit parity;
     int held_lane;
     held_lane = 8 * 7 + 5;
+    parity = !model_parity;
 
-    e_term_in = variant == 0 ? 2'b11 : 2'b00;
-    w_term_in = variant == 0 ? 2'b11 : 2'b00;
-    neighbours_follow = variant == 1;
+    set_neighbours(variant == 0, variant == 1, parity);
     foreach (lanes[l]) begin
       lanes[l].send_random = (l % 2) == 0;
       lanes[l].send_percent = 100;
@@ -1282,11 +1481,11 @@ module qdc_top_tb;
       end
     end
     if (!all_tokens) begin
-      fail("not every channel sent its token");
+      fail("not every channel sent its BARRIER token");
     end
     core_cycles(30);
     if (east_rise >= 0 || west_rise >= 0) begin
-      fail("region drained while one receiver held a credit");
+      fail("cumulative link set while one receiver held a credit");
     end
     lanes[held_lane].hold = 0;
     core_cycles(30);
@@ -1296,14 +1495,18 @@ module qdc_top_tb;
         last_credit = lanes[l].last_credit;
       end
     end
-    if (east_rise < 0 || west_rise < 0) begin
-      fail("drained flag did not reach both edges");
+    if (variant == 2) begin
+      if (east_rise >= 0 || west_rise >= 0) begin
+        fail("cumulative link set before the neighbours drained");
+      end
+    end else if (east_rise < 0 || west_rise < 0) begin
+      fail("cumulative flag did not reach both edges");
     end else begin
-      $display("drained flag: east %0d, west %0d cycles after the last credit", east_rise - last_credit,
-               west_rise - last_credit);
+      $display("cumulative flag with parity %0b: east %0d, west %0d cycles after the last credit", parity,
+               east_rise - last_credit, west_rise - last_credit);
       if (east_rise - last_credit > 6 || west_rise - last_credit > 6 || east_rise <= last_credit
           || west_rise <= last_credit) begin
-        fail($sformatf("drained flag %0d and %0d cycles after the last credit, bound 6", east_rise - last_credit,
+        fail($sformatf("cumulative flag %0d and %0d cycles after the last credit, bound 6", east_rise - last_credit,
                        west_rise - last_credit));
       end
     end
@@ -1343,32 +1546,78 @@ module qdc_top_tb;
 
     settle(STATE_FROZEN);
     if (variant == 2) begin
-      read_status(status);
-      if (status[STATUS_DRAINED] !== 1'b1 || status[STATUS_TERMINATED] !== 1'b0) begin
-        fail($sformatf("neighbours not drained: status %08h", status));
-      end
+      expect_links(2'b00, 2'b00, 0, "neighbours not drained");
       core_cycles(50);
-      e_term_in = 2'b11;
+      neighbour_drained[0] = 1;
       core_cycles(20);
-      read_status(status);
-      if (status[STATUS_TERMINATED] !== 1'b0 || w_term_out[1] !== 1'b1 || e_term_out[1] !== 1'b0) begin
-        fail($sformatf("east neighbour alone drained: status %08h, links %b %b", status, e_term_out, w_term_out));
-      end
-      w_term_in = 2'b11;
+      expect_links(2'b00, 2'(1 << parity), 0, "east neighbour alone drained");
+      neighbour_drained[1] = 1;
       core_cycles(20);
     end
-    read_status(status);
-    if (status[STATUS_DRAINED] !== 1'b1 || status[STATUS_TERMINATED] !== 1'b1 || e_term_out !== 2'b11
-        || w_term_out !== 2'b11) begin
-      fail($sformatf("region and neighbours drained: status %08h, links %b %b", status, e_term_out, w_term_out));
-    end
-    neighbours_follow = 0;
+    expect_links(2'(1 << parity), 2'(1 << parity), 1, "region and neighbours drained");
+    set_neighbours(variant == 0, 0, parity);
     command(CMD_RESUME);
     settle(STATE_IDLE);
     resume_settled();
-    if (e_term_out[0] !== 1'b0 || w_term_out[0] !== 1'b0) begin
-      fail("drained flag still set after resume");
+    read_status(status);
+    if (status[STATUS_TERMINATED] !== 1'b0 || e_term_out !== 2'b00 || w_term_out !== 2'b00) begin
+      fail($sformatf("termination still shown after resume: status %08h, links %b %b", status, e_term_out, w_term_out));
     end
+  endtask
+
+  // Neighbours still frozen in the last epoch hold their flag of the other parity, which must not end
+  // this region's new epoch. Termination is latched until the region resumes.
+  task automatic neighbour_epochs();
+    logic [31:0] status;
+    bit old_parity;
+    bit new_parity;
+    traffic(40, 10);
+    old_parity = !model_parity;
+    set_neighbours(0, 1, old_parity);
+    command(CMD_EPOCH);
+    settle(STATE_FROZEN);
+    core_cycles(20);
+    expect_links(2'(1 << old_parity), 2'(1 << old_parity), 1, "region and neighbours drained together");
+    neighbour_follow = '{1'b0, 1'b0};
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+
+    // the region's next epoch against neighbours still frozen in the last
+    new_parity = !model_parity;
+    command(CMD_EPOCH);
+    settle(STATE_FROZEN);
+    core_cycles(30);
+    expect_links(2'b00, 2'b00, 0, "neighbours frozen in the last epoch");
+    core_cycles(100);
+    expect_links(2'b00, 2'b00, 0, "neighbours still frozen in the last epoch");
+
+    // the east neighbour resumes and drains the new epoch, then the west one
+    neighbour_drained[0] = 0;
+    core_cycles(10);
+    neighbour_parity[0] = new_parity;
+    neighbour_drained[0] = 1;
+    core_cycles(20);
+    expect_links(2'b00, 2'(1 << new_parity), 0, "east neighbour drained in the new epoch");
+    neighbour_drained[1] = 0;
+    core_cycles(10);
+    neighbour_parity[1] = new_parity;
+    neighbour_drained[1] = 1;
+    core_cycles(20);
+    expect_links(2'(1 << new_parity), 2'(1 << new_parity), 1, "both neighbours drained in the new epoch");
+
+    // a neighbour that resumes takes the link down but not the region's termination
+    neighbour_drained[0] = 0;
+    core_cycles(20);
+    expect_links(2'(1 << new_parity), 2'b00, 1, "east neighbour resumed");
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+    read_status(status);
+    if (status[STATUS_TERMINATED] !== 1'b0) begin
+      fail($sformatf("terminated still set after resume: status %08h", status));
+    end
+    set_neighbours(1, 0, 0);
   endtask
 
   task automatic run_latency();
@@ -1376,9 +1625,82 @@ module qdc_top_tb;
     for (int variant = 0; variant < 3; variant++) begin
       latency_epoch(variant);
     end
-    e_term_in = 2'b11;
-    w_term_in = 2'b11;
+    neighbour_epochs();
+    latency_epoch(0);
+    neighbour_epochs();
     quiesce(1000);
+  endtask
+
+  // A receiver that keeps its credits holds one BARRIER token back past a short drain timeout. RESUME is
+  // taken and waits for that token and the RESUME token behind it, and no EPOCH is taken meanwhile.
+  task automatic held_token();
+    logic [31:0] status;
+    int held_lane;
+    int ahead;
+    held_lane = 6;
+    reg_write(ADDR_DRAIN_TIMEOUT, 32'd200);
+    traffic(70, 10);
+    lanes[held_lane].hold = 1;
+    for (int wait_cycles = 0; wait_cycles < 600 && lanes[held_lane].outstanding.size() < DEPTH; wait_cycles++) begin
+      @(core_step);
+    end
+    if (lanes[held_lane].counter != 0 || lanes[held_lane].outstanding.size() == 0) begin
+      fail($sformatf("held lane not backed up: %s", lanes[held_lane].state_text()));
+    end
+    ahead = lanes[held_lane].outstanding.size();
+    command(CMD_EPOCH);
+    core_cycles(300);
+    read_status(status);
+    if (status[3:0] !== STATE_DRAIN || status[STATUS_TIMEOUT] !== 1'b1 || status[STATUS_DRAINED] !== 1'b0
+        || status[STATUS_TOKENS_DUE] !== 1'b1) begin
+      fail($sformatf("drain with a BARRIER token held back: status %08h", status));
+    end
+    if (lanes[held_lane].token_seen) begin
+      fail($sformatf("%s BARRIER token passed a full receiver", lanes[held_lane].name));
+    end
+
+    // resume, and an EPOCH while the tokens wait
+    command(CMD_RESUME);
+    for (int round = 0; round < 3; round++) begin
+      core_cycles(100);
+      read_status(status);
+      if (status[3:0] !== STATE_RESUME || status[STATUS_TOKENS_DUE] !== 1'b1) begin
+        fail($sformatf("resume waiting for a held BARRIER token: status %08h", status));
+      end
+    end
+    command(CMD_EPOCH);
+    read_status(status);
+    if (status[3:0] !== STATE_RESUME || status[STATUS_TOKENS_DUE] !== 1'b1) begin
+      fail($sformatf("rejected EPOCH during the resume: status %08h", status));
+    end
+
+    // the receiver frees its entries: the flits ahead, both tokens, then the flits behind
+    lanes[held_lane].hold = 0;
+    settle(STATE_IDLE);
+    resume_settled();
+    $display("held lane: %0d flits ahead, BARRIER token in cycle %0d, RESUME token in cycle %0d",
+             ahead, lanes[held_lane].token_cycle, lanes[held_lane].resume_token_cycle);
+    read_status(status);
+    if (status[STATUS_TOKENS_DUE] !== 1'b0 || status[STATUS_TIMEOUT] !== 1'b1) begin
+      fail($sformatf("after the held tokens went out: status %08h", status));
+    end
+    reg_write(ADDR_STATUS, 32'h0000_0200);
+    expect_clean_status(STATE_IDLE);
+
+    // the next epoch gives one BARRIER token per lane
+    command(CMD_EPOCH);
+    settle(STATE_FROZEN, 2000);
+    foreach (lanes[l]) begin
+      if (!lanes[l].token_seen) begin
+        fail($sformatf("%s no BARRIER token in the epoch after the held one", lanes[l].name));
+      end
+    end
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+    reg_write(ADDR_DRAIN_TIMEOUT, 32'h0001_0000);
+    quiesce(2000);
+    expect_clean_status(STATE_IDLE);
   endtask
 
   // a turnaround receiver after column 0's lane 0 that breaks the obligation ends in the timeout
@@ -1448,6 +1770,11 @@ module qdc_top_tb;
     resume_settled();
     core_cycles(100);
     quiesce(3000);
+    foreach (lanes[l]) begin
+      lanes[l].turnaround = 0;
+      lanes[l].reply_lane = null;
+    end
+    held_token();
   endtask
 
   // core reset alone in mid-traffic, with register traffic on through it
@@ -1479,6 +1806,7 @@ module qdc_top_tb;
     end
     model_state = STATE_IDLE;
     model_valid = 0;
+    model_parity = 0;
     core_cycles(300);
     expect_clean_status(STATE_IDLE);
   endtask
@@ -1507,73 +1835,239 @@ module qdc_top_tb;
     core_cycles(100);
   endtask
 
-  int transfers = 0;
-  int transfers_ran = 0;
-
-  // a reset of one domain in each cycle of a COMMAND write: the command runs once or not at all
-  task automatic reset_in_transfer(bit core_domain, int offset);
+  // Core reset with every buffer full and every sender out of credits. The array's ends are reset with
+  // the core and come back in the earliest cycle allowed, and the first access the port takes is an EPOCH.
+  task automatic core_reset_full();
+    logic [31:0] data;
     logic [31:0] status;
     bit ok;
-    longint ticket;
+    bit full;
+    bit parity;
+    longint release_reg;
+    int attempts;
+    foreach (lanes[l]) begin
+      lanes[l].send_random = 1;
+      lanes[l].send_percent = 100;
+      lanes[l].stall_percent = 0;
+      lanes[l].keep_credits = 0;
+      lanes[l].send_budget = -1;
+      lanes[l].hold = 1;
+    end
+    full = 0;
+    for (int wait_cycles = 0; wait_cycles < 600 && !full; wait_cycles++) begin
+      @(core_step);
+      full = 1;
+      foreach (lanes[l]) begin
+        full = full && lanes[l].outstanding.size() == DEPTH && lanes[l].held.size() == RX_DEPTH
+               && lanes[l].credits == 0 && lanes[l].credit_due.size() == 0;
+      end
+    end
+    if (!full) begin
+      fail($sformatf("buffers not full before the core reset: %s", lanes[0].state_text()));
+    end
+
+    core_rst_n = 1'b0;
+    reg_cycles(4);
+    reg_read(ADDR_STATUS, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("STATUS in core reset reads %08h", data));
+    end
+    while (core_low_edges < CORE_RESET_CYCLES) begin
+      @(core_step);
+    end
+    traffic(100, 10);
+    foreach (lanes[l]) begin
+      lanes[l].hold = 0;
+    end
+
+    @(reg_step);
+    core_rst_n = 1'b1;
+    release_reg = reg_cycle;
+    model_state = STATE_IDLE;
+    model_valid = 0;
+    model_parity = 0;
+    while (!core_active) begin
+      @(core_step);
+    end
+
+    // EPOCH writes back to back; the port drops them until it sees the core running
+    parity = 1;
+    model_parity = parity;
     foreach (lanes[l]) begin
       lanes[l].barrier(-1);
     end
+    attempts = 0;
+    do begin
+      reg_access(1, ADDR_COMMAND, 32'({parity, 5'b0, CMD_EPOCH}), data, ok);
+      attempts++;
+    end while (ok && host_latency <= 2 && attempts < 12);
+    model_state = STATE_DRAIN;
+    foreach (lanes[l]) begin
+      lanes[l].set_barrier_window(host_request_cycle, host_ack_cycle);
+    end
+    $display("core reset with full buffers: EPOCH taken at attempt %0d, presented in reg_clk cycle %0d after the release",
+             attempts, host_request_reg_cycle - release_reg - 1);
+    if (host_request_reg_cycle - release_reg - 1 > 4) begin
+      fail("first core access after the core reset taken later than reg_clk cycle 4");
+    end
+    read_status(status);
+    if ((status[3:0] !== STATE_DRAIN && status[3:0] !== STATE_FROZEN) || status[STATUS_ILLEGAL] !== 1'b0
+        || status[STATUS_PARITY] !== parity) begin
+      fail($sformatf("EPOCH at the first access after the core reset: status %08h", status));
+    end
+    settle(STATE_FROZEN);
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+    core_cycles(200);
+    quiesce(1000);
+    expect_clean_status(STATE_IDLE);
+  endtask
+
+  function automatic int core_reset_minimum();
+    int reg_bound;
+    reg_bound = int'($ceil(CORE_RESET_MINIMUM_REG * reg_period_ns / period_ns)) + 4;
+    return reg_bound > CORE_RESET_MINIMUM ? reg_bound : CORE_RESET_MINIMUM;
+  endfunction
+
+  // an EPOCH transfer from a random traffic state; returns in the core or reg cycle in which the request rose
+  task automatic start_epoch_transfer(bit reg_domain, output longint ticket, output bit parity);
+    traffic(int'(random.below(60)), int'(random.below(20)));
+    core_cycles(int'(random.below(40)) + 1);
+    foreach (lanes[l]) begin
+      lanes[l].barrier(-1);
+    end
+    parity = !model_parity;
+    model_parity = parity;
     ticket = host_done;
     pending_write = 1;
     pending_address = ADDR_COMMAND;
-    pending_data = {29'b0, CMD_EPOCH};
+    pending_data = 32'({parity, 5'b0, CMD_EPOCH});
     host_pending = 1;
-    if (core_domain) begin
-      while (!host_busy) begin
+    while (!host_busy) begin
+      if (reg_domain) begin
+        @(reg_step);
+      end else begin
         @(core_step);
       end
+    end
+  endtask
+
+  // after a reset in the transfer: the command ran once or not at all, and the next one works
+  task automatic finish_epoch_transfer(bit parity, bit core_reset, output bit ran);
+    logic [31:0] status;
+    read_status(status);
+    ran = status[3:0] != STATE_IDLE;
+    if (status[STATUS_ILLEGAL] !== 1'b0) begin
+      fail($sformatf("command ran twice: status %08h", status));
+    end
+    if (status[3:0] == STATE_IDLE) begin
+      model_parity = core_reset ? 1'b0 : !parity;
+      if (status[STATUS_PARITY] !== model_parity) begin
+        fail($sformatf("parity of a command that did not run: status %08h", status));
+      end
+      disarm_lanes();
+      model_state = STATE_IDLE;
+      command(CMD_EPOCH);
+    end else if (core_reset) begin
+      fail($sformatf("sequencer not idle after a core reset in a COMMAND transfer: status %08h", status));
+    end else if ((status[3:0] != STATE_DRAIN && status[3:0] != STATE_FROZEN) || status[STATUS_PARITY] !== parity) begin
+      fail($sformatf("status %08h after a reg reset in a COMMAND transfer", status));
+    end else begin
+      model_state = status[3:0];
+    end
+    settle(STATE_FROZEN, 200);
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+  endtask
+
+  // core_rst_n at its minimum length, started in each core_clk cycle of an EPOCH transfer from the
+  // host's request to the end of the handshake, three reg_clk cycles after the acknowledge
+  task automatic core_reset_sweep();
+    longint ticket;
+    longint span;
+    bit parity;
+    int length;
+    int swept;
+    int taken;
+    bit tokens;
+    bit ran;
+    length = core_reset_minimum();
+    start_epoch_transfer(0, ticket, parity);
+    wait (host_done > ticket);
+    span = host_ack_cycle - host_request_cycle + longint'($ceil(3 * reg_period_ns / period_ns));
+    model_state = STATE_DRAIN;
+    settle(STATE_FROZEN);
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+
+    swept = 0;
+    taken = 0;
+    for (int offset = 0; offset <= span; offset++) begin
+      start_epoch_transfer(0, ticket, parity);
       core_cycles(offset);
       core_rst_n = 1'b0;
-      core_cycles(CORE_RESET_CYCLES);
+      tokens = 0;
+      foreach (lanes[l]) begin
+        tokens = tokens || lanes[l].token_seen;
+      end
+      core_cycles(length);
       core_rst_n = 1'b1;
-
-      // a command still in the crossing may run once the core is back
+      wait (host_done > ticket);
+      if (host_aborted) begin
+        fail($sformatf("no acknowledge for a COMMAND with a core reset %0d cycles into it", offset));
+      end
       while (!core_active) begin
         @(core_step);
       end
-      foreach (lanes[l]) begin
-        lanes[l].barrier(-1);
-      end
-    end else begin
-      while (!host_busy) begin
-        @(reg_step);
-      end
+      model_state = STATE_IDLE;
+      model_valid = 0;
+      reg_cycles(4);
+      finish_epoch_transfer(parity, 1, ran);
+      swept++;
+      taken += tokens;
+    end
+    $display("core reset of %0d cycles in a COMMAND transfer: %0d core_clk cycles swept, BARRIER tokens before the reset in %0d",
+             length, swept, taken);
+  endtask
+
+  // reg_rst_n at its minimum length, started in each reg_clk cycle of an EPOCH transfer
+  task automatic reg_reset_sweep();
+    longint ticket;
+    bit parity;
+    int span;
+    int swept;
+    int count;
+    bit ran;
+    start_epoch_transfer(1, ticket, parity);
+    wait (host_done > ticket);
+    span = host_latency + 3;
+    model_state = STATE_DRAIN;
+    settle(STATE_FROZEN);
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+
+    swept = 0;
+    count = 0;
+    for (int offset = 0; offset <= span; offset++) begin
+      start_epoch_transfer(1, ticket, parity);
       reg_cycles(offset);
       reg_rst_n = 1'b0;
-      reg_cycles(REG_RESET_CYCLES);
+      reg_cycles(REG_RESET_MINIMUM);
       reg_rst_n = 1'b1;
+      wait (host_done > ticket);
+      reg_cycles(2);
+      beats_north = 0;
+      beats_south = 0;
+      finish_epoch_transfer(parity, 0, ran);
+      count += ran;
+      swept++;
     end
-    wait (host_done > ticket);
-    reg_cycles(2);
-    core_cycles(CORE_RESET_EDGES + 2);
-    reg_read(ADDR_STATUS, status);
-    if (status[STATUS_ILLEGAL] !== 1'b0) begin
-      fail($sformatf("command ran twice: status %08h after a reset %0d cycles into the transfer", status, offset));
-    end
-    if (status[3:0] != STATE_IDLE && status[3:0] != STATE_DRAIN && status[3:0] != STATE_FROZEN) begin
-      fail($sformatf("status %08h after a reset in a command transfer", status));
-    end
-    model_state = status[3:0];
-    transfers++;
-    if (model_state != STATE_IDLE) begin
-      transfers_ran++;
-      settle(STATE_FROZEN, 200);
-      command(CMD_RESUME);
-      settle(STATE_IDLE);
-    end else begin
-      foreach (lanes[l]) begin
-        lanes[l].resume(-1);
-      end
-    end
-    resume_settled();
-    if (!core_domain) begin
-      set_beats(beats_north, beats_south);
-    end
+    $display("reg reset of %0d cycles in a COMMAND transfer: %0d reg_clk cycles swept, the command ran in %0d",
+             REG_RESET_MINIMUM, swept, count);
   endtask
 
   task automatic run_resets();
@@ -1581,8 +2075,8 @@ module qdc_top_tb;
     check_id();
     set_beats(7, 5);
 
-    // core reset in mid-traffic and in mid-snapshot
-    core_reset_alone();
+    // core reset with full buffers and in mid-snapshot
+    core_reset_full();
     traffic(80, 10);
     set_beats(300, 300);
     foreach (north_stream[c]) begin
@@ -1618,22 +2112,9 @@ module qdc_top_tb;
     beats_south = 0;
     core_cycles(200);
 
-    // a reset in each cycle of a register transfer
-    traffic(0, 0);
-    foreach (lanes[l]) begin
-      lanes[l].send_random = 0;
-    end
-    quiesce(500);
-    for (int offset = 0; offset < 10; offset++) begin
-      reset_in_transfer(0, offset);
-    end
-    $display("reg reset in a COMMAND transfer: the command ran in %0d of %0d cases", transfers_ran, transfers);
-    transfers = 0;
-    transfers_ran = 0;
-    for (int offset = 0; offset < 60; offset++) begin
-      reset_in_transfer(1, offset);
-    end
-    $display("core reset in a COMMAND transfer: the command ran in %0d of %0d cases", transfers_ran, transfers);
+    // resets at their minimum lengths across a register transfer
+    core_reset_sweep();
+    reg_reset_sweep();
     traffic(60, 10);
     core_cycles(200);
     quiesce(1000);
@@ -1657,10 +2138,16 @@ module qdc_top_tb;
       south_stream[c].valid_percent = 0;
     end
     for (int i = 0; i < 8; i++) begin
-      e_out_history[i] = '0;
-      w_out_history[i] = '0;
+      drained_history[i] = 0;
       e_in_history[i] = '0;
       w_in_history[i] = '0;
+    end
+
+    // a sending element receives the lanes of the other direction at its own edge of the column
+    for (int l = 0; l < ALL_LANES; l++) begin
+      for (int k = 0; k < 4; k++) begin
+        lanes[l].element_inputs.push_back(lanes[LANES * (l / LANES) + (southbound(l) ? 4 : 0) + k]);
+      end
     end
 
     reset_both();
