@@ -123,6 +123,85 @@ Review findings
        limit, and the plan's table says so.
      - None needed.
 
+Second review of the plan
+=========================
+
+A second review read the plan and the requirements again, without runs, and worked the cases below
+through them. Each case that held was fixed in the plan, the specification or the design as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R13
+     - The SRAMs were placed on their sides (R90 and R270). In a FinFET process every gate runs one
+       way, so a macro may only be mirrored or turned by 180 degrees. The macro's abstract holds no
+       transistors, so DRC, LVS and timing would all pass on a layout that cannot be made. Upright, the
+       macro is 166.6 um tall and does not fit a 140 um strip.
+     - serious
+     - The outline was replanned around upright macros before the freeze: P = 180 um, an outline of
+       1,440 x 180 um, and in each column the tile, a 10 um channel and the SRAM side by side. The
+       kit's own abstract is used unchanged.
+     - The floorplan check fails on any SRAM that is not placed N, S, FN or FS, and on a channel over
+       10 um, with a bad DEF that shows it. The top's flow runs on the new floorplan.
+   * - R14
+     - Nothing at the array's pins marked the end of a frozen epoch. On idle channels the tokens go
+       out and their credits come back, and a RESUME then changes nothing at the pins, so a processing
+       element that stops at the token never restarts. One that does not stop can send with a held
+       credit in the middle of a snapshot, and its flit is in neither the frozen image nor its
+       registers.
+     - serious
+     - Sideband 8'hFE is a RESUME token, sent on every channel after its BARRIER token. The array's
+       processing elements hold their state and send no new flit between the two tokens.
+     - ``tile +test=tokens``, ``top +test=idle``: both tokens on every lane of idle channels, in order.
+       Every lane of both benches checks one BARRIER and one RESUME token per epoch. Both protocol
+       models.
+   * - R15
+     - A core reset alone in mid-traffic empties the buffers and forgets the credits owed, while the
+       array's senders and receivers keep theirs. If the array leaves reset before the tile, its first
+       flit and credit are lost.
+     - serious
+     - The specification already states that the same reset clears the array's ends of the channels
+       and that they must not send before the tiles leave reset. The rule now also names the
+       receivers' buffers and the senders' credit counters.
+     - ``tile +test=reset``, ``top +test=resets``: core reset with every buffer full and the senders
+       at 0 credits, the array's ends released in cycle 5, then full traffic with every credit
+       accounted.
+   * - R16
+     - A core reset of the minimum length could end before the register side had seen it, so a command
+       request still high at the release would be taken again.
+     - serious
+     - The register side already drops its request once it sees the core in reset, but counting
+       the request's fall through the core's synchronizer left one cycle of the 32. The minimum core
+       reset is now 36 core_clk cycles and at least 4 reg_clk plus 4 core_clk cycles.
+     - ``top +test=resets``: core reset at 36 cycles started in each of 55 core_clk cycles of an EPOCH
+       transfer, and reg reset at 8 cycles in each of 9 reg_clk cycles.
+   * - R17
+     - The termination flags carry no epoch. A neighbour still frozen in the last epoch holds its
+       cumulative flag at 1, and a region that drains the next epoch reports termination before the
+       neighbour has started it.
+     - serious
+     - The EPOCH command carries an epoch parity. Each link bit is the cumulative flag of one parity,
+       and a region reads only the bit of its own parity. The tie of the end regions' inputs to 1
+       serves both parities. Terminated is latched until RESUME or the next EPOCH.
+     - ``top +test=latency``: neighbours frozen in the old parity, in both orders, and the end tie
+       with both parities. Reference model tests.
+   * - R18
+     - After a drain timeout, a RESUME cancelled an unsent token, so one channel gave a token and
+       another none. A kept marker could instead be overwritten by the next barrier, so one token stood
+       for two epochs.
+     - serious
+     - RESUME never cancels a BARRIER token. The channel sends the flits ahead, the BARRIER token and
+       then the RESUME token in order. The sequencer stays in RESUME until no tile has a token to send,
+       so the next EPOCH never meets an unsent marker.
+     - ``top +test=timeout``, ``tile +test=tokens``. Both protocol models, whose variants without
+       the wait find the overwrite.
+
 Points settled in the specification
 ===================================
 
