@@ -82,11 +82,11 @@ count, and the trial figure in the table was taken before their last change.
      - the only control-heavy unit, with the states of section `Epoch sequencer`_
    * - command fanout
      - ``qdc_cmd_fanout``
-     - top, in the SRAM ports of columns 2 and 6
-     - group repeater registers for the broadcast to the tiles
+     - top, one for each half of the strip
+     - one repeater register for each tile, for the broadcast to the tiles
    * - repeaters
      - ``qdc_relay``
-     - top, in the SRAM ports of columns 1 to 6
+     - top, in the SRAM ports of columns 1 to 6, and one for each half
      - registers on every path that crosses the strip, and the group registers of the tiles' flags
    * - termination detector
      - ``qdc_term_detect``
@@ -413,11 +413,15 @@ Command, drained and register latency
 -------------------------------------
 
 The placement's wire estimate for a buffered wire along the band is about 135 ps per 100 um at SS, so no
-single-cycle path can run much more than 350 um. Every path that crosses the strip therefore has one
-register per hop. The repeater registers (``qdc_relay``) stand in the SRAM ports of columns 1 to 6, and
-the SRAM ports of columns 2 and 6 also hold the group registers of the tile command fanout and of the
-tiles' drained, done and late flags, serving columns 0 to 3 and 4 to 7. The termination detector's centre
-registers sit in the centre gap beside the sequencer, and its link registers at the east and west edges.
+single-cycle path can run much more than 350 um, and no net may span more than about 300 um. Every path
+that crosses the strip therefore has one register per hop. The repeater registers (``qdc_relay``) stand
+in the SRAM ports of columns 1 to 6. Each half of the strip (columns 0 to 3 and 4 to 7) has a group
+unit of its own, apart from the SRAM ports, which holds a command repeater register for each of its
+four tiles and the group registers of the tiles' drained, done, late and tokens-due flags. The group
+units are placed between the sequencer and their tiles (about x = 420 um and x = 1,080 um), so that
+each command repeater drives the pins of one tile, and the flags of four tiles meet within about
+270 um. The termination detector's centre registers sit in the centre gap beside the sequencer, and its
+link registers at the east and west edges.
 
 .. list-table::
    :header-rows: 1
@@ -427,16 +431,16 @@ registers sit in the centre gap beside the sequencer, and its link registers at 
      - cycles
      - bound
    * - barrier, sequencer to every channel's marker
-     - sequencer register, group register (column 2 or 6), tile command register, channel marker
+     - sequencer register, the tile's command repeater, tile command register, channel marker
      - 3
      - 5
    * - drained, last credit pulse to ``e_term_out[p]`` and ``w_term_out[p]`` (far inputs at 1)
-     - credit counter, tile drained register, group register (column 2 or 6), centre register, link
+     - credit counter, tile drained register, group register of the half, centre register, link
        repeater (column 2 or 6), edge register
      - 6
      - 6
    * - tokens due, channel state to the sequencer
-     - tile tokens-due register, group register (column 2 or 6), sequencer register
+     - tile tokens-due register, group register of the half, sequencer register
      - 3
      - 4, so that the 8th RESUME cycle shows the channels after RESUME reached them
 
@@ -445,7 +449,8 @@ cycle, and the top testbench measures the flag at both edges exactly 6 cycles af
 pulse (``top +test=latency``). The sequencer reads the centre register, so the link repeater does not
 change the drain timing of section `Drain and its timeout`_ or the RESUME wait of section `Resume`_.
 The tokens-due path has one cycle of margin. Its group registers run on the free clock beside those of
-the drained flags.
+the drained flags. Each command repeater has a clock gate of its own, opened by a register beside it
+that takes the sequencer's early broadcast flag, set one cycle before the sequencer register.
 
 The other strip-crossing paths gain cycles as listed below. Each is paced by a handshake, a credit
 count or a fixed wait in the unit that starts it, so only the latencies in the last column change.
@@ -775,8 +780,8 @@ by BARRIER or RESUME. A withheld credit is paid back only in a cycle without a s
 to D - 8 credits can still be withheld when the next BARRIER arrives, and they are kept, not lost.
 
 A channel has tokens due from the BARRIER marker until its RESUME token has been loaded. The tile's
-``tokens_due`` is the registered OR of its 8 channels, the group registers in the SRAM ports of columns 2
-and 6 OR the tiles of each half, and the sequencer registers the OR of the two groups, so the sequencer
+``tokens_due`` is the registered OR of its 8 channels, the group registers of the two halves OR the
+tiles of each half, and the sequencer registers the OR of the two groups, so the sequencer
 sees the channels' flag 3 cycles late. The sequencer stays in RESUME for at least 8 cycles and then
 until that flag is 0. The RESUME taken in cycle s reaches the channels in cycle r = s+4, and the flag
 that the sequencer reads in the 8th RESUME cycle (s+8) shows the channels in cycle r+1, the first cycle
@@ -811,9 +816,11 @@ termination away from a region still waiting for it, except within the few cycle
 
 The termination detector splits the centre drained register by parity, so that each link bit still needs
 one gate after it and the link latencies of section `Command, drained and register latency`_ are
-unchanged. Its clock runs while an epoch is open, from the EPOCH command to the RESUME, so that the link
-inputs have passed the edge, repeater and centre registers afresh before the region can drain. A stale
-input of the current parity would otherwise set the latched flag.
+unchanged. The centre registers are clocked while an epoch is open, from the EPOCH command to the
+RESUME, so that the link inputs have passed the centre registers afresh before the region can drain. A
+stale input of the current parity would otherwise set the latched flag. Their gate enable is
+registered beside the gate, so the clock starts one cycle after EPOCH, well before any drained flag can
+answer it. The edge registers and the link repeaters in columns 2 and 6 run on the free clock.
 
 Snapshot format
 ===============
@@ -1156,6 +1163,11 @@ channel gates pass the edge that ends cycle t+1, which writes the flit into the 
 
 The root gate is nearest the clock pin, so its clock arrives first and its enable has the least time.
 The enable register is placed beside the gate and reaches it through at most two levels of logic.
+The same holds for the top's gates, whose clock arrives well before that of the registers they feed.
+A unit whose flags come from far registers them beside its gate first (termination detector, command
+repeaters), and a unit that cannot know a cycle ahead runs on the free clock. The free clock drives the
+group registers of the tiles' flags, the repeaters in the SRAM ports of columns 2 and 6 (265
+flip-flops) and the termination detector's edge registers.
 Every gate takes ``scan_en`` on its test enable.
 
 Scan

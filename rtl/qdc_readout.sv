@@ -51,9 +51,9 @@ module qdc_readout (
   logic [32:0] buffer [DEPTH];
   logic [4:0]  write_pointer;
   logic [4:0]  read_pointer;
-  logic        write_lap;
-  logic        read_lap;
+  logic [4:0]  stored;
   logic        buffer_empty;
+  logic        one_stored;
   logic        next_valid;
   logic [32:0] next_word;
   logic        output_free;
@@ -178,13 +178,12 @@ module qdc_readout (
 
   // Every decoded word is written to the buffer, and the output register takes the oldest word, or
   // the word being written while the buffer is empty. Only the pop and the output load wait for
-  // e_dma_ready, which arrives late in the cycle. A lap bit beside each pointer tells a full buffer
-  // from an empty one, so no word count sits behind e_dma_ready.
-  assign buffer_empty = write_pointer == read_pointer && write_lap == read_lap;
+  // e_dma_ready, which arrives late in the cycle. The empty flag is a register, so that no pointer
+  // compare sits before the output multiplexer.
   assign next_valid = !buffer_empty || decoded_valid;
-  assign next_word = buffer_empty ? {decoded_last, decoded_data} : buffer[read_pointer];
   assign output_free = !e_dma_valid || e_dma_ready;
   assign pop = output_free && next_valid;
+  assign next_word = buffer_empty ? {decoded_last, decoded_data} : buffer[read_pointer];
 
   always_ff @(posedge gated_clk) begin
     if (decoded_valid) begin
@@ -192,20 +191,29 @@ module qdc_readout (
     end
   end
 
+  // pointers, word count and empty flag, with the two outcomes of a pop formed from registers alone
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      write_lap <= 1'b0;
-      read_lap <= 1'b0;
+      stored <= '0;
+      buffer_empty <= 1'b1;
+      one_stored <= 1'b0;
     end else begin
       if (decoded_valid) begin
         write_pointer <= write_pointer == LAST_ENTRY ? '0 : write_pointer + 5'd1;
-        write_lap <= write_lap ^ (write_pointer == LAST_ENTRY);
       end
       if (pop) begin
         read_pointer <= read_pointer == LAST_ENTRY ? '0 : read_pointer + 5'd1;
-        read_lap <= read_lap ^ (read_pointer == LAST_ENTRY);
+      end
+      if (decoded_valid && !pop) begin
+        stored <= stored + 5'd1;
+        buffer_empty <= 1'b0;
+        one_stored <= buffer_empty;
+      end else if (pop && !decoded_valid) begin
+        stored <= stored - 5'd1;
+        buffer_empty <= one_stored;
+        one_stored <= stored == 5'd2;
       end
     end
   end

@@ -19,6 +19,7 @@ module qdc_sequencer
   input  logic                 register_read,
   output logic [31:0]          register_word,
 
+  output logic                 tile_command_early,
   output logic                 tile_command_valid,
   output logic [1:0]           tile_command_code,
   output logic [9:0]           tile_beats_north,
@@ -108,6 +109,7 @@ module qdc_sequencer
                || pending_valid
                || command_done
                || status_clear
+               || tile_command_early
                || tile_command_valid
                || bist_start
                || readout_start
@@ -152,6 +154,7 @@ module qdc_sequencer
       pending_readout <= 1'b0;
       pending_bist <= 1'b0;
       pending_resume <= 1'b0;
+      tile_command_early <= 1'b0;
       pending_code <= '0;
       pending_parity <= 1'b0;
       pending_sum <= '0;
@@ -166,6 +169,9 @@ module qdc_sequencer
       pending_readout <= command_valid && command_code == CMD_READOUT;
       pending_bist <= command_valid && command_code == CMD_BIST;
       pending_resume <= command_valid && command_code == CMD_RESUME;
+      // opens the repeaters' gates a cycle before a broadcast, also for a command then rejected
+      tile_command_early <= command_valid
+                         && (command_code == CMD_EPOCH || command_code == CMD_SNAPSHOT || command_code == CMD_RESUME);
       // The fields are copied in every cycle. The register port holds them from before the command
       // until after its acknowledge, so they are right in the cycle after command_valid.
       pending_code <= command_code;

@@ -2,8 +2,7 @@ module qdc_sram_port #(
   parameter int COLUMN = 0,
   parameter int RELAY_FLAGS = 0,
   parameter int RELAY_WIDTH = 1,
-  parameter int TILE_FLAGS = 0,
-  parameter int FANOUT_TILES = 1
+  parameter bit RELAY_GATED = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -42,18 +41,8 @@ module qdc_sram_port #(
   input  logic        register_result,
   output logic [31:0] register_word,
 
-  input  logic [RELAY_WIDTH-1:0]     relay_in,
-  output logic [RELAY_WIDTH-1:0]     relay_out,
-  input  logic [3:0]                 tile_flags_in,
-  output logic [3:0]                 tile_flags_out,
-  input  logic                       command_valid,
-  input  logic [1:0]                 command_code,
-  input  logic [9:0]                 command_beats_north,
-  input  logic [9:0]                 command_beats_south,
-  output logic [FANOUT_TILES-1:0]    fanout_valid,
-  output logic [FANOUT_TILES-1:0][1:0] fanout_code,
-  output logic [FANOUT_TILES-1:0][9:0] fanout_beats_north,
-  output logic [FANOUT_TILES-1:0][9:0] fanout_beats_south
+  input  logic [RELAY_WIDTH-1:0] relay_in,
+  output logic [RELAY_WIDTH-1:0] relay_out
 );
 
   logic        gated_clk;
@@ -192,16 +181,17 @@ module qdc_sram_port #(
     end
   end
 
+  // These load in every cycle without the request as enable, because the SRAM and the check
+  // pipeline use them only with the flags beside them, and the far request fanned out to every
+  // enable was too slow in column 0.
   always_ff @(posedge gated_clk) begin
-    if (request) begin
-      sram_address <= own_tile ? tile_address : (own_bist ? bist_address : read_address);
-      tile_word <= tile_data;
-      pattern_write <= !own_tile;
-      check_even_issue <= bist_even;
-      check_odd_issue <= bist_odd;
-      check_background_issue <= bist_background;
-      check_element_issue <= bist_element;
-    end
+    sram_address <= own_tile ? tile_address : (own_bist ? bist_address : read_address);
+    tile_word <= tile_data;
+    pattern_write <= !own_tile;
+    check_even_issue <= bist_even;
+    check_odd_issue <= bist_odd;
+    check_background_issue <= bist_background;
+    check_element_issue <= bist_element;
   end
 
   // The controller sends the values of the even and the odd bits of the pattern. They are expanded
@@ -329,7 +319,8 @@ module qdc_sram_port #(
   if (RELAY_FLAGS > 0) begin : g_relay
     qdc_relay #(
       .FLAGS(RELAY_FLAGS),
-      .WIDTH(RELAY_WIDTH)
+      .WIDTH(RELAY_WIDTH),
+      .GATED(RELAY_GATED)
     ) u_relay (
       .clk(clk),
       .rst_n(rst_n),
@@ -341,47 +332,6 @@ module qdc_sram_port #(
     logic unused_relay;
     assign unused_relay = ^relay_in;
     assign relay_out = '0;
-  end
-
-  // The tile flags arrive from the far tiles too late for a gate enable, so their group
-  // registers run on the free clock.
-  if (TILE_FLAGS > 0) begin : g_tile_flags
-    qdc_relay #(
-      .FLAGS(4),
-      .WIDTH(4),
-      .GATED(1'b0)
-    ) u_tile_flags (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .d(tile_flags_in),
-      .q(tile_flags_out)
-    );
-
-    qdc_cmd_fanout #(
-      .TILES(FANOUT_TILES)
-    ) u_cmd_fanout (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .command_valid(command_valid),
-      .command_code(command_code),
-      .beats_north(command_beats_north),
-      .beats_south(command_beats_south),
-      .tile_command_valid(fanout_valid),
-      .tile_command_code(fanout_code),
-      .tile_beats_north(fanout_beats_north),
-      .tile_beats_south(fanout_beats_south)
-    );
-  end else begin : g_no_tile_flags
-    logic unused_command;
-    assign unused_command = ^{tile_flags_in, command_valid, command_code, command_beats_north,
-                              command_beats_south};
-    assign tile_flags_out = '0;
-    assign fanout_valid = '0;
-    assign fanout_code = '0;
-    assign fanout_beats_north = '0;
-    assign fanout_beats_south = '0;
   end
 
 endmodule

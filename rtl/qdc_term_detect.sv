@@ -25,6 +25,7 @@ module qdc_term_detect (
 
   logic       gated_clk;
   logic       active;
+  logic       awake;
   logic [1:0] drained_tail;
   logic [1:0] drained_parity;
   logic [1:0] east_flag;
@@ -42,9 +43,19 @@ module qdc_term_detect (
                || drained_tail != '0
                || terminated;
 
+  // The enable is registered beside the gate, because the group flags come from far. The clock then
+  // starts a cycle after the unit turns active, long before any drained flag can follow an EPOCH.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awake <= 1'b0;
+    end else begin
+      awake <= active;
+    end
+  end
+
   qdc_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(!rst_n || active),
+    .enable(!rst_n || awake),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
@@ -73,10 +84,11 @@ module qdc_term_detect (
   assign east_link = drained_parity & west_flag;
   assign west_link = drained_parity & east_flag;
 
-  // Edge registers, each on the reset copy of its own end. The output registers hold the inverted
-  // flags, because the kit's flops have only an inverted output and an inverter between the flop
-  // and the port costs the output budget.
-  always_ff @(posedge gated_clk) begin
+  // Edge registers, each on the reset copy of its own end and on the free clock, so that they sit
+  // on the same branch as the other port registers. The output registers hold the inverted flags,
+  // because the kit's flops have only an inverted output and an inverter between the flop and the
+  // port costs the output budget.
+  always_ff @(posedge clk) begin
     if (!rst_n_east) begin
       east_input <= '0;
       e_term_out_n <= '1;
@@ -86,7 +98,7 @@ module qdc_term_detect (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n_west) begin
       west_input <= '0;
       w_term_out_n <= '1;

@@ -151,6 +151,7 @@ module qdc_top
   logic [31:0]              high_words;
 
   // sequencer
+  logic                     sequencer_command_early;
   logic                     sequencer_command_valid;
   logic [1:0]               sequencer_command_code;
   logic [9:0]               sequencer_beats_north;
@@ -339,6 +340,7 @@ module qdc_top
     .status_clear_mask(clear_mask_3),
     .register_read(register_kinds_4[0]),
     .register_word(sequencer_word),
+    .tile_command_early(sequencer_command_early),
     .tile_command_valid(sequencer_command_valid),
     .tile_command_code(sequencer_command_code),
     .tile_beats_north(sequencer_beats_north),
@@ -445,18 +447,12 @@ module qdc_top
                                : c == 4 ? RELAY_4_FLAGS : c == 5 ? RELAY_5_FLAGS : c == 6 ? RELAY_6_FLAGS : 0;
     localparam int RELAY_WIDTH = c == 1 ? RELAY_1_WIDTH : c == 2 ? RELAY_2_WIDTH : c == 3 ? RELAY_3_WIDTH
                                : c == 4 ? RELAY_4_WIDTH : c == 5 ? RELAY_5_WIDTH : c == 6 ? RELAY_6_WIDTH : 1;
-    localparam bit GROUP_PORT = c == 2 || c == 6;
-    localparam int FANOUT_TILES = GROUP_PORT ? TILE_LANES : 1;
-    localparam int FIRST_TILE = c < 4 ? 0 : 4;
+    // The repeaters of columns 2 and 6 take flags from both directions and from far units, too late
+    // for a gate enable, so they run on the free clock.
+    localparam bit RELAY_GATED = c != 2 && c != 6;
 
     logic [RELAY_WIDTH-1:0]       relay_in;
     logic [RELAY_WIDTH-1:0]       relay_out;
-    logic [3:0]                   tile_flags_in;
-    logic [3:0]                   tile_flags_out;
-    logic [FANOUT_TILES-1:0]      fanout_valid;
-    logic [FANOUT_TILES-1:0][1:0] fanout_code;
-    logic [FANOUT_TILES-1:0][9:0] fanout_north;
-    logic [FANOUT_TILES-1:0][9:0] fanout_south;
     logic                         port_read_valid;
     logic [10:0]                  port_read_address;
     logic [4:0]                   port_register_select;
@@ -564,8 +560,7 @@ module qdc_top
       .COLUMN(c),
       .RELAY_FLAGS(RELAY_FLAGS),
       .RELAY_WIDTH(RELAY_WIDTH),
-      .TILE_FLAGS(GROUP_PORT ? 4 : 0),
-      .FANOUT_TILES(FANOUT_TILES)
+      .RELAY_GATED(RELAY_GATED)
     ) u_sram_port (
       .clk(core_clk),
       .rst_n(core_rst_n_column[c]),
@@ -599,17 +594,7 @@ module qdc_top
       .register_result(port_register_select[0]),
       .register_word(port_word[c]),
       .relay_in(relay_in),
-      .relay_out(relay_out),
-      .tile_flags_in(tile_flags_in),
-      .tile_flags_out(tile_flags_out),
-      .command_valid(sequencer_command_valid),
-      .command_code(sequencer_command_code),
-      .command_beats_north(sequencer_beats_north),
-      .command_beats_south(sequencer_beats_south),
-      .fanout_valid(fanout_valid),
-      .fanout_code(fanout_code),
-      .fanout_beats_north(fanout_north),
-      .fanout_beats_south(fanout_south)
+      .relay_out(relay_out)
     );
 
     // only the selected column returns data, so the repeaters merge the columns by OR
@@ -874,26 +859,48 @@ module qdc_top
       assign unused_relay = ^relay_out;
     end
 
-    // Tile command, done, late, drained and tokens-due flags of each half, through its group port.
-    // The drained and tokens-due flags come straight from the tiles, because the drained path has
-    // no cycle to spare and the tokens-due path is counted against the RESUME state.
-    if (GROUP_PORT) begin : g_group
-      assign tile_flags_in = {
+  end
+
+  // Group units of each half, apart from the SRAM ports, so that they can stand between the
+  // sequencer and the four tiles that they serve. The drained and tokens-due flags come straight
+  // from the tiles, because the drained path has no cycle to spare and the tokens-due path is
+  // counted against the RESUME state.
+  for (genvar h = 0; h < 2; h++) begin : g_group
+    localparam int FIRST_TILE = 4 * h;
+
+    qdc_relay #(
+      .FLAGS(4),
+      .WIDTH(4),
+      .GATED(1'b0)
+    ) u_tile_flags (
+      .clk(core_clk),
+      .rst_n(core_rst_n_column[FIRST_TILE + 2]),
+      .scan_en(scan_en),
+      .d({
         |tile_tokens_due[FIRST_TILE +: TILE_LANES],
         |tile_late_copy[FIRST_TILE +: TILE_LANES],
         &tile_done_copy[FIRST_TILE +: TILE_LANES],
         &tile_drained[FIRST_TILE +: TILE_LANES]
-      };
-      assign {tokens_due_group[c / 4], late_group_port[c / 4], done_group_port[c / 4], drained_group[c / 4]} = tile_flags_out;
-      assign tile_command_valid[FIRST_TILE +: TILE_LANES] = fanout_valid;
-      assign tile_command_code[FIRST_TILE +: TILE_LANES] = fanout_code;
-      assign tile_beats_north[FIRST_TILE +: TILE_LANES] = fanout_north;
-      assign tile_beats_south[FIRST_TILE +: TILE_LANES] = fanout_south;
-    end else begin : g_no_group
-      logic unused_group;
-      assign tile_flags_in = '0;
-      assign unused_group = ^{tile_flags_out, fanout_valid, fanout_code, fanout_north, fanout_south};
-    end
+      }),
+      .q({tokens_due_group[h], late_group_port[h], done_group_port[h], drained_group[h]})
+    );
+
+    qdc_cmd_fanout #(
+      .TILES(TILE_LANES)
+    ) u_cmd_fanout (
+      .clk(core_clk),
+      .rst_n(core_rst_n_column[FIRST_TILE + 2]),
+      .scan_en(scan_en),
+      .command_early(sequencer_command_early),
+      .command_valid(sequencer_command_valid),
+      .command_code(sequencer_command_code),
+      .beats_north(sequencer_beats_north),
+      .beats_south(sequencer_beats_south),
+      .tile_command_valid(tile_command_valid[FIRST_TILE +: TILE_LANES]),
+      .tile_command_code(tile_command_code[FIRST_TILE +: TILE_LANES]),
+      .tile_beats_north(tile_beats_north[FIRST_TILE +: TILE_LANES]),
+      .tile_beats_south(tile_beats_south[FIRST_TILE +: TILE_LANES])
+    );
   end
 
   // the top's own chains are stitched after synthesis
