@@ -472,8 +472,9 @@ These pins are registered on both sides, so each carries one cycle of wire.
    * - pins
      - timing
    * - ``cmd_valid``, ``cmd_code``, ``cmd_beats_north``, ``cmd_beats_south``
-     - Driven by the top's group repeater register. ``cmd_valid`` is a one-cycle pulse, and the code and
-       the beat counts (with SNAPSHOT) are valid in that cycle only. Code 0 is ignored.
+     - Driven by the tile's own command repeater register in the top. ``cmd_valid`` is a one-cycle
+       pulse, and the code and the beat counts (with SNAPSHOT) are valid in that cycle only. Code 0 is
+       ignored.
    * - ``drained``
      - Registered AND of the 8 channels' drained state.
    * - ``tokens_due``

@@ -141,7 +141,7 @@ the flit on each input port, the credit pulse from each receiver and the host's 
    * - tile tokens due, group, centre registers
      - tile, top
      - any channel with a token to send, then one stage each
-   * - sequencer register, group repeater, tile command register
+   * - sequencer register, command repeater, tile command register
      - top, tile
      - one stage each, BARRIER at the markers 3 cycles after the sequencer register
    * - sequencer state, RESUME counter
