@@ -162,9 +162,10 @@ Outline
 -------
 
 The outline's width is 8 column pitches of the array, and its height is one pitch. The column pitch P
-is 140 um, so the outline is 1,120 x 140 um, a strip of 8:1. From north to south it holds a port strip,
-the row of tiles, a corridor of standard-cell rows, the SRAM band and a second port strip. The heights
-below are those of the placed tile and of the floorplan script, and they replace the plan's estimates.
+is 180 um, so the outline is 1,440 x 180 um, a strip of 8:1. Each column holds its tile and its SRAM
+side by side, with channels of standard-cell rows between them, and the top logic fills the bands
+above and below the row of tiles. Port strips run along both long edges. The positions below are those
+of the floorplan script with the tile's own abstract.
 
 .. list-table::
    :header-rows: 1
@@ -174,165 +175,166 @@ below are those of the placed tile and of the floorplan script, and they replace
      - height (um)
      - contents
    * - north port strip
-     - 135 to 140
+     - 175 to 180
      - 5
      - the top's buffers for the north ports
-   * - tiles
-     - 79.11 to 135
-     - 55.89
-     - tile c at x = cP + 5 um, 130 um wide, 10 um channels between tiles
-   * - corridor
-     - 55.66 to 79.11
-     - 23.45
-     - standard-cell rows open to the placer, with the east-west wiring over them
-   * - SRAM band
-     - 5 to 55.66
-     - 50.66
-     - two rows of rotated SRAMs with the column logic and shared units in their gaps
+   * - upper band
+     - 116.06 to 175
+     - 58.94
+     - standard-cell rows with column logic beside each SRAM, north channel wires over them
+   * - tiles and SRAMs
+     - 63.95 to 116.06 (tiles), 6.72 to 173.32 (SRAMs)
+     - 52.11, 166.6
+     - tile c at x = cP + 4.848 um, SRAM c at x = cP + 154.848 um
+   * - lower band
+     - 5 to 63.95
+     - 58.95
+     - standard-cell rows with the column logic, the shared units and the clock trunk
    * - south port strip
      - 0 to 5
      - 5
-     - the top's buffers for the south ports
+     - the top's buffers for the south and east ports
 
-The plan kept 72 um for the tiles (an estimate) and 3 um of spare room. The tile as placed is 16 um
-lower, and that height went to the corridor. The first top placements used a 130 x 72 um stand-in for
-the tile, which left a corridor of 7.34 um; from run top-place-4 on the top is placed with the tile's own
-abstract. P stays 140 um.
+From west to east each column holds a 4.835 um margin, the tile (140 um), a 10 um channel, the SRAM
+(20.33 um) and a second 4.835 um margin, so 4.835 + 140 + 10 + 20.33 + 4.835 = 180 um. The margins of
+two neighbouring columns form the 9.67 um channel between an SRAM and the next tile, and the ends of
+the outline keep one margin each. The tile is moved by 13 nm from x = cP + 4.835 um so that its pins
+stand on the top's M5 tracks, and the SRAM by the same amount so that its M4 pins stand on the M4
+tracks. Tiles and SRAMs are centred in height. Every channel between a tile and an SRAM is at most
+10 um wide.
+
+The top logic is held in placement regions by unit. The command repeaters of the four inner tiles
+are left free, and the placer puts them between the sequencer and their tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - units
+   * - column c
+     - the lower band from cP + 94.35 to cP + 154.35 um, the full height of the 10 um channel, and the
+       upper band from cP + 124.35 to cP + 154.35 um
+     - SRAM port of column c with its repeater registers
+   * - centre
+     - the lower band from 715.68 to 810.68 um, east of SRAM 3
+     - sequencer, termination detector (centre registers), BIST controller
+   * - west
+     - the lower band from 1.08 to 90 um
+     - register port, its crossings, the reg_clk reset synchronizers, west link registers
+   * - east
+     - the lower band from 1,265 to 1,350 um, under tile 7
+     - readout, east link registers
+   * - group west, group east
+     - the lower band from 400 to 440 um and from 1,060 to 1,100 um
+     - each half's tile flag group and the command repeaters of its two outer tiles (0 and 1, 6 and 7)
 
 Tile size
 ---------
 
-The tile is (P - 10) = 130 um wide, which leaves the 10 um channel between neighbours. Its height
-follows from its cell area at 62% utilization, which is low because the tile is pin-dense. The plan
-estimated the area at D = 10, and the synthesis and floorplan of the tile at D = 12 replaced it.
+The tile is 140 um wide, the column pitch less the SRAM, the 10 um channel and the two margins. Its
+height follows from its cell area at 62% utilization, which is low because the tile is pin-dense. The
+row count nearest 62% is taken, so that a small change of the RTL leaves the top's outline as it is.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - plan, D = 10 (estimate)
-     - run, D = 12
+     - run on the RTL with ``tokens_due``
    * - flip-flops
-     - 7,500
-     - 9,057
+     - 9,074
    * - cells
-     - 36,000
-     - 17,745
-   * - cell area, flip-flops counted as scan flip-flops (``SDFHx1``, 0.3645 um\ :sup:`2`)
-     - 5,800 um\ :sup:`2`
-     - 4,244 um\ :sup:`2`
+     - 17,791
    * - utilization at the floorplan
-     - 62%
-     - 61.8%, core 127.82 x 53.73 um, 199 rows
-   * - tile outline at 130 um width
-     - 130 x 72 um
-     - 130 x 55.89 um
+     - 61.9%, core 137.81 x 49.95 um, 185 rows of 0.27 um
+   * - tile outline
+     - 140 x 52.11 um
    * - utilization after placement (port buffers, repair and taps)
-     -
-     - 65.9%
+     - 65%
 
-The flip-flop count also sets the scan chains (section `Scan`_).
+The tile is centred in height, from y = 63.95 to 116.06 um, which leaves about 59 um for each band of
+top logic. The north and the south channel wires of a tile are each about 59 um long.
 
-SRAM band
----------
+SRAM columns
+------------
 
-Each column has one ``fakeram7_2048x39`` of 20.33 x 166.6 um, with its pins on one long edge on M4.
-Unrotated, the macro is taller than the strip. Rotated, it is 166.6 um wide, more than P, so the 8
-macros do not fit in one row (8 x 166.6 = 1,333 um against 1,120 um). They are placed in two rows of 4,
-even columns in the upper row in orientation R90 and odd columns in the lower row in orientation R270,
-so that every macro's pin edge faces the 10 um channel between the rows. The band is
-2 x 20.33 + 10 = 50.66 um tall from y = 5 um: the lower row from 5 to 25.33 um, the channel and the
-upper row from 35.33 to 55.66 um. The channel has no cell rows and carries wires only.
+Each column has one ``fakeram7_2048x39`` of 20.33 x 166.6 um. Its pins are 24 nm squares of M4 on
+the west long edge at R0, spread from y = 0 to about 165 um of the macro. ASAP7 is a FinFET process,
+in which every gate runs in one direction, so the macro may be placed R0, R180, MX or MY and never R90
+or R270. It stands upright at R0, from y = 6.72 to 173.32 um, with its pin edge facing its own tile
+across the 10 um channel. The pins are reached by M4 wires from the channel, and the layout reads the
+kit's own abstract unchanged.
 
-On its side the macro's M4 pins can only be reached from above, and the kit's abstract draws its M1 to
-M4 obstruction over the pins, so every via onto a pin shorts it. The layout therefore reads a copy of
-the abstract in which the obstruction and the M4 supply shapes stop 0.2 um inside the pin edge. The
-pins, size and other layers are unchanged (record "Rotated SRAM pin trial"). Each macro is also moved
-by less than half a track pitch so that its pins lie on the M5 and M4 tracks.
+The SRAM's M4 supply pins run east to west across the whole macro. A macro grid of M5 straps at 2.16 um
+pitch crosses every one of them and is carried by M6 straps to the top's M7 straps.
 
-Each macro is centred under its own column (x = cP + 70 um) and clamped at the ends of the outline.
-Each row then has gaps of 99 to 113.4 um, and a column's own logic sits in the gap of the other row that
-faces its macro across the channel. The ranges below are those of the floorplan run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - column
-     - row
-     - SRAM x range (um)
-     - column logic, in the other row's gap (um)
-   * - 0
-     - upper
-     - 1.09 to 167.69
-     - 1.08 to 126.22, with the register port
-   * - 1
-     - lower
-     - 126.72 to 293.32
-     - 168.19 to 266.22
-   * - 2
-     - upper
-     - 266.72 to 433.32
-     - 293.82 to 406.20
-   * - 3
-     - lower
-     - 406.70 to 573.30
-     - 433.82 to 546.20
-   * - 4
-     - upper
-     - 546.70 to 713.30
-     - 573.80 to 686.19, with the sequencer, termination detector and BIST controller
-   * - 5
-     - lower
-     - 686.69 to 853.29
-     - 713.80 to 826.19
-   * - 6
-     - upper
-     - 826.69 to 993.29
-     - 853.79 to 951.77
-   * - 7
-     - lower
-     - 952.27 to 1,118.87
-     - 993.79 to 1,118.88, with the readout
-
-The SRAM ports of columns 1 to 6 also hold the repeater registers of section `Command, drained and
-register latency`_, since their places are fixed and evenly spread along the strip. The link registers
-of the termination detector stand at the edge that they serve.
-
-Inside the tile each channel is a vertical stripe in lane order, entering at one edge and leaving at
-the other, so that flits flow straight through. The snapshot writer and the tile's pins to top logic
-are at the tile's south edge, and its clock pin is on the free M5 track nearest the centre of that
-edge.
+Each SRAM's clock gate (``ICGx4``, strong enough for the macro's clock pin) stands beside the clock
+pin near the top of the pin edge. The SRAM port's registers fill the channel beside the pins and the lower
+band west of the SRAM.
 
 Ports and pin pitch
 -------------------
 
 Each column carries the same ports on the north and on the south edge: 4 lanes of 73 bits in and a
 credit out, 4 lanes of 73 bits out and a credit in, and a 66-bit snapshot port. That is
-4 x 74 + 4 x 74 + 66 = 658 ports per column edge, or 5,264 per long edge. They lie within the column's
-eighth of the edge, west to east in lane order (lanes 0 to 7, each as valid, side, data and credit,
+4 x 74 + 4 x 74 + 66 = 658 ports per column edge, or 5,264 per long edge. They lie within the tile's
+140 um of the column, west to east in lane order (lanes 0 to 7, each as valid, side, data and credit,
 then the snapshot port). The average pitch is 140 / 658 = 0.213 um.
 
-The tile's pins take every third free M5 track on both long edges, with equal gaps between the groups, so
-the north and south pins of a lane stand at the same x. The north edge carries the 658 channel and
-snapshot pins. The south edge carries the same 658 and, east of the snapshot port, the 132 pins to top
-logic, reset and scan. With the clock pin on the free track nearest its middle, the south edge has 791
-pins.
+The tile's pins take every third free M5 track on both long edges, with equal gaps between the groups,
+so the north and south pins of a lane stand at the same x. The north edge carries the 658 channel and
+snapshot pins. The south edge carries the same 658 and, east of the snapshot port, the 133 pins to top
+logic, reset and scan, ``tokens_due`` last at x = 137.196 um of the tile. With the clock pin on the free
+track nearest its middle (x = 69.804 um), the south edge has 792 pins.
 
 The top's channel, snapshot and tile scan ports lie straight above or below the matching tile pins, so
-each wire is a vertical run. The floorplan run places 10,608 such ports, on M5, or on M7 where a supply
-strap of the top takes the M5 track (466 ports). Every top port that switches has a buffer in the top,
-placed in the port strip of its edge. The east edge carries the termination link and the DMA port
-(39 ports), and the west edge the termination link, the register port with reg_clk and reg_rst_n, and
-``scan_en`` with the top's own scan ports (90 ports), both on M4 at every fourth track (0.192 um).
-core_clk and core_rst_n are on M5 at the centre of the south edge, between tiles 3 and 4.
+each wire is a vertical run across a band. The floorplan places 10,608 such ports, on M5, or on M7
+where a supply strap of the top takes the M5 track (640 ports). Every top port that switches has a
+buffer in the top, placed in the port strip of its edge.
+
+The west edge carries the termination link, the register port with reg_clk and reg_rst_n, and
+``scan_en`` with the top's own scan ports (90 ports), on M4 at every fourth track (0.192 um) from
+y = 7.13 um, beside the register port. SRAM 7 covers the east edge from y = 6.72 to 173.32 um, 4.8 um
+inside it, so the 39 ports of the termination link and the DMA port stand below it, on M4 at every
+second track (0.096 um) from y = 1 um, and their buffers join the south strip. Their wires reach the
+readout without crossing the macro. core_clk and core_rst_n are on M5 at the centre of the south edge,
+in the channel between SRAM 3 and tile 4.
 
 Routing layers
 --------------
 
-Tiles route signals on M1 to M6 and carry their supply on M6 straps. The top routes signals up to M7.
-The SRAMs block M1 to M4, so south channel wires cross the band on M5 and M7 over the macros. The
-tiles block M1 to M6 and M7 runs north and south, so east-west wiring runs in the band and the corridor,
-on M2, M4 and M6 (only M6 over the macros). M8 and M9 carry power only.
+Tiles route signals on M1 to M6 and carry their supply on M6 straps. The top routes signals up to M7,
+and M8 and M9 carry power only. The SRAMs block M1 to M4 and the tiles M1 to M6, so east-west top wiring
+runs in the bands on M2, M4 and M6 and crosses an SRAM on M6 only. The rows under and over the SRAMs
+(y = 5.13 to 6.22 um and 173.82 to 174.96 um) are free of macros along the whole width. North and south
+channel wires are vertical runs on M5 or M7.
+
+The top's M5 and M7 straps repeat every 9 um, a twentieth of P, so every column sees the same pattern.
+Their offsets put one M5 pair and one M7 strap of each net into every channel beside an SRAM, so that
+the channel rows are fed from their own channel. The top's grid keeps 0.5 um clear of the tiles, where
+their edge pins are reached.
+
+The layout reads a copy of the tile's abstract in which the M5 obstruction within 0.25 um of the long
+edges is left out. The routed abstract draws it over and beside the edge pins, although the tile's
+only M5 metal there is the pins' own stubs, and every top wire on such a pin would short it. The
+tile's GDS holds the true metal.
+
+Clock tree
+----------
+
+core_clk enters at the centre of the south edge. A balanced binary tree runs along the rows under the
+SRAMs, with branch buffers at the centre (x = 704.65 um), the quarter points (344.65 and 1,064.65 um)
+and the eighth points (164.65, 524.65, 884.65 and 1,244.65 um), midway between the tile clock pins
+that they serve, and a repeater at every 60 um at most.
+From each eighth point a run leads to the two tile clock pins at the centres of the tiles' south
+edges, through a leaf buffer just below each pin. Every branch is the mirror image of its sibling.
+
+The top's registers are clocked by a tree of their own from the same pin. Delay cells at its root
+bring the mean arrival at the top's registers to that at the tile pins plus the tile's own latency
+from its slow view (339.7 ps, midway between its early and late clock tree path at a 20 ps edge).
+Each clock gate's registers are then brought to the same arrival, a late gate by taking its clock one
+buffer higher up the tree and an early one by a delay cell. The SRAM clock pins are off their gates
+while the trees are built, and join the register tree afterwards through their gates.
 
 Clocks and timing budgets
 =========================
@@ -359,19 +361,6 @@ Clocks and modes
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns, ``scan_en`` is 1 and only
 the chains are timed. Capture runs at speed and is covered by ``func``. The constraints are written in
 ps and fF, by clock and then by interface.
-
-Clock tree
-----------
-
-The clock enters at the centre of the south edge. A balanced binary tree along the band (centre,
-quarter points, eighth points) gives every tile's clock pin the same path of about 570 um, 490 um along
-the band (280 + 140 + 70) and about 80 um up to the tile's south edge at y = 79.11 um. Its delay at SS
-is about 300 ps (estimate), and the tiles differ only by residual skew, budgeted at 20 ps. The tree has
-not been built yet, so both figures are estimates. The top's own registers and
-the SRAM clock pins are balanced to the tiles' internal latency. The SRAM clock pins join the register
-tree after clock tree synthesis, and their timing rests on the typical-only SRAM view (estimate).
-Inside the tile, the port registers behind 0, 1 or 2 clock gates are balanced to within the sign-off
-bar for skew at port registers.
 
 Port budgets
 ------------
