@@ -3,5 +3,6 @@ THREADS ?= 4
 
 SYNTH = gatesyn
 PNR = laypnr -exit -no_init -no_splash -threads $(THREADS)
+PNR_HOOKS = tools/hooks
 SIM = poppy sim
 EQUIV = eqcheck
