@@ -6,3 +6,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 source $platform/setRC.tcl
+
+# The platform prices clock wires at 51 ohm/um, near M1, while the trunks run on M4 to M6.
+set_wire_rc -clock -layer M5

@@ -71,11 +71,22 @@ foreach edge {n s} {
   lappend groups($edge) [snapshot_ports $edge]
 }
 
-# pins to top logic and scan, east of the south snapshot port near the snapshot writer
+# Every other signal port except the clock goes to top logic, reset or scan. They stand east
+# of the south snapshot port, near the snapshot writer.
+set edge_ports [dict create core_clk 1]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    dict set edge_ports [$bterm getName] 1
+  }
+}
+foreach name [concat {*}$groups(n) {*}$groups(s)] {
+  dict set edge_ports $name 1
+}
 set top_ports {}
-foreach pattern {rst_n cmd_valid cmd_code* cmd_beats_north* cmd_beats_south* drained late snap_done
-                 snap_words* snap_misr* sram_we sram_addr* sram_wdata* scan_en scan_in* scan_out*} {
-  set top_ports [concat $top_ports [sorted_ports $pattern]]
+foreach name [sorted_ports *] {
+  if {![dict exists $edge_ports $name]} {
+    lappend top_ports $name
+  }
 }
 lappend groups(s) $top_ports
 

@@ -3,11 +3,6 @@ read_db $build/2_2_scan_swap.odb
 source flow/tile/constraints.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-proc stage_done {name started} {
-  puts [format "stage %s: %d s, worst slack %.1f ps, total negative slack %.0f ps" $name \
-    [expr {[clock seconds] - $started}] [sta::worst_slack -max] [sta::total_negative_slack -max]]
-}
-
 # global placement, timing driven
 set started [clock seconds]
 global_placement -timing_driven -density 0.70
@@ -15,8 +10,10 @@ estimate_parasitics -placement
 stage_done global $started
 write_db $build/3_1_global.odb
 
-# scan chains by location
+# Scan chains by location. The scan ports share the south edge with the other pins to top
+# logic, so each chain runs out and back and ends on the flop nearest its scan_out pin.
 set started [clock seconds]
+set scan_loops 1
 source flow/scan/stitch_chains.tcl
 stage_done stitch $started
 write_db $build/3_2_scan_stitch.odb
@@ -44,6 +41,5 @@ write_def $build/placed.def
 # reports
 report_design_area
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $build/placed_setup.txt
-report_failing_paths -format tsv -file $build/placed_failing.tsv
 report_tns -digits 1
 report_wns -digits 1
