@@ -6,19 +6,42 @@ import sys
 
 CORNER = re.compile(r"^\s*(slow|typical|fast)\s+setup WNS\s+(-?[0-9.]+) ps .*hold WNS\s+(-?[0-9.]+) ps")
 DRC = re.compile(r"check_drc: (\d+) violations")
+ROUTER = re.compile(r"Number of violations = (\d+)")
+TABLE_CORNER = re.compile(r"^corner (slow|typical|fast)\s*$")
+TABLE_ROW = re.compile(r"^\S.*?\s+(-?[0-9]+\.[0-9]+)\s*$")
 
 
 def read_log(path):
+    # per corner either one summary line, or a setup table then a hold table of slack by group
     corners = {}
     drc = None
+    corner = None
+    tables = []
+    in_table = False
     with open(path) as handle:
         for line in handle:
             match = CORNER.match(line)
             if match:
                 corners[match.group(1)] = (float(match.group(2)), float(match.group(3)))
-            match = DRC.search(line)
+            match = DRC.search(line) or ROUTER.search(line)
             if match:
                 drc = int(match.group(1))
+            match = TABLE_CORNER.match(line)
+            if match:
+                corner = match.group(1)
+                tables = []
+                continue
+            if corner and line.startswith("Group") and "Slack" in line:
+                tables.append([])
+                in_table = True
+                continue
+            if not line.strip():
+                in_table = False
+            match = TABLE_ROW.match(line)
+            if corner and in_table and match:
+                tables[-1].append(float(match.group(1)))
+                if len(tables) == 2:
+                    corners[corner] = (min(tables[0]), min(tables[1]))
     return corners, drc
 
 
@@ -73,15 +96,20 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--drc-log", help="log with the last router check, if not the main log")
+    parser.add_argument("--corners", default="slow,typical,fast")
     parser.add_argument("log")
     args = parser.parse_args()
 
     corners, drc = read_log(args.log)
+    if args.drc_log:
+        drc = read_log(args.drc_log)[1]
     failures = []
     if drc is None:
         failures.append("no router check in %s" % args.log)
-    if sorted(corners) != ["fast", "slow", "typical"]:
-        failures.append("slack of the slow, typical and fast corners not all in %s" % args.log)
+    wanted = args.corners.split(",")
+    if any(corner not in corners for corner in wanted):
+        failures.append("slack of the %s corners not all in %s" % (args.corners, args.log))
     try:
         unrouted = unrouted_nets(args.def_path)
     except (OSError, ValueError) as error:

@@ -68,3 +68,40 @@ def test_def_without_nets_fails(tmp_path):
     result = run(tmp_path, def_text="VERSION 5.8 ;\nEND DESIGN\n")
     assert result.returncode == 1
     assert "no NETS section" in result.stdout
+
+
+TABLE_LOG = """corner slow
+Group                                  Slack
+--------------------------------------------
+core_clk                              {setup}
+reg_clk                              1706.46
+
+Group                                  Slack
+--------------------------------------------
+core_clk                               9.22
+reg_clk                                21.78
+
+corner fast
+Group                                  Slack
+--------------------------------------------
+core_clk                              133.33
+
+Group                                  Slack
+--------------------------------------------
+core_clk                               4.0
+
+tns max -6122.27
+[INFO DRT-0199]   Number of violations = {drc}.
+"""
+
+
+def test_table_log_is_read(tmp_path):
+    (tmp_path / "final.def").write_text(ROUTED_DEF)
+    (tmp_path / "pending").write_text("")
+    for setup, drc, code in (("12.0", 0, 0), ("-95.4", 0, 1), ("12.0", 2, 1)):
+        (tmp_path / "final.log").write_text(TABLE_LOG.format(setup=setup, drc=drc))
+        result = subprocess.run([sys.executable, str(SCRIPT), "--level", "qdc_top", "--corners", "slow,fast",
+                                 "--pending", str(tmp_path / "pending"), "--def", str(tmp_path / "final.def"),
+                                 str(tmp_path / "final.log")], capture_output=True, text=True)
+        assert result.returncode == code, result.stdout
+    assert "hold WNS 4.0 ps" in result.stdout
