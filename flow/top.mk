@@ -1,59 +1,96 @@
+ifndef content
+include flow/content.mk
+endif
+
 TOP_BUILD = build/qdc_top
 TILE_VIEWS ?= build/qdc_tile
-TILE_LEF ?= $(TILE_VIEWS)/qdc_tile.lef
-TILE_LIB ?= $(TILE_VIEWS)/qdc_tile_slow.lib
+TILE_LEF = $(TILE_VIEWS)/qdc_tile.lef
+TILE_LIBS = $(foreach corner,slow fast,$(TILE_VIEWS)/qdc_tile_$(corner).lib)
+TILE_GDS ?= $(TILE_VIEWS)/final.gds
 TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SDC = constraints/qdc_top.sdc constraints/qdc_top_func.sdc
-TOP_ENV = TOP_BUILD=$(TOP_BUILD) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) THREADS=$(THREADS)
-KIT_SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef
+TOP_ENV = TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)
+TOP_HOOKS = $(wildcard $(PNR_HOOKS)/top_*.tcl)
+TOP_SETUP = flow/top/setup.tcl flow/top/constraints.tcl $(TOP_SDC) $(TOP_HOOKS)
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
 
-.PHONY: top-synth top-floorplan top-place top-sram-trial
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
 top-place: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
+top-cts: $(TOP_BUILD)/4_2_cts_repair.odb
+top-route: $(TOP_BUILD)/5_3_eco.odb
+top-final: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds
 
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TILE_LIB) tools/synth_top.tcl
+# a failing stage shows the end of its log
+run_stage = $(TOP_ENV) $(PNR) flow/top/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 || (tail -20 $(TOP_BUILD)/$(2).log; false)
+
+$(TOP_BUILD)/synth.v: $(call content,top_synth,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl) $(TILE_VIEWS)/qdc_tile_slow.lib
 	mkdir -p $(TOP_BUILD)
-	$(TOP_ENV) $(SYNTH) tools/synth_top.tcl $(TOP_BUILD) constraints/qdc_top_func.sdc $(TILE_LIB) $(TOP_RTL) \
-	  > $(TOP_BUILD)/synth.log 2>&1
+	$(TOP_ENV) $(SYNTH) tools/synth_top.tcl $(TOP_BUILD) constraints/qdc_top_func.sdc $(TILE_VIEWS)/qdc_tile_slow.lib \
+	  $(TOP_RTL) > $(TOP_BUILD)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth.log; false)
 
-# The turned SRAMs need an abstract whose obstruction stops 0.2 um short of the pin edge.
-$(TOP_BUILD)/fakeram7_2048x39.lef: flow/top/sram_abstract.tcl
+# the tile's abstract with its M5 obstruction clear of the edge pins
+$(TOP_BUILD)/qdc_tile.lef: $(TILE_LEF) $(call content,top_tile_abstract,flow/top/tile_abstract.tcl)
 	mkdir -p $(TOP_BUILD)
-	tclsh flow/top/sram_abstract.tcl $(KIT_SRAM_LEF) $@ 0.2
+	tclsh flow/top/tile_abstract.tcl $(TILE_LEF) $@
 
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/fakeram7_2048x39.lef $(TILE_LEF) \
-    flow/top/setup.tcl flow/top/constraints.tcl flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pdn.tcl \
-    flow/top/pins.tcl flow/scan/swap_flops.tcl
-	$(TOP_ENV) $(PNR) flow/top/floorplan.tcl > $(TOP_BUILD)/2_1_floorplan.log 2>&1
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/qdc_tile.lef $(TILE_LIBS) \
+    $(call content,top_floorplan,$(TOP_SETUP) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/taps.tcl \
+      flow/top/pdn.tcl flow/top/pins.tcl flow/scan/swap_flops.tcl)
+	$(call run_stage,floorplan,2_1_floorplan)
 
-$(TOP_BUILD)/3_1_port_buffers.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/top/port_buffers.tcl
-	$(TOP_ENV) $(PNR) flow/top/port_buffers.tcl > $(TOP_BUILD)/3_1_port_buffers.log 2>&1
+$(TOP_BUILD)/3_1_port_buffers.odb: $(TOP_BUILD)/2_1_floorplan.odb $(call content,top_port_buffers,$(TOP_SETUP) flow/top/port_buffers.tcl)
+	$(call run_stage,port_buffers,3_1_port_buffers)
 
-$(TOP_BUILD)/3_2_global_place.odb: $(TOP_BUILD)/3_1_port_buffers.odb flow/top/global_place.tcl \
-    flow/top/scan.tcl flow/scan/stitch_chains.tcl
-	$(TOP_ENV) $(PNR) flow/top/global_place.tcl > $(TOP_BUILD)/3_2_global_place.log 2>&1
+$(TOP_BUILD)/3_2_global_place.odb: $(TOP_BUILD)/3_1_port_buffers.odb \
+    $(call content,top_global_place,$(TOP_SETUP) flow/top/global_place.tcl flow/top/scan.tcl flow/scan/stitch_chains.tcl)
+	$(call run_stage,global_place,3_2_global_place)
 
-$(TOP_BUILD)/3_3_repair.odb: $(TOP_BUILD)/3_2_global_place.odb flow/top/repair.tcl
-	$(TOP_ENV) $(PNR) flow/top/repair.tcl > $(TOP_BUILD)/3_3_repair.log 2>&1
+$(TOP_BUILD)/3_3_repair.odb: $(TOP_BUILD)/3_2_global_place.odb $(call content,top_repair,$(TOP_SETUP) flow/top/repair.tcl)
+	$(call run_stage,repair,3_3_repair)
 
-$(TOP_BUILD)/placed.def: $(TOP_BUILD)/3_3_repair.odb flow/top/detail_place.tcl
-	$(TOP_ENV) $(PNR) flow/top/detail_place.tcl > $(TOP_BUILD)/3_4_detail_place.log 2>&1
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/3_3_repair.odb $(call content,top_detail_place,$(TOP_SETUP) flow/top/groups.tcl flow/top/detail_place.tcl)
+	$(call run_stage,detail_place,3_4_detail_place)
 
-$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top/picture.tcl
-	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl \
-	  > $(TOP_BUILD)/picture.log 2>&1
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(call content,top_picture,flow/top/picture.tcl)
+	$(TOP_ENV) TOP_PICTURE=placed QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/top/picture.tcl \
+	  > $(TOP_BUILD)/picture.log 2>&1 || (tail -20 $(TOP_BUILD)/picture.log; false)
 
-# rotated SRAM pin trial: the kit's abstract and the trimmed copy, both orientations
-TRIAL_RUNS = R90_10_kit R270_10_kit R90_10_trimmed R270_10_trimmed R90_5_trimmed R270_5_trimmed
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/placed.def $(call content,top_cts,$(TOP_SETUP) flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/groups.tcl)
+	$(call run_stage,cts,4_1_cts)
 
-top-sram-trial: $(TOP_BUILD)/fakeram7_2048x39.lef
-	mkdir -p $(TOP_BUILD)/trial
-	for run in $(TRIAL_RUNS); do \
-	  set -- $$(echo $$run | tr _ ' '); \
-	  lef=$(KIT_SRAM_LEF); [ $$3 = kit ] || lef=$(TOP_BUILD)/fakeram7_2048x39.lef; \
-	  TOP_BUILD=$(TOP_BUILD) TRIAL_ORIENT=$$1 TRIAL_CHANNEL=$$2 TRIAL_LEF=$$lef \
-	    $(PNR) flow/trial/sram_pin_trial.tcl > $(TOP_BUILD)/trial/$$run.log 2>&1; \
-	  grep -h 'result' $(TOP_BUILD)/trial/$$run.log; \
-	done
+$(TOP_BUILD)/4_2_cts_repair.odb: $(TOP_BUILD)/4_1_cts.odb $(call content,top_cts_repair,$(TOP_SETUP) flow/top/groups.tcl flow/top/cts_repair.tcl scripts/clock_report.tcl)
+	$(call run_stage,cts_repair,4_2_cts_repair)
+
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb \
+    $(call content,top_global_route,$(TOP_SETUP) flow/top/groups.tcl flow/top/global_route.tcl flow/top/route_layers.tcl)
+	$(call run_stage,global_route,5_1_global_route)
+
+$(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/5_1_global_route.odb \
+    $(call content,top_detail_route,$(TOP_SETUP) flow/top/route_layers.tcl flow/top/detail_route.tcl)
+	$(call run_stage,detail_route,5_2_detail_route)
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_detail_route.odb $(call content,top_eco,$(TOP_SETUP) flow/top/groups.tcl flow/top/route_layers.tcl flow/top/eco.tcl)
+	$(call run_stage,eco,5_3_eco)
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/5_3_eco.odb $(call content,top_final,$(TOP_SETUP) flow/top/final.tcl scripts/clock_report.tcl)
+	$(call run_stage,final,6_final)
+
+# The layout viewer's technology with the LEFs of this design, relative to the DEF's folder
+$(TOP_BUILD)/klayout.lyt: $(TOP_BUILD)/qdc_tile.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $@ --reference-dir $(TOP_BUILD) --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(TOP_BUILD)/qdc_tile.lef
+
+# The SRAM has no drawn view in the kit and stays an empty cell, so only the cells and the tile are
+# merged in.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(TILE_GDS)
+	GDS_ALLOW_EMPTY=fakeram7_2048x39 $(KLAYOUT) -zz -rd design_name=qdc_top -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(TILE_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1 || (tail -20 $(TOP_BUILD)/gds.log; false)

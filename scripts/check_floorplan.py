@@ -8,23 +8,28 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from defread import Def, Lef, platform_lefs  # noqa: E402
 
-PITCH = 140.0
+PITCH = 180.0
 COLUMNS = 8
 STRIP = 5.0
-TILE_CHANNEL = 10.0
+CHANNEL = 10.0
+TILE_OFFSET = 4.835
+TILE_WIDTH = 140.0
+SRAM = "fakeram7_2048x39"
+SRAM_OFFSET = TILE_OFFSET + TILE_WIDTH + CHANNEL
+LOGIC_BAND = 55.0
 CHAIN_LIMIT = 2000
 TILE_UTILIZATION = 0.62
 PLACED_UTILIZATION = (0.55, 0.75)
-SRAM_BAND = 55.0
-TILE_HEIGHT = (20.0, PITCH - 2 * STRIP - SRAM_BAND)
+TILE_HEIGHT = (20.0, PITCH - 2 * STRIP - 2 * LOGIC_BAND)
 TOLERANCE = 0.01
 SNAP = 0.1
-CORE_MARGIN = 1.08
 
 BUFFERS = re.compile(r"^(BUF|HB|INV)")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^DFF")
-ROTATED = {"W", "E", "FW", "FE"}
+# DEF names of R0, R180, MX and MY; a FinFET macro may not be turned by 90 degrees
+UPRIGHT = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY"}
+TURNED = {"W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
 
 class Checker:
@@ -288,7 +293,7 @@ def check_tile(check, design, lef, args):
     x0, y0, x1, y1 = design.die
     width, height = x1 - x0, y1 - y0
     check.figure("die_um", "%.2f x %.2f" % (width, height))
-    check.expect(abs(width - (PITCH - TILE_CHANNEL)) < TOLERANCE, "tile width %.3f um, not %.1f" % (width, PITCH - TILE_CHANNEL))
+    check.expect(abs(width - TILE_WIDTH) < TOLERANCE, "tile width %.3f um, not %.1f" % (width, TILE_WIDTH))
     check.expect(TILE_HEIGHT[0] <= height <= TILE_HEIGHT[1], "tile height %.2f um outside %s" % (height, TILE_HEIGHT))
     planned = setting(args.floorplan, r"^set utilization\s+([0-9.]+)")
     check.expect(planned is not None and abs(float(planned) - TILE_UTILIZATION) < 1e-6, "floorplan utilization setting %s, not %.2f" % (planned, TILE_UTILIZATION))
@@ -316,35 +321,62 @@ def check_top(check, design, lef, args):
     check.expect(top_layer is not None and layer_number(top_layer) <= 7, "top signal routing up to %s, limit M7" % top_layer)
     placement(check, design, lef)
 
+    tile_width, tile_height = lef.sizes.get("qdc_tile", (0, 0))
+    ram_width, ram_height = lef.sizes.get(SRAM, (0, 0))
+    check.expect(tile_width > 0 and ram_width > 0, "no LEF size for qdc_tile or %s" % SRAM)
     tiles = sorted((comp["x"], name) for name, comp in design.components.items() if comp["master"] == "qdc_tile")
     check.expect(len(tiles) == COLUMNS, "%d tiles, not %d" % (len(tiles), COLUMNS))
-    tile_width, tile_height = lef.sizes.get("qdc_tile", (0, 0))
     for column, (x, name) in enumerate(tiles):
         comp = design.components[name]
         check.expect(comp["orient"] == "N", "tile %s orientation %s, not R0" % (name, comp["orient"]))
-        check.expect(abs(x - (column * PITCH + 5.0)) <= 0.5, "tile %s at x = %.2f, not %.1f" % (name, x, column * PITCH + 5.0))
-        check.expect(comp["y"] >= STRIP - SNAP and comp["y"] + tile_height <= height - STRIP + SNAP, "tile %s enters a port strip" % name)
-        if column:
-            gap = x - (tiles[column - 1][0] + tile_width)
-            check.expect(gap <= TILE_CHANNEL + SNAP, "channel of %.2f um west of tile %s" % (gap, name))
-    tile_bottom = min((design.components[name]["y"] for _, name in tiles), default=height)
+        wanted = column * PITCH + TILE_OFFSET
+        check.expect(abs(x - wanted) <= 0.5, "tile %s at x = %.2f, not %.3f" % (name, x, wanted))
+        centre = comp["y"] + tile_height / 2
+        check.expect(abs(centre - height / 2) <= 0.5, "tile %s centred at y = %.2f, not %.1f" % (name, centre, height / 2))
+        check.expect(comp["y"] >= STRIP + LOGIC_BAND - SNAP and comp["y"] + tile_height <= height - STRIP - LOGIC_BAND + SNAP,
+                     "tile %s leaves less than %.0f um for the top logic above or below it" % (name, LOGIC_BAND))
 
-    rams = [(name, comp) for name, comp in design.components.items() if comp["master"] == "fakeram7_2048x39"]
+    rams = [(name, comp) for name, comp in design.components.items() if comp["master"] == SRAM]
     check.expect(len(rams) == COLUMNS, "%d SRAMs, not %d" % (len(rams), COLUMNS))
-    ram_short, ram_long = lef.sizes.get("fakeram7_2048x39", (0, 0))
-    rows = {}
     for name, comp in rams:
+        orient = comp["orient"]
+        check.expect(orient in UPRIGHT, "SRAM %s placed %s (DEF %s); only R0, R180, MX or MY are allowed"
+                     % (name, TURNED.get(orient, orient), orient))
         match = re.search(r"\[(\d+)\]", name)
-        column = int(match.group(1)) if match else None
-        check.expect(comp["orient"] in ROTATED, "SRAM %s orientation %s is not rotated" % (name, comp["orient"]))
-        check.expect(comp["y"] >= STRIP - TOLERANCE and comp["y"] + ram_short <= tile_bottom + TOLERANCE, "SRAM %s outside the band" % name)
-        if column is not None:
-            rows.setdefault(column % 2, []).append(comp["y"])
-            centre = comp["x"] + ram_long / 2
-            wanted = min(max((column + 0.5) * PITCH, CORE_MARGIN + ram_long / 2), width - CORE_MARGIN - ram_long / 2)
-            check.expect(abs(centre - wanted) <= 1.0, "SRAM %s centred at %.2f, not %.2f" % (name, centre, wanted))
-    if 0 in rows and 1 in rows:
-        check.expect(min(rows[0]) > max(rows[1]), "even columns are not in the upper row")
+        if match and orient in UPRIGHT:
+            column = int(match.group(1))
+            wanted = column * PITCH + SRAM_OFFSET
+            check.expect(abs(comp["x"] - wanted) <= 0.5, "SRAM %s at x = %.2f, not %.3f" % (name, comp["x"], wanted))
+            centre = comp["y"] + ram_height / 2
+            check.expect(abs(centre - height / 2) <= 0.5, "SRAM %s centred at y = %.2f, not %.1f" % (name, centre, height / 2))
+        if orient in UPRIGHT:
+            check.expect(comp["y"] >= STRIP - TOLERANCE and comp["y"] + ram_height <= height - STRIP + TOLERANCE,
+                         "SRAM %s enters a port strip" % name)
+
+    # Channels: each macro and its east neighbour in the row of tiles and SRAMs stand at most 10 um apart.
+    row = []
+    for name, comp in design.components.items():
+        if comp["master"] == "qdc_tile":
+            size = (tile_width, tile_height)
+        elif comp["master"] == SRAM:
+            size = (ram_width, ram_height) if comp["orient"] in UPRIGHT else (ram_height, ram_width)
+        else:
+            continue
+        if comp["x"] is not None:
+            row.append((comp["x"], comp["x"] + size[0], comp["y"], comp["y"] + size[1], name, comp["master"]))
+    row.sort()
+    channels = []
+    for west, east in zip(row, row[1:]):
+        if east[2] >= west[3] or west[2] >= east[3]:
+            continue
+        gap = east[0] - west[1]
+        channels.append(gap)
+        kinds = "tiles" if west[5] == east[5] == "qdc_tile" else "tile and SRAM"
+        if west[5] == east[5] == SRAM:
+            kinds = "SRAMs"
+        check.expect(gap <= CHANNEL + SNAP, "channel of %.2f um between %s and %s (%s), over %.0f um" % (gap, west[4], east[4], kinds, CHANNEL))
+    if channels:
+        check.figure("widest_channel_um", round(max(channels), 3))
 
     def column_of(name):
         base = base_of(name)

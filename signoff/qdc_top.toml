@@ -55,19 +55,19 @@ output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# hardened tile, placed eight times
+# Hardened tile, placed eight times. The layout reads a copy of its abstract whose M5 obstruction
+# stays clear of the edge pins (flow/top/tile_abstract.tcl); the GDS is the tile's own.
 [[macro]]
 name = "qdc_tile"
-lef = "build/qdc_tile/qdc_tile.lef"
-gds = "build/qdc_tile/qdc_tile.gds"
+lef = "build/qdc_top/qdc_tile.lef"
+gds = "build/qdc_tile/final.gds"
 lib = { slow = "build/qdc_tile/qdc_tile_slow.lib", typical = "build/qdc_tile/qdc_tile_typical.lib", fast = "build/qdc_tile/qdc_tile_fast.lib" }
 
-# The SRAMs stand on their side, where a via onto a pin of the kit's abstract shorts its
-# obstruction. The layout uses a copy whose obstruction and M4 supply shapes stop 0.2 um short
-# of the pin edge (flow/top/sram_abstract.tcl); the macro has no drawn view behind either.
+# The SRAMs stand upright (R0) and the layout reads the kit's own abstract. The kit has no drawn
+# view of the macro, so it stays a black box in the GDS.
 [[macro]]
 name = "fakeram7_2048x39"
-lef = "build/qdc_top/fakeram7_2048x39.lef"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -112,5 +112,12 @@ reason = "in shift the synchronizer flops are scan flops, whose data input passe
 # Bumps on a 50 um checkerboard, VDD and VSS alternating, each feeding the M9 straps under its
 # 16 um pad (written by flow/top/bump_sources.tcl from the floorplan).
 [power]
-sources.VDD = [["M9", 32.080, 25.0], ["M9", 22.080, 25.0], ["M9", 132.080, 25.0], ["M9", 122.080, 25.0], ["M9", 232.080, 25.0], ["M9", 222.080, 25.0], ["M9", 332.080, 25.0], ["M9", 322.080, 25.0], ["M9", 432.080, 25.0], ["M9", 422.080, 25.0], ["M9", 532.080, 25.0], ["M9", 522.080, 25.0], ["M9", 632.080, 25.0], ["M9", 622.080, 25.0], ["M9", 732.080, 25.0], ["M9", 722.080, 25.0], ["M9", 832.080, 25.0], ["M9", 822.080, 25.0], ["M9", 932.080, 25.0], ["M9", 922.080, 25.0], ["M9", 1032.080, 25.0], ["M9", 1022.080, 25.0], ["M9", 82.080, 75.0], ["M9", 72.080, 75.0], ["M9", 182.080, 75.0], ["M9", 172.080, 75.0], ["M9", 282.080, 75.0], ["M9", 272.080, 75.0], ["M9", 382.080, 75.0], ["M9", 372.080, 75.0], ["M9", 482.080, 75.0], ["M9", 472.080, 75.0], ["M9", 582.080, 75.0], ["M9", 572.080, 75.0], ["M9", 682.080, 75.0], ["M9", 672.080, 75.0], ["M9", 782.080, 75.0], ["M9", 772.080, 75.0], ["M9", 882.080, 75.0], ["M9", 872.080, 75.0], ["M9", 982.080, 75.0], ["M9", 972.080, 75.0], ["M9", 1082.080, 75.0], ["M9", 1072.080, 75.0], ["M9", 32.080, 125.0], ["M9", 22.080, 125.0], ["M9", 132.080, 125.0], ["M9", 122.080, 125.0], ["M9", 232.080, 125.0], ["M9", 222.080, 125.0], ["M9", 332.080, 125.0], ["M9", 322.080, 125.0], ["M9", 432.080, 125.0], ["M9", 422.080, 125.0], ["M9", 532.080, 125.0], ["M9", 522.080, 125.0], ["M9", 632.080, 125.0], ["M9", 622.080, 125.0], ["M9", 732.080, 125.0], ["M9", 722.080, 125.0], ["M9", 832.080, 125.0], ["M9", 822.080, 125.0], ["M9", 932.080, 125.0], ["M9", 922.080, 125.0], ["M9", 1032.080, 125.0], ["M9", 1022.080, 125.0]]
-sources.VSS = [["M9", 77.080, 25.0], ["M9", 67.080, 25.0], ["M9", 177.080, 25.0], ["M9", 167.080, 25.0], ["M9", 277.080, 25.0], ["M9", 267.080, 25.0], ["M9", 377.080, 25.0], ["M9", 367.080, 25.0], ["M9", 477.080, 25.0], ["M9", 467.080, 25.0], ["M9", 577.080, 25.0], ["M9", 567.080, 25.0], ["M9", 677.080, 25.0], ["M9", 667.080, 25.0], ["M9", 777.080, 25.0], ["M9", 767.080, 25.0], ["M9", 877.080, 25.0], ["M9", 867.080, 25.0], ["M9", 977.080, 25.0], ["M9", 967.080, 25.0], ["M9", 1077.080, 25.0], ["M9", 1067.080, 25.0], ["M9", 27.080, 75.0], ["M9", 17.080, 75.0], ["M9", 127.080, 75.0], ["M9", 117.080, 75.0], ["M9", 227.080, 75.0], ["M9", 217.080, 75.0], ["M9", 327.080, 75.0], ["M9", 317.080, 75.0], ["M9", 427.080, 75.0], ["M9", 417.080, 75.0], ["M9", 527.080, 75.0], ["M9", 517.080, 75.0], ["M9", 627.080, 75.0], ["M9", 617.080, 75.0], ["M9", 727.080, 75.0], ["M9", 717.080, 75.0], ["M9", 827.080, 75.0], ["M9", 817.080, 75.0], ["M9", 927.080, 75.0], ["M9", 917.080, 75.0], ["M9", 1027.080, 75.0], ["M9", 1017.080, 75.0], ["M9", 77.080, 125.0], ["M9", 67.080, 125.0], ["M9", 177.080, 125.0], ["M9", 167.080, 125.0], ["M9", 277.080, 125.0], ["M9", 267.080, 125.0], ["M9", 377.080, 125.0], ["M9", 367.080, 125.0], ["M9", 477.080, 125.0], ["M9", 467.080, 125.0], ["M9", 577.080, 125.0], ["M9", 567.080, 125.0], ["M9", 677.080, 125.0], ["M9", 667.080, 125.0], ["M9", 777.080, 125.0], ["M9", 767.080, 125.0], ["M9", 877.080, 125.0], ["M9", 867.080, 125.0], ["M9", 977.080, 125.0], ["M9", 967.080, 125.0], ["M9", 1077.080, 125.0], ["M9", 1067.080, 125.0]]
+sources.VDD = [["M9", 52.080, 40.0], ["M9", 42.080, 40.0], ["M9", 152.080, 40.0], ["M9", 142.080, 40.0], ["M9", 252.080, 40.0], ["M9", 242.080, 40.0], ["M9", 352.080, 40.0], ["M9", 342.080, 40.0], ["M9", 452.080, 40.0], ["M9", 442.080, 40.0], ["M9", 552.080, 40.0], ["M9", 542.080, 40.0], ["M9", 652.080, 40.0], ["M9", 642.080, 40.0], ["M9", 752.080, 40.0], ["M9", 742.080, 40.0], ["M9", 852.080, 40.0], ["M9", 842.080, 40.0], ["M9", 952.080, 40.0], ["M9", 942.080, 40.0], ["M9", 1052.080, 40.0], ["M9", 1042.080, 40.0], ["M9", 1152.080, 40.0], ["M9", 1142.080, 40.0], ["M9", 1252.080, 40.0], ["M9", 1242.080, 40.0], ["M9", 1352.080, 40.0], ["M9", 1342.080, 40.0], ["M9", 102.080, 90.0], ["M9", 92.080, 90.0], ["M9", 202.080, 90.0], ["M9", 192.080, 90.0], ["M9", 302.080, 90.0], ["M9", 292.080, 90.0], ["M9", 402.080, 90.0], ["M9", 392.080, 90.0], ["M9", 502.080, 90.0], ["M9", 492.080, 90.0], ["M9", 602.080, 90.0], ["M9", 592.080, 90.0], ["M9", 702.080, 90.0], ["M9", 692.080, 90.0], ["M9", 802.080, 90.0], ["M9", 792.080, 90.0], ["M9", 902.080, 90.0], ["M9", 892.080, 90.0], ["M9", 1002.080, 90.0], ["M9", 992.080, 90.0], ["M9", 1102.080, 90.0], ["M9", 1092.080, 90.0], ["M9", 1202.080, 90.0], ["M9", 1192.080, 90.0], ["M9", 1302.080, 90.0], ["M9", 1292.080, 90.0], ["M9", 1402.080, 90.0], ["M9", 1392.080, 90.0], ["M9", 52.080, 140.0], ["M9", 42.080, 140.0], ["M9", 152.080, 140.0], ["M9", 142.080, 140.0], ["M9", 252.080, 140.0], ["M9", 242.080, 140.0], ["M9", 352.080, 140.0], ["M9", 342.080, 140.0], ["M9", 452.080, 140.0], ["M9", 442.080, 140.0], ["M9", 552.080, 140.0], ["M9", 542.080, 140.0], ["M9", 652.080, 140.0], ["M9", 642.080, 140.0], ["M9", 752.080, 140.0], ["M9", 742.080, 140.0], ["M9", 852.080, 140.0], ["M9", 842.080, 140.0], ["M9", 952.080, 140.0], ["M9", 942.080, 140.0], ["M9", 1052.080, 140.0], ["M9", 1042.080, 140.0], ["M9", 1152.080, 140.0], ["M9", 1142.080, 140.0], ["M9", 1252.080, 140.0], ["M9", 1242.080, 140.0], ["M9", 1352.080, 140.0], ["M9", 1342.080, 140.0]]
+sources.VSS = [["M9", 97.080, 40.0], ["M9", 87.080, 40.0], ["M9", 197.080, 40.0], ["M9", 187.080, 40.0], ["M9", 297.080, 40.0], ["M9", 287.080, 40.0], ["M9", 397.080, 40.0], ["M9", 387.080, 40.0], ["M9", 497.080, 40.0], ["M9", 487.080, 40.0], ["M9", 597.080, 40.0], ["M9", 587.080, 40.0], ["M9", 697.080, 40.0], ["M9", 687.080, 40.0], ["M9", 797.080, 40.0], ["M9", 787.080, 40.0], ["M9", 897.080, 40.0], ["M9", 887.080, 40.0], ["M9", 997.080, 40.0], ["M9", 987.080, 40.0], ["M9", 1097.080, 40.0], ["M9", 1087.080, 40.0], ["M9", 1197.080, 40.0], ["M9", 1187.080, 40.0], ["M9", 1297.080, 40.0], ["M9", 1287.080, 40.0], ["M9", 1397.080, 40.0], ["M9", 1387.080, 40.0], ["M9", 47.080, 90.0], ["M9", 37.080, 90.0], ["M9", 147.080, 90.0], ["M9", 137.080, 90.0], ["M9", 247.080, 90.0], ["M9", 237.080, 90.0], ["M9", 347.080, 90.0], ["M9", 337.080, 90.0], ["M9", 447.080, 90.0], ["M9", 437.080, 90.0], ["M9", 547.080, 90.0], ["M9", 537.080, 90.0], ["M9", 647.080, 90.0], ["M9", 637.080, 90.0], ["M9", 747.080, 90.0], ["M9", 737.080, 90.0], ["M9", 847.080, 90.0], ["M9", 837.080, 90.0], ["M9", 947.080, 90.0], ["M9", 937.080, 90.0], ["M9", 1047.080, 90.0], ["M9", 1037.080, 90.0], ["M9", 1147.080, 90.0], ["M9", 1137.080, 90.0], ["M9", 1247.080, 90.0], ["M9", 1237.080, 90.0], ["M9", 1347.080, 90.0], ["M9", 1337.080, 90.0], ["M9", 97.080, 140.0], ["M9", 87.080, 140.0], ["M9", 197.080, 140.0], ["M9", 187.080, 140.0], ["M9", 297.080, 140.0], ["M9", 287.080, 140.0], ["M9", 397.080, 140.0], ["M9", 387.080, 140.0], ["M9", 497.080, 140.0], ["M9", 487.080, 140.0], ["M9", 597.080, 140.0], ["M9", 587.080, 140.0], ["M9", 697.080, 140.0], ["M9", 687.080, 140.0], ["M9", 797.080, 140.0], ["M9", 787.080, 140.0], ["M9", 897.080, 140.0], ["M9", 887.080, 140.0], ["M9", 997.080, 140.0], ["M9", 987.080, 140.0], ["M9", 1097.080, 140.0], ["M9", 1087.080, 140.0], ["M9", 1197.080, 140.0], ["M9", 1187.080, 140.0], ["M9", 1297.080, 140.0], ["M9", 1287.080, 140.0], ["M9", 1397.080, 140.0], ["M9", 1387.080, 140.0]]
+
+# Register writes take at most 26 data bits, and bits 31 to 26 are reserved in every register, so
+# synthesis leaves them unread.
+[[allow]]
+what = "unread_input"
+names = ["w_reg_wdata[26]", "w_reg_wdata[27]", "w_reg_wdata[28]", "w_reg_wdata[29]", "w_reg_wdata[30]", "w_reg_wdata[31]"]
+reason = "reserved bits of the register write data, read by no register"

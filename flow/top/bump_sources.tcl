@@ -14,13 +14,16 @@ set pad 16.0
 foreach net_name {VDD VSS} {
   set points($net_name) {}
 }
-set columns [expr {int([$die xMax] / $units / $bump_pitch + 0.5)}]
-set rows [expr {int([$die yMax] / $units / $bump_pitch + 0.5)}]
+# as many whole pitches as the outline holds, the array centred on it so that no pad overhangs
+set columns [expr {int([$die xMax] / $units / $bump_pitch)}]
+set rows [expr {int([$die yMax] / $units / $bump_pitch)}]
+set first_x [expr {([$die xMax] / $units - $columns * $bump_pitch + $bump_pitch) / 2}]
+set first_y [expr {([$die yMax] / $units - $rows * $bump_pitch + $bump_pitch) / 2}]
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set net_name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-    set x [expr {($column + 0.5) * $bump_pitch}]
-    set y [expr {($row + 0.5) * $bump_pitch}]
+    set x [expr {$first_x + $column * $bump_pitch}]
+    set y [expr {$first_y + $row * $bump_pitch}]
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
         if {[$box getTechLayer] ne $m9 || [$box isVia]} {

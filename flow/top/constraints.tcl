@@ -7,6 +7,8 @@ source $platform/setRC.tcl
 # the platform leaves the mesh layers without resistance
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# The platform prices clock wires at 51 ohm/um, near M1, while the trunks run on M5 to M7.
+set_wire_rc -clock -layer M5
 # wire estimates that foretell extraction, read last because set_layer_rc replaces them
 set_extraction_rules_file $platform/rcx_patterns.rules
 

@@ -1,8 +1,10 @@
 source flow/top/setup.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $build/fakeram7_2048x39.lef
-read_lef $::env(TILE_LEF)
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_2048x39.lef
+read_lef $build/qdc_tile.lef
 read_verilog $build/synth.v
 link_design qdc_top
 source flow/top/constraints.tcl
@@ -21,10 +23,9 @@ proc microns {dbu} {
 }
 
 # Outline: eight column pitches wide and one pitch tall, with port strips along the long edges.
-set pitch 140.0
+set pitch 180.0
 set columns 8
 set strip 5.0
-set channel 10.0
 set margin 1.08
 set die_width [expr {$columns * $pitch}]
 set die_height $pitch
@@ -33,67 +34,54 @@ initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_heigh
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set core [$block getCoreArea]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($units)}]
+
+proc row_edge {y} {
+  set first [microns [[$::block getCoreArea] yMin]]
+  return [expr {$first + round(($y - $first) / $::row_height) * $::row_height}]
+}
 
 source flow/top/macros.tcl
 
-# Rows: cut around the macros, and none in the channel between the SRAM rows, which is for wires.
+# The tap pass cuts the rows again, with the same halo, which keeps the rows under the SRAMs.
 cut_rows -halo_width_x 0.5 -halo_width_y 0.5
-set channel_low [dbu [expr {$row_y(lower) + $ram_short}]]
-set channel_high [dbu $row_y(upper)]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] > $channel_low && [$box yMin] < $channel_high} {
-    odb::dbRow_destroy $row
-  }
-}
 
-# Gaps of each SRAM row, west to east
-foreach row {upper lower} first {0 1} {
-  set edges [list [$core xMin]]
-  for {set column $first} {$column < $columns} {incr column 2} {
-    set box [[dict get $rams $column] getBBox]
-    lappend edges [expr {[$box xMin] - [dbu 0.5]}] [expr {[$box xMax] + [dbu 0.5]}]
-  }
-  lappend edges [$core xMax]
-  set gaps($row) {}
-  foreach {low high} $edges {
-    if {$high - $low > [dbu 5.0]} {
-      lappend gaps($row) [list $low [dbu $row_y($row)] $high [dbu [expr {$row_y($row) + $ram_short}]]]
-    }
-  }
-}
-
-# Each column's SRAM port sits in the gap of the other row under or over its SRAM, facing its pins.
+# Placement regions. The lower band runs under the tiles from the south strip, and every column
+# has its own SRAM's 10 um channel, full height, beside it.
+set south_top [row_edge $strip]
+set north_bottom [row_edge [expr {$die_height - $strip}]]
+set band_top [expr {$tile_y - 0.5}]
+set tile_top [expr {$tile_y + $tile_height + 0.5}]
+set core_top [microns [$core yMax]]
+set core_right [microns [$core xMax]]
 set places {}
-dict for {column inst} $rams {
-  set other [expr {$column % 2 == 0 ? "lower" : "upper"}]
-  set box [$inst getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  foreach gap $gaps($other) {
-    if {[lindex $gap 0] <= $centre && $centre <= [lindex $gap 2]} {
-      dict set places column$column $gap
-    }
-  }
+for {set column 0} {$column < $columns} {incr column} {
+  set channel_left [expr {$tile_right($column) + 0.5}]
+  set channel_right [expr {$ram_left($column) - 0.5}]
+  dict set places column$column [list \
+    [list [expr {$channel_right - 60.0}] $south_top $channel_right $band_top] \
+    [list $channel_left $band_top $channel_right $north_bottom] \
+    [list [expr {$channel_right - 30.0}] $tile_top $channel_right $north_bottom]]
 }
 
-# The shared units: sequencer, termination detector and BIST in the lower gap nearest the middle,
-# register port and crossings at the west end of the lower row, readout at the east end of the upper.
-set middle [expr {[dbu $die_width] / 2}]
-set best {}
-foreach gap $gaps(lower) {
-  set distance [expr {abs(([lindex $gap 0] + [lindex $gap 2]) / 2 - $middle)}]
-  if {$best eq "" || $distance < $best_distance} {
-    set best $gap
-    set best_distance $distance
-  }
-}
-dict set places centre $best
-dict set places west [lindex $gaps(lower) 0]
-dict set places east [lindex $gaps(upper) end]
+# The shared units: sequencer, termination detector and BIST under tile 4 east of SRAM 3, register
+# port and crossings at the west end, readout at the east end under tile 7.
+set centre_left [expr {$ram_right(3) + 0.5}]
+dict set places centre [list [list $centre_left $south_top [expr {$centre_left + 95.0}] $band_top]]
+dict set places west [list [list [microns [$core xMin]] $south_top 90.0 $band_top]]
+set east_left [expr {7 * $pitch + 5.0}]
+dict set places east [list [list $east_left $south_top [expr {$east_left + 85.0}] $band_top]]
+
+# Each half's flag group and the command repeaters of its two far tiles sit between the centre and
+# those tiles, so that no one-cycle wire is much over 300 um. The near tiles' repeaters stay free.
+dict set places group_west [list [list 400.0 $south_top 440.0 $band_top]]
+dict set places group_east [list [list 1060.0 $south_top 1100.0 $band_top]]
 
 # Units by instance name; the first pattern that matches decides. The link registers of the
 # termination detector go to the edge that they serve, its relays and the reset copies stay free.
 set unit_places {
+  {^g_group\[0\]\.(u_tile_flags|u_cmd_fanout\.g_tile\[[01]\])\.} group_west
+  {^g_group\[1\]\.(u_tile_flags|u_cmd_fanout\.g_tile\[[23]\])\.} group_east
   {^u_term_detect\.(e_term_out|east_input)} east
   {^u_term_detect\.(w_term_out|west_input)} west
   {^u_term_detect\.(east_relay|west_relay)} free
@@ -123,41 +111,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-# one region for each gap, named after the units that share it
-set sharing {}
-dict for {place box} $places {
-  dict lappend sharing $box $place
-}
-dict for {box names} $sharing {
-  set name [join $names _]
+dict for {name boxes} $places {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  }
   set group [odb::dbGroup_create $region $name]
   set count 0
-  foreach place $names {
-    if {[dict exists $members $place]} {
-      foreach inst [dict get $members $place] {
-        $group addInst $inst
-        incr count
-      }
+  if {[dict exists $members $name]} {
+    foreach inst [dict get $members $name] {
+      $group addInst $inst
+      incr count
     }
   }
-  puts [format "region %s: x %.2f to %.2f, y %.2f to %.2f, %d cells" $name \
-    [microns [lindex $box 0]] [microns [lindex $box 2]] [microns [lindex $box 1]] [microns [lindex $box 3]] $count]
+  set first [lindex $boxes 0]
+  puts [format "region %s: %d boxes, first x %.2f to %.2f, y %.2f to %.2f, %d cells" $name [llength $boxes] \
+    [lindex $first 0] [lindex $first 2] [lindex $first 1] [lindex $first 3] $count]
 }
 
 # port strips, for the port buffers alone
-foreach name {north_ports south_ports} low [list [dbu [expr {$die_height - $strip}]] [$core yMin]] \
-    high [list [$core yMax] [dbu $strip]] {
+foreach name {north_ports south_ports} low [list $north_bottom [microns [$core yMin]]] \
+    high [list $core_top $south_top] {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [$core xMin] $low [$core xMax] $high
+  odb::dbBox_create $region [$core xMin] [dbu $low] [$core xMax] [dbu $high]
   odb::dbGroup_create $region $name
+  puts [format "strip %s: y %.2f to %.2f" $name $low $high]
 }
 
 # taps, grid and pins
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 0.5 -halo_width_y 0.5
+source flow/top/taps.tcl
 source flow/top/pdn.tcl
 source flow/top/pins.tcl
 

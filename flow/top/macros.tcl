@@ -17,11 +17,14 @@ proc align_to_tracks {inst pin_name} {
   $inst setLocation [expr {$x + [lindex $shift 0]}] [expr {$y + [lindex $shift 1]}]
 }
 
-# tiles, by the column of the array ports that they take
+# Each column holds its tile, a 10 um channel, its SRAM and a 9.67 um channel to the next tile.
+set tile_offset 4.835
+set channel 10.0
+
+# tiles, by the column of the array ports that they take, centred in height
 set tile_master [$db findMaster qdc_tile]
 set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
-set tile_y [expr {$die_height - $strip - $tile_height}]
 set tiles {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $tile_master} {
@@ -32,23 +35,22 @@ foreach inst [$block getInsts] {
   set column [expr {$lane / 4}]
   dict set tiles $column $inst
   $inst setOrient R0
-  $inst setLocation [dbu [expr {$column * $pitch + ($pitch - $tile_width) / 2}]] [dbu $tile_y]
+  $inst setLocation [dbu [expr {$column * $pitch + $tile_offset}]] [dbu [expr {($die_height - $tile_height) / 2}]]
   align_to_tracks $inst core_clk
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set tile_left($column) [microns [$box xMin]]
+  set tile_right($column) [microns [$box xMax]]
+  set tile_y [microns [$box yMin]]
 }
 if {[dict size $tiles] != $columns} {
   error "found [dict size $tiles] tiles for $columns columns"
 }
 
-# SRAM band: two rows along the south strip, turned so that the pin edges face each other
-# across the channel. Even columns take the upper row and odd columns the lower.
+# SRAMs upright (R0), pin edge to the west facing their own tile across the channel, centred in height
 set ram_master [$db findMaster fakeram7_2048x39]
-set ram_long [microns [$ram_master getHeight]]
-set ram_short [microns [$ram_master getWidth]]
-set row_y(lower) $strip
-set row_y(upper) [expr {$strip + $ram_short + $channel}]
-set facing(lower) up
-set facing(upper) down
+set ram_width [microns [$ram_master getWidth]]
+set ram_height [microns [$ram_master getHeight]]
 set rams {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $ram_master} {
@@ -57,43 +59,26 @@ foreach inst [$block getInsts] {
   # column by the generate index in the instance name
   regexp {\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> column
   dict set rams $column $inst
-  set row [expr {$column % 2 == 0 ? "upper" : "lower"}]
-  set centre [expr {($column + 0.5) * $pitch}]
-  set left [expr {max([microns [$core xMin]], min($centre - $ram_long / 2, [microns [$core xMax]] - $ram_long))}]
-  foreach orientation {R90 R270} {
-    $inst setOrient $orientation
-    $inst setLocation [dbu $left] [dbu $row_y($row)]
-    set box [$inst getBBox]
-    set pin [[$inst findITerm clk] getBBox]
-    set pins_up [expr {[$pin yMin] > ([$box yMin] + [$box yMax]) / 2}]
-    if {$pins_up == ($facing($row) eq "up")} {
-      break
-    }
-  }
+  $inst setOrient R0
+  $inst setLocation [dbu [expr {$column * $pitch + $tile_offset + $tile_width + $channel}]] \
+    [dbu [expr {($die_height - $ram_height) / 2}]]
   align_to_tracks $inst clk
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   set ram_left($column) [microns [$box xMin]]
-  puts [format "column %d SRAM: %s row, %s, x %.3f to %.3f, %.2f um off its column centre" $column $row \
-    $orientation [microns [$box xMin]] [microns [$box xMax]] [expr {$left + $ram_long / 2 - $centre}]]
+  set ram_right($column) [microns [$box xMax]]
+  set ram_y [microns [$box yMin]]
 }
 if {[dict size $rams] != $columns} {
   error "found [dict size $rams] SRAMs for $columns columns"
 }
 
-# Band fit: macros of one row stand two pitches apart, and all eight in one row would overlap.
-set row_gap [expr {2 * $pitch - $ram_long}]
-puts [format "band: SRAM %.2f um long on a %.1f um column pitch, so one row of eight would overlap by %.2f um" \
-  $ram_long $pitch [expr {$ram_long - $pitch}]]
-foreach row {upper lower} first {0 1} {
-  set spacing {}
-  for {set column [expr {$first + 2}]} {$column < $columns} {incr column 2} {
-    lappend spacing [format %.2f [expr {$ram_left($column) - $ram_left([expr {$column - 2}]) - $ram_long}]]
-  }
-  puts "band: $row row gaps between neighbours $spacing um (unclamped [format %.2f $row_gap] um)"
+for {set column 0} {$column < $columns} {incr column} {
+  set next [expr {$column + 1 < $columns ? $tile_left([expr {$column + 1}]) : $die_width}]
+  puts [format "column %d: tile x %.3f to %.3f, SRAM x %.3f to %.3f, channels %.3f and %.3f um" $column \
+    $tile_left($column) $tile_right($column) $ram_left($column) $ram_right($column) \
+    [expr {$ram_left($column) - $tile_right($column)}] [expr {$next - $ram_right($column)}]]
 }
-puts [format "band: %.2f um tall from y = %.2f, tiles from y = %.2f" \
-  [expr {2 * $ram_short + $channel}] $strip $tile_y]
-if {$tile_y < $row_y(upper) + $ram_short} {
-  error [format "tiles %.2f um tall leave no room for the band" $tile_height]
-}
+puts [format "tiles y %.3f to %.3f, SRAMs y %.3f to %.3f, bands %.2f um below and %.2f um above the tiles" \
+  $tile_y [expr {$tile_y + $tile_height}] $ram_y [expr {$ram_y + $ram_height}] \
+  [expr {$tile_y - $strip}] [expr {$die_height - $strip - $tile_y - $tile_height}]]

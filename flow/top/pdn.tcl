@@ -10,29 +10,40 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_connect -grid top -layers {M1 M2}
 
-# band and strips, cut away over the tiles
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+# Bands, channels and strips, cut away over the macros. The M5 and M7 straps repeat every 9 um,
+# a twentieth of the column pitch, and their offsets put one M5 pair and one M7 strap of each net
+# into every channel beside an SRAM. With the 10.8 um pitch of the tile some channels had one net
+# only, and pdngen carried their M6 straps over the tile to the next M7 strap of that net, where the
+# via arrays broke the V6 spacing. The M7 offset also keeps the straps clear of the tile's own M6
+# wiring near its east edge.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 9.0 -offset 3.824
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # M7 straps over everything, and the mesh that the bumps feed
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 3.956 -pitch 9.0 -offset 1.92
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.0
-# The default via arrays between M6 and M7 and between M8 and M9 break the cut spacing.
+# The default via arrays between M6 and M7 and between M8 and M9 break the cut spacing. Every M6 to
+# M7 array takes the same pitch, because the top and the tile grids both drop vias onto the tile's
+# straps, and arrays of two pitches that overlap there break the V6 spacing.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# tiles: supply pins on M6 under the M7 straps
-define_pdn_grid -name tiles -macro -cells qdc_tile -voltage_domains CORE -grid_over_boundary
+# Tiles: supply pins on M6 under the M7 straps. The halo keeps the top's M5 and M6 straps 0.5 um
+# clear of the tile, where its edge pins are reached, and no M6 strap runs along its edge.
+define_pdn_grid -name tiles -macro -cells qdc_tile -voltage_domains CORE -grid_over_boundary -halo 0.5
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: turned on their side, so their M4 supply shapes run upright and meet the M6 straps
+# SRAMs upright: their M4 supply pins run east to west across the macro, so M5 straps cross
+# every one of them and M6 carries them to the M7 straps.
 define_pdn_grid -name rams -macro -cells fakeram7_2048x39 -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
-add_pdn_connect -grid rams -layers {M4 M6}
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
 add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -1,10 +1,16 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(TOP_BUILD)
+set name placed
+if {[info exists ::env(TOP_PICTURE)]} {
+  set name $::env(TOP_PICTURE)
+}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $build/fakeram7_2048x39.lef
-read_lef $::env(TILE_LEF)
-read_def $build/placed.def
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_2048x39.lef
+read_lef $build/qdc_tile.lef
+read_def $build/$name.def
 
 # cells over the macros, without the supply mesh
 # The image is drawn in text mode, which has no display controls, so the supply wires are
@@ -17,4 +23,4 @@ foreach net_name {VDD VSS} {
 }
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
-save_image -area [list 0 0 [expr {[$die xMax] / $units}] [expr {[$die yMax] / $units}]] -width 2400 $build/placed.png
+save_image -area [list 0 0 [expr {[$die xMax] / $units}] [expr {[$die yMax] / $units}]] -width 2400 $build/$name.png

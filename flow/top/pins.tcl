@@ -63,9 +63,8 @@ proc sorted_ports {pattern} {
   return [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
 }
 
-# East and west edges, on M4 every fourth track, beside the units that they serve.
-proc edge_ports {names x first_y} {
-  set step 0.192
+# East and west edges on M4, beside the units that they serve. A step of four tracks (0.192 um).
+proc edge_ports {names x first_y step} {
   set y $first_y
   foreach name $names {
     place_pin -pin_name $name -layer M4 -location [list $x $y] -force_to_die_boundary
@@ -83,13 +82,15 @@ foreach pattern {reg_clk reg_rst_n w_reg_req w_reg_we w_reg_addr* w_reg_wdata* w
     }
   }
 }
-edge_ports $west 0 [expr {$strip + 2.0}]
+edge_ports $west 0 [expr {$south_top + 2.0}] 0.192
 
+# SRAM 7 covers the east edge from 6.72 to 173.32 um, 4.8 um inside it, so the east ports stand
+# below it at every second track and their wires reach the readout without crossing the macro.
 set east {}
 foreach pattern {e_term_in* e_term_out* e_dma_ready e_dma_valid e_dma_last e_dma_data*} {
   set east [concat $east [sorted_ports $pattern]]
 }
-edge_ports $east $die_width [expr {$row_y(upper) + 2.0}]
+edge_ports $east $die_width 1.0 0.096
 
 # clock and core reset at the middle of the south edge, between tiles 3 and 4
 place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary

@@ -8,6 +8,7 @@ set die [$block getDieArea]
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
 # Each buffer of a north or south port joins the strip along its edge, below or above the pin.
+# The east ports stand below SRAM 7, and their buffers join the south strip beside them.
 set count(north_ports) 0
 set count(south_ports) 0
 foreach bterm [$block getBTerms] {
@@ -22,7 +23,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   if {[$box yMax] == [$die yMax]} {
     set strip north_ports
-  } elseif {[$box yMin] == [$die yMin]} {
+  } elseif {[$box yMin] == [$die yMin] || [$box xMax] == [$die xMax]} {
     set strip south_ports
   } else {
     continue

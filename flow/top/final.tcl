@@ -1,0 +1,23 @@
+source flow/top/setup.tcl
+read_db $build/5_3_eco.odb
+set ::clock_tree_built 1
+source flow/top/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# fill every free site, with no decap beside the wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement
+
+write_db $build/6_final.odb
+write_def $build/final.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $build/final.v
+
+# reports on the extracted wires, after the database is written
+extract_for_timing 6_final
+puts "final"
+report_corners
+source scripts/clock_report.tcl
+clock_report core_clk -exclude {scan_en} -pins {tiles {g_column*.u_tile/core_clk} srams {g_column*.u_sram_port.u_sram.u_ram/clk}} \
+  -file $build/clock_report.txt
+report_design_area
