@@ -1,40 +1,63 @@
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
+include flow/checks.mk
+include flow/power.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all check check-function check-flow check-early check-floorplan check-slack model test-model place clean
+.PHONY: all check check-function check-flow check-early check-floorplan check-slack check-route check-equiv-ci \
+  signoff signoff-tile signoff-top signoff-scripts model test-model clean
 
-all: place
-
-place: tile-place tile-views top-place
+all: tile-final tile-gds tile-views top-final
 
 # every landing
-check: test-model check-function check-flow check-early check-floorplan check-slack
+check: test-model check-function check-flow check-early check-floorplan check-slack check-route check-equiv-ci
 
 test-model:
 	$(PYTHON) -m pytest -q tests
 
 check-function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/qdc_tile.toml --only lock,design,bench,mutants --out build/ci/qdc_tile.function -j $(THREADS)
-	$(SIGNOFF) run signoff/qdc_top.toml --only lock,design,bench,mutants --out build/ci/qdc_top.function -j $(THREADS)
+	$(SIGNOFF) run signoff/qdc_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/qdc_tile.function -j $(THREADS)
+	$(SIGNOFF) run signoff/qdc_top.toml --only lock,design,bench,mutants,coverage --out build/ci/qdc_top.function -j $(THREADS)
 
-check-flow: tile-place tile-views top-place
+# both levels at full size through detailed routing, with the tile's views and GDS
+check-flow: tile-final tile-gds tile-views top-final
 
 check-early: check-flow
-	$(SIGNOFF) run signoff/qdc_tile.toml --early build/qdc_tile/placed.def --out build/ci/qdc_tile.early -j $(THREADS)
-	$(SIGNOFF) run signoff/qdc_top.toml --early build/qdc_top/placed.def --out build/ci/qdc_top.early -j $(THREADS)
+	$(SIGNOFF) run signoff/qdc_tile.toml --early $(TILE_BUILD)/placed.def --out build/ci/qdc_tile.early -j $(THREADS)
+	$(SIGNOFF) run signoff/qdc_top.toml --early $(TOP_BUILD)/placed.def --out build/ci/qdc_top.early -j $(THREADS)
 
 check-floorplan: check-flow
-	$(PYTHON) scripts/check_floorplan.py --level qdc_tile build/qdc_tile/placed.def
-	$(PYTHON) scripts/check_floorplan.py --level qdc_top --lef build/qdc_tile/qdc_tile.lef build/qdc_top/placed.def
+	$(PYTHON) scripts/check_floorplan.py --level qdc_tile $(TILE_BUILD)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --level qdc_top --lef $(TILE_BUILD)/qdc_tile.lef $(TOP_BUILD)/placed.def
 
 check-slack: check-flow
-	$(PYTHON) scripts/check_slack.py --level qdc_tile build/qdc_tile/place.log
-	$(PYTHON) scripts/check_slack.py --level qdc_top build/qdc_top/3_4_detail_place.log
+	$(PYTHON) scripts/check_slack.py --level qdc_tile $(TILE_BUILD)/place.log
+	$(PYTHON) scripts/check_slack.py --level qdc_top $(TOP_BUILD)/3_4_detail_place.log
+
+check-route: check-flow
+	$(PYTHON) scripts/check_route.py --level qdc_tile --def $(TILE_BUILD)/final.def $(TILE_BUILD)/final.log
+	$(PYTHON) scripts/check_route.py --level qdc_top --corners slow,fast --drc-log $(TOP_BUILD)/5_3_eco.log \
+	  --def $(TOP_BUILD)/final.def $(TOP_BUILD)/6_final.log
+
+# the last netlist of each level's flow against its RTL
+check-equiv-ci: check-flow
+	$(MAKE) check-equiv
+
+# outside CI: every level to GDS, the sign-off command on each, and the project's own scripts
+signoff: signoff-tile signoff-top signoff-scripts
+
+signoff-tile: tile-final tile-gds tile-views
+	$(SIGNOFF) run signoff/qdc_tile.toml -j $(THREADS) --out build/signoff/qdc_tile
+
+signoff-top: signoff-tile top-final
+	$(SIGNOFF) run signoff/qdc_top.toml -j $(THREADS) --out build/signoff/qdc_top
+
+signoff-scripts: tile-final top-final
+	$(MAKE) check-netlists power sram-enable flat-timing ir-maps
 
 # protocol models, outside CI
 model:
