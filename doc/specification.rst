@@ -34,20 +34,19 @@ in orientation R0. The top holds the 8 SRAMs, the shared logic and the port buff
      - ``qdc_tile``
      - 8 times
      - 36,000
-     - 17,745 at D = 12
+     - 17,791 at D = 12
      - 72,000, so synthesis may give up to 108,000
    * - top
      - ``qdc_top``
      - once
      - 25,000 of its own, with 8 tiles and 8 SRAMs
-     - 9,665 of its own before the repeater registers, 10,492 in a later trial with them
+     - 11,396 of its own
      - 50,000, so synthesis may give up to 75,000
 
 The limits are twice the estimates on purpose. The estimates put the block at about 313,000 cells
-(8 x 36,000 + 25,000) and 8 SRAMs. Synthesis gives about 152,000 (8 x 17,745 + 9,665), because the
+(8 x 36,000 + 25,000) and 8 SRAMs. Synthesis gives about 154,000 (8 x 17,791 + 11,396), because the
 design needs less logic around each buffer entry than the estimate assumed (record "Tile buffer depth
-sizing"). The repeater registers of section `Command, drained and register latency`_ add to the top's
-count, and the trial figure in the table was taken before their last change.
+sizing"). The counts are those of the synthesis runs of the frozen RTL (section `RTL freeze`_).
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +153,30 @@ The sizes and codes are held in the package ``qdc_pkg``.
 override, so D changes only through ``BUFFER_DEPTH``. Trial synthesis gave 10,356 tile cells at D = 4,
 16,365 at 10, 17,116 at 11 and 17,745 at 12, so no allowed depth comes near the estimate and D = 12 is
 the nearest (record "Tile buffer depth sizing").
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit "Give every tile its own command repeater and register the top's gate
+enables beside their gates", after the runs of the first full pass to GDS at both levels. The outline
+is fixed with it, from the routed tile at its utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - column pitch P
+     - 180 um
+   * - outline
+     - 1,440 x 180 um (8:1), 0.2592 mm\ :sup:`2`
+   * - tile
+     - 140 x 52.11 um, 61.9% utilization at the floorplan and 73% routed
+   * - SRAMs
+     - 8 ``fakeram7_2048x39`` at R0, one beside each tile
+
+From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test,
+and its commit names that reason.
 
 Floorplan
 =========
