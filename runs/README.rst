@@ -2,9 +2,11 @@ Runs
 ====
 
 One row for each run that reached a stage worth keeping. Slack is setup slack at SS with 5% OCV and the
-setup uncertainty, with ideal clocks and estimated wires, since no run has reached the clock tree. Hold,
-overflow and router DRC need routing and were not run. Area is the placed design area reported by the
-layout (standard cells, and at the top the macros too).
+setup uncertainty; hold is the worst hold slack at SS and FF. Placement rows have ideal clocks and
+estimated wires, routed rows extracted wires (the layout tool's own extraction, or the sign-off
+command's where the row says so). Area is the design area reported by the layout (standard cells,
+and at the top the macros too). The records are in this folder, and ``signoff.csv`` holds the figures
+of the last recorded full sign-off run (written by ``signoff run --record``).
 
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
 | run             | level    | stage      | WNS (ps) | TNS (ps)  | hold    | overflow | DRC | area (um2)      | inputs and record                       |
@@ -25,4 +27,19 @@ layout (standard cells, and at the top the macros too).
 | top-place-4     | qdc_top  | placement  | -133.6   | -3,044    | not run | not run  | -   | 89,473 (58%)    | the tile's own views (55.89 um tall)    |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
 | top-place-5     | qdc_top  | placement  | -30.7    | -79       | not run | not run  | -   | not kept        | second repeater pass, the tile's views  |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| tile-place-r    | qdc_tile | placement  | +34.5    | 0         | not run | not run  | -   | 4,494 (65%)     | outline 140 x 52.11 um; tile_route.rst  |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| tile-route-1    | qdc_tile | sign-off   | +21.9    | 0         | +8.8    | 0        | 1   | 5,036 (73%)     | IR 1.57% failed; tile_route.rst         |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| tile-route-2    | qdc_tile | sign-off   | +15.3    | 0         | +7.2    | 0        | 0   | 5,012 (73.2%)   | SIGNOFF PASS, IR 0.23%; tile_route.rst  |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-1     | qdc_top  | global     | -255     | -30,300   | +16 /   | 52       | 866 | not kept        | upright SRAMs, P = 180 um; top_route.rst|
+|                 |          | route      |          |           | +1.1    |          |     |                 |                                         |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-2     | qdc_top  | detailed   | -233     | -22,200   | +4.6 /  | 43       | 0   | not kept        | RTL before the per-tile repeaters       |
+|                 |          | route, ECO |          |           | +0.9    |          |     |                 |                                         |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-3     | qdc_top  | detailed   | -95      | -6,100    | -9.2 /  | 62       | 0   | 89,708 (35%)    | RTL at the freeze; top_route.rst        |
+|                 |          | route, ECO |          |           | -25.1   |          |     |                 |                                         |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
