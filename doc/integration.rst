@@ -2,15 +2,15 @@
 Jaspilite-QDC integration notes
 ================================
 
-Jaspilite-QDC (``qdc_top``) is placed once per region of the spatial array, as a 1,120 x 140 um strip
+Jaspilite-QDC (``qdc_top``) is placed once per region of the spatial array, as a 1,440 x 180 um strip
 across the middle of the region. Every vertical channel of the region's 8 columns passes through it,
 so its north and south edges abut the array's two halves, its east and west edges face the
 neighbouring regions, and it takes the chip's core clock at the centre of its south edge. These notes
 list what the chip needs to place and connect it. The ports, registers and cycle relations are given
 in "Jaspilite-QDC interface", and the design in "Jaspilite-QDC specification".
 
-The design is placed, not routed, and not signed off. Section `Open items`_ lists what that leaves
-out.
+Both levels are routed to GDS. The tile passes its sign-off run, and the top is not signed off.
+Section `Open items`_ lists what that leaves out.
 
 Views
 =====
@@ -28,15 +28,20 @@ installed tools.
    * - tile abstract (LEF)
      - ``build/qdc_tile/qdc_tile.lef``
      - ``tile-views``
-     - from the placed tile, 130 x 55.89 um
+     - from the routed tile, 140 x 52.11 um
    * - tile timing (Liberty), slow, typical and fast corners
      - ``build/qdc_tile/qdc_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``tile-views``
-     - from the placed tile, with placement parasitics and ideal clocks
+     - from the routed tile with extracted parasitics and its clock tree, each corner in a session of
+       its own, from constraints without a driving cell
    * - top netlist, synthesized
      - ``build/qdc_top/synth.v``
      - ``top-synth``
      - tiles as hardened blocks, scan flip-flops not yet swapped in
+   * - routed netlists, DEF and GDS of both levels
+     - ``build/qdc_tile/final.v``, ``final.def``, ``final.gds``, and the same in ``build/qdc_top``
+     - ``tile-final``, ``tile-gds``, ``top-final``
+     - routed, filled, and merged with the kit's cell GDS (the top also with the tile's GDS)
    * - top placement
      - ``build/qdc_top/placed.def``
      - ``top-place``
@@ -46,19 +51,24 @@ installed tools.
        for ``qdc_tile``
      - none, kept in the repository
      - by mode, budgets counted from the mean clock arrival at the port registers
-   * - top abstract (LEF), top timing (Liberty), routed netlist, SPEF, GDS
+   * - SPEF
+     - ``build/qdc_tile/final.spef``, ``build/qdc_top/6_final.spef``
+     - ``tile-final``, ``top-final``
+     - the layout tool's extraction; the sign-off command extracts its own
+   * - top abstract (LEF), top timing (Liberty)
      -
      -
-     - not built yet, they need the clock tree and routing
+     - not built yet
 
-The turned SRAMs are read through a copy of the kit's ``fakeram7_2048x39`` abstract whose M1 to M4
-obstruction stops 0.2 um inside the pin edge (``build/qdc_top/fakeram7_2048x39.lef``, made by the
-top's floorplan target). The chip's own checks must read the same copy for this block's SRAMs.
+The SRAMs stand upright at R0 and are read through the kit's own ``fakeram7_2048x39`` abstract. The
+top reads a copy of the tile's abstract without the M5 obstruction within 0.25 um of its long edges
+(``build/qdc_top/qdc_tile.lef``), because the routed abstract draws it over the edge pins. The tile's
+GDS holds the true metal.
 
 Pins
 ====
 
-The outline is 8 column pitches wide (P = 140 um), so column c owns x = cP to (c + 1)P on both long
+The outline is 8 column pitches wide (P = 180 um), so column c owns x = cP to (c + 1)P on both long
 edges.
 
 .. list-table::
@@ -109,13 +119,15 @@ Clocks and scan
      - 5.0 ns
      - register port, asynchronous to core_clk
 
-The top distributes core_clk from its pin through a balanced binary tree along the SRAM band to the 8
-tile clock pins, with an insertion delay of about 300 ps at SS (estimate, the tree is not built yet).
+The top distributes core_clk from its pin through a balanced binary tree under the SRAMs to the 8
+tile clock pins, with a mean insertion delay of 528 ps at SS and a spread of 37 ps between the tile pins
+(run top-route-3, the layout tool's timer). The tile adds 343 ps to its registers, and the top's own
+registers are balanced to the sum (863 ps mean at SS).
 The port budgets of 300 ps (array), 400 ps (termination links), 370 ps (DMA) and 2.5 ns (register port)
 count from the mean clock arrival at the block's port registers. The chip's clock tree must therefore
 deliver core_clk to the array's registers that face this block at the same arrival as the block's
-insertion, within the 20 ps of skew budgeted between tile clock pins. The figure will be replaced by
-the clock tree's result.
+insertion. The 37 ps spread between the tile clock pins is over the 20 ps that the tile's port budget
+keeps for it.
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The block has 44 chains: bits
 ``[5*c +: 5]`` of ``scan_in`` and ``scan_out`` are tile c's, bits [42:40] the top's core_clk chains and
@@ -187,28 +199,22 @@ is the bound of the requirements.
 Power
 =====
 
-The supply nets are VDD and VSS. The top's grid has M1 and M2 rails, M5 and M6 straps over the SRAM
-band and the port strips, M7 straps over the whole outline (10.8 um pitch), and an M8 and M9 mesh
-(1.6 um straps at 10 um pitch) fed by bumps. The bumps stand on a 50 um checkerboard over the outline,
-VDD and VSS alternating, 22 x 3 = 66 bumps with 33 per rail, each feeding the M9 straps of its net
-under its 16 um pad. The tiles take their supply through M6 pins under the top's M7 straps, and the
-SRAMs through their M4 supply shapes, which meet the top's M6 straps over the turned macros.
+The supply nets are VDD and VSS. The top's grid has M1 and M2 rails, M5 and M7 straps every 9 um, a
+macro grid of M5 straps over each SRAM's M4 supply shapes, and an M8 and M9 mesh fed by bumps. The
+bumps stand on a 50 um checkerboard over the outline, VDD and VSS alternating, 28 x 3 = 84 bumps with
+42 per rail, each feeding the M9 straps of its net under its 16 um pad. The tiles take their supply
+through M6 pins under the top's M7 straps.
 
 Static IR drop is budgeted at 2.4% at the workload's own power, 1.8% for the top from the bumps to the
-tile supply pins and 0.6% inside the tile. No IR analysis has been run yet.
+tile supply pins and 0.6% inside the tile. The tile's sign-off run gives 0.23% (run tile-route-2).
 
 Open items
 ==========
 
-The following is not done, and no figure in these notes comes from it.
+The following is not done or not met.
 
-- The clock tree, routing, hold repair and extraction of either level, and so the routed netlists,
-  SPEF, GDS and the top's abstract and timing views.
-- Sign-off of either level: timing with extracted parasitics, DRC, LVS, the power grid, IR drop and the
-  power ratios.
-- The early top placements used a 130 x 72 um stand-in for the tile. The placements from run
-  top-place-4 on use the tile's own abstract (55.89 um tall), which leaves a 23.45 um corridor of rows
-  between the SRAM band and the tiles.
-- The tile's timing views come from the placed tile with ideal clocks, so the clock-to-output and setup
-  figures at its pins will change with its clock tree.
-- Gate-level simulation, and a scan shift simulation through every chain.
+- The top misses setup by 95 ps and hold by 25 ps on the DMA input ``e_dma_ready`` into the readout,
+  and flat timing shows hold misses of 5 to 12 ps at a few tile inputs (``signoff/pending``).
+- The top's abstract and timing views are not written.
+- The top's full sign-off run (DRC, LVS, IR drop and the rest) is listed in ``runs/signoff_excerpts.rst``
+  as far as it ran.
