@@ -103,12 +103,6 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asserted without a clock at the pins, each into a two-flop synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are scan flops, whose data input passes the plain scan multiplexer"
-
 # Bumps on a 50 um checkerboard, VDD and VSS alternating, each feeding the M9 straps under its
 # 16 um pad (written by flow/top/bump_sources.tcl from the floorplan).
 [power]
