@@ -33,10 +33,10 @@ $(TOP_BUILD)/synth.v: $(call content,top_synth,$(TOP_RTL) $(TOP_SDC) tools/synth
 	$(TOP_ENV) $(SYNTH) tools/synth_top.tcl $(TOP_BUILD) constraints/qdc_top_func.sdc $(TILE_VIEWS)/qdc_tile_slow.lib \
 	  $(TOP_RTL) > $(TOP_BUILD)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth.log; false)
 
-# the tile's abstract with its M5 obstruction clear of the edge pins
-$(TOP_BUILD)/qdc_tile.lef: $(TILE_LEF) $(call content,top_tile_abstract,flow/top/tile_abstract.tcl)
+# a copy of the tile's abstract beside the layout, where the viewer's technology finds it
+$(TOP_BUILD)/qdc_tile.lef: $(TILE_LEF)
 	mkdir -p $(TOP_BUILD)
-	tclsh flow/top/tile_abstract.tcl $(TILE_LEF) $@
+	cp $(TILE_LEF) $@
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/qdc_tile.lef $(TILE_LIBS) \
     $(call content,top_floorplan,$(TOP_SETUP) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/taps.tcl \

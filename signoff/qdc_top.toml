@@ -1,10 +1,14 @@
 include = "signoff/qdc_top.limits.toml"
 design = "design.json"
 
+# the layout's build folder, which a run may point at a kept copy
+[vars]
+top = "build/qdc_top"
+
 [files]
-synth = "build/qdc_top/synth.v"
-def = "build/qdc_top/final.def"
-gds = "build/qdc_top/final.gds"
+synth = "$top/synth.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
 
 [[mode]]
 name = "func"
@@ -55,11 +59,11 @@ output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Hardened tile, placed eight times. The layout reads a copy of its abstract whose M5 obstruction
-# stays clear of the edge pins (flow/top/tile_abstract.tcl); the GDS is the tile's own.
+# Hardened tile, placed eight times. Its abstract keeps the M5 obstruction clear of the edge pins
+# (flow/tile/abstract_edges.tcl), and the layout reads a copy of it beside the DEF.
 [[macro]]
 name = "qdc_tile"
-lef = "build/qdc_top/qdc_tile.lef"
+lef = "$top/qdc_tile.lef"
 gds = "build/qdc_tile/final.gds"
 lib = { slow = "build/qdc_tile/qdc_tile_slow.lib", typical = "build/qdc_tile/qdc_tile_typical.lib", fast = "build/qdc_tile/qdc_tile_fast.lib" }
 

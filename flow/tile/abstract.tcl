@@ -8,4 +8,4 @@ foreach flavour {R L} {
 read_db $build/final.odb
 
 # signal pins on M5 at the long edges, supply pins on the M6 straps
-write_abstract_lef $build/qdc_tile.lef
+write_abstract_lef $build/qdc_tile_routed.lef

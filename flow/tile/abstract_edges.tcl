@@ -1,9 +1,9 @@
-# usage: tclsh flow/top/tile_abstract.tcl TILE_LEF OUT_LEF
-# The tile's routed abstract draws its M5 obstruction along the long edges over the edge pins and up
+# usage: tclsh flow/tile/abstract_edges.tcl ROUTED_LEF OUT_LEF
+# The layout tool's abstract draws the M5 obstruction along the long edges over the edge pins and up
 # to 5 nm from them, so every top wire that lands on such a pin shorts it or breaks the spacing. The
-# tile's only M5 metal within 0.25 um of those edges is the pins' own stubs, so this copy leaves the
-# M5 obstruction out of that band. The pins, the size and the other layers are unchanged, and the
-# tile's GDS keeps its true metal.
+# tile's only M5 metal within 0.25 um of those edges is the pins' own stubs, so the hand-off abstract
+# leaves the M5 obstruction out of that band. The pins, the size and the other layers are unchanged,
+# and the tile's GDS keeps its true metal.
 lassign $argv tile_lef out_lef
 set edge_band 0.25
 
