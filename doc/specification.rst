@@ -176,7 +176,17 @@ is fixed with it, from the routed tile at its utilization.
      - 8 ``fakeram7_2048x39`` at R0, one beside each tile
 
 From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test,
-and its commit names that reason.
+and its commit names that reason. The changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - the readout's output stage takes a skid register, so that ``e_dma_ready`` reaches only the
+       output and skid flags and the output load, and the pop, pointers and counts follow registers
+     - routed timing of run top-route-4e: ``e_dma_ready`` to ``u_readout.stored[3]`` misses setup
+       by 70 ps at SS, and 41 registers of the output stage by over 20 ps
 
 Floorplan
 =========
@@ -1090,7 +1100,10 @@ count in ECC_COUNT. The readout stands at the east end, so its read requests and
 each cross about 1,000 um through the repeaters (section `Command, drained and register latency`_). The
 first word is valid 8 cycles after the sequencer enters READOUT for column 7 and up to 17 cycles for
 column 0. The readout keeps a credit for each of the 20 entries of its output buffer, which covers the
-round trip to column 0, so with ready held at 1 the port then carries one word per cycle.
+round trip to column 0, so with ready held at 1 the port then carries one word per cycle. A word
+leaves the buffer whenever the skid register behind the output register is empty. It goes to the
+output register if that is free and waits in the skid register otherwise, so a stall costs no cycle
+and ``e_dma_ready`` reaches only the output stage.
 
 Memory BIST
 ===========

@@ -58,6 +58,8 @@ module qdc_readout (
   logic [32:0] next_word;
   logic        output_free;
   logic        pop;
+  logic        skid_valid;
+  logic [32:0] skid_word;
   logic        credit_return;
   logic [4:0]  credits_kept;
   logic [4:0]  credits_back;
@@ -176,13 +178,15 @@ module qdc_readout (
 
   assign register_word = register_read ? {uncorrectable_count, corrected_count} : '0;
 
-  // Every decoded word is written to the buffer, and the output register takes the oldest word, or
-  // the word being written while the buffer is empty. Only the pop and the output load wait for
-  // e_dma_ready, which arrives late in the cycle. The empty flag is a register, so that no pointer
+  // Every decoded word is written to the buffer, and the oldest word, or the word being written
+  // while the buffer is empty, leaves it whenever the skid register is empty. The word goes to the
+  // output register if that is free, and waits in the skid register otherwise. e_dma_ready arrives
+  // late in the cycle, so it reaches only the output and skid flags and the output load, and the pop,
+  // pointers and counts follow registers alone. The empty flag is a register, so that no pointer
   // compare sits before the output multiplexer.
   assign next_valid = !buffer_empty || decoded_valid;
   assign output_free = !e_dma_valid || e_dma_ready;
-  assign pop = output_free && next_valid;
+  assign pop = next_valid && !skid_valid;
   assign next_word = buffer_empty ? {decoded_last, decoded_data} : buffer[read_pointer];
 
   always_ff @(posedge gated_clk) begin
@@ -218,22 +222,34 @@ module qdc_readout (
     end
   end
 
+  // output and skid registers
+  always_ff @(posedge gated_clk) begin
+    if (pop) begin
+      skid_word <= next_word;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       e_dma_valid <= 1'b0;
       e_dma_data <= '0;
       e_dma_last <= 1'b0;
+      skid_valid <= 1'b0;
       done <= 1'b0;
       credit_return <= 1'b0;
     end else begin
       done <= e_dma_valid && e_dma_ready && e_dma_last;
-      // the credit goes back a cycle after the pop, which keeps e_dma_ready off the credit counter
       credit_return <= pop;
       if (output_free) begin
-        e_dma_valid <= next_valid;
-      end
-      if (pop) begin
-        {e_dma_last, e_dma_data} <= next_word;
+        e_dma_valid <= skid_valid || pop;
+        skid_valid <= 1'b0;
+        if (skid_valid) begin
+          {e_dma_last, e_dma_data} <= skid_word;
+        end else if (pop) begin
+          {e_dma_last, e_dma_data} <= next_word;
+        end
+      end else if (pop) begin
+        skid_valid <= 1'b1;
       end
     end
   end
