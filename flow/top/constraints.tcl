@@ -15,3 +15,6 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 # Scan enable is static while the design runs at speed and has the shift period otherwise, so
 # only its hold, slew and load are repaired here.
 set_false_path -setup -from [get_ports scan_en]
+
+# the layout tool's own settings, kept with the tool's files
+tool_hook settings

@@ -80,40 +80,13 @@ settle_groups
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/top/clock_balance.tcl
+set added [balance_trunk {settle_groups; detailed_placement; estimate_parasitics -placement}]
+puts "trunk balance: $added delay cells, tile pins [lmap {column tile} $tiles { format %.1f [get_property [get_pins [$tile getName]/core_clk] arrival_max_rise] }] ps"
 
 # Balance: the top's registers see their clock when the tiles' registers do, at the tile pin plus
 # the tile's own latency from its slow view, taken midway between its early and late clock tree
 # path at a 20 ps edge, as the port budgets take a register's latency.
-proc quoted_after {text key at} {
-  set start [expr {[string first $key $text $at] + [string length $key]}]
-  return [split [string range $text $start [expr {[string first "\"" $text $start] - 1}]] ,]
-}
-
-proc tile_latency {file} {
-  set view [open $file]
-  set text [read $view]
-  close $view
-  set clock [string first {pin("core_clk")} $text]
-  set total 0.0
-  foreach kind {min max} {
-    set at [string first "timing_type : ${kind}_clock_tree_path;" $text $clock]
-    if {$clock < 0 || $at < 0} {
-      error "no ${kind}_clock_tree_path on core_clk in $file"
-    }
-    set at [expr {[string first cell_rise( $text $at] + 10}]
-    set template [string range $text $at [expr {[string first ) $text $at] - 1}]]
-    set values [quoted_after $text {values("} $at]
-    set slews [quoted_after $text {index_1("} [string first "lu_table_template($template)" $text]]
-    set best 0
-    for {set index 1} {$index < [llength $slews]} {incr index} {
-      if {abs([lindex $slews $index] - 20.0) < abs([lindex $slews $best] - 20.0)} {
-        set best $index
-      }
-    }
-    set total [expr {$total + [lindex $values $best]}]
-  }
-  return [expr {$total / 2}]
-}
 set tile_latency [tile_latency [file join $::env(TILE_VIEWS) qdc_tile_slow.lib]]
 
 set tile_pins {}
@@ -173,70 +146,95 @@ estimate_parasitics -placement
 # The tree builder balances the gated branches only coarsely, to about 100 ps. Each clock gate's
 # registers, and each SRAM behind its gate, are brought to the tiles' registers one at a time:
 # a late gate takes its clock one buffer higher up the tree, an early one gets a delay cell.
-proc driver_of {net} {
-  foreach candidate [$net getITerms] {
-    if {[$candidate isOutputSignal]} {
-      return [$candidate getInst]
-    }
-  }
-  return NULL
-}
+set trims [clock_trim_entries [concat $register_pins [get_pins g_column*.u_sram_port.u_sram.u_ram/clk]]]
 
-proc gate_behind {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
+# Nets of the ungated core_clk register tree that a late entry may take its clock from: driven by a
+# buffer of that tree, not by the tile trunk or a delay cell, with only buffers between them and the
+# clock port, so that no gate and no other clock lies above them.
+proc ungated_tree_nets {} {
+  set port_net [[$::block findBTerm core_clk] getNet]
+  set result {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $port_net} {
+      continue
+    }
     set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+        || [regexp {^clock_(trunk|leaf|delay)} [$driver getName]]} {
+      continue
     }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return $driver
+    set up $net
+    while {$up ne "NULL" && $up ne $port_net} {
+      set above [driver_of $up]
+      if {$above eq "NULL" || ![string match BUF* [[$above getMaster] getName]]} {
+        set up NULL
+        break
+      }
+      set up [[$above findITerm A] getNet]
     }
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-      return ""
+    if {$up eq $port_net} {
+      lappend result $net
     }
-    set net [[$driver findITerm A] getNet]
   }
-  return ""
+  return $result
 }
 
-# Entries to trim: each gate's clock pin with the registers behind it, and each register that
-# hangs on the tree with no gate, alone.
-set trims {}
-foreach pin [concat $register_pins [get_pins g_column*.u_sram_port.u_sram.u_ram/clk]] {
-  set inst [$block findInst [get_full_name [get_property $pin instance]]]
-  set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
-  set gate [gate_behind $iterm]
-  if {$gate ne ""} {
-    dict lappend trims [$gate getName]/CLK $pin
-  } elseif {[string match BUF* [[[driver_of [$iterm getNet]] getMaster] getName]]} {
-    dict lappend trims [$inst getName]/CLK $pin
-  }
-}
-
-# the net one level up the tree with the same polarity, or NULL
-proc net_above {net} {
-  set polarity 0
-  while {1} {
+# A late entry whose next buffer up would overshoot takes its clock from the tree net, within 80 um,
+# whose arrival comes nearest to what it needs; each try is timed and kept only if it gains.
+proc branch_earlier {name sinks} {
+  set clock_pin [get_pins $name]
+  lassign [split $name /] inst_name pin_name
+  set inst [$::block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set old_net [$iterm getNet]
+  set gap [expr {$::aim - [mean_arrival $sinks]}]
+  set want [expr {[get_property $clock_pin arrival_max_rise] + $gap}]
+  lassign [$inst getLocation] x y
+  set options {}
+  foreach net $::candidates {
+    if {$net eq $old_net} {
+      continue
+    }
     set driver [driver_of $net]
-    if {$driver eq "NULL" || [$driver isDoNotTouch]} {
-      return NULL
+    lassign [$driver getLocation] dx dy
+    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($::units)}]
+    if {$distance > 80.0} {
+      continue
     }
-    set master [[$driver getMaster] getName]
-    if {[string match INV* $master] || [string match CKINV* $master]} {
-      set polarity [expr {!$polarity}]
-    } elseif {![string match BUF* $master]} {
-      return NULL
-    }
-    set net [[$driver findITerm A] getNet]
-    if {!$polarity} {
-      return $net
-    }
+    # about 0.1 ps a um of wire, as a first guess that the timing below measures
+    set expect [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] + 0.1 * $distance + 3.0}]
+    lappend options [list [expr {abs($expect - $want)}] $net]
   }
+  foreach option [lrange [lsort -real -index 0 $options] 0 2] {
+    set net [lindex $option 1]
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set new_gap [expr {$::aim - [mean_arrival $sinks]}]
+    if {abs($new_gap) < abs($gap) - 3.0} {
+      # a buffer left without loads goes
+      if {[llength [$old_net getITerms]] == 1} {
+        set orphan [driver_of $old_net]
+        if {$orphan ne "NULL" && ![$orphan isDoNotTouch]} {
+          set ::candidates [lsearch -all -inline -not -exact $::candidates $old_net]
+          odb::dbInst_destroy $orphan
+          odb::dbNet_destroy $old_net
+        }
+      }
+      return 1
+    }
+    $iterm disconnect
+    $iterm connect $old_net
+  }
+  estimate_parasitics -placement
+  return 0
 }
 
 set aim [expr {[mean_arrival $tile_pins] + $tile_latency}]
 set trim_cell BUFx2_ASAP7_75t_R
+set branched 0
+set candidates [ungated_tree_nets]
+puts "clock trims: [llength $candidates] nets of the ungated register tree to branch from"
 set moved 0
 set trimmed 0
 for {set pass 0} {$pass < 2} {incr pass} {
@@ -252,17 +250,21 @@ for {set pass 0} {$pass < 2} {incr pass} {
       if {$gap < 0} {
         # a move that would overshoot by more than it gains is left out
         set net [net_above [$clock getNet]]
-        if {$net eq "NULL"} {
-          break
+        set gain 0.0
+        if {$net ne "NULL"} {
+          set driver [driver_of $net]
+          set gain [expr {[get_property [get_pins $name] arrival_max_rise] - [get_property [get_pins [$driver getName]/Y] arrival_max_rise]}]
         }
-        set driver [driver_of $net]
-        set gain [expr {[get_property [get_pins $name] arrival_max_rise] - [get_property [get_pins [$driver getName]/Y] arrival_max_rise]}]
-        if {$gain > -$gap + 10.0} {
-          break
+        if {$net eq "NULL" || $gain > -$gap + 10.0} {
+          if {![branch_earlier $name $sinks]} {
+            break
+          }
+          incr branched
+        } else {
+          $clock disconnect
+          $clock connect $net
+          incr moved
         }
-        $clock disconnect
-        $clock connect $net
-        incr moved
       } elseif {$gap < 15.0} {
         break
       } else {
@@ -280,7 +282,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   puts [format "clock trims, pass %d: means %.1f to %.1f ps, aim %.1f ps" $pass \
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $aim]
 }
-puts "clock trims: [dict size $trims] gates and registers, $moved moves up the tree, $trimmed delay cells"
+puts "clock trims: [dict size $trims] gates and registers, $moved moves up the tree, $branched branches from earlier nets, $trimmed delay cells"
 
 estimate_parasitics -placement
 set ram_arrivals [lmap pin [get_pins g_column*.u_sram_port.u_sram.u_ram/clk] { format %.1f [get_property $pin arrival_max_rise] }]

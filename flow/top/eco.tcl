@@ -15,11 +15,45 @@ proc routed_slack {name} {
   return [list $setup $hold]
 }
 
-# Routed timing by extraction. Where setup or hold still fails, the repair runs on the routed
-# database and only the nets that it touched are routed again. The database is written before
-# every extraction, which drops the router's patches from the session.
+# Routed timing by extraction. The database is written before every extraction, which drops the
+# router's patches from the session.
 write_db $build/5_3_eco.odb
-lassign [routed_slack 5_2_detail_route] setup hold
+routed_slack 5_2_detail_route
+
+# Clock alignment on the routed layout, since the trunk's long wires come out tens of ps off their
+# estimate and differ from run to run: the trunk's halves against each other, then the top's
+# registers against the tiles' registers. Each delay cell is routed and extracted before the next
+# step; a change of size is timed on the wires as they stand and routed at the end.
+source flow/top/clock_balance.tcl
+set tile_latency [tile_latency [file join $::env(TILE_VIEWS) qdc_tile_slow.lib]]
+proc clock_round {} {
+  settle_groups
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::build/5_3_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+  write_db $::build/5_3_eco.odb
+  extract_for_timing 5_3_clock
+  global_route -start_incremental
+}
+set trunk_cells {}
+global_route -start_incremental
+set delays [balance_trunk clock_round list]
+set aligned [align_register_tree $tile_latency clock_round]
+foreach inst $trunk_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+clock_round
+global_route -end_incremental
+puts [format "clock alignment: %d trunk delay cells, %d alignment cells, tile pins %s ps, registers %.1f ps, aim %.1f ps" \
+  $delays $aligned [lmap pin [tile_clock_pins] { format %.1f [get_property $pin arrival_max_rise] }] \
+  [trunk_mean [top_register_pins]] [expr {[trunk_mean [tile_clock_pins]] + $tile_latency}]]
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# Timing repair on the routed layout, where setup or hold still fails, on the routed database; only
+# the nets that it touched are routed again.
+lassign [routed_slack 5_3_clock] setup hold
 if {$setup < 0 || $hold < 0} {
   global_route -start_incremental
   if {$hold < 0} {

@@ -55,13 +55,19 @@ set tile_top [expr {$tile_y + $tile_height + 0.5}]
 set core_top [microns [$core yMax]]
 set core_right [microns [$core xMax]]
 set places {}
+set dma_top [row_edge [expr {$south_top + 15.0}]]
 for {set column 0} {$column < $columns} {incr column} {
   set channel_left [expr {$tile_right($column) + 0.5}]
   set channel_right [expr {$ram_left($column) - 0.5}]
-  dict set places column$column [list \
-    [list [expr {$channel_right - 60.0}] $south_top $channel_right $band_top] \
+  set lower [list [list [expr {$channel_right - 60.0}] $south_top $channel_right $band_top]]
+  if {$column == $columns - 1} {
+    # the corner nearest the east ports belongs to the readout's output stage
+    set lower [list [list [expr {$channel_right - 60.0}] $south_top [expr {$channel_right - 30.0}] $band_top] \
+      [list [expr {$channel_right - 30.0}] [expr {$dma_top + 0.5}] $channel_right $band_top]]
+  }
+  dict set places column$column [concat $lower [list \
     [list $channel_left $band_top $channel_right $north_bottom] \
-    [list [expr {$channel_right - 30.0}] $tile_top $channel_right $north_bottom]]
+    [list [expr {$channel_right - 30.0}] $tile_top $channel_right $north_bottom]]]
 }
 
 # The shared units: sequencer, termination detector and BIST under tile 4 east of SRAM 3, register
@@ -71,6 +77,11 @@ dict set places centre [list [list $centre_left $south_top [expr {$centre_left +
 dict set places west [list [list [microns [$core xMin]] $south_top 90.0 $band_top]]
 set east_left [expr {7 * $pitch + 5.0}]
 dict set places east [list [list $east_left $south_top [expr {$east_left + 85.0}] $band_top]]
+
+# The readout's output stage, every register that e_dma_ready reaches, stands in the corner beside
+# the east ports, west of SRAM 7, so that the ready input has a short way to them.
+set dma_right [expr {$ram_left(7) - 0.5}]
+dict set places dma [list [list [expr {$dma_right - 30.0}] $south_top $dma_right $dma_top]]
 
 # Each half's flag group and the command repeaters of its two far tiles sit between the centre and
 # those tiles, so that no one-cycle wire is much over 300 um. The near tiles' repeaters stay free.
@@ -90,6 +101,7 @@ set unit_places {
   {^u_bist\.} centre
   {^u_reg_port\.} west
   {^u_reset\.(u_reg_sync|u_core_at_reg_sync|reg_tree_rst_n)} west
+  {^u_readout\.(e_dma_|done|credit_return|read_pointer|stored|buffer_empty|one_stored)} dma
   {^u_readout\.} east
 }
 for {set column 0} {$column < $columns} {incr column} {

@@ -5,7 +5,10 @@ source flow/top/constraints.tcl
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+# An input buffer drives some 60 um of wire from its strip to a tile pin, within the 40 ps that the
+# tile's port budget leaves for it; an output buffer drives only its pin.
+buffer_ports -inputs -buffer_cell BUFx6f_ASAP7_75t_R
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # Each buffer of a north or south port joins the strip along its edge, below or above the pin.
 # The east ports stand below SRAM 7, and their buffers join the south strip beside them.
