@@ -112,6 +112,47 @@ A trial with the LVT cells open to repair (synthesis in RVT) reached -167 ps at 
 -271 ps, and TNS -10.4 ns against -21.9 ns. It was not taken, since it raises leakage, which the
 power budgets count.
 
+Clock balance on the routed layout
+----------------------------------
+
+Run top-route-3 missed setup by 95 ps and hold by 25 ps at FF. Three causes stood behind most of it.
+The readout's output registers, which ``e_dma_ready`` reaches, sat 90 to 175 um from the east ports.
+The input port buffers were the smallest size, and repair had shrunk some further, so that the 60 um
+from a strip to a tile pin took up to 60 ps of the tile's 40 ps share of the port budget. And the
+tile trunk's routed delays differed by up to 55 ps between the tiles, and by tens of ps from their
+placement estimate, by a different amount in every run.
+
+Run top-route-4a put the output stage into a region beside the east ports, west of SRAM 7, gave the
+input ports BUFx6f buffers, and priced speed higher in repair: WNS -73 ps, TNS -2.1 ns, hold met.
+The trunk was then balanced on estimates (4b), which came out 40 ps late once routed, and given a
+rule of twice the width and spacing (4c), which changed its routed delay little. Holding the port
+buffers at their size (4d) left the output buffers too weak. What stood in the end is a balance on
+the routed layout: the ECO stage evens out the trunk's halves at every branch, with a delay cell or
+the size of the early half's first buffer, and then aligns the top's register trees with the tiles'
+registers, routing and extracting after each step (4e: tile pins within 6 ps, WNS -70 ps, TNS
+-1.7 ns). A resized trunk buffer first kept its old wires and shorted a neighbour (three markers); it
+is now placed again and its nets rerouted.
+
+Run top-route-5 adds the readout's skid register (the RTL change after the freeze, section RTL freeze
+of the specification), so that ``e_dma_ready`` no longer reaches the read pointer and word count:
+those paths, at -70 ps in 4e, now meet. The tile clock pins lie within 7 ps (597 to 604 ps), and the
+top's registers at 942 ps against an aim of 941 ps. Hold is met at both corners. What is left::
+
+    u_readout.e_dma_data[*]   from e_dma_ready   -71 ps   32 ends (output registers 70 ps before
+                                                          the register that the budgets count from)
+    n_nb_data[*], s_sb_data[*]  outputs from the tiles   -33 ps   260 ends
+    g_column[*].u_tile/n_nb_credit[*], n_snap_valid ...   -25 ps   inputs into the tiles
+
+Ports into and out of the tiles miss by up to 33 ps, in both directions together. The
+port budgets count from one register's late arrival for the launch and its early one for the
+capture, and that register, like the tiles' own registers, is some 940 ps down the tree at SS, so the
+5% OCV takes about 90 ps of every such path that the tile's derived 360 ps budget did not allow for.
+Hold repair then pads some outputs at FF, where the same spread falls the other way, at a cost of up
+to 90 ps at SS. TNS is higher than in 4e (-7.6 against -1.7 ns) for this reason alone: the placement
+after the RTL change brought a reference register with a longer late path. Closing these paths needs
+a shorter clock tree at the top or a port budget at the tile that allows for the top's OCV, which
+means closing the tile's ports again.
+
 Runs
 ----
 
@@ -134,7 +175,6 @@ Runs
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 | top-route-2     | detailed route, ECO       | -233      | -22.2    | +4.6 / +0.9     | -        | 0          | extracted, laypnr                |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
-
 | top-route-3     | placement                 | -75       | -0.29    | not run         | -        | -          | RTL 18f33e7                      |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 | top-route-3     | clock tree and repair     | -103      | -14.6    | +2.9 / -22.3    | -        | -          |                                  |
@@ -142,6 +182,32 @@ Runs
 | top-route-3     | global route              | -104      | -13.8    | -8.4 / -20.6    | 62 (1)   | -          |                                  |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 | top-route-3     | detailed route, ECO       | -95       | -6.1     | -9.2 / -25.1    | -        | 0          | extracted, laypnr; the GDS       |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-4a    | detailed route, ECO       | -73       | -2.1     | +2.7 / +1.4     | -        | 0          | readout's output stage beside its|
+|                 |                           |           |          |                 |          |            | ports, stronger port buffers,    |
+|                 |                           |           |          |                 |          |            | speed priced higher              |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-4b    | detailed route, ECO       | -60       | -15.1    | +3.0 / -11.5    | -        | 0          | trunk balanced on estimates:     |
+|                 |                           |           |          |                 |          |            | tiles 40 ps late once routed     |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-4c    | detailed route, ECO       | -47       | -3.8     | -14.1 / -29.8   | -        | 0          | wide-wire rule on the trunk and  |
+|                 |                           |           |          |                 |          |            | routed clock alignment; not taken|
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-4d    | detailed route, ECO       | -86       | -23.7    | +1.8 / -        | -        | 0          | port buffers held at their size; |
+|                 |                           |           |          |                 |          |            | not taken                        |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-4e    | detailed route, ECO       | -70       | -1.7     | +2.7 / -2.6     | -        | 3          | routed trunk balance and register|
+|                 |                           |           |          |                 |          |            | alignment, RTL at the freeze     |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-5     | placement                 | -87       | -0.17    | not run         | -        | -          | readout skid register            |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-5     | clock tree and repair     | -59       | -2.5     | +5.3 / -4.6     | -        | -          |                                  |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-5     | global route              | -70       | -3.7     | +4.0 / +2.1     | 36 (1)   | -          |                                  |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-5     | detailed route            | -72       | -4.3     | +1.7 / -4.5     | -        | 0          | extracted, laypnr                |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-5     | detailed route, ECO       | -71       | -7.6     | +1.8 / +1.4     | -        | 0          | extracted, laypnr; the GDS       |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 
 (1) tracks over the adjusted capacity of M2 to M7, every one of them with free tracks.
