@@ -31,7 +31,10 @@ for {set row 0} {$row < $rows} {incr row} {
         }
         set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
         if {abs($centre - $x) <= $pad / 2 && [$box yMin] <= $y * $units && $y * $units <= [$box yMax]} {
-          lappend points($net_name) [format {["M9", %.3f, %.1f]} $centre $y]
+          # the pad meets the strap over its whole height, taken as points 4 um apart
+          foreach step {-6.0 -2.0 2.0 6.0} {
+            lappend points($net_name) [format {["M9", %.3f, %.1f]} $centre [expr {$y + $step}]]
+          }
         }
       }
     }
