@@ -43,3 +43,12 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 | top-route-3     | qdc_top  | detailed   | -95      | -6,100    | -9.2 /  | 62       | 0   | 89,708 (35%)    | RTL at the freeze; top_route.rst        |
 |                 |          | route, ECO |          |           | -25.1   |          |     |                 |                                         |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-4a    | qdc_top  | detailed   | -73      | -2,100    | +2.7 /  | -        | 0   | not kept        | readout output stage by its ports;      |
+|                 |          | route, ECO |          |           | +1.4    |          |     |                 | top_route.rst                           |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-4e    | qdc_top  | detailed   | -70      | -1,700    | +2.7 /  | -        | 3   | not kept        | routed clock balance (4b to 4d in       |
+|                 |          | route, ECO |          |           | -2.6    |          |     |                 | top_route.rst)                          |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-5     | qdc_top  | detailed   | -71      | -7,600    | +1.8 /  | 36       | 0   | 90,522 (35%)    | readout skid register; the GDS;         |
+|                 |          | route, ECO |          |           | +1.4    |          |     |                 | top_route.rst                           |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
