@@ -94,10 +94,14 @@ filled, and DRC was run again alone::
     PASS  grid         7 of 7 items passed
     PASS  lvs          7 of 7 items passed
     PASS  macros       11 of 11 items passed
+    PASS  routing      6 of 6 items passed, 1622 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
-The routing check had not given its verdict when this record was written. Its per-region reports
-held 49 markers by then (Min Width on M5 slivers near the tiles' north edges, EOL keep-out, three
-spacing), where the router's own check of the same layout reports none.
+The routing check ran on its own (``--only routing -j 3``, 27 minutes, 21 GB), on the layout of
+run top-route-5 as rebuilt from the same commit, whose final DEF and netlist came out identical
+(TNS -7,566.74 ps in the layout tool's final report, as before). Its regional reports listed 72
+markers (26 Min Width, 19 of them on M5, 33 EOL keep-out, 13 spacing), which its verdict does not
+count; the router's own check of the same layout reports none.
 
 The IR figures are from the ``--only ir`` run on the same layout with the bumps fed over the pad's
 height (VDD 1.72%, which passes). The maps of both levels, each scaled to its limit, are in
