@@ -330,3 +330,105 @@ proc clock_trim_entries {pins} {
   }
   return $trims
 }
+
+# Clock-pin slew. The trims hang a few registers and gates on tree nets far from their driver, and
+# an SRAM's clock gate may stand far from its clock pin. Where a sink's slew at the slow corner
+# passes the bound, the net's buffer takes the smallest larger size that brings every sink under it;
+# where no size does, or the driver is a gate, a buffer beside the slow sinks drives them.
+set clock_buffer_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+  BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+  BUFx16f_ASAP7_75t_R}
+
+proc clock_sink_pins {} {
+  set pins {}
+  foreach pin [concat [all_registers -clock_pins] [get_pins -quiet g_column*.u_sram_port.u_sram.u_ram/clk]] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  return [dict values $pins]
+}
+
+proc pin_iterm {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+  return [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+}
+
+proc worst_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc repair_clock_pin_slew {limit refresh} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set changed 0
+  for {set round 0} {$round < 2} {incr round} {
+    set nets {}
+    foreach pin [clock_sink_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit} {
+        set iterm [pin_iterm $pin]
+        dict lappend nets [[$iterm getNet] getName] $iterm
+        puts [format "clock slew: %s %.1f ps" [get_full_name $pin] $slew]
+      }
+    }
+    if {![dict size $nets]} {
+      break
+    }
+    dict for {net_name iterms} $nets {
+      set net [$block findNet $net_name]
+      set driver [driver_of $net]
+      set master [[$driver getMaster] getName]
+      set fixed 0
+      set at [lsearch $::clock_buffer_sizes $master]
+      if {$at >= 0 && ![$driver isDoNotTouch]} {
+        foreach size [lrange $::clock_buffer_sizes [expr {$at + 1}] end] {
+          $driver swapMaster [[ord::get_db] findMaster $size]
+          if {[worst_sink_slew $net] <= $limit} {
+            set fixed 1
+            break
+          }
+        }
+        if {$fixed} {
+          # legalized again, and its wires go so that the router wires its new pins
+          $driver setPlacementStatus PLACED
+          foreach pin {A Y} {
+            set wire [[[$driver findITerm $pin] getNet] getWire]
+            if {$wire ne "NULL"} {
+              odb::dbWire_destroy $wire
+            }
+          }
+          puts [format "clock slew: %s %s takes %s" $net_name [$driver getName] $size]
+        } else {
+          $driver swapMaster [[ord::get_db] findMaster $master]
+        }
+      }
+      if {!$fixed} {
+        set xs {}
+        set ys {}
+        set loads {}
+        foreach iterm $iterms {
+          set box [$iterm getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set name clock_slew_[incr ::clock_slew_buffers]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+          -buffer_name $name -net_name ${name}_out
+        puts [format "clock slew: %s, a buffer at (%.1f, %.1f) for %d sinks" $net_name $x $y [llength $loads]]
+      }
+      incr changed
+    }
+    uplevel #0 $refresh
+  }
+  return $changed
+}
+set clock_slew_buffers 0

@@ -39,13 +39,15 @@ set trunk_cells {}
 global_route -start_incremental
 set delays [balance_trunk clock_round list]
 set aligned [align_register_tree $tile_latency clock_round]
+# 80 ps at the slow corner is about 54 ps at the typical one, where the clock-pin slew bound is 60 ps
+set slew_fixes [repair_clock_pin_slew 80.0 clock_round]
 foreach inst $trunk_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
 clock_round
 global_route -end_incremental
-puts [format "clock alignment: %d trunk delay cells, %d alignment cells, tile pins %s ps, registers %.1f ps, aim %.1f ps" \
-  $delays $aligned [lmap pin [tile_clock_pins] { format %.1f [get_property $pin arrival_max_rise] }] \
+puts [format "clock alignment: %d trunk delay cells, %d alignment cells, %d slew repairs, tile pins %s ps, registers %.1f ps, aim %.1f ps" \
+  $delays $aligned $slew_fixes [lmap pin [tile_clock_pins] { format %.1f [get_property $pin arrival_max_rise] }] \
   [trunk_mean [top_register_pins]] [expr {[trunk_mean [tile_clock_pins]] + $tile_latency}]]
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
