@@ -33,9 +33,14 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles: supply pins on M6 under the M7 straps. The halo keeps the top's M5 and M6 straps 0.5 um
-# clear of the tile, where its edge pins are reached, and no M6 strap runs along its edge.
+# clear of the tile, where its edge pins are reached, and no M6 strap runs along its edge. Over the
+# tiles a second M7 pair, joined to the M8 mesh, stands 2.25 um from the top's strap of the same net,
+# so that the tile's M6 straps, where the static drop of run top-route-5 lay, meet their net on M7
+# within 3.4 um in place of 4.5 um.
 define_pdn_grid -name tiles -macro -cells qdc_tile -voltage_domains CORE -grid_over_boundary -halo 0.5
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 3.956 -pitch 9.0 -offset 0.402
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8}
 
 # SRAMs upright: their M4 supply pins run east to west across the macro, so M5 straps cross
 # every one of them and M6 carries them to the M7 straps.
