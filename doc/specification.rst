@@ -345,12 +345,16 @@ channel wires are vertical runs on M5 or M7.
 The top's M5 and M7 straps repeat every 9 um, a twentieth of P, so every column sees the same pattern.
 Their offsets put one M5 pair and one M7 strap of each net into every channel beside an SRAM, so that
 the channel rows are fed from their own channel. The top's grid keeps 0.5 um clear of the tiles, where
-their edge pins are reached.
+their edge pins are reached. Over each tile a second M7 pair, joined to the M8 mesh, stands 2.25 um
+from the top's strap of the same net, so that the tile's M6 supply pins meet their net on M7 within
+3.4 um.
 
 The layout reads a copy of the tile's abstract in which the M5 obstruction within 0.25 um of the long
-edges is left out. The routed abstract draws it over and beside the edge pins, although the tile's
+edges is redrawn. The routed abstract draws it over and beside the edge pins, although the tile's
 only M5 metal there is the pins' own stubs, and every top wire on such a pin would short it. The
-tile's GDS holds the true metal.
+copy leaves the pins free and draws one obstruction over the band from 0.13 um inward along the whole
+edge, since the stubs reach 0.108 um beyond the edge, 24 nm past the pins, where the abstract does not
+show them. The tile's GDS holds the true metal.
 
 Clock tree
 ----------
@@ -367,7 +371,9 @@ bring the mean arrival at the top's registers to that at the tile pins plus the 
 from its slow view (339.7 ps, midway between its early and late clock tree path at a 20 ps edge).
 Each clock gate's registers are then brought to the same arrival, a late gate by taking its clock one
 buffer higher up the tree and an early one by a delay cell. The SRAM clock pins are off their gates
-while the trees are built, and join the register tree afterwards through their gates.
+while the trees are built, and join the register tree afterwards through their gates. On the routed
+layout, a clock pin whose slew passes 80 ps at SS (about 54 ps at TT, against the 60 ps limit) gets a
+larger driver on its net, or a buffer beside it where no size serves or the driver is a gate.
 
 Clocks and timing budgets
 =========================
