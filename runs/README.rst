@@ -52,3 +52,10 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 | top-route-5     | qdc_top  | detailed   | -71      | -7,600    | +1.8 /  | 36       | 0   | 90,522 (35%)    | readout skid register; the GDS;         |
 |                 |          | route, ECO |          |           | +1.4    |          |     |                 | top_route.rst                           |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-6     | qdc_top  | detailed   | -49      | -2,800    | +2.6 /  | 32       | 0   | 89,973 (35%)    | clock-pin slew repair, tile edge band,  |
+|                 |          | route, ECO |          |           | +1.9    |          |     |                 | M7 over the tiles; the GDS;             |
+|                 |          |            |          |           |         |          |     |                 | top_route.rst                           |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-7     | qdc_top  | detailed   | -63      | -5,400    | +4.7 /  | 14       | 0   | not kept        | trial: M5 pairs every 4.5 um, IR 0.50%; |
+|                 |          | route, ECO |          |           | +2.2    |          |     |                 | top_route.rst                           |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+

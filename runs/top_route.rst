@@ -153,6 +153,52 @@ after the RTL change brought a reference register with a longer late path. Closi
 a shorter clock tree at the top or a port budget at the tile that allows for the top's OCV, which
 means closing the tile's ports again.
 
+Clock-pin slew, the tile's edge band and the supply grid
+--------------------------------------------------------
+
+The sign-off of top-route-5 failed on three items that the layout tool did not judge, and run
+top-route-6 takes a fix for each into the flow:
+
+- Clock-pin slew, 9 of 3,925 pins over 60 ps at TT (worst 117.9 ps). The layout tool, with the typical
+  views loaded, read the same pins (117.7 ps), and at SS 1.5 times as much. The trims of the register
+  tree had hung reset copies and west link registers on nets that a BUFx2 drove from 65 to 155 um away,
+  and each SRAM's clock gate stands up to 150 um from its clock pin. The ECO stage now finds every
+  clock pin over 80 ps at SS, after the routed clock alignment, and gives its net's buffer the smallest
+  larger size that brings all its pins under that bound, or, where no size does or the driver is a
+  gate, a BUFx4 beside the slow pins (9 repairs in top-route-6). Sign-off then read 59.2 ps at worst.
+- DRC, two M5.S.2 markers at tile 7's south pin ``s_nb_data[141]``. A top net had run M5, with a via,
+  0.16 to 0.23 um inside the tile on that pin's track, where the abstract showed no metal, within 40 nm
+  of the pin's stub, which reaches 0.108 um into the tile. The tile's abstract now keeps an M5
+  obstruction over its edge bands from 0.13 um inward.
+- IR drop on VSS, 2.46% at the centre of every tile. A second M7 pair over each tile, joined to the M8
+  mesh, brings the tile's M6 supply pins within 3.4 um of an M7 strap of their net, in place of 4.5 um.
+  Sign-off then read 1.21% on VSS, but 2.05% on VDD at ``clkbuf_0_core_clk`` (721.06, 64.53 um), the
+  clock root buffer, in the channel east of SRAM 3, 5 um of the 18 nm rail from the nearest M5 pair.
+
+The placement and every later stage moved with the new abstract and grid, and the timing with them:
+the layout tool read -49 ps setup and TNS -2.8 ns after the ECO stage, against -71 ps and -7.6 ns in
+top-route-5, and sign-off -49.0 ps on 44 ends (TNS -1.29 ns) against -44.3 ps on 19, with hold at
+-17.4 / -16.9 / -15.9 ps at SS / TT / FF against -26.9 / -17.7 / -20.2 ps.
+
+Sign-off's slack check times the tiles by their Liberty views, as the layout does, and counts the port
+budgets from the same kind of register, a top register nearest the mean arrival. Its hold misses are
+into the tiles' input pins at FF: ``n_nb_credit[5]`` reaches ``g_column[1].u_tile`` 16 ps early,
+counted from ``g_column[6].u_sram_port.tile_word[9]`` at 468.5 ps, while the tile's view asks for its
+hold 132 ps after its clock pin at 361.8 ps. The top's registers are aligned to the tiles' at SS, and
+at FF they come about 20 ps before the tiles' own registers.
+
+Two trials were not taken:
+
+- top-route-6h, on the new abstract and grid without the slew repair, held the input ports of
+  core_clk to a hold budget 35 ps tighter in the layout only. Repair did not close them (hold -35.9 / -52.8 ps against the tighter budget at
+  SS / FF, so -0.9 / -17.8 ps against the constraints'), since the same ``e_dma_ready`` paths miss
+  setup, and setup fell to TNS -14.1 ns.
+- top-route-7 adds to top-route-6 M5 pairs every 4.5 um in place of 9 um in the top's grid. Sign-off's
+  IR check passed on both nets: 0.50% on VDD (at ``clkbuf_6_1__f_core_clk``) and 0.46% on VSS (the
+  ``--only ir`` run on that layout). The layout tool read -62.7 ps setup, TNS -5.4 ns, hold +4.7 /
+  +2.2 ps, overflow 14, and no router violation. Its other checks have not run, so the flow does not
+  yet take it.
+
 Runs
 ----
 
@@ -208,6 +254,21 @@ Runs
 | top-route-5     | detailed route            | -72       | -4.3     | +1.7 / -4.5     | -        | 0          | extracted, laypnr                |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 | top-route-5     | detailed route, ECO       | -71       | -7.6     | +1.8 / +1.4     | -        | 0          | extracted, laypnr; the GDS       |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-6     | placement                 | -49       | -0.95    | not run         | -        | -          | new abstract and supply grid     |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-6     | clock tree and repair     | -101      | -6.3     | +2.3 / +1.7     | -        | -          |                                  |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-6     | global route              | -54       | -3.7     | +2.1 / +2.4     | 32 (1)   | -          |                                  |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-6     | detailed route            | not kept  |          |                 | -        | 0          |                                  |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-6     | detailed route, ECO       | -49       | -2.8     | +2.6 / +1.9     | -        | 0          | clock-pin slew repair; the GDS   |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-6h    | detailed route, ECO       | -72       | -14.1    | -35.9 / -52.8   | -        | 0          | input hold 35 ps tighter; not    |
+|                 |                           |           |          |                 |          |            | taken                            |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-7     | detailed route, ECO       | -63       | -5.4     | +4.7 / +2.2     | 14 (1)   | 0          | M5 pairs every 4.5 um; IR only   |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 
 (1) tracks over the adjusted capacity of M2 to M7, every one of them with free tracks.
