@@ -24,7 +24,8 @@ TILE_HEIGHT = (20.0, PITCH - 2 * STRIP - 2 * LOGIC_BAND)
 TOLERANCE = 0.01
 SNAP = 0.1
 
-BUFFERS = re.compile(r"^(BUF|HB|INV)")
+# timing repair may put a clock inverter (CKINVDC) on a data path, a chain's among them
+BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^DFF")
 # DEF names of R0, R180, MX and MY; a FinFET macro may not be turned by 90 degrees

@@ -25,3 +25,13 @@ def test_floorplan_check_fails_on_a_turned_sram_and_a_wide_channel(tmp_path):
         assert message in result.stdout, result.stdout
     for column in (0, 1, 3, 4, 6, 7):
         assert "SRAM g_column[%d].u_sram_port.u_sram.u_ram placed" % column not in result.stdout, result.stdout
+
+
+def test_chains_are_traced_through_every_buffer_and_inverter_kind():
+    # run top-route-6 placed a CKINVDCx16 on the chain after u_reset.core_rst_n_east
+    sys.path.insert(0, "scripts")
+    import check_floorplan
+    for master in ("BUFx2_ASAP7_75t_R", "HB1xp67_ASAP7_75t_R", "INVx1_ASAP7_75t_R", "CKINVDCx16_ASAP7_75t_R"):
+        assert check_floorplan.BUFFERS.match(master), master
+    for master in ("NAND2xp33_ASAP7_75t_R", "SDFHx1_ASAP7_75t_R", "ICGx1_ASAP7_75t_R"):
+        assert not check_floorplan.BUFFERS.match(master), master
