@@ -57,11 +57,11 @@ six checks at ``-j 3`` was stopped by the kernel at 37 GB. The checks were there
 ``signoff run signoff/qdc_top.toml --only ...`` each with its own output folder, every check on the
 same layout. ``gatesim`` passed in the group that the kernel stopped, and that group's other checks
 ran again at ``-j 1``. ``levels`` failed in the first group, since no tile run had yet judged the
-tile's GDS on this machine; it ran again after the tile's full run (SIGNOFF PASS, the same figures
-as tile-route-2), in the ``-j 1`` group with ``parasitics`` and ``corners``, which had not ended when
-this was written. The ``routing`` check of this layout was started beside that group and stopped
-when the machine ran short of memory, so it has not judged top-route-6; it passed on top-route-5.
-The lines, with each group's times left out::
+tile's GDS on this machine; it passed after the tile's full run (SIGNOFF PASS, the same figures as
+tile-route-2), in the ``-j 1`` group. The ``routing`` check of this layout was started beside that
+group and stopped when the machine ran short of memory, and ran again alone (27 minutes, 21 GB).
+Every check of the top has so judged top-route-6 once. The lines, with each
+group's times left out::
 
     PASS  lock         2 of 2 items passed
     PASS  size         2 of 2 items passed
@@ -102,6 +102,11 @@ The lines, with each group's times left out::
     PASS  lvs          7 of 7 items passed
     PASS  grid         7 of 7 items passed
     PASS  power        4 of 4 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  routing      6 of 6 items passed
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
 The rows ``qdc_top:clocks`` and ``qdc_top:drc`` are gone from ``signoff/pending`` since: clock-pin
 slew is 59.2 ps at worst (``g_group[1].u_tile_flags.flags[2]``), port-register skew 29.4 ps at SS
