@@ -30,3 +30,8 @@ uncertainty_ns = [0.008, 0.022]
 figure = "channel_rate"
 value = "bench_channel_flits_per_kcycle / min(1000, 125 * bench_buffer_depth)"
 min = 0.995
+
+# outline fixed at RTL freeze: 140 x 52.11 um, 62% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 7296

@@ -86,3 +86,8 @@ min = 0.995
 [[goal]]
 figure = "bench_snapshot_words_per_kcycle"
 min = 990
+
+# outline fixed at RTL freeze: the 8:1 strip of 8 columns at a 180 um pitch, 1,440 x 180 um
+[[goal]]
+figure = "die_area_um2"
+max = 259200
