@@ -9,9 +9,9 @@ TILE_LIBS = $(foreach corner,slow fast,$(TILE_VIEWS)/qdc_tile_$(corner).lib)
 TILE_GDS ?= $(TILE_VIEWS)/final.gds
 TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SDC = constraints/qdc_top.sdc constraints/qdc_top_func.sdc
-TOP_ENV = TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)
+TOP_ENV = TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) OPENROAD=$(OPENROAD)
 TOP_HOOKS = $(wildcard $(PNR_HOOKS)/top_*.tcl)
-TOP_SETUP = flow/top/setup.tcl flow/top/constraints.tcl $(TOP_SDC) $(TOP_HOOKS)
+TOP_SETUP = flow/top/setup.tcl flow/top/extract.tcl flow/top/constraints.tcl $(TOP_SDC) $(TOP_HOOKS)
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3

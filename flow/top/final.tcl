@@ -17,6 +17,7 @@ write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_AS
 extract_for_timing 6_final
 puts "final"
 report_corners
+write_endpoint_slacks $build/endpoint_slacks.txt
 source scripts/clock_report.tcl
 clock_report core_clk -exclude {scan_en} -pins {tiles {g_column*.u_tile/core_clk} srams {g_column*.u_sram_port.u_sram.u_ram/clk}} \
   -file $build/clock_report.txt

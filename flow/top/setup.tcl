@@ -30,11 +30,16 @@ proc report_corners {} {
   report_tns
 }
 
-# extraction brought into timing at both corners, which share the platform's one set of rules
+# Routed wires are extracted from the DEF in a session of their own, as sign-off extracts them. The
+# layout's own extraction put the clock trunk some 25 ps faster at the fast corner than that of the
+# same DEF (run top-route-6), and hold repair then missed the ports into the tiles. Both corners share
+# the platform's one set of rules.
 proc extract_for_timing {name} {
-  global platform build
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$name.spef
+  global build
+  write_def $build/$name.def
+  exec env EXTRACT_DEF=$build/$name.def EXTRACT_SPEF=$build/$name.spef $::env(OPENROAD) -no_splash -exit \
+    -threads $::env(THREADS) flow/top/extract.tcl > $build/$name.extract.log 2>@1
+  file delete $build/$name.def
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$name.spef
   }
@@ -49,3 +54,16 @@ proc tool_hook {step} {
 
 set hold_options {}
 tool_hook repair
+
+# every endpoint's worst slack at each corner, in ps, for comparison with sign-off's timing
+proc write_endpoint_slacks {file_name} {
+  set out [open $file_name w]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1] {
+        puts $out [format "%s %s %s %.2f" $corner $side [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]]
+      }
+    }
+  }
+  close $out
+}
