@@ -4,7 +4,7 @@ Top route on the upright SRAM floorplan
 The top was replanned around upright SRAMs on a 180 um column pitch (1,440 x 180 um) and taken from
 synthesis to a routed GDS. Every figure below is from the RTL with ``tokens_due`` and from the tile's
 routed views, unless a row says otherwise. Slack is at SS with 5% OCV and the setup uncertainty. The
-flow's own figures are laypnr's, on estimated or extracted wires. Sign-off's figures are from its own
+flow's own figures are the layout tool's, on estimated or extracted wires. Sign-off's figures are from its own
 extraction and OpenSTA.
 
 Grid vias between M6 and M7
@@ -219,7 +219,7 @@ Runs
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 | top-route-2     | global route              | -250      | -20.2    | +9 / +2.6       | 43 (1)   | -          |                                  |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
-| top-route-2     | detailed route, ECO       | -233      | -22.2    | +4.6 / +0.9     | -        | 0          | extracted, laypnr                |
+| top-route-2     | detailed route, ECO       | -233      | -22.2    | +4.6 / +0.9     | -        | 0          | extracted, layout tool           |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 | top-route-3     | placement                 | -75       | -0.29    | not run         | -        | -          | RTL 18f33e7                      |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
@@ -227,7 +227,7 @@ Runs
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 | top-route-3     | global route              | -104      | -13.8    | -8.4 / -20.6    | 62 (1)   | -          |                                  |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
-| top-route-3     | detailed route, ECO       | -95       | -6.1     | -9.2 / -25.1    | -        | 0          | extracted, laypnr; the GDS       |
+| top-route-3     | detailed route, ECO       | -95       | -6.1     | -9.2 / -25.1    | -        | 0          | extracted, layout tool; the GDS  |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 | top-route-4a    | detailed route, ECO       | -73       | -2.1     | +2.7 / +1.4     | -        | 0          | readout's output stage beside its|
 |                 |                           |           |          |                 |          |            | ports, stronger port buffers,    |
@@ -251,9 +251,9 @@ Runs
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 | top-route-5     | global route              | -70       | -3.7     | +4.0 / +2.1     | 36 (1)   | -          |                                  |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
-| top-route-5     | detailed route            | -72       | -4.3     | +1.7 / -4.5     | -        | 0          | extracted, laypnr                |
+| top-route-5     | detailed route            | -72       | -4.3     | +1.7 / -4.5     | -        | 0          | extracted, layout tool           |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
-| top-route-5     | detailed route, ECO       | -71       | -7.6     | +1.8 / +1.4     | -        | 0          | extracted, laypnr; the GDS       |
+| top-route-5     | detailed route, ECO       | -71       | -7.6     | +1.8 / +1.4     | -        | 0          | extracted, layout tool; the GDS  |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 | top-route-6     | placement                 | -49       | -0.95    | not run         | -        | -          | new abstract and supply grid     |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
