@@ -2,106 +2,135 @@
 Jaspilite-QDC integration notes
 ================================
 
-Jaspilite-QDC (``qdc_top``) is placed once per region of the spatial array, as a 1,440 x 180 um strip
-across the middle of the region. Every vertical channel of the region's 8 columns passes through it,
-so its north and south edges abut the array's two halves, its east and west edges face the
-neighbouring regions, and it takes the chip's core clock at the centre of its south edge. These notes
-list what the chip needs to place and connect it. The ports, registers and cycle relations are given
-in "Jaspilite-QDC interface", and the design in "Jaspilite-QDC specification".
+Jaspilite-QDC (``qdc_top``) is placed once in every region of the spatial array, as a 1,440 x 180 um
+strip across the middle of the region. Every vertical channel of the region's 8 columns passes
+through it. Its north and south edges abut the array's two halves, its east and west edges face the
+neighbouring regions, and it takes the chip's core clock at the centre of its south edge. The block
+holds 8 hardened tiles (``qdc_tile``), 8 ``fakeram7_2048x39`` SRAMs and the shared logic. These notes
+give what the chip needs to place, connect, clock, reset, power and test it. Every port, register and
+cycle relation is given in "Jaspilite-QDC interface", and the design in "Jaspilite-QDC
+specification".
 
-Both levels are routed to GDS. The tile passes its sign-off run, and the top is not signed off.
-Section `Open items`_ lists what that leaves out.
+The top is **not signed off**. Both levels are routed to GDS, and the tile passes its full sign-off
+run (run tile-route-2). The top's last routed layout (run top-route-6) misses setup and hold at its
+ports and the static drop on VDD, as listed in section `Status and open items`_. Figures that rest on
+the SRAM's typical-only model are estimates and are marked so (section `SRAM model`_). Every figure
+below names the run that produced it. The runs are listed in the table of runs, and the sign-off lines
+are in the record "Sign-off excerpts".
 
-Views
-=====
+Outline and placement
+=====================
 
-Every view is built by the Makefile into ``build/``, from the repository's own scripts and the
-installed tools.
+The outline is 8 column pitches of the array wide and one pitch tall, with P = 180 um. Column c owns
+x = cP to (c + 1)P on both long edges. Each column holds its tile at x = cP + 4.848 um, from y = 63.95
+to 116.06 um, and its upright SRAM at x = cP + 154.848 um, from y = 6.72 to 173.32 um. A 5 um port
+strip runs along each long edge, and it holds the top's port buffers.
 
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - make target
-     - state
-   * - tile abstract (LEF)
-     - ``build/qdc_tile/qdc_tile.lef``
-     - ``tile-views``
-     - from the routed tile, 140 x 52.11 um
-   * - tile timing (Liberty), slow, typical and fast corners
-     - ``build/qdc_tile/qdc_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``tile-views``
-     - from the routed tile with extracted parasitics and its clock tree, each corner in a session of
-       its own, from constraints without a driving cell
-   * - top netlist, synthesized
-     - ``build/qdc_top/synth.v``
-     - ``top-synth``
-     - tiles as hardened blocks, scan flip-flops not yet swapped in
-   * - routed netlists, DEF and GDS of both levels
-     - ``build/qdc_tile/final.v``, ``final.def``, ``final.gds``, and the same in ``build/qdc_top``
-     - ``tile-final``, ``tile-gds``, ``top-final``
-     - routed, filled, and merged with the kit's cell GDS (the top also with the tile's GDS)
-   * - top placement
-     - ``build/qdc_top/placed.def``
-     - ``top-place``
-     - placed, with port buffers and the top's scan chains
-   * - constraints (SDC)
-     - ``constraints/qdc_top.sdc`` with ``qdc_top_func.sdc`` or ``qdc_top_shift.sdc``, and the same
-       for ``qdc_tile``
-     - none, kept in the repository
-     - by mode, budgets counted from the mean clock arrival at the port registers
-   * - SPEF
-     - ``build/qdc_tile/final.spef``, ``build/qdc_top/6_final.spef``
-     - ``tile-final``, ``top-final``
-     - the layout tool's extraction; the sign-off command extracts its own
-   * - top abstract (LEF), top timing (Liberty)
-     -
-     -
-     - not built yet
-
-The SRAMs stand upright at R0 and are read through the kit's own ``fakeram7_2048x39`` abstract. The
-top reads a copy of the tile's abstract without the M5 obstruction within 0.25 um of its long edges
-(``build/qdc_top/qdc_tile.lef``), because the routed abstract draws it over the edge pins. The tile's
-GDS holds the true metal.
+The block contains ASAP7 cells and macros whose gates all run one way, so it may be placed R0, R180,
+MX or MY and never rotated by 90 degrees. The pin positions below are given at R0. Signals are routed
+on M1 to M7 inside the block, and M8 and M9 carry its supply mesh.
 
 Pins
 ====
 
-The outline is 8 column pitches wide (P = 180 um), so column c owns x = cP to (c + 1)P on both long
-edges.
+Pin map
+-------
+
+The channel and snapshot ports of a column stand straight above or below the matching tile pins, so
+each wire inside the block is one vertical run across a band. The north and south ports of a lane
+stand at the same x, so the array's columns can run straight through the strip.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - column or place
      - ports
-     - layer and placement
-   * - north and south
-     - each column's 658 channel and snapshot ports, within its eighth of the edge, west to east in lane
-       order (lanes 0 to 7, each as valid, side, data and credit), then the snapshot port
-     - M5, or M7 where a supply strap takes the M5 track (466 of 10,608 ports in the floorplan run),
-       straight above or below the matching tile pin
+     - in
+     - out
+     - count
+     - layer and position
+   * - north
+     - each column c, over tile c, x = cP + 4.848 to cP + 144.848 um
+     - lanes 0 to 7, then the snapshot port
+     - 361
+     - 297
+     - 658 a column, 5,264 on the edge
+     - M5, or M7 where a supply strap of the top takes the M5 track
    * - south
-     - each tile's 5 scan inputs and 5 scan outputs, in its column's eighth
-     - as above
-   * - south, centre
-     - ``core_clk`` at x = 560 um, ``core_rst_n`` at x = 561 um
+     - each column c, under tile c, same x range
+     - lanes 0 to 7, the snapshot port, then tile c's 5 ``scan_in`` and 5 ``scan_out``
+     - 366
+     - 302
+     - 668 a column, 5,344 on the edge
+     - as north
+   * - south
+     - between SRAM 3 and tile 4, at the boundary of columns 3 and 4
+     - ``core_clk`` at x = 720 um, ``core_rst_n`` at x = 721 um
+     - 2
+     - 0
+     - 2
      - M5
    * - west
-     - ``reg_clk``, ``reg_rst_n``, the register port, ``w_term_in``, ``w_term_out``, ``scan_en`` and the
-       top's scan ports (bits 40 to 43), 90 ports
-     - M4, 0.192 um apart from y = 7 um
+     - x = 0, y = 7.13 to 24.22 um
+     - ``reg_clk``, ``reg_rst_n``, the register port, ``w_term_in``, ``w_term_out``, ``scan_en``,
+       ``scan_in[43:40]``, ``scan_out[43:40]``, in that order from the south
+     - 51
+     - 39
+     - 90
+     - M4, every fourth track (0.192 um)
    * - east
-     - ``e_term_in``, ``e_term_out`` and the DMA port, 39 ports
-     - M4, 0.192 um apart from y = 37.33 um
+     - x = 1,440 um, y = 1.00 to 4.65 um, below SRAM 7
+     - ``e_term_in``, ``e_term_out``, ``e_dma_ready``, ``e_dma_valid``, ``e_dma_last``,
+       ``e_dma_data``, in that order from the south
+     - 3
+     - 36
+     - 39
+     - M4, every second track (0.096 um)
+   * - all
+     -
+     -
+     - 5,872
+     - 4,867
+     - 10,739
+     -
 
-Every port that switches has a buffer in the top, in the 5 um port strip of its edge. The channel and
-snapshot pins of a lane stand at the same x on the north and south edges, so the array's columns can
-run straight through.
+Within a column the ports run west to east in lane order, lanes 0 to 3 southbound and lanes 4 to 7
+northbound, each lane as valid, 8 side bits, 64 data bits and credit (74 ports), and then the snapshot
+port (valid, 64 data bits, ready). The south edge adds the tile's scan ports east of the snapshot
+port. SRAM 7 covers the east edge from y = 6.72 to 173.32 um, so the east ports stand below it.
 
-Clocks and scan
-===============
+Each top bus is the tile buses concatenated by column, so column c carries the following bits on both
+long edges ("Jaspilite-QDC interface", section "Conventions").
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - bits of column c
+   * - ``*_sb_valid``, ``*_nb_valid``, ``*_sb_credit``, ``*_nb_credit``
+     - ``[4c +: 4]``
+   * - ``*_sb_side``, ``*_nb_side``
+     - ``[32c +: 32]``
+   * - ``*_sb_data``, ``*_nb_data``
+     - ``[256c +: 256]``
+   * - ``n_snap_valid``, ``n_snap_ready``, ``s_snap_valid``, ``s_snap_ready``
+     - ``[c]``
+   * - ``n_snap_data``, ``s_snap_data``
+     - ``[64c +: 64]``
+   * - ``scan_in``, ``scan_out`` (south edge only)
+     - ``[5c +: 5]``
+
+Port buffers
+------------
+
+Every port that switches has a buffer in the top, a ``BUFx6f`` on each input and a ``BUFx4`` on each
+output. The buffers of the north and south ports stand in the port strip of their edge, and those of
+the east ports join the south strip beside them. The block's timing assumes a ``BUFx4_ASAP7_75t_R``
+driving each input and a load of 5 fF on each output.
+
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
@@ -109,53 +138,213 @@ Clocks and scan
    * - clock
      - pin
      - period
-     - notes
+     - uncertainty, setup and hold
+     - domain
    * - ``core_clk``
-     - south edge, centre
-     - 740.7 ps
+     - south edge, x = 720 um
+     - 740.7 ps (1.35 GHz) at SS, 0.63 V, 100 C
+     - 22 ps, 8 ps
      - tiles, SRAMs and all top logic except the register port
    * - ``reg_clk``
-     - west edge
-     - 5.0 ns
-     - register port, asynchronous to core_clk
+     - west edge, first pin at y = 7.13 um
+     - 5.0 ns, asynchronous to ``core_clk``
+     - 22 ps, 8 ps
+     - register port and its register file
 
-The top distributes core_clk from its pin through a balanced binary tree under the SRAMs to the 8
-tile clock pins, with a mean insertion delay of 528 ps at SS and a spread of 37 ps between the tile pins
-(run top-route-3, the layout tool's timer). The tile adds 343 ps to its registers, and the top's own
-registers are balanced to the sum (863 ps mean at SS).
-The port budgets of 300 ps (array), 400 ps (termination links), 370 ps (DMA) and 2.5 ns (register port)
-count from the mean clock arrival at the block's port registers. The chip's clock tree must therefore
-deliver core_clk to the array's registers that face this block at the same arrival as the block's
-insertion. The 37 ps spread between the tile clock pins is over the 20 ps that the tile's port budget
-keeps for it.
+The two clocks need no phase relation. Their crossings inside the block pass synchronizers and a
+four-phase handshake, with the wire and logic delay held to one ``core_clk`` period.
 
-In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The block has 44 chains: bits
-``[5*c +: 5]`` of ``scan_in`` and ``scan_out`` are tile c's, bits [42:40] the top's core_clk chains and
-bit [43] its reg_clk chain. ``scan_en`` must be 0 in functional operation.
+Clock distribution
+------------------
+
+``core_clk`` enters at the centre of the south edge. A balanced binary tree runs along the rows under
+the SRAMs, with branch buffers at the centre, the quarter points and the eighth points, to a leaf
+buffer below each tile's clock pin at x = cP + 74.652 um on the tile's south edge. The tile adds its
+own gated tree. The top's registers are clocked by a second tree from the same pin, whose root delay
+brings their mean arrival to that of the tiles' registers, the mean at the tile clock pins plus the
+tile's own latency from its slow view (339.7 ps, run tile-route-2). The SRAM clock pins are fed
+through a clock gate each and are not counted in that mean.
+
+Insertion delay and the latency the chip must meet
+--------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - corner
+     - value
+     - run and source
+   * - ``core_clk`` pin to the 8 tile clock pins
+     - SS
+     - 597 to 604 ps
+     - top-route-5, the layout tool on extracted wires
+   * - ``core_clk`` pin to tile 1's clock pin
+     - FF
+     - 361.8 ps
+     - top-route-6, sign-off slack
+   * - tile clock pin to the tile's registers, mean (least to most)
+     - SS
+     - 345.0 ps (339.2 to 353.2 ps)
+     - tile-route-2, clock report on extracted wires
+   * - tile clock pin to the tile's registers, mean (least to most)
+     - TT
+     - 245.7 ps (238.0 to 250.4 ps)
+     - tile-route-2, clock report on extracted wires
+   * - tile clock pin to the tile's registers, mean (least to most)
+     - FF
+     - 189.4 ps (181.3 to 195.2 ps)
+     - tile-route-2, clock report on extracted wires
+   * - tile clock latency, skew, port-register skew
+     - SS
+     - 343 ps, 14.6 ps, 8.8 ps
+     - tile-route-2, sign-off
+   * - ``core_clk`` pin to the top's registers, mean
+     - SS
+     - 942 ps against an aim of 941 ps
+     - top-route-5, the layout tool on extracted wires
+   * - ``core_clk`` pin to the reference register ``g_column[6].u_sram_port.tile_word[9]``
+     - FF
+     - 468.5 ps
+     - top-route-6, sign-off slack
+   * - the top's port registers, farthest from their mean
+     - SS
+     - 29.4 ps, limit 37.0 ps
+     - top-route-6, sign-off clocks
+   * - clock-pin slew, worst
+     - TT
+     - 59.2 ps, limit 60 ps
+     - top-route-6, sign-off clocks
+
+Run top-route-6 records no insertion delay at SS or TT. The SS figures of the trunk and of the top's
+registers are those of run top-route-5, before the clock-pin slew repair of run top-route-6. No figure
+is recorded for the ``reg_clk`` tree.
+
+The port budgets count from the clock arrival at the block's reference register (section `Port
+budgets`_), so the array's registers that face the block must be clocked at that arrival. The chip's
+tree must therefore deliver ``core_clk`` to the block's pin earlier than to those registers by the
+block's insertion delay, about 942 ps at SS (run top-route-5) and 468.5 ps at FF (run top-route-6).
+The minimum port delays are 0, so any skew between the array's registers and the reference register
+comes out of the array's side, from its share of the period for setup and from its own hold margin.
+
+Port budgets
+============
+
+Every budget is an input or output delay counted from the mean clock arrival at the top's own
+registers. The tiles and SRAMs are macros and are not counted in that mean. The constraints stand for
+the mean by one reference register, chosen on each layout as the top register whose clock arrival,
+midway between its early and late paths, lies nearest the mean at every corner. An input's launch
+counts from that register's late arrival and an output's capture from its early one. In run
+top-route-6 the reference register of ``core_clk`` is ``g_column[6].u_sram_port.tile_word[9]``
+(record "Sign-off excerpts"). Before the clock tree exists the budgets count from the ideal edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - maximum delay outside
+     - left inside the block
+     - minimum delay
+   * - north and south channel and snapshot ports
+     - ``core_clk``
+     - 300 ps
+     - 418.7 ps
+     - 0
+   * - ``e_term_*``, ``w_term_*``
+     - ``core_clk``
+     - 400 ps
+     - 318.7 ps
+     - 0
+   * - ``e_dma_*``
+     - ``core_clk``
+     - 370 ps
+     - 348.7 ps
+     - 0
+   * - ``w_reg_*``
+     - ``reg_clk``
+     - 2.5 ns
+     - 2,478 ps
+     - 0
+   * - ``scan_en``, ``scan_in[42:0]``, ``scan_out[42:0]``
+     - ``core_clk``
+     - 40% of the period (296.3 ps in functional timing, 4 ns in shift)
+     - 60% less the uncertainty
+     - 0
+   * - ``scan_in[43]``, ``scan_out[43]``
+     - ``reg_clk``
+     - 40% of the period (2 ns in functional timing, 4 ns in shift)
+     - 60% less the uncertainty
+     - 0
+
+The functional budgets stay in force in shift mode, at the slower clock. Timing uses 5% on-chip
+variation on cells and nets, early and late, and 10% on the SRAM's own delays (section `SRAM model`_).
+The resets are asynchronous inputs. Inside the block only their wire to the first synchronizer stage
+is bounded, to 740.7 ps, with no hold check.
 
 Resets
 ======
 
-``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted without a clock. Each is
-synchronized inside the block.
+``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted without a clock. Each passes a
+two-flop synchronizer in its own domain and a pipelined reset tree. The minimum lengths are counted in
+clock cycles, so both clocks must run while a reset is held.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - minimum length
-     - first use after the rise
+     - at the nominal clocks
    * - ``core_rst_n``
-     - 32 core_clk cycles and 4 reg_clk cycles, whichever is longer
-     - the array may put a flit on the channel inputs from core_clk cycle 5, and must not before
+     - 36 ``core_clk`` cycles, and 4 ``reg_clk`` cycles plus 4 ``core_clk`` cycles, whichever is longer
+     - 36 ``core_clk`` cycles, 26.7 ns
    * - ``reg_rst_n``
-     - 8 reg_clk cycles
-     - an access presented in reg_clk cycle 2 is taken
+     - 8 ``reg_clk`` cycles
+     - 40 ns
 
-Cycle 0 is the cycle that starts at the first rising clock edge with the reset pin high. The array's
-senders and receivers must be reset by the same core reset, because the block returns no credits for
-flits sent before its release. Either reset may be applied alone; what each port does then is given in
-"Jaspilite-QDC interface, Resets at the ports".
+The derivation is in "Jaspilite-QDC specification", section "Minimum reset lengths".
+
+Release
+-------
+
+Cycle 0 is the cycle that starts at the first rising clock edge with the reset pin high. Each release
+may come one cycle later if the synchronizer resolves the rising edge late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - released
+     - first use
+   * - ``core_rst_n`` rises
+     - top core logic in ``core_clk`` cycle 3, tiles in cycle 4
+     - The array's senders and receivers, reset by the same reset, send no flit and return no credit
+       before cycle 5.
+   * - ``core_rst_n`` rises
+     - the register port stops treating the core as in reset 2 or 3 ``reg_clk`` cycles later
+     - A core-domain access presented in the next ``reg_clk`` cycle is taken. Until then a
+       core-domain access is acknowledged within 2 cycles, reads 0 and is dropped.
+   * - ``reg_rst_n`` rises
+     - register port in ``reg_clk`` cycle 2
+     - An access presented in cycle 2 is taken.
+
+A chip reset therefore holds both pins low with both clocks running for the minimum lengths, releases
+them, and starts the array's channel ends no earlier than ``core_clk`` cycle 5. The array's senders
+and receivers must be reset by the same core reset, because the block returns no credit for a flit
+sent before its release. Software waits for the register port before it writes a command. Either
+reset may also be applied alone, and what each port does then is given in "Jaspilite-QDC interface",
+section "Resets at the ports".
+
+Register port
+=============
+
+Software reaches the block through the register port on the west edge, on ``reg_clk``, with word
+addresses of 8 bits, 32-bit data and a four-phase request and acknowledge. The host holds a request
+until its acknowledge, which takes up to 8 ``reg_clk`` cycles for a core-domain register at the
+nominal clocks. The handshake,
+the registers and their fields are given in "Jaspilite-QDC interface", section "Register port", and
+the outcome of every command in every sequencer state in "Jaspilite-QDC specification", section
+"Epoch sequencer".
 
 Array obligations
 =================
@@ -172,49 +361,383 @@ The array's senders and receivers keep the following rules on every one of the 6
   cycle c, so it can pay for a flit on the block's output pins in cycle c+1. With the testbench's
   receiver, which returns the credit 7 cycles after the flit, the downstream loop is 8 cycles and leaves
   2 of the 10 credits to spare.
-- During a drain a receiver frees every entry up to and including the barrier token without waiting for
-  a credit on any channel through this block. A receiver that waits (for example a processing element
-  that turns southbound traffic around onto a northbound lane) stops the drain, which then ends in the
-  drain-timeout error (STATUS bit 9) and never as drained.
-- A receiver takes the token flit (side 8'hFF, data 0) like any flit and returns its credit. After a
-  RESUME that abandons an epoch it may hold the tokens of two epochs at once.
-- The array never sends side code 8'hFF. The block forwards such a flit unchanged, and the receiver
-  beyond would take it for a token.
-- A snapshot port delivers the beat count programmed in SNAP_BEATS, and the DMA port takes every word of
-  a readout. Otherwise the sequencer stays in SNAPSHOT or READOUT until a core reset.
+- During a drain a receiver frees every entry up to and including the BARRIER token without waiting
+  for a credit on any channel through this block. A receiver that waits (for example a processing
+  element that turns southbound traffic around onto a northbound lane) stops the drain, which then ends
+  in the drain-timeout error (STATUS bit 9) and never as drained.
+- A processing element that has received the BARRIER token sends no new flit into the block until it
+  has received the RESUME token.
+- A receiver takes the BARRIER token (side 8'hFF, data 0) and the RESUME token (side 8'hFE, data 0)
+  like any flit and returns their credits. After a RESUME that abandons an epoch it may hold the tokens
+  of two epochs at once.
+- The array never sends side code 8'hFF or 8'hFE. The block forwards such a flit unchanged, and the
+  receiver beyond would take it for a token.
+- A snapshot port delivers the beat count programmed in SNAP_BEATS, and the DMA port takes every word
+  of a readout. Otherwise the sequencer stays in SNAPSHOT or READOUT until a core reset. A receiver that
+  never frees a BARRIER token likewise holds the sequencer in RESUME.
 
 Termination links
 =================
 
-Neighbouring regions are joined edge to edge: ``e_term_out`` of one region drives ``w_term_in`` of the
-region to its east, and that region's ``w_term_out`` drives ``e_term_in``. Both ends are registered,
-and each port has a budget of 400 ps. Bit 0 carries the
-region's own drained flag and bit 1 the cumulative flag toward the neighbour. The end regions of the
-chip tie their outer ``e_term_in`` or ``w_term_in`` to 2'b11. Bit 0 of an input is not used, but
-bit 1 must be 1 or the region never reports termination.
+Neighbouring regions are joined edge to edge. The ``e_term_out`` of one region drives ``w_term_in``
+of the region to its east, and that region's ``w_term_out`` drives ``e_term_in``. Both ends are
+registered. Software gives each epoch a parity with COMMAND[8], opposite for consecutive epochs and
+the same in every region for the same epoch. Bit p of each link carries the cumulative drained
+flag of the epoch with parity p toward the neighbour, and the other bit is 0. The end regions of the
+chip tie their outer ``e_term_in`` or ``w_term_in`` to 2'b11, which serves either parity.
 
-The drained flag reaches both edges 6 cycles after the last credit pulse that drains the region, which
-is the bound of the requirements.
+The drained flag reaches both edges exactly 6 cycles after the last credit pulse that drains the
+region, which is the bound of the requirements. A cumulative output follows a change of the far input
+within 5 cycles, and the region is terminated at most 4 cycles after the later of its two inputs.
+
+Scan
+====
+
+The block has 44 full-scan chains, stitched in the layout. The RTL ties ``scan_out`` to 0, so a chip
+simulation of the RTL shows no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - chains
+     - clock
+     - pins
+     - flip-flops a chain
+     - run
+   * - ``[5c +: 5]``
+     - tile c's chains 0 to 4
+     - ``core_clk``
+     - south edge, column c
+     - 1,814 to 1,815
+     - check-netlists on tile-route-2
+   * - ``[42:40]``
+     - the top's chains
+     - ``core_clk``
+     - west edge
+     - 1,251 each
+     - check-netlists on top-route-6
+   * - ``[43]``
+     - the top's chain
+     - ``reg_clk``
+     - west edge
+     - 172
+     - check-netlists on top-route-6
+
+All 76,517 scan flip-flops shifted through their chains in simulation of the final netlists
+(check-netlists on top-route-6 with tile-route-2). Shift runs at 100 MHz (10 ns) on both clocks with
+``scan_en`` at 1, which opens every clock gate through its test enable, and only the chains are timed.
+Capture runs at speed and is covered by the functional timing. ``scan_en`` must be 0 in functional
+operation.
+
+Supply and bumps
+================
+
+The supply nets are VDD and VSS. The block is fed by bumps on its M9 straps, and the tiles and SRAMs
+take their supply from the top's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - grid
+   * - M1, M2
+     - rails on every row, 18 nm
+   * - M5
+     - pairs every 9 um (0.12 um straps), cut away over the macros, with a pair in every channel beside
+       an SRAM
+   * - M6
+     - pairs every 5.4 um (0.288 um straps) in the bands and channels
+   * - M7
+     - straps every 9 um per net (0.544 um) over the whole outline, and a second pair over each tile,
+       2.25 um from the top's strap of the same net
+   * - M8, M9
+     - mesh of 1.6 um straps, every 10 um per net, VDD and VSS 5 um apart
+   * - over each SRAM
+     - M5 straps every 2.16 um across the macro's M4 supply pins, carried by M6 to M7
+   * - tile supply pins
+     - M6 straps of the tile, met by an M7 strap of their net within 3.4 um
+
+The bumps stand on a 50 um checkerboard over the outline, VDD and VSS alternating. The outline holds
+28 x 3 = 84 bumps, 42 for each net, centred on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bump centres
+     - x = 45 + 50i um (i = 0 to 27), y = 40, 90 and 140 um
+   * - net
+     - VDD where i plus the row index (0 to 2 from the south) is even, VSS where it is odd, VDD at
+       (45, 40) um
+   * - pad
+     - 16 um, over two M9 straps of its net
+   * - model in the IR check
+     - each pad as points 4 um apart along each strap under it, over the pad's height (y - 6, y - 2,
+       y + 2 and y + 6 um), 8 points a bump and 336 a net
+
+The sign-off configuration of the top lists these points for each net under ``[power]``, and
+``flow/top/bump_sources.tcl`` writes them from the floorplan. A chip bump plan with another pitch or
+pad needs that list written again and the IR check rerun.
 
 Power
 =====
 
-The supply nets are VDD and VSS. The top's grid has M1 and M2 rails, M5 and M7 straps every 9 um, a
-macro grid of M5 straps over each SRAM's M4 supply shapes, and an M8 and M9 mesh fed by bumps. The
-bumps stand on a 50 um checkerboard over the outline, VDD and VSS alternating, 28 x 3 = 84 bumps with
-42 per rail, each feeding the M9 straps of its net under its 16 um pad. The tiles take their supply
-through M6 pins under the top's M7 straps.
+Workloads
+---------
 
-Static IR drop is budgeted at 2.4% at the workload's own power, 1.8% for the top from the bumps to the
-tile supply pins and 0.6% inside the tile. The tile's sign-off run gives 0.23% (run tile-route-2).
+Power is standard-cell power at TT of the whole block (the top and its 8 tiles), with extracted
+parasitics and each workload's activity from the testbench, SRAMs excluded. Full load has every
+channel busy with random data, partial load 4 of 8 channels busy in every tile (2 each way), and idle
+no flit and no snapshot with the clocks running.
 
-Open items
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - block (mW)
+     - top (mW)
+     - tiles (mW)
+     - hottest tile (mW)
+     - of full load
+     - limit
+     - run
+   * - idle
+     - 5.392
+     - 3.272
+     - 2.120
+     - 0.265 (column 5)
+     - 3.3%
+     - 14%
+     - power on top-route-6 with tile-route-2
+   * - partial load
+     - 88.365
+     - 10.220
+     - 78.145
+     - 9.782 (column 7)
+     - 53.9%
+     - 60%
+     - power on top-route-6 with tile-route-2
+   * - full load
+     - 163.915
+     - 17.091
+     - 146.824
+     - 18.379 (column 7)
+     - 100%
+     -
+     - power on top-route-6 with tile-route-2
+
+Full load splits into a fixed part of 3.3% (idle, budget 8%) and a busy-shared part of 4.5% (budget
+12%), 7.8% in all against 20%, and the rest scales with the busy channels (same run). No SRAM was
+enabled in any of the 3,089 idle and 2,298 partial-load cycles (sram-enable on the same netlists).
+
+The SRAMs add an estimated 0.1 mW each while disabled and 3 mW each while enabled (estimates, section
+`SRAM model`_). With them the full load is 164.7 mW and a snapshot of all 8 columns 56.9 mW (estimates,
+ir-case on top-route-6 with tile-route-2), so the full load is the IR workload.
+
+Static IR drop
+--------------
+
+The static drop is budgeted at 2.4% at the workload's own power, 1.8% for the top from the bumps to
+the tile supply pins and 0.6% inside the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - limit
+     - worst place
+     - run
+   * - tile
+     - 0.23% (1.64 mV)
+     - 0.22%
+     - 0.6%
+     -
+     - tile-route-2, sign-off ir, at the tile bench's 17.4 mW
+   * - top
+     - 2.05% (14.3 mV), missed
+     - 1.21%
+     - 1.8%
+     - VDD at ``clkbuf_0_core_clk`` (721.06, 64.53 um), the clock root buffer, 5 um of rail from the
+       nearest M5 pair
+     - top-route-6, sign-off ir, at 164.7 mW (estimate)
+   * - top, trial
+     - 0.50%
+     - 0.46%
+     - 1.8%
+     - VDD at ``clkbuf_6_1__f_core_clk``
+     - top-route-7, sign-off ir only (M5 pairs every 4.5 um, no other check run)
+
+The maps show the drop of each net as a share of its level's limit, from blue at 0 to red at the
+limit, and magenta above it. The top's maps are of run top-route-6 and the tile's of run tile-route-2,
+drawn by ``make ir-maps``.
+
+.. image:: images/ir/qdc_top_VDD.png
+   :width: 100%
+   :alt: static drop on VDD of the routed top, run top-route-6
+
+.. image:: images/ir/qdc_top_VSS.png
+   :width: 100%
+   :alt: static drop on VSS of the routed top, run top-route-6
+
+.. image:: images/ir/qdc_tile_VDD.png
+   :width: 60%
+   :alt: static drop on VDD of the routed tile, run tile-route-2
+
+.. image:: images/ir/qdc_tile_VSS.png
+   :width: 60%
+   :alt: static drop on VSS of the routed tile, run tile-route-2
+
+Hand-off views
+==============
+
+``make views`` builds the hand-off views of both levels from their routed layouts, into
+``build/views/qdc_tile/`` and ``build/views/qdc_top/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corners or modes
+     - notes
+   * - layout (GDS)
+     -
+     - merged with the kit's cell GDS, the top's also with the tile's GDS. The SRAMs stay black boxes
+       (section `SRAM model`_).
+   * - abstract (LEF)
+     -
+     - pins, obstructions and outline of the routed level
+   * - timing (Liberty)
+     - SS, TT and FF
+     - from the routed layout with extracted parasitics. The top's rest on the SRAM's typical-only
+       view and are estimates for paths through an SRAM.
+   * - netlist (Verilog)
+     -
+     - the final netlist, with the scan chains
+   * - parasitics (SPEF)
+     - SS, TT and FF
+     - extracted from the routed layout
+   * - constraints (SDC)
+     - ``func`` and ``shift``
+     - the level's constraints for each mode, the top's with the budgets of section `Port budgets`_
+
+Built from the layouts recorded here, the tile's views are those of run tile-route-2, which passes its
+sign-off, and the top's those of run top-route-6, which has not passed sign-off. The tile's abstract
+draws its own M5 obstruction over a band along each long edge from 0.13 um inward, so that the edge
+pins, whose stubs reach 0.108 um into the tile, stay free and no wire of the parent runs on M5 beside
+them. The tile's GDS holds the true metal.
+
+SRAM model
 ==========
 
-The following is not done or not met.
+``fakeram7_2048x39`` is the kit's abstract SRAM. It has a LEF, which the layout reads unchanged, and a
+timing view at the typical corner only, and it has no drawn layout. Every figure that rests on it is
+an estimate.
 
-- The top misses setup by 95 ps and hold by 25 ps on the DMA input ``e_dma_ready`` into the readout,
-  and flat timing shows hold misses of 5 to 12 ps at a few tile inputs (``signoff/pending``).
-- The top's abstract and timing views are not written.
-- The top's full sign-off run (DRC, LVS, IR drop and the rest) is listed in ``runs/signoff_excerpts.rst``
-  as far as it ran.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - why it is an estimate
+   * - SRAM read and setup
+     - 218 ps and 50 ps in the typical view, 240 ps and 55 ps with a 10% derate
+     - the typical view stands in at SS and FF, with twice the kit cells' margin
+   * - the top's timing at SS and FF, and flat timing
+     - every path that starts or ends at an SRAM
+     - as above. The worst paths listed in section `Status and open items`_ do not pass through an
+       SRAM.
+   * - the top's Liberty views at SS and FF
+     - arcs through the SRAMs
+     - as above
+   * - SRAM power
+     - 0.1 mW disabled, 3 mW enabled, each
+     - assumed, the typical view lists 0.129 mW of leakage
+   * - IR workload and the top's static drop
+     - 164.7 mW, 2.05% and 1.21% (run top-route-6)
+     - includes 0.8 mW of SRAM power
+   * - snapshot power
+     - 56.9 mW (ir-case on top-route-6 with tile-route-2)
+     - includes 24 mW of SRAM power
+
+The block's GDS holds no SRAM geometry, so the DRC and LVS checks of the top treat each SRAM as a black
+box. A drawn SRAM must take its place in the chip, and the timing, power and drop figures above must
+then be taken again with that SRAM's own views.
+
+Status and open items
+=====================
+
+The top is not signed off. A whole sign-off run of the top does not fit in the machine's memory,
+because the command reads the layout flat (about 241,000 cells with the tiles). Its checks were
+therefore run in groups on the same layout of run top-route-6, and every check has judged that layout
+once. Every check that applies passes except slack and the static drop on VDD. The open items and
+their figures are kept in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+     - run
+   * - setup at SS, ``func``
+     - -49.0 ps on 44 ends, TNS -1.29 ns, from ``e_dma_ready`` into the readout's output registers and
+       from the tiles' outputs into the SRAM ports' gate enables
+     - 0
+     - top-route-6, sign-off slack
+   * - hold at SS, TT and FF, ``func`` and ``shift``
+     - -17.4, -16.9 and -15.9 ps on 36, 39 and 397 ends, from input ports into the tiles' input pins
+       (``n_nb_credit``, ``n_snap_valid``, ``s_snap_valid``, ``n_snap_data``, ``scan_in``)
+     - 0
+     - top-route-6, sign-off slack
+   * - flat timing across both levels, setup at SS, ``func``
+     - -67.3 ps, TNS -26.2 ns, into the tiles from ``s_sb_credit`` and the snapshot valid inputs
+     - 0
+     - flat-timing on top-route-6 with tile-route-2
+   * - flat timing, hold
+     - -5.6 ps at SS, -12.0 ps at FF, from ``s_sb_credit``, ``n_nb_credit`` and ``s_snap_valid`` into
+       the tiles' first flip-flops
+     - 0
+     - flat-timing on top-route-6 with tile-route-2
+   * - static drop on VDD
+     - 2.05% at the clock root buffer (estimate)
+     - 1.8%
+     - top-route-6, sign-off ir
+
+Until these close, the block does not meet its port budgets on the listed inputs. At SS
+``e_dma_ready`` has 49 ps less than its 370 ps, and the inputs that miss hold must not change until
+17.4 ps after the reference edge, where the budget allows them to change at it. The trial run
+top-route-7, with the top's M5 pairs every 4.5 um, passes the static drop (0.50% on VDD, 0.46% on
+VSS) but has run no other check, so the flow does not take it yet.
+
+The following checks pass on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - tile, full sign-off
+     - SIGNOFF PASS, setup +15.3 ps at SS, hold +7.2 ps at FF
+     - tile-route-2
+   * - top, clocks
+     - pass, port registers within 29.4 ps of their mean at SS, clock-pin slew 59.2 ps at TT
+     - top-route-6
+   * - top, DRC
+     - pass, on 519 of the die's 2,592 windows (the tile's on 36 of its 84)
+     - top-route-6, tile-route-2
+   * - top, LVS, equivalence, routing, parasitics, corners, levels, electrical, power
+     - pass
+     - top-route-6
+   * - top, setup at TT and FF, ``func``
+     - +75.6 ps and +140.4 ps
+     - top-route-6, sign-off slack
+   * - top, setup in ``shift`` at SS, TT and FF
+     - +528.0, +602.0 and +640.4 ps
+     - top-route-6, sign-off slack
+
+Scan capture is not simulated, and the netlist simulations run without cell delays.
