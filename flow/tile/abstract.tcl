@@ -8,4 +8,56 @@ foreach flavour {R L} {
 read_db $build/final.odb
 
 # signal pins on M5 at the long edges, supply pins on the M6 straps
-write_abstract_lef $build/qdc_tile_routed.lef
+set routed $build/qdc_tile_routed.lef
+write_abstract_lef $routed
+set source [open $routed]
+set lines [split [string trimright [read $source] \n] \n]
+close $source
+file delete $routed
+
+# The written abstract draws the M5 obstruction along the long edges over the edge pins and up to
+# 5 nm from them, so every top wire that lands on such a pin shorts it or breaks the spacing. The
+# tile's only M5 metal within 0.25 um of those edges is the pins' own stubs, which end 0.108 um from
+# the edge, 24 nm beyond the pins. The obstruction in that band is therefore replaced by one that
+# covers the band's inner part, from 0.13 um on, along the whole edge. The pins are free to reach,
+# and no top wire runs on M5 beside the stubs, which the abstract does not show.
+set edge_band 0.25
+set edge_clear 0.13
+
+set width 0.0
+set height 0.0
+set drawn 0
+set in_obs 0
+set layer ""
+set dropped 0
+set partial $build/qdc_tile.lef.partial
+set copy [open $partial w]
+foreach line $lines {
+  regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
+  } elseif {$in_obs && [regexp {^(\s*)LAYER\s+(\S+)} $line -> indent layer]} {
+    if {$layer eq "M5" && !$drawn} {
+      puts $copy $line
+      foreach {y0 y1} [list $edge_clear $edge_band [expr {$height - $edge_band}] [expr {$height - $edge_clear}]] {
+        puts $copy [format "%s  RECT  0 %.3f %s %.3f ;" $indent $y0 $width $y1]
+      }
+      set drawn 1
+      continue
+    }
+  } elseif {$in_obs && $layer eq "M5" && [regexp {RECT\s+\S+\s+(\S+)\s+\S+\s+(\S+)} $line -> y0 y1]
+            && ($y1 <= $edge_band || $y0 >= $height - $edge_band)} {
+    incr dropped
+    continue
+  }
+  puts $copy $line
+}
+close $copy
+if {!$drawn} {
+  file delete $partial
+  error "tile abstract: no M5 obstruction in the written abstract to hold the edge band"
+}
+file rename -force $partial $build/qdc_tile.lef
+puts "tile abstract: $dropped M5 obstruction rectangles left out along the long edges, the band held from $edge_clear um"

@@ -4,7 +4,7 @@ foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram7_2048x39.lef
-read_lef $build/qdc_tile.lef
+read_lef $::env(TILE_VIEWS)/qdc_tile.lef
 read_verilog $build/synth.v
 link_design qdc_top
 source flow/top/constraints.tcl
