@@ -33,12 +33,7 @@ $(TOP_BUILD)/synth.v: $(call content,top_synth,$(TOP_RTL) $(TOP_SDC) tools/synth
 	$(TOP_ENV) $(SYNTH) tools/synth_top.tcl $(TOP_BUILD) constraints/qdc_top_func.sdc $(TILE_VIEWS)/qdc_tile_slow.lib \
 	  $(TOP_RTL) > $(TOP_BUILD)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth.log; false)
 
-# a copy of the tile's abstract beside the layout, where the viewer's technology finds it
-$(TOP_BUILD)/qdc_tile.lef: $(TILE_LEF)
-	mkdir -p $(TOP_BUILD)
-	cp $(TILE_LEF) $@
-
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/qdc_tile.lef $(TILE_LIBS) \
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TILE_LEF) $(TILE_LIBS) \
     $(call content,top_floorplan,$(TOP_SETUP) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/taps.tcl \
       flow/top/pdn.tcl flow/top/pins.tcl flow/scan/swap_flops.tcl)
 	$(call run_stage,floorplan,2_1_floorplan)
@@ -80,16 +75,19 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_detail_route.odb $(call content,top_e
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/5_3_eco.odb $(call content,top_final,$(TOP_SETUP) flow/top/final.tcl scripts/clock_report.tcl)
 	$(call run_stage,final,6_final)
 
-# The layout viewer's technology with the LEFs of this design, relative to the DEF's folder
-$(TOP_BUILD)/klayout.lyt: $(TOP_BUILD)/qdc_tile.lef
+# The layout viewer's technology with the LEFs of this design. It names each LEF by its path from the
+# DEF's folder, because KLayout looks for them there and streams a DEF without its vias otherwise.
+$(TOP_BUILD)/klayout.lyt: $(TILE_LEF)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $@ --reference-dir $(TOP_BUILD) --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(TOP_BUILD)/qdc_tile.lef
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(TILE_LEF)
 
 # The SRAM has no drawn view in the kit and stays an empty cell, so only the cells and the tile are
-# merged in.
+# merged in. KLayout also reads every LEF in the DEF's folder, where older builds left a copy of the
+# tile's abstract that would now be read twice and stop the merge.
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(TILE_GDS)
+	rm -f $(TOP_BUILD)/qdc_tile.lef
 	GDS_ALLOW_EMPTY=fakeram7_2048x39 $(KLAYOUT) -zz -rd design_name=qdc_top -rd in_def=$(TOP_BUILD)/final.def \
 	  -rd in_files="$(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(TILE_GDS)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \

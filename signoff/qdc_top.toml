@@ -59,11 +59,11 @@ output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Hardened tile, placed eight times. Its abstract keeps the M5 obstruction clear of the edge pins
-# (flow/tile/abstract_edges.tcl), and the layout reads a copy of it beside the DEF.
+# Hardened tile, placed eight times. The layout reads the tile's own abstract, whose M5 obstruction
+# is kept clear of the edge pins (flow/tile/abstract.tcl).
 [[macro]]
 name = "qdc_tile"
-lef = "$top/qdc_tile.lef"
+lef = "build/qdc_tile/qdc_tile.lef"
 gds = "build/qdc_tile/final.gds"
 lib = { slow = "build/qdc_tile/qdc_tile_slow.lib", typical = "build/qdc_tile/qdc_tile_typical.lib", fast = "build/qdc_tile/qdc_tile_fast.lib" }
 
