@@ -1,0 +1,70 @@
+ifndef content
+include flow/content.mk
+endif
+
+VIEWS_BUILD = build/views
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+
+view_files = $(addprefix $(VIEWS_BUILD)/$(1)/$(1),.gds .lef .v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+.PHONY: views views-qdc_tile views-qdc_top top-views
+
+views: views-qdc_tile views-qdc_top
+views-qdc_tile: $(call view_files,qdc_tile)
+views-qdc_top: $(call view_files,qdc_top)
+top-views: $(addprefix $(VIEWS_BUILD)/qdc_top/qdc_top,.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+
+# a failing session shows the end of its log
+view_session = $(1) $(PNR) flow/views/$(2).tcl > $(3) 2>&1 || (tail -20 $(3); false)
+
+# tile views as its own flow writes them
+$(VIEWS_BUILD)/qdc_tile/qdc_tile.gds: $(TILE_BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_BUILD)/qdc_tile/qdc_tile.lef: $(TILE_BUILD)/qdc_tile.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_BUILD)/qdc_tile/qdc_tile_%.lib: $(TILE_BUILD)/qdc_tile_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_BUILD)/qdc_tile/qdc_tile.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/qdc_tile/qdc_tile_$(corner).spef) &: \
+    $(TILE_BUILD)/final.def $(call content,views_parasitics,flow/views/parasitics.tcl)
+	mkdir -p $(@D)
+	$(call view_session,VIEWS_LEVEL=qdc_tile VIEWS_DB=$(TILE_BUILD)/final.odb VIEWS_DIR=$(@D),parasitics,$(TILE_BUILD)/views_parasitics.log)
+
+$(VIEWS_BUILD)/qdc_tile/qdc_tile_%.sdc: $(TILE_BUILD)/final.def $(VIEWS_BUILD)/qdc_tile/qdc_tile_slow.spef \
+    $(call content,tile_views_sdc,flow/views/sdc.tcl $(TILE_SETUP))
+	$(call view_session,$(TILE_ENV) VIEWS_LEVEL=qdc_tile VIEWS_MODE=$* VIEWS_SETUP=flow/tile/setup.tcl \
+	  VIEWS_DB=$(TILE_BUILD)/final.odb VIEWS_SPEF=$(VIEWS_BUILD)/qdc_tile/qdc_tile_slow.spef VIEWS_DIR=$(@D),sdc,$(TILE_BUILD)/views_sdc_$*.log)
+
+# top views, the abstract and timing views from the routed database, each corner in a session of
+# its own
+$(VIEWS_BUILD)/qdc_top/qdc_top.gds: $(TOP_BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_BUILD)/qdc_top/qdc_top.lef: $(TOP_BUILD)/final.def $(call content,top_abstract,flow/top/abstract.tcl)
+	mkdir -p $(@D)
+	VIEWS_DIR=$(@D) $(call run_stage,abstract,abstract)
+
+$(VIEWS_BUILD)/qdc_top/qdc_top_%.lib: $(TOP_BUILD)/final.def $(TILE_VIEWS)/qdc_tile_%.lib \
+    $(call content,top_views,flow/top/views.tcl constraints/qdc_top_views.sdc)
+	mkdir -p $(@D)
+	VIEWS_DIR=$(@D) TOP_CORNER=$* $(call run_stage,views,views_$*)
+
+$(VIEWS_BUILD)/qdc_top/qdc_top.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/qdc_top/qdc_top_$(corner).spef) &: \
+    $(TOP_BUILD)/final.def $(call content,views_parasitics,flow/views/parasitics.tcl)
+	mkdir -p $(@D)
+	$(call view_session,VIEWS_LEVEL=qdc_top VIEWS_DB=$(TOP_BUILD)/6_final.odb VIEWS_DIR=$(@D),parasitics,$(TOP_BUILD)/views_parasitics.log)
+
+$(VIEWS_BUILD)/qdc_top/qdc_top_%.sdc: $(TOP_BUILD)/final.def $(TILE_LIBS) $(VIEWS_BUILD)/qdc_top/qdc_top_slow.spef \
+    $(call content,top_views_sdc,flow/views/sdc.tcl flow/top/setup.tcl constraints/qdc_top.sdc \
+      $(foreach mode,$(VIEW_MODES),constraints/qdc_top_$(mode).sdc))
+	$(call view_session,$(TOP_ENV) VIEWS_LEVEL=qdc_top VIEWS_MODE=$* VIEWS_SETUP=flow/top/setup.tcl \
+	  VIEWS_DB=$(TOP_BUILD)/6_final.odb VIEWS_SPEF=$(VIEWS_BUILD)/qdc_top/qdc_top_slow.spef VIEWS_DIR=$(@D),sdc,$(TOP_BUILD)/views_sdc_$*.log)
+
