@@ -68,3 +68,32 @@ $(VIEWS_BUILD)/qdc_top/qdc_top_%.sdc: $(TOP_BUILD)/final.def $(TILE_LIBS) $(VIEW
 	$(call view_session,$(TOP_ENV) VIEWS_LEVEL=qdc_top VIEWS_MODE=$* VIEWS_SETUP=flow/top/setup.tcl \
 	  VIEWS_DB=$(TOP_BUILD)/6_final.odb VIEWS_SPEF=$(VIEWS_BUILD)/qdc_top/qdc_top_slow.spef VIEWS_DIR=$(@D),sdc,$(TOP_BUILD)/views_sdc_$*.log)
 
+# each view's boundary timing against the routed level that wrote it, one corner a session
+VIEW_CHECK = $(VIEWS_BUILD)/check
+VIEW_LEVELS = qdc_tile qdc_top
+view_timing = $(1) $(PNR) scripts/view_timing.tcl > $(2).log 2>&1 || (tail -20 $(2).log; false)
+
+.PHONY: check-views
+
+check-views: $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/$(level)_$(corner).layout \
+    $(VIEW_CHECK)/$(level)_$(corner).model)) scripts/check_views.py
+	$(PYTHON) scripts/check_views.py $(filter-out %.py,$^) > $(VIEW_CHECK)/check_views.txt; \
+	  status=$$?; cat $(VIEW_CHECK)/check_views.txt; exit $$status
+
+$(VIEW_CHECK)/qdc_tile_%.layout: $(VIEWS_BUILD)/qdc_tile/qdc_tile_%.spef scripts/view_timing.tcl
+	mkdir -p $(@D)
+	$(call view_timing,VIEW_LEVEL=qdc_tile VIEW_CORNER=$* VIEW_SIDE=layout VIEW_DB=$(TILE_BUILD)/final.odb \
+	  VIEW_SPEF=$< VIEW_REPORT=$@,$@)
+
+$(VIEW_CHECK)/qdc_top_%.layout: $(VIEWS_BUILD)/qdc_top/qdc_top_%.spef $(TILE_VIEWS)/qdc_tile_%.lib scripts/view_timing.tcl
+	mkdir -p $(@D)
+	$(call view_timing,VIEW_LEVEL=qdc_top VIEW_CORNER=$* VIEW_SIDE=layout VIEW_DB=$(TOP_BUILD)/6_final.odb \
+	  VIEW_TILE_LIB=$(TILE_VIEWS)/qdc_tile_$*.lib VIEW_SPEF=$< VIEW_REPORT=$@,$@)
+
+$(VIEW_CHECK)/qdc_tile_%.model: $(VIEWS_BUILD)/qdc_tile/qdc_tile_%.lib $(VIEWS_BUILD)/qdc_tile/qdc_tile.v scripts/view_timing.tcl
+	mkdir -p $(@D)
+	$(call view_timing,VIEW_LEVEL=qdc_tile VIEW_CORNER=$* VIEW_SIDE=model VIEW_LIB=$< VIEW_NETLIST=$(word 2,$^) VIEW_REPORT=$@,$@)
+
+$(VIEW_CHECK)/qdc_top_%.model: $(VIEWS_BUILD)/qdc_top/qdc_top_%.lib $(VIEWS_BUILD)/qdc_top/qdc_top.v scripts/view_timing.tcl
+	mkdir -p $(@D)
+	$(call view_timing,VIEW_LEVEL=qdc_top VIEW_CORNER=$* VIEW_SIDE=model VIEW_LIB=$< VIEW_NETLIST=$(word 2,$^) VIEW_REPORT=$@,$@)
