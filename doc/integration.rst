@@ -15,55 +15,56 @@ Section `Open items`_ lists what that leaves out.
 Views
 =====
 
-Every view is built by the Makefile into ``build/``, from the repository's own scripts and the
-installed tools.
+The hand-off views of each level are written from its routed database by ``make views`` into
+``build/views/qdc_tile`` and ``build/views/qdc_top`` (``views-qdc_tile`` and ``views-qdc_top`` build
+one level). The layout flow is not run again. The views in use are those of the routed tile of run
+tile-route-2 and the routed top of run top-route-6. Every file is named after its level (``LEVEL``
+below), and the corners are slow (SS), typical (TT) and fast (FF).
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - make target
-     - state
-   * - tile abstract (LEF)
-     - ``build/qdc_tile/qdc_tile.lef``
-     - ``tile-views``
-     - from the routed tile, 140 x 52.11 um
-   * - tile timing (Liberty), slow, typical and fast corners
-     - ``build/qdc_tile/qdc_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``tile-views``
-     - from the routed tile with extracted parasitics and its clock tree, each corner in a session of
-       its own, from constraints without a driving cell
-   * - top netlist, synthesized
-     - ``build/qdc_top/synth.v``
-     - ``top-synth``
-     - tiles as hardened blocks, scan flip-flops not yet swapped in
-   * - routed netlists, DEF and GDS of both levels
-     - ``build/qdc_tile/final.v``, ``final.def``, ``final.gds``, and the same in ``build/qdc_top``
-     - ``tile-final``, ``tile-gds``, ``top-final``
-     - routed, filled, and merged with the kit's cell GDS (the top also with the tile's GDS)
-   * - top placement
-     - ``build/qdc_top/placed.def``
-     - ``top-place``
-     - placed, with port buffers and the top's scan chains
+     - contents
+   * - layout (GDS)
+     - ``LEVEL.gds``
+     - the level's merged GDS with the kit's cells, and at the top with the tile's GDS. The SRAM has no
+       drawn view in the kit and stays an empty cell.
+   * - abstract (LEF)
+     - ``LEVEL.lef``
+     - the routed level as a block, 140 x 52.11 um for the tile and 1,440 x 180 um for the top. The
+       tile's has its M5 obstruction cleared at the edge pins, and the top's is as the layout tool
+       writes it (see `Open items`_).
+   * - timing (Liberty)
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - one corner written in each session, with extracted wires and the built clock tree, from
+       constraints that hold the clocks alone, so no driving cell, load, derate or uncertainty is
+       counted into the arcs. ``scan_en`` is left free, so the views also carry the shift arcs. The top
+       is timed through the tile's view of the same corner.
+   * - netlist (Verilog)
+     - ``LEVEL.v``
+     - the routed netlist without filler, decap and tap cells. The top's instantiates ``qdc_tile``
+       and ``fakeram7_2048x39``.
+   * - parasitics (SPEF)
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the layout's own extraction of the routed database. The platform has one set of extraction
+       rules, so the three files hold the same extraction under each corner's name.
    * - constraints (SDC)
-     - ``constraints/qdc_top.sdc`` with ``qdc_top_func.sdc`` or ``qdc_top_shift.sdc``, and the same
-       for ``qdc_tile``
-     - none, kept in the repository
-     - by mode, budgets counted from the mean clock arrival at the port registers
-   * - SPEF
-     - ``build/qdc_tile/final.spef``, ``build/qdc_top/6_final.spef``
-     - ``tile-final``, ``top-final``
-     - the layout tool's extraction; the sign-off command extracts its own
-   * - top abstract (LEF), top timing (Liberty)
-     -
-     -
-     - not built yet
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the mode's constraints as a session with the routed database and its parasitics reads them,
+       written out in plain SDC. The port budgets name the register that stands for the mean clock
+       arrival (``-reference_pin``), so these files time the netlist view and not the Liberty. The
+       clock ports have no driving cell, and the other inputs keep ``BUFx4_ASAP7_75t_R`` without a
+       library name, so that the file serves at every corner.
+
+The Liberty views agree with the routed levels within the 2 ps that ``make check-views`` allows, at
+every port and corner (1.21 ps at most, on the views of runs tile-route-2 and top-route-6). The SDC
+views give the layout's own slack once the clock ports' driving cell is put back. Both checks are
+recorded in the run record "Hand-off views".
 
 The SRAMs stand upright at R0 and are read through the kit's own ``fakeram7_2048x39`` abstract. The
-top reads a copy of the tile's abstract without the M5 obstruction within 0.25 um of its long edges
-(``build/qdc_top/qdc_tile.lef``), because the routed abstract draws it over the edge pins. The tile's
-GDS holds the true metal.
+top reads the tile's abstract (``build/qdc_tile/qdc_tile.lef``) exactly as the tile's flow writes it.
 
 Pins
 ====
@@ -215,6 +216,8 @@ The following is not done or not met.
 
 - The top misses setup by 95 ps and hold by 25 ps on the DMA input ``e_dma_ready`` into the readout,
   and flat timing shows hold misses of 5 to 12 ps at a few tile inputs (``signoff/pending``).
-- The top's abstract and timing views are not written.
+- The top's abstract is the layout tool's own. 10,733 of its 10,739 signal pins lie under an
+  obstruction of their own layer, as the tile's did before its M5 band was cleared, so a chip router
+  can't reach them until the same is done for the top's edges.
 - The top's full sign-off run (DRC, LVS, IR drop and the rest) is listed in ``runs/signoff_excerpts.rst``
   as far as it ran.

@@ -349,12 +349,14 @@ their edge pins are reached. Over each tile a second M7 pair, joined to the M8 m
 from the top's strap of the same net, so that the tile's M6 supply pins meet their net on M7 within
 3.4 um.
 
-The layout reads a copy of the tile's abstract in which the M5 obstruction within 0.25 um of the long
-edges is redrawn. The routed abstract draws it over and beside the edge pins, although the tile's
-only M5 metal there is the pins' own stubs, and every top wire on such a pin would short it. The
-copy leaves the pins free and draws one obstruction over the band from 0.13 um inward along the whole
-edge, since the stubs reach 0.108 um beyond the edge, 24 nm past the pins, where the abstract does not
-show them. The tile's GDS holds the true metal.
+The tile has one abstract, written from its routed database by the tile's abstract step, and the top's
+layout, GDS merge and sign-off read it unchanged. The layout tool draws the M5 obstruction along the
+long edges over and beside the edge pins, although the tile's only M5 metal within 0.25 um of those
+edges is the pins' own stubs, so every top wire on such a pin would short it. The abstract step
+therefore replaces the M5 obstruction in that band by one over the band from 0.13 um inward along the
+whole edge. The pins are then free to reach, and no top wire runs beside the stubs, which reach
+0.108 um from the edge, 24 nm past the pins, where the abstract does not show them. The tile's GDS
+holds the true metal.
 
 Clock tree
 ----------

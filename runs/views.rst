@@ -1,0 +1,147 @@
+Hand-off views
+==============
+
+The hand-off views were written by ``make views`` at commit 100dbdf from the routed tile of run
+tile-route-2 and the routed top of run top-route-6, and checked against the same databases. The build
+folder held only the top's final products, so make was kept off the top's flow by ``-o``::
+
+    make views -j3 -o build/qdc_top/final.def -o build/qdc_top/final.gds
+    make check-views -j3 -o build/qdc_top/final.def -o build/qdc_top/final.gds
+
+The first took 13.5 s of wall time for both levels, the second 5.1 s. The largest session, at the top,
+held 2.8 GB.
+
+One tile abstract
+-----------------
+
+The tile's abstract step now writes ``build/qdc_tile/qdc_tile.lef`` itself, with the M5 band at the
+edge pins, and the top reads that file. Written again from the routed tile, it is identical to the
+LEF that the separate edge script had made (``cmp``), and the tile's flow drops 45 M5 obstruction
+rectangles along the long edges as before.
+
+The first GDS merge with the new technology file stopped, because the copy of the abstract from
+earlier builds still stood beside the top's DEF::
+
+    ERROR: RuntimeError: Duplicate MACRO name: qdc_tile (inside MACRO) (line=9, cell=, file=qdc_tile.lef) in Layout.read
+
+KLayout reads every LEF in the DEF's folder besides those that the technology file names, so the tile
+was read twice. The GDS rule now removes that copy first. Merged again from the final DEF of run
+top-route-6 (51 s), the GDS matches the one of the run in everything but the date stamps of its 197
+structures (1,182 bytes).
+
++-----------------------------+---------------+---------------+
+| merged top GDS              | run's own     | one abstract  |
++=============================+===============+===============+
+| size (bytes)                | 503,979,050   | 503,979,050   |
++-----------------------------+---------------+---------------+
+| cells                       | 197           | 197           |
++-----------------------------+---------------+---------------+
+| shapes                      | 870,662       | 870,662       |
++-----------------------------+---------------+---------------+
+| via instances in the top    | 620,177       | 620,177       |
++-----------------------------+---------------+---------------+
+| tile instances              | 8             | 8             |
++-----------------------------+---------------+---------------+
+
+Liberty against the routed levels
+---------------------------------
+
+Each level was timed twice at each corner, with the same clocks as its views: once as the routed
+database with the views' SPEF, and once as its Liberty view in a wrapper of the same ports. Every data
+port had no external delay from the clock edge at the clock port and every output a 5 fF load, so
+each port's setup and hold slack stands for one arc of the view. ``scripts/check_views.py`` compares
+the slacks port by port and fails beyond 2 ps. The inputs' worst setup is ``scan_en`` at every corner,
+since the views keep the shift arcs, and it differs by less than 0.01 ps. The negative slacks are no
+misses, because the ports carry no budget here and the top's clock insertion of some 860 ps at SS
+comes before its outputs.
+
++----------+---------+-------------------+-------------------+-------------------+-----------------+
+| level    | corner  | output setup      | output hold       | input hold        | largest         |
+|          |         | layout / view     | layout / view     | layout / view     | difference      |
++==========+=========+===================+===================+===================+=================+
+| qdc_tile | SS      | 162.02 / 161.88   | 451.94 / 451.64   | -260.77 / -260.77 | -0.51 setup     |
++----------+---------+-------------------+-------------------+-------------------+-----------------+
+| qdc_tile | TT      | 341.89 / 341.56   | 319.48 / 319.27   | -182.47 / -182.47 | -0.63 setup     |
++----------+---------+-------------------+-------------------+-------------------+-----------------+
+| qdc_tile | FF      | 443.87 / 443.70   | 238.76 / 238.61   | -141.46 / -141.46 | -0.27 setup     |
++----------+---------+-------------------+-------------------+-------------------+-----------------+
+| qdc_top  | SS      | -437.66 / -438.16 | 299.67 / 299.34   | -826.80 / -826.80 | -1.20 setup     |
++----------+---------+-------------------+-------------------+-------------------+-----------------+
+| qdc_top  | TT      | -92.17 / -92.98   | 207.75 / 207.55   | -606.59 / -606.59 | -1.21 setup     |
++----------+---------+-------------------+-------------------+-------------------+-----------------+
+| qdc_top  | FF      | 102.52 / 102.21   | 155.71 / 155.58   | -475.53 / -475.53 | -0.74 setup     |
++----------+---------+-------------------+-------------------+-------------------+-----------------+
+
+Slacks are in ps. A negative difference means that the view is pessimistic. The view was optimistic
+by at most 0.01 ps on the tile and 0.55 ps on the top (setup of ``w_reg_rdata[8]`` at SS). The input
+arcs agree to the Liberty's rounding, and the outputs differ most, where the 5 fF load falls between
+two points of the view's load table. A few of the arcs behind these slacks:
+
++----------+--------+--------------------+------------------------+-----------+-----------+
+| level    | corner | port               | arc                    | layout    | view      |
++==========+========+====================+========================+===========+===========+
+| qdc_tile | SS     | ``n_sb_valid[0]``  | setup                  | -96.22    | -96.22    |
++----------+--------+--------------------+------------------------+-----------+-----------+
+| qdc_tile | SS     | ``n_sb_valid[0]``  | hold                   | 226.41    | 226.41    |
++----------+--------+--------------------+------------------------+-----------+-----------+
+| qdc_tile | SS     | ``drained``        | clock to output, max   | 511.54    | 511.94    |
++----------+--------+--------------------+------------------------+-----------+-----------+
+| qdc_tile | SS     | ``drained``        | clock to output, min   | 484.93    | 484.65    |
++----------+--------+--------------------+------------------------+-----------+-----------+
+| qdc_tile | FF     | ``drained``        | clock to output, max   | 263.58    | 263.83    |
++----------+--------+--------------------+------------------------+-----------+-----------+
+| qdc_top  | SS     | ``e_dma_ready``    | setup                  | -566.83   | -566.83   |
++----------+--------+--------------------+------------------------+-----------+-----------+
+| qdc_top  | SS     | ``e_dma_valid``    | clock to output, max   | 1,056.65  | 1,057.17  |
++----------+--------+--------------------+------------------------+-----------+-----------+
+| qdc_top  | SS     | ``w_reg_ack``      | clock to output, min   | 343.04    | 342.60    |
++----------+--------+--------------------+------------------------+-----------+-----------+
+| qdc_top  | FF     | ``e_dma_valid``    | clock to output, max   | 587.63    | 588.09    |
++----------+--------+--------------------+------------------------+-----------+-----------+
+
+The 12 checks that neither side times are the setup and hold of ``w_reg_wdata[31:26]``, which no
+register reads. At SS no path from a top input or to a top output passes an SRAM, so the SRAM derate
+of the top's own constraints, which its views leave out, changes no arc. The check was seen to fail
+once on a bad input, the typical tile view given as the slow one::
+
+    FAIL qdc_tile slow: setup slack at scan_in[4] differs by -56.90 ps, over 2.00
+    FAIL qdc_tile slow: hold slack at n_sb_credit[2] differs by -170.75 ps, over 2.00
+
+SDC and SPEF views
+------------------
+
+Each mode's SDC view was read back in a session with the routed database and the views' SPEF, at the
+layout's own corners, and compared with the mode's constraints as the repository holds them.
+
++-----------------+----------------------+----------------------+---------------------------+
+| level, mode     | constraints          | SDC view             | SDC view, clock ports     |
+|                 |                      |                      | driven by ``BUFx4`` again |
++=================+======================+======================+===========================+
+| qdc_tile func   | setup +13.83 (SS),   | setup +17.87,        | +13.83, +7.54             |
+|                 | hold +7.54 (FF)      | hold +7.54           |                           |
++-----------------+----------------------+----------------------+---------------------------+
+| qdc_tile shift  | +3,735.13, +7.54     | +3,738.17, +7.54     | +3,735.13, +7.54          |
++-----------------+----------------------+----------------------+---------------------------+
+| qdc_top func    | -52.62, -0.97        | -48.19, +0.80        | -52.62, -0.97             |
++-----------------+----------------------+----------------------+---------------------------+
+| qdc_top shift   | +520.16, -0.97       | +520.16, +0.80       | +520.16, -0.97            |
++-----------------+----------------------+----------------------+---------------------------+
+
+With the clock ports' driving cell put back, the written SDC gives the same slack as the constraints
+at every level, mode and corner, so the budgets against the mean clock arrival came through. Without
+it, the sharper edge at the clock port gains 4.0 ps (tile) and 4.4 ps (top) of setup at SS. These sessions hold ``scan_en`` by the
+mode's case analysis, unlike the layout, which leaves it free, so their top figures differ from the
+run's.
+
+The SPEF views were extracted again from the routed databases with the platform's one set of rules.
+They match the flow's own SPEF except for the last digits of some coupling capacitances (417 of
+1,144,025 lines of the tile, 413 lines of the top).
+
+Not checked
+-----------
+
+- The top's abstract is the layout tool's as written, and 10,733 of its 10,739 signal pins lie under
+  an obstruction of their own layer. No chip-level route to it was tried.
+- The views were not read by the sign-off command, and no chip-level session used them together.
+- The SDC views were timed at SS and FF only, the layout's own corners, and not at TT.
+- The top's Liberty is timed through the tile's, so the tile view's differences are part of it.
