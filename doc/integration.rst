@@ -218,6 +218,7 @@ The following is not done or not met.
   and flat timing shows hold misses of 5 to 12 ps at a few tile inputs (``signoff/pending``).
 - The top's abstract is the layout tool's own. 10,733 of its 10,739 signal pins lie under an
   obstruction of their own layer, as the tile's did before its M5 band was cleared, so a chip router
-  can't reach them until the same is done for the top's edges.
+  can't reach them. The tile's band does not serve here, because the top's channel wires run straight
+  on from its pins: the obstruction must leave each pin's own wire out.
 - The top's full sign-off run (DRC, LVS, IR drop and the rest) is listed in ``runs/signoff_excerpts.rst``
   as far as it ran.

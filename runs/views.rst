@@ -141,7 +141,11 @@ Not checked
 -----------
 
 - The top's abstract is the layout tool's as written, and 10,733 of its 10,739 signal pins lie under
-  an obstruction of their own layer. No chip-level route to it was tried.
+  an obstruction of their own layer. The tile's band does not carry over. In the top's GDS, 1,794 of
+  the 5,026 M5 wires that leave the south edge run on past 0.3 um, since the channel wires are
+  straight runs from the pins, and 143 further M5 pieces begin 0.052 um from that edge, whose nets
+  were not traced. An abstract that frees the pins would have to leave each pin's own wire out of the obstruction. No
+  chip-level route to the top was tried.
 - The views were not read by the sign-off command, and no chip-level session used them together.
 - The SDC views were timed at SS and FF only, the layout's own corners, and not at TT.
 - The top's Liberty is timed through the tile's, so the tile view's differences are part of it.
