@@ -594,41 +594,56 @@ drawn by ``make ir-maps``.
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views of both levels from their routed layouts, into
-``build/views/qdc_tile/`` and ``build/views/qdc_top/``.
+The hand-off views of each level are written from its routed database by ``make views`` into
+``build/views/qdc_tile`` and ``build/views/qdc_top`` (``views-qdc_tile`` and ``views-qdc_top`` build
+one level). The layout flow is not run again. The views in use are those of the routed tile of run
+tile-route-2 and the routed top of run top-route-6. Every file is named after its level (``LEVEL``
+below), and the corners are slow (SS), typical (TT) and fast (FF).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - corners or modes
-     - notes
+     - file
+     - contents
    * - layout (GDS)
-     -
-     - merged with the kit's cell GDS, the top's also with the tile's GDS. The SRAMs stay black boxes
-       (section `SRAM model`_).
+     - ``LEVEL.gds``
+     - the level's merged GDS with the kit's cells, and at the top with the tile's GDS. The SRAM has no
+       drawn view in the kit and stays an empty cell.
    * - abstract (LEF)
-     -
-     - pins, obstructions and outline of the routed level
+     - ``LEVEL.lef``
+     - the routed level as a block, 140 x 52.11 um for the tile and 1,440 x 180 um for the top. The
+       tile's has its M5 obstruction cleared at the edge pins, and the top's is as the layout tool
+       writes it (see `Status and open items`_).
    * - timing (Liberty)
-     - SS, TT and FF
-     - from the routed layout with extracted parasitics. The top's rest on the SRAM's typical-only
-       view and are estimates for paths through an SRAM.
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - one corner written in each session, with extracted wires and the built clock tree, from
+       constraints that hold the clocks alone, so no driving cell, load, derate or uncertainty is
+       counted into the arcs. ``scan_en`` is left free, so the views also carry the shift arcs. The top
+       is timed through the tile's view of the same corner.
    * - netlist (Verilog)
-     -
-     - the final netlist, with the scan chains
+     - ``LEVEL.v``
+     - the routed netlist without filler, decap and tap cells. The top's instantiates ``qdc_tile``
+       and ``fakeram7_2048x39``.
    * - parasitics (SPEF)
-     - SS, TT and FF
-     - extracted from the routed layout
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the layout's own extraction of the routed database. The platform has one set of extraction
+       rules, so the three files hold the same extraction under each corner's name.
    * - constraints (SDC)
-     - ``func`` and ``shift``
-     - the level's constraints for each mode, the top's with the budgets of section `Port budgets`_
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the mode's constraints as a session with the routed database and its parasitics reads them,
+       written out in plain SDC. The port budgets name the register that stands for the mean clock
+       arrival (``-reference_pin``), so these files time the netlist view and not the Liberty. The
+       clock ports have no driving cell, and the other inputs keep ``BUFx4_ASAP7_75t_R`` without a
+       library name, so that the file serves at every corner.
 
-Built from the layouts recorded here, the tile's views are those of run tile-route-2, which passes its
-sign-off, and the top's those of run top-route-6, which has not passed sign-off. The tile's abstract
-draws its own M5 obstruction over a band along each long edge from 0.13 um inward, so that the edge
-pins, whose stubs reach 0.108 um into the tile, stay free and no wire of the parent runs on M5 beside
-them. The tile's GDS holds the true metal.
+The Liberty views agree with the routed levels within the 2 ps that ``make check-views`` allows, at
+every port and corner (1.21 ps at most, on the views of runs tile-route-2 and top-route-6). The SDC
+views give the layout's own slack once the clock ports' driving cell is put back. Both checks are
+recorded in the run record "Hand-off views".
+
+The SRAMs stand upright at R0 and are read through the kit's own ``fakeram7_2048x39`` abstract. The
+top reads the tile's abstract (``build/qdc_tile/qdc_tile.lef``) exactly as the tile's flow writes it.
 
 SRAM model
 ==========
@@ -712,6 +727,11 @@ Until these close, the block does not meet its port budgets on the listed inputs
 17.4 ps after the reference edge, where the budget allows them to change at it. The trial run
 top-route-7, with the top's M5 pairs every 4.5 um, passes the static drop (0.50% on VDD, 0.46% on
 VSS) but has run no other check, so the flow does not take it yet.
+
+The top's abstract (LEF) in the hand-off views is the layout tool's own. 10,733 of its 10,739 signal
+pins lie under an obstruction of their own layer, so a chip router can't reach them. The tile's edge
+band does not serve here, because the top's channel wires run straight on from its pins, and the
+obstruction must leave each pin's own wire out.
 
 The following checks pass on the same layouts.
 
