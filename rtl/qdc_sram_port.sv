@@ -116,9 +116,7 @@ module qdc_sram_port #(
                || owner_tile
                || owner_bist
                || owner_readout
-               || pipeline_busy
-               || tile_done != tile_done_copy
-               || tile_late != tile_late_copy;
+               || pipeline_busy;
 
   qdc_clock_gate u_clock_gate (
     .clk(clk),
@@ -136,8 +134,10 @@ module qdc_sram_port #(
   );
 
   // The tile's done and late flags are copied here, so that the trip to the group register starts
-  // from a register of the top and not from the tile's slower outputs.
-  always_ff @(posedge gated_clk) begin
+  // from a register of the top and not from the tile's slower outputs. The copies run on the free
+  // clock, because a gate opened by a change of the flags would take the tile's output into its
+  // enable, a quarter cycle ahead of the registers' clock.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_done_copy <= 1'b0;
       tile_late_copy <= 1'b0;
