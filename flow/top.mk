@@ -55,7 +55,7 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(call content,top_picture,flow
 	$(TOP_ENV) TOP_PICTURE=placed QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/top/picture.tcl \
 	  > $(TOP_BUILD)/picture.log 2>&1 || (tail -20 $(TOP_BUILD)/picture.log; false)
 
-$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/placed.def $(call content,top_cts,$(TOP_SETUP) flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/groups.tcl)
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/placed.def $(call content,top_cts,$(TOP_SETUP) flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/clock_supply.tcl flow/top/groups.tcl)
 	$(call run_stage,cts,4_1_cts)
 
 $(TOP_BUILD)/4_2_cts_repair.odb: $(TOP_BUILD)/4_1_cts.odb $(call content,top_cts_repair,$(TOP_SETUP) flow/top/groups.tcl flow/top/cts_repair.tcl scripts/clock_report.tcl)

@@ -284,6 +284,15 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 puts "clock trims: [dict size $trims] gates and registers, $moved moves up the tree, $branched branches from earlier nets, $trimmed delay cells"
 
+# strong clock buffers under the supply straps
+source flow/top/clock_supply.tcl
+set held [clock_drivers_under_straps]
+settle_groups
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+
 estimate_parasitics -placement
 set ram_arrivals [lmap pin [get_pins g_column*.u_sram_port.u_sram.u_ram/clk] { format %.1f [get_property $pin arrival_max_rise] }]
 puts "SRAM clock pins: $ram_arrivals ps, aim [format %.1f $aim] ps"
