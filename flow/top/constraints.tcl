@@ -1,3 +1,5 @@
+# the layout tool's own reading of the constraints, kept with the tool's files
+tool_hook sdc
 read_sdc constraints/qdc_top_func.sdc
 
 # scan_en stays free in the layout, so that repair buffers it and later sees the shift paths

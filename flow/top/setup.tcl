@@ -43,6 +43,7 @@ proc extract_for_timing {name} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$name.spef
   }
+  tool_hook parasitics
 }
 
 # the layout tool's own options for a step, kept with the tool's files
