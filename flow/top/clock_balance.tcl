@@ -76,9 +76,11 @@ proc balance_trunk {refresh {size_refresh ""}} {
       if {$held} {
         unset_dont_touch [get_cells [$first getName]]
       }
-      if {$gap < 30.0} {
-        # under the step of a delay cell, the early half's first buffer takes the size that
-        # brings the halves nearest
+      if {$gap < 15.0} {
+        # Under about half the step of a delay cell, the early half's first buffer takes the size
+        # that brings the halves nearest. Above it a delay cell goes in, and an overshoot is sized
+        # back on the other half in the next step: resizing alone left the routed halves of run
+        # top-route-12 25.6 ps apart.
         set sizes [list [[$first getMaster] getName] BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
           BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4_ASAP7_75t_R]
         set best [lindex $sizes 0]
