@@ -376,6 +376,14 @@ buffer higher up the tree and an early one by a delay cell. The SRAM clock pins 
 while the trees are built, and join the register tree afterwards through their gates. On the routed
 layout, a clock pin whose slew passes 80 ps at SS (about 54 ps at TT, against the 60 ps limit) gets a
 larger driver on its net, or a buffer beside it where no size serves or the driver is a gate.
+The strongest clock buffers (BUFx10 and up) are moved along their rows to sit under the nearest M5
+strap of VDD, because they draw the most current of any cell, and the static drop of run top-route-6
+peaked at the clock root. On the routed layout the trunk's two halves at each branch are brought
+within 4 ps again with extracted wires: a delay cell goes into the early half above 15 ps, and the
+first buffer of the early half is resized below that.
+
+The layout extracts its routed wires from the DEF as sign-off does, so that repair sees the misses
+that sign-off sees.
 
 Clocks and timing budgets
 =========================
@@ -1200,7 +1208,10 @@ The same holds for the top's gates, whose clock arrives well before that of the 
 A unit whose flags come from far registers them beside its gate first (termination detector, command
 repeaters), and a unit that cannot know a cycle ahead runs on the free clock. The free clock drives the
 group registers of the tiles' flags, the repeaters in the SRAM ports of columns 2 and 6 (265
-flip-flops) and the termination detector's edge registers.
+flip-flops), the termination detector's edge registers and each SRAM port's copies of its tile's done
+and late flags (2 flip-flops a column). The copies were behind the port's gate, whose enable then
+took the tile's late output a quarter cycle ahead of the registers' clock and missed setup by up to
+37 ps (run top-route-6).
 Every gate takes ``scan_en`` on its test enable.
 
 Scan
