@@ -43,6 +43,11 @@ proc extract_for_timing {name} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$name.spef
   }
+
+  # The port budgets take their reference register again on the extracted wires, as sign-off takes
+  # it. Chosen on the estimates, it came 15 ps late on the routed layout of run top-route-13.
+  uplevel #0 {source flow/top/constraints.tcl}
+  set_propagated_clock [all_clocks]
   tool_hook parasitics
 }
 
