@@ -59,6 +59,32 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 | top-route-7     | qdc_top  | detailed   | -63      | -5,400    | +4.7 /  | 14       | 0   | not kept        | trial: M5 pairs every 4.5 um, IR 0.50%; |
 |                 |          | route, ECO |          |           | +2.2    |          |     |                 | top_route.rst                           |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-8     | qdc_top  | detailed   | -47      | -8,900    | +2.3 /  | not kept | 0   | not kept        | sign-off extraction in the layout;      |
+|                 |          | route, ECO |          |           | +1.9    |          |     |                 | sign-off -48.2 ps, hold met;            |
+|                 |          |            |          |           |         |          |     |                 | top_route.rst                           |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-9     | qdc_top  | detailed   | -69      | -10,800   | not     | not kept | 0   | not kept        | readout next state by ready: worse, not |
+|                 |          | route, ECO |          |           | kept    |          |     |                 | taken; top_route.rst                    |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-10    | qdc_top  | detailed   | -43      | -2,900    | +6.0 /  | not kept | 0   | not kept        | flag copies on the free clock, clock    |
+|                 |          | route, ECO |          |           | -13.7   |          |     |                 | buffers under VDD; sign-off -29.4 ps,   |
+|                 |          |            |          |           |         |          |     |                 | IR 0.78% with tiles at 0 W;             |
+|                 |          |            |          |           |         |          |     |                 | top_route.rst                           |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-11    | qdc_top  | detailed   | -92      | -37,300   | not     | not kept | 0   | not kept        | readout data enable: worse, not taken;  |
+|                 |          | route, ECO |          |           | kept    |          |     |                 | top_route.rst                           |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-12    | qdc_top  | detailed   | -42      | -1,200    | not     | 34       | 0   | not kept        | output delays read as sign-off reads    |
+|                 |          | route, ECO |          |           | kept    |          |     |                 | them; top_route.rst                     |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-13    | qdc_top  | detailed   | -45      | -1,300    | +3.4 /  | 34       | 0   | not kept        | routed trunk balance; sign-off -44.9    |
+|                 |          | route, ECO |          |           | -9.9    |          |     |                 | ps; IR 2.44% / 2.49% with the tiles;    |
+|                 |          |            |          |           |         |          |     |                 | top_route.rst                           |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-14    | qdc_top  | detailed   | -52      | -680      | +2.1 /  | 34       | 0   | 89,742 (35%)    | constraints read again after            |
+|                 |          | route, ECO |          |           | +0.7    |          |     |                 | extraction; sign-off -45.4 ps, hold     |
+|                 |          |            |          |           |         |          |     |                 | -0.08 ps at FF; the GDS; top_route.rst  |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
 | views-1         | both     | views      | -        | -         | -       | -        | -   | -               | tile-route-2 and top-route-6;           |
 |                 |          |            |          |           |         |          |     |                 | Liberty within 1.21 ps;                 |
 |                 |          |            |          |           |         |          |     |                 | views.rst                               |

@@ -8,7 +8,9 @@ reports. The project's own scripts ran on the same final netlists and layouts.
 Tile, full sign-off
 -------------------
 
-``signoff run signoff/qdc_tile.toml --record`` on tile-route-2::
+``signoff run signoff/qdc_tile.toml --record`` on tile-route-2, run again whole after the outline joined
+the locked limits as a goal on the die area (28.6 minutes at ``-j 4``, 4.8 GB at most), with the same
+figures as the first run::
 
     PASS  placement    4 of 4 items passed
     PASS  grid         7 of 7 items passed
@@ -21,6 +23,8 @@ Tile, full sign-off
     PASS  ir           2 of 2 items passed
     PASS  drc          3 of 3 items passed
     PASS  mutants      2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+          goals die_area_um2 7295.4 (at most 7296)
     SIGNOFF PASS qdc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 .. list-table::

@@ -199,6 +199,93 @@ Two trials were not taken:
   +2.2 ps, overflow 14, and no router violation. Its other checks have not run, so the flow does not
   yet take it.
 
+Timing correlation, the gate enables and the clock root's drop
+---------------------------------------------------------------
+
+On run top-route-6 the layout tool met hold (+2.6 / +1.9 ps at SS / FF after the ECO stage) while
+sign-off's slack check found -17.4 / -16.9 / -15.9 ps at SS / TT / FF on 36 / 39 / 397 ends, so
+repair never acted on them. Timed both ways on the same routed DEF, the hold path from
+``n_nb_credit[5]`` into ``g_column[1].u_tile`` read +4.4 ps in the layout and -15.9 ps in sign-off at
+FF. The capture clock made the difference: the layout had the tile's clock pin at 337.3 ps, sign-off at
+361.8 ps. The layout tool's own extraction put each repeater stage of the trunk 2 to 5 ps faster than
+sign-off's extraction of the same DEF. With sign-off's parasitics read into the layout tool, the path
+read -17.9 ps, within 2 ps of sign-off (the rest is the choice of reference register, which the layout
+makes over both corners at once). The routed layout is now extracted from its DEF in a session of
+its own with the platform's rules and its cut resistances, as sign-off extracts it (46 s for the top),
+and read back at both corners. A second gap sat at the output ports. The layout tool times an output's
+setup from the early arrival of the reference register, where sign-off takes the late one, so on run
+top-route-8 the layout read ``s_sb_valid[14]`` at -44.3 ps and sign-off at +76.2 ps. A hook of the
+layout tool lowers each maximum output delay by the reference register's spread at the slow corner,
+which reads that port at +69.0 ps on the same layout.
+
+``scripts/timing_correlation.py`` looks up sign-off's 20 worst ends of each mode, corner and check
+in the layout's own endpoint slacks, which the final stage writes. The layout times the functional
+constraints at the slow and fast corners only, so TT and shift setup have no layout figure. Before
+(top-route-6, the layout's own extraction) and after (top-route-8, sign-off's extraction), in ps:
+
++----------------------+--------------+------------+----------------+--------------+------------+----------------+
+| mode, corner, check  | 6: sign-off  | 6: layout  | 6: largest gap | 8: sign-off  | 8: layout  | 8: largest gap |
++======================+==============+============+================+==============+============+================+
+| func, SS, setup      | -49.0        | -49.5      | +17.6          | -48.2        | -47.2      | +7.1           |
++----------------------+--------------+------------+----------------+--------------+------------+----------------+
+| func, SS, hold       | -17.4        | +2.6       | +23.2          | +8.9         | +2.3       | -7.9           |
++----------------------+--------------+------------+----------------+--------------+------------+----------------+
+| func, FF, setup      | +140.4       | +126.7     | -13.6          | +140.1       | +141.2     | -1.7           |
++----------------------+--------------+------------+----------------+--------------+------------+----------------+
+| func, FF, hold       | -15.9        | +1.9       | +21.3          | +2.4         | +1.9       | -0.1           |
++----------------------+--------------+------------+----------------+--------------+------------+----------------+
+| shift, SS, hold      | -17.4        | +2.6       | +23.2          | +8.9         | +2.3       | -7.9           |
++----------------------+--------------+------------+----------------+--------------+------------+----------------+
+| shift, FF, hold      | -15.9        | +1.9       | +21.3          | +2.4         | +1.9       | -0.1           |
++----------------------+--------------+------------+----------------+--------------+------------+----------------+
+
+With the hold misses visible, repair added 410 hold buffers in the ECO stage of top-route-8, and
+sign-off's hold passed at every corner and mode (+2.4 ps at worst). Setup stayed at -48.2 ps on 53
+ends, since some of those buffers sit on port paths that also bound setup.
+
+The next runs took a fix for each remaining class:
+
+- The SRAM ports' gate enables (-37.0 ps on column 4 in top-route-8). Each port copied its tile's
+  ``late`` and ``snap_done`` flags into registers behind its own gate, so the gate opened whenever a
+  flag changed, and the tile's output, which leaves the tile some 540 ps after its clock pin at SS,
+  reached the enable of a gate whose clock arrives about 320 ps before the registers'. The copies now
+  run on the free clock, and the enable leaves the flags out. In top-route-10 the worst gate enable
+  met setup by 28.3 ps.
+- The static drop on VDD (2.05% at ``clkbuf_0_core_clk`` in top-route-6). After the tree is built the
+  strongest clock buffers (BUFx10 and up) are moved along their rows to sit under the nearest M5 strap
+  of VDD. Sign-off's IR check on top-route-10 read 0.78% on VDD (at ``clkbuf_leaf_70_core_clk``) and
+  1.03% on VSS, without the denser M5 grid of trial top-route-7. That run, like those of top-route-6
+  and -7, drew 17 mW in all: the check takes each tile's power from the tile's own sign-off output in
+  the build, and these runs were made in build folders without it, so the tiles drew nothing, and
+  the check said so nowhere. Run again on top-route-13 in a build that holds the tile's full run, it
+  drew 156 mW (8 x 17.4 mW for the tiles) and read 2.44% on VDD at ``g_column[6].u_tile`` and 2.49%
+  on VSS at ``g_column[4].u_tile``, each at the centre of a tile, where the check draws the tile's
+  current. Outside the tiles' outlines the check's voltage files give 0.95% on VDD and 1.04% on VSS
+  at worst, the clock root among them. The drop into the tiles
+  is open (``signoff/pending``), and the earlier top figures (2.05%, 1.21%, 0.50%, 0.78%) hold for
+  the top's own cells alone.
+- The tiles' clock pins. On the routed layout of top-route-12 the two halves of the trunk root were
+  28.5 ps apart and resizing the first buffer of the early half brought them only to 25.6 ps, so the
+  pins spread from 595.5 to 622.9 ps. A delay cell now goes in from 15 ps apart, and an overshoot is
+  sized back on the other half: in top-route-13 the pins came within 5 ps (615.0 to 620.0 ps at SS).
+
+Two runs were not taken. top-route-9 also formed the readout's next output state for each value of
+``e_dma_ready`` and let ``e_dma_ready`` only select between them, and top-route-11 let the output data
+register load whenever the output is free. Synthesis rebuilt both into a deeper enable (seven levels
+after ``e_dma_ready``), and the layout read -68.7 and -92.5 ps, against -42.9 ps without them in
+top-route-10. The RTL of the readout is unchanged.
+
+The port paths that still miss share one cause. The top's registers sit some 900 ps down the clock
+tree at SS, aligned to the tiles' own registers, so the 5% OCV takes about 90 ps of each port budget
+at SS between the late reference register and an early capture, and about 50 ps at FF the other way.
+A path from an input port must then be slow enough at FF for hold and fast enough at SS for setup, and
+where the capture register's branch tracks the reference's poorly across corners the two bounds cross.
+The termination detector's east input registers, on the ungated tree, arrived in top-route-12 40 ps before the reference
+at SS and 14 ps after it at FF, from the mix of wire and cells in their branch, and take three hold
+buffers (108 ps at SS) on ``e_term_in[1]``. ``e_dma_ready`` into the readout misses both (setup at SS
+and hold at FF, at ``u_readout.done``), so repair can mend neither. Closing these needs a shorter tree
+at the top, which means a shorter tile tree, as the clock report asks.
+
 Runs
 ----
 
@@ -269,6 +356,29 @@ Runs
 |                 |                           |           |          |                 |          |            | taken                            |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 | top-route-7     | detailed route, ECO       | -63       | -5.4     | +4.7 / +2.2     | 14 (1)   | 0          | M5 pairs every 4.5 um; IR only   |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-8     | detailed route, ECO       | -47       | -8.9     | +2.3 / +1.9     | not kept | 0          | sign-off extraction; sign-off:   |
+|                 |                           |           |          |                 |          |            | -48.2 ps on 53 ends, hold met    |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-9     | detailed route, ECO       | -69       | -10.8    |                 |          | 0          | readout next state by ready; not |
+|                 |                           |           |          |                 |          |            | taken                            |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-10    | detailed route, ECO       | -43       | -2.9     | +6.0 / -13.7    |          | 0          | flags on the free clock, clock   |
+|                 |                           |           |          |                 |          |            | buffers under VDD; sign-off:     |
+|                 |                           |           |          |                 |          |            | -29.4 ps, hold -10.6 ps at FF    |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-11    | detailed route, ECO       | -92       | -37.3    |                 |          | 0          | readout data enable; not taken   |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-12    | detailed route, ECO       | -42       | -1.2     |                 | 34 (1)   | 0          | output delays read as sign-off   |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-13    | detailed route, ECO       | -45       | -1.3     | +3.4 / -9.9     | 34 (1)   | 0          | routed trunk balance; sign-off:  |
+|                 |                           |           |          |                 |          |            | -44.9 ps, hold -8.5 ps at FF; IR |
+|                 |                           |           |          |                 |          |            | 2.44% / 2.49% with the tiles     |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-14    | detailed route, ECO       | -52       | -0.68    | +2.1 / +0.7     | 34 (1)   | 0          | constraints read again after     |
+|                 |                           |           |          |                 |          |            | extraction; sign-off: -45.4 ps   |
+|                 |                           |           |          |                 |          |            | on 34 ends, hold -0.08 ps at FF; |
+|                 |                           |           |          |                 |          |            | GDS                              |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 
 (1) tracks over the adjusted capacity of M2 to M7, every one of them with free tracks.
