@@ -151,7 +151,7 @@ Netlist checks
 --------------
 
 ``make check-netlists`` on the final netlists, the tile's of tile-route-2 and the top's of
-top-route-6::
+top-route-14::
 
     scan qdc_tile: 5 chains of 1814 to 1815 flops, 9074 of 9074 scan flops shifted, pass
     scan qdc_top: 44 chains (tiles' 1814 to 1815, the top's own 1251, 1251, 1251, 172), 76517 of 76517 scan flops shifted, pass
@@ -159,9 +159,9 @@ top-route-6::
     reset qdc_top: 0 unknown bits on 12 control outputs after reset from all X, pass
     bist qdc_top: clean run passes; stuck0 at column 5, address 700, bit 18 caught in column 5 at address 700, element 2, background 0, pass
     vt qdc_tile: SLVT 0.0%, LVT 9.7%, RVT 90.3% of 25544 cells (limit 25% SLVT), pass
-    vt qdc_top: SLVT 0.0%, LVT 0.0%, RVT 100.0% of 29435 cells (limit 25% SLVT), pass
-    equiv qdc_tile: EQUIVALENT, exit 0, 4.8 s (golden_x free, scan_en held at 0, clocks core_clk), pass
-    equiv qdc_top: EQUIVALENT, exit 0, 3.5 s (golden_x dont_care, scan_en held at 0, clocks core_clk reg_clk), pass
+    vt qdc_top: SLVT 0.0%, LVT 0.0%, RVT 100.0% of 29623 cells (limit 25% SLVT), pass
+    equiv qdc_tile: EQUIVALENT, exit 0, 5.3 s (golden_x free, scan_en held at 0, clocks core_clk), pass
+    equiv qdc_top: EQUIVALENT, exit 0, 4.2 s (golden_x dont_care, scan_en held at 0, clocks core_clk reg_clk), pass
 
 The top's equivalence treats an unknown of the RTL as free (``golden_x dont_care``), because the
 readout's 5-bit read pointer can name entries 20 to 31 of its 20-word buffer in the RTL's semantics.
@@ -171,43 +171,44 @@ simulations run without cell delays.
 Power and SRAM enable
 ---------------------
 
-``make power sram-enable ir-case`` on top-route-6 with tile-route-2: standard-cell power at TT of the
+``make power sram-enable ir-case`` on top-route-14 with tile-route-2: standard-cell power at TT of the
 whole block (top and 8 tiles), from the RTL bench's traces mapped by name onto the final netlists,
 with extracted parasitics, SRAMs excluded::
 
     run        bench   cells mW   top mW  tiles mW  hottest tile
-    idle       pass       5.392    3.272     2.120    0.265 (c5)
-    partial    pass      88.365   10.220    78.145    9.782 (c7)
-    workload   pass     163.915   17.091   146.824   18.379 (c7)
+    idle       pass       5.106    2.986     2.120    0.265 (c1)
+    partial    pass      87.412    9.331    78.081    9.773 (c7)
+    workload   pass     162.502   15.781   146.720   18.371 (c7)
 
     ratio                      value   limit  kind
-    idle / full load            3.3%   14.0%  requirement
-    partial / full load        53.9%   60.0%  requirement
-    fixed part (idle)           3.3%    8.0%  budget
-    busy-shared part            4.5%   12.0%  budget
-    fixed plus busy-shared      7.8%   20.0%  budget
+    idle / full load            3.1%   14.0%  requirement
+    partial / full load        53.8%   60.0%  requirement
+    fixed part (idle)           3.1%    8.0%  budget
+    busy-shared part            4.4%   12.0%  budget
+    fixed plus busy-shared      7.6%   20.0%  budget
 
 Every SRAM's chip enable was low in all 3,089 idle and 2,298 partial-load cycles, and high in 3,598
-cycles of the snapshot run, which is shown as a control. The full load (164.7 mW with 8 disabled
-SRAMs at 0.1 mW) is heavier than the 8-column snapshot (56.9 mW with 8 enabled SRAMs at 3 mW), so it
-is the IR case. The top's own cells draw 3.6 mW less than in top-route-5, which held 7,600 more cells,
-most of them hold buffers.
+cycles of the snapshot run, which is shown as a control. The full load (163.3 mW with 8 disabled
+SRAMs at 0.1 mW) is heavier than the 8-column snapshot (56.6 mW with 8 enabled SRAMs at 3 mW), so it
+is the IR case (204.1 mW at 1.25 times).
 
 Flat timing
 -----------
 
-``make flat-timing`` on top-route-6 with tile-route-2: the top's netlist with the tile's netlist in
+``make flat-timing`` on top-route-14 with tile-route-2: the top's netlist with the tile's netlist in
 each of the 8 instances, each SPEF on its instance path, propagated clocks::
 
     corner  mode   clocks       setup WNS    setup TNS  hold WNS   hold TNS  (ps)
-    SS      func   propagated       -67.3     -26204.2      -5.6      -33.9
-    SS      shift  propagated       520.2          0.0      -5.6      -33.9
-    FF      func   propagated       128.4          0.0     -12.0     -920.7
-    FF      shift  propagated       637.8          0.0     -12.0     -920.7
+    SS      func   propagated       -96.0     -86168.9      -6.2      -60.5
+    SS      shift  propagated       463.7          0.0      -6.2      -60.5
+    FF      func   propagated       124.1          0.0      -9.0     -158.8
+    FF      shift  propagated       615.0          0.0      -9.0     -158.8
 
-Across the tile boundary the worst setup slack is -62.1 ps at SS, from ``s_sb_credit[6]`` into tile
-1's channel (``barrier_left[1]``), and the snapshot inputs ``n_snap_valid`` and ``s_snap_valid`` miss
-by up to 42 ps. The worst hold is -5.6 ps at SS and -12.0 ps at FF, from ``s_sb_credit``,
-``n_nb_credit`` and ``s_snap_valid`` into the tiles' first flops. With the tiles' internal clock
+Across the tile boundary the worst setup slack is -96.0 ps at SS, from ``s_snap_valid[0]`` into tile
+0's snapshot writer (``beat_data[24]``), with ``s_sb_credit`` into the channels close behind. On
+top-route-6 the figures were -67.3 ps (TNS -26.2 ns) and hold -5.6 / -12.0 ps. The ECO of top-route-14
+added 241 hold buffers, and which of them lie on the
+flat misses was not traced. The worst hold is -6.2 ps at
+SS and -9.0 ps at FF, from the snapshot valid and credit inputs into the tiles' first flops. With the tiles' internal clock
 trees in place of their timing views, the derates reach the trees inside the tiles too, so the
 setup misses into the tiles that sign-off's timing by the views does not show appear here.
