@@ -424,6 +424,10 @@ the sequencer register at the top. Call that cycle m.
    * - RESUME in cycle t, credits
      - The kept credits are returned from cycle m+2 on, whether or not the tokens have gone, one per
        cycle and merged with newly owed credits into at most one pulse per cycle.
+   * - BARRIER in cycle t, after a BARRIER and before its RESUME
+     - Ignored, whether the first BARRIER token is still due or has been sent and whether a SNAPSHOT
+       came between. The barrier count, the kept credits, ``drained``, ``tokens_due`` and ``late``
+       are as they would be without it, and no second BARRIER token is sent.
 
 ``drained`` is 1 from cycle c+2, where c is the cycle of the credit pulse that brings the last
 channel's counter back to RX_DEPTH after its BARRIER token. After a RESUME in cycle t, ``drained`` and
@@ -442,7 +446,9 @@ array's obligation").
 
 The top issues tile commands in the order BARRIER, then optionally SNAPSHOT, then RESUME, and at least
 8 cycles apart. SNAPSHOT is only issued once every tile is drained, and BARRIER only once
-``tokens_due`` is 0 in every tile. The tile's response to any other order is not defined.
+``tokens_due`` is 0 in every tile. The top never issues a second BARRIER before RESUME, because the
+sequencer rejects EPOCH in DRAIN, FROZEN and SAVED, but the tile ignores one as given above. The tile's
+response to any other order is not defined.
 
 Snapshot ports
 ==============
@@ -863,6 +869,10 @@ Requests that meet
        the BARRIER token, the RESUME token and the flits behind, in that order and each when a credit
        allows. Kept credits are returned from cycle m+2 on. This is also the recovery after a drain
        timeout.
+   * - a second EPOCH before RESUME (the sequencer in DRAIN, FROZEN or SAVED)
+     - Rejected (STATUS[8], code 1 in STATUS[18:16]). No BARRIER is broadcast, the drain timer runs
+       on, and the epoch parity and the terminated flag keep their values, so every channel sees one
+       BARRIER per epoch.
    * - EPOCH while tokens are due
      - The sequencer is still in RESUME, so the command is rejected (STATUS[8], code 1 in
        STATUS[18:16]). RESUME lasts until STATUS[13] is 0, so a second barrier never reaches a channel

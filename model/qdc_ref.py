@@ -662,8 +662,9 @@ def simulate_lane(depth, cycles, flits, commands=None, send_when=always, return_
         drained_now = barrier_token_sent and not resumed and counter == rx_depth
         due_now = barrier_pending
 
-        # epoch state
-        if command == "BARRIER":
+        # epoch state, in which a second BARRIER before RESUME changes nothing
+        repeated = command == "BARRIER" and barrier_pending and not resumed
+        if command == "BARRIER" and not repeated:
             if barrier_pending:
                 raise ModelMismatch(f"BARRIER in cycle {cycle} with tokens still due")
             barrier_pending = True
@@ -705,6 +706,8 @@ def lane_epochs(trace):
     epochs = []
     for cycle in sorted(trace.commands):
         if trace.commands[cycle] == "BARRIER":
+            if epochs and epochs[-1][1] is None:
+                continue
             epochs.append([cycle, None])
         elif trace.commands[cycle] == "RESUME" and epochs and epochs[-1][1] is None:
             epochs[-1][1] = cycle

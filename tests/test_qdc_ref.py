@@ -596,6 +596,58 @@ def test_barrier_over_an_unsent_token_is_refused():
         ref.simulate_lane(DEPTH, 60, [], commands, return_when=lambda c: False, rx_depth=1)
 
 
+def lane_outputs(trace):
+    return (trace.flits_out, trace.credits_out, trace.drained, trace.tokens_due, trace.late,
+            trace.occupancy, trace.frozen, trace.buffer, trace.withheld)
+
+
+@pytest.mark.parametrize("case", ["token held", "token sent", "after snapshot"])
+def test_second_barrier_before_resume_changes_nothing(case):
+    # receivers that free nothing from cycle 20 to 60 hold the token with flits behind it
+    barrier, snapshot, resume = 30, 70, 100
+    epoch = {barrier: "BARRIER", resume: "RESUME"}
+    again = {"token held": 42, "token sent": 88, "after snapshot": 92}[case]
+    if case == "after snapshot":
+        epoch[snapshot] = "SNAPSHOT"
+    options = dict(return_when=lambda c: not 20 <= c < 60, send_when=lambda c: c < 36 or c >= 50)
+    sent = flits(80)
+    single = ref.simulate_lane(DEPTH, 220, sent, epoch, **options)
+    twice = ref.simulate_lane(DEPTH, 220, sent, {**epoch, again: "BARRIER"}, **options)
+    ref.check_lane_trace(twice)
+    assert lane_outputs(twice) == lane_outputs(single)
+    assert len(twice.barrier_tokens) == len(twice.resume_tokens) == 1
+    assert list(twice.barrier_counts) == [barrier]
+    if case == "token held":
+        assert twice.barrier_tokens[0] > again and twice.occupancy[again] > twice.barrier_counts[barrier]
+    else:
+        assert twice.barrier_tokens[0] < again and twice.drained[again]
+
+
+def test_second_epoch_before_resume_is_rejected():
+    for state in (DRAIN, FROZEN, SAVED):
+        sequencer = ref.Sequencer(DEPTH)
+        sequencer.command(EPOCH, drain_timeout=30, parity=1)
+        if state != DRAIN:
+            sequencer.tick(region_drained=True)
+        if state == SAVED:
+            sequencer.command(SNAPSHOT)
+            sequencer.tick(tiles_done=True)
+        for _ in range(10):
+            sequencer.tick()
+        outcome = sequencer.command(EPOCH, drain_timeout=1000, parity=0)
+        assert not outcome.taken and outcome.broadcast is None and sequencer.state == state
+        assert sequencer.status() == state | (state == SAVED) << 4 | 1 << 8 | 1 << 14 | EPOCH << 16
+
+    # the drain timer of the taken EPOCH runs on
+    sequencer = ref.Sequencer(DEPTH)
+    sequencer.command(EPOCH, drain_timeout=30)
+    for cycle in range(30):
+        sequencer.tick()
+        if cycle == 10:
+            sequencer.command(EPOCH, drain_timeout=1000)
+        assert sequencer.drain_timeout_error == (cycle == 29)
+
+
 def test_lanes_fill_a_snapshot():
     rng = random.Random(4)
     frozen = []
