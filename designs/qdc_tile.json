@@ -44,7 +44,8 @@
       "+test=turnaround",
       "+test=reset",
       "+test=random",
-      "+test=tokens"
+      "+test=tokens",
+      "+test=repeat"
     ]
   },
   "spec": "doc/specification.rst",

@@ -124,8 +124,12 @@ module qdc_tile_tb;
       return barrier_pin >= 0 && resume_cycle < 0;
     endfunction
 
-    // commands in the cycle they are on the tile's cmd pins
+    // commands in the cycle they are on the tile's cmd pins; a second barrier before the resume is
+    // ignored
     function void barrier(longint pin_cycle);
+      if (barrier_pin >= 0 && resume_pin < 0) begin
+        return;
+      end
       if (token_pending()) begin
         fail($sformatf("%s barrier issued over a token still to be sent", name));
       end
@@ -1623,6 +1627,87 @@ module qdc_tile_tb;
     settle(60);
   endtask
 
+  // a second BARRIER before RESUME, on idle channels, with the first BARRIER token held by full
+  // receivers and flits behind it, after the tokens have gone, and during a snapshot
+  task automatic run_repeat();
+    longint pin;
+    longint again;
+    int behind;
+    bit full;
+    barrier(pin);
+    cycles(8);
+    issue(TILE_BARRIER, 0, 0, again);
+    cycles(5);
+    foreach (lanes[k]) begin
+      if (lanes[k].barrier_cycle != pin + 4) begin
+        fail($sformatf("%s BARRIER token in cycle %0d, expected %0d", lanes[k].name, lanes[k].barrier_cycle, pin + 4));
+      end
+    end
+    expect_drained(40);
+    cycles(20);
+    resume();
+    settle(60);
+
+    traffic(70, 0);
+    lanes[2].hold = 1;
+    lanes[5].hold = 1;
+    full = 0;
+    repeat (400) begin
+      @(stepped);
+      full = lanes[2].counter == 0 && lanes[5].counter == 0 && lanes[2].outstanding.size() >= 3
+             && lanes[5].outstanding.size() >= 3;
+      if (full) begin
+        break;
+      end
+    end
+    if (!full) begin
+      fail("held receivers did not fill");
+    end
+    barrier(pin);
+    cycles(20);
+    behind = 0;
+    foreach (lanes[2].outstanding[j]) begin
+      behind += lanes[2].outstanding[j].cycle > pin;
+    end
+    if (behind == 0) begin
+      fail($sformatf("no flit behind the held BARRIER token: %s", lanes[2].state_text()));
+    end
+    issue(TILE_BARRIER, 0, 0, again);
+    cycles(30);
+    if (lanes[2].barrier_cycle >= 0 || lanes[5].barrier_cycle >= 0 || tokens_due !== 1'b1 || drained !== 1'b0) begin
+      fail($sformatf("held BARRIER tokens after the second BARRIER: tokens_due %b, drained %b", tokens_due, drained));
+    end
+    lanes[2].hold = 0;
+    lanes[5].hold = 0;
+    expect_drained(600);
+
+    // drained, then frozen under a snapshot
+    cycles(10);
+    issue(TILE_BARRIER, 0, 0, again);
+    cycles(20);
+    pause_senders();
+    cycles(6);
+    fork
+      snapshot(20, 12, 100, 100);
+      begin
+        cycles(12);
+        issue(TILE_BARRIER, 0, 0, again);
+      end
+    join
+    cycles(10);
+    resume();
+    unpause_senders();
+    cycles(100);
+    foreach (lanes[k]) begin
+      if (lanes[k].resume_cycle < 0) begin
+        fail($sformatf("%s no RESUME token after the second BARRIER", lanes[k].name));
+      end
+    end
+    $display("second BARRIER ignored on idle channels, %0d flits behind a held token, drained and in a snapshot",
+             behind);
+    quiesce(1500);
+  endtask
+
   // random epochs with random loads, snapshots, cancels, late flits and resets
   task automatic run_random();
     longint pin;
@@ -1725,6 +1810,7 @@ module qdc_tile_tb;
       "reset": run_reset();
       "random": run_random();
       "tokens": run_tokens();
+      "repeat": run_repeat();
       default: fail($sformatf("unknown test %s", test));
     endcase
     foreach (lanes[k]) begin
