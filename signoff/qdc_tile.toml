@@ -42,3 +42,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# The gate bench binds edge counters to the kit's clock gate cells, which the main bench may not
+# reach, so it counts for the mutant and coverage checks alone.
+[[extra_bench]]
+top = "qdc_tile_tb"
+files = ["tb/qdc_tb_pkg.sv", "tb/qdc_tile_tb.sv", "tb/qdc_gate_probe.sv"]
+plusargs = ["+test=gates"]

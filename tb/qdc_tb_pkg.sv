@@ -50,6 +50,128 @@ package qdc_tb_pkg;
     $finish;
   endfunction
 
+  // Clock gates and SRAM cells as the probes of the gate and fault benches see them. The probes are
+  // bound to the kit's cells, whose names a flattened netlist keeps, so a bench without them finds
+  // these lists empty.
+  localparam int GATE_LIMIT = 2048;
+
+  string gate_names[$];
+  longint gate_clock_edges[GATE_LIMIT];
+  longint gate_edges[GATE_LIMIT];
+
+  int sram_probes = 0;
+  int fault_column = -1;
+  int fault_address = 0;
+  int fault_bit = 0;
+
+  // the instance path below dut, without the cell and the probe
+  function automatic string probe_scope(string path);
+    int start;
+    int stop;
+    start = 0;
+    for (int i = 0; i + 4 <= path.len(); i++) begin
+      if (path.substr(i, i + 3) == "dut.") begin
+        start = i + 4;
+        break;
+      end
+    end
+    stop = path.len() - 1;
+    for (int dots = 0; dots < 2 && stop > start; stop--) begin
+      if (path[stop] == ".") begin
+        dots++;
+      end
+    end
+    return path.substr(start, stop);
+  endfunction
+
+  function automatic int gate_register(string path);
+    if (gate_names.size() >= GATE_LIMIT) begin
+      fail($sformatf("more than %0d clock gates", GATE_LIMIT));
+      return GATE_LIMIT - 1;
+    end
+    gate_names.push_back(probe_scope(path));
+    return gate_names.size() - 1;
+  endfunction
+
+  function automatic bit has_text(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  longint gate_clock_mark[GATE_LIMIT];
+  longint gate_edge_mark[GATE_LIMIT];
+
+  function automatic void mark_gates();
+    foreach (gate_names[i]) begin
+      gate_clock_mark[i] = gate_clock_edges[i];
+      gate_edge_mark[i] = gate_edges[i];
+    end
+  endfunction
+
+  function automatic bit gate_selected(int index, string parts[$]);
+    if (parts.size() == 0) begin
+      return 1;
+    end
+    foreach (parts[j]) begin
+      if (has_text(gate_names[index], parts[j])) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // the selected gates (every gate without parts) passed no edge since the mark; returns their number
+  function automatic int check_gates_closed(string parts[$], string when);
+    int judged;
+    int open;
+    judged = 0;
+    open = 0;
+    foreach (gate_names[i]) begin
+      if (!gate_selected(i, parts)) begin
+        continue;
+      end
+      judged++;
+      if (gate_edges[i] != gate_edge_mark[i]) begin
+        open++;
+        fail($sformatf("clock gate %s passed %0d of %0d edges %s", gate_names[i], gate_edges[i] - gate_edge_mark[i],
+                       gate_clock_edges[i] - gate_clock_mark[i], when));
+      end
+    end
+    if (judged == 0) begin
+      fail($sformatf("no clock gate judged %s", when));
+    end
+    $display("%0d clock gates judged %s, %0d passed an edge", judged, when, open);
+    return judged;
+  endfunction
+
+  // every gate passed every edge of its clock since the mark, and had some
+  function automatic void check_gates_open(string when);
+    int shut;
+    shut = 0;
+    foreach (gate_names[i]) begin
+      if (gate_clock_edges[i] == gate_clock_mark[i] || gate_edges[i] - gate_edge_mark[i] != gate_clock_edges[i] - gate_clock_mark[i]) begin
+        shut++;
+        fail($sformatf("clock gate %s passed %0d of %0d edges %s", gate_names[i], gate_edges[i] - gate_edge_mark[i],
+                       gate_clock_edges[i] - gate_clock_mark[i], when));
+      end
+    end
+    $display("%0d clock gates judged %s, %0d held an edge back", gate_names.size(), when, shut);
+  endfunction
+
+  // column c of the top, from "g_column[c]" in a path, or -1
+  function automatic int path_column(string path);
+    for (int i = 0; i + 11 <= path.len(); i++) begin
+      if (path.substr(i, i + 8) == "g_column[" && path[i + 10] == "]") begin
+        return path[i + 9] - "0";
+      end
+    end
+    return -1;
+  endfunction
+
   // xorshift generator, so that runs repeat in every simulator
   class qdc_random;
     longint unsigned state;

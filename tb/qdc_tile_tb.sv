@@ -1708,6 +1708,66 @@ module qdc_tile_tb;
     quiesce(1500);
   endtask
 
+  // Clock gating, with probes at the gate cells: every gate passes every edge in reset, none passes
+  // one in an idle tile, an empty frozen one or at an idle lane under load on the others.
+  task automatic run_gates();
+    longint pin;
+    string every_gate[$];
+    string idle_lanes[$];
+    if (gate_names.size() == 0) begin
+      fail("no clock gate probes bound, so the gates cannot be judged");
+      return;
+    end
+
+    // the reset stage and the gate's latch take two edges
+    @(stepped);
+    rst_n = 1'b0;
+    cycles(3);
+    mark_gates();
+    cycles(8);
+    check_gates_open("in reset");
+    rst_n = 1'b1;
+    cycles(RESET_EDGES + 1);
+
+    // idle after traffic
+    traffic(80, 10);
+    cycles(300);
+    quiesce(600);
+    cycles(4);
+    mark_gates();
+    cycles(100);
+    void'(check_gates_closed(every_gate, "in an idle tile"));
+
+    // drained with empty buffers
+    barrier(pin);
+    expect_drained(40);
+    cycles(4);
+    mark_gates();
+    cycles(40);
+    void'(check_gates_closed(every_gate, "in an empty drained tile"));
+    resume();
+    settle(60);
+
+    // lanes 0, 4, 6 and 7 idle
+    foreach (lanes[k]) begin
+      lanes[k].send_random = k inside {1, 2, 3, 5};
+      lanes[k].send_percent = 100;
+      lanes[k].stall_percent = 0;
+      lanes[k].send_budget = -1;
+    end
+    cycles(200);
+    mark_gates();
+    cycles(200);
+    foreach (lanes[k]) begin
+      if (!(k inside {1, 2, 3, 5})) begin
+        idle_lanes.push_back($sformatf("g_lane[%0d].", k));
+        idle_lanes.push_back($sformatf("g_channel_gate[%0d]", k));
+      end
+    end
+    void'(check_gates_closed(idle_lanes, "at idle lanes"));
+    quiesce(600);
+  endtask
+
   // random epochs with random loads, snapshots, cancels, late flits and resets
   task automatic run_random();
     longint pin;
@@ -1811,6 +1871,7 @@ module qdc_tile_tb;
       "random": run_random();
       "tokens": run_tokens();
       "repeat": run_repeat();
+      "gates": run_gates();
       default: fail($sformatf("unknown test %s", test));
     endcase
     foreach (lanes[k]) begin
