@@ -68,7 +68,8 @@
       "+test=commands",
       "+test=latency",
       "+test=timeout",
-      "+test=resets"
+      "+test=resets",
+      "+test=repeat"
     ]
   },
   "spec": "doc/specification.rst",

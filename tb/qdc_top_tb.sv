@@ -1423,6 +1423,81 @@ module qdc_top_tb;
     expect_register(ADDR_STATUS, 32'h10 | parity_status(), 32'hFFF8_FFFF);
   endtask
 
+  // A second EPOCH before RESUME, in DRAIN, FROZEN and SAVED, is rejected and changes nothing: the
+  // lanes see one BARRIER token per epoch, the parity stays and the drain timer of the first runs on.
+  task automatic run_repeat();
+    logic [31:0] status;
+    longint requested;
+    longint acked;
+    check_id();
+    traffic(60, 10);
+    core_cycles(100);
+
+    // drain held open by a receiver that keeps its credits, with a timeout the second EPOCH would lengthen
+    reg_write(ADDR_DRAIN_TIMEOUT, 32'd1000);
+    lanes[17].hold = 1;
+    requested = cycle;
+    command(CMD_EPOCH);
+    acked = cycle;
+    core_cycles(100);
+    settle(STATE_DRAIN);
+    reg_write(ADDR_DRAIN_TIMEOUT, 32'd5000);
+    command(CMD_EPOCH);
+    if (cycle > requested + 800) begin
+      fail($sformatf("second EPOCH done %0d cycles after the first", cycle - requested));
+    end
+    while (cycle < requested + 900) begin
+      core_cycles(10);
+    end
+    read_status(status);
+    if (status[STATUS_TIMEOUT] !== 1'b0 || status[3:0] !== STATE_DRAIN) begin
+      fail($sformatf("drain timeout within 1000 cycles of the first EPOCH: status %08h", status));
+    end
+    while (cycle < acked + 1100) begin
+      core_cycles(10);
+    end
+    read_status(status);
+    if (status[STATUS_TIMEOUT] !== 1'b1 || status[3:0] !== STATE_DRAIN) begin
+      fail($sformatf("no drain timeout 1000 cycles after the first EPOCH: status %08h", status));
+    end
+    reg_write(ADDR_STATUS, 32'h0000_0200);
+    command(CMD_RESUME);
+    lanes[17].hold = 0;
+    settle(STATE_IDLE);
+    resume_settled();
+    reg_write(ADDR_DRAIN_TIMEOUT, 32'h0001_0000);
+
+    // frozen, then saved
+    core_cycles(100);
+    command(CMD_EPOCH);
+    settle(STATE_FROZEN);
+    command(CMD_EPOCH);
+    pause_senders();
+    core_cycles(10);
+    set_beats(4, 3);
+    foreach (north_stream[c]) begin
+      north_stream[c].valid_percent = 100;
+      south_stream[c].valid_percent = 100;
+    end
+    command(CMD_SNAPSHOT);
+    settle(STATE_SAVED);
+    model_valid = 1;
+    command(CMD_EPOCH);
+    check_snapshot_registers();
+    read_status(status);
+    if (status[STATUS_DRAINED] !== 1'b1 || status[STATUS_TERMINATED] !== 1'b1 || status[STATUS_TOKENS_DUE] !== 1'b0) begin
+      fail($sformatf("saved after a rejected EPOCH: status %08h", status));
+    end
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+    unpause_senders();
+    core_cycles(200);
+    quiesce(1000);
+    expect_clean_status(STATE_IDLE);
+    $display("second EPOCH rejected in DRAIN, FROZEN and SAVED, one BARRIER token per lane and epoch");
+  endtask
+
   task automatic set_neighbours(bit tied, bit follow, bit parity);
     for (int side = 0; side < 2; side++) begin
       neighbour_tied[side] = tied;
@@ -2070,6 +2145,59 @@ module qdc_top_tb;
              REG_RESET_MINIMUM, swept, count);
   endtask
 
+  // An EPOCH presented in the cycle after the acknowledge of a read waits in the port until that
+  // acknowledge has fallen. A reg reset in that wait drops it before it is launched, so the core never
+  // sees it: the sequencer stays in IDLE, no lane has a BARRIER token and the parity is unchanged.
+  task automatic reg_reset_unseen();
+    longint ticket;
+    bit parity;
+    bit ran;
+    int unseen;
+    string outcomes;
+    unseen = 0;
+    outcomes = "";
+    for (int offset = 0; offset < 3; offset++) begin
+      traffic(30, 10);
+      core_cycles(20);
+      ticket = host_done;
+      pending_write = 0;
+      pending_address = ADDR_STATUS;
+      pending_data = '0;
+      host_pending = 1;
+      while (!host_busy) begin
+        @(reg_step);
+      end
+      foreach (lanes[l]) begin
+        lanes[l].barrier(-1);
+      end
+      parity = !model_parity;
+      model_parity = parity;
+      pending_write = 1;
+      pending_address = ADDR_COMMAND;
+      pending_data = 32'({parity, 5'b0, CMD_EPOCH});
+      host_pending = 1;
+      wait (host_done > ticket);
+      while (!host_busy) begin
+        @(reg_step);
+      end
+      reg_cycles(offset);
+      reg_rst_n = 1'b0;
+      reg_cycles(REG_RESET_MINIMUM);
+      reg_rst_n = 1'b1;
+      wait (host_done > ticket + 1);
+      reg_cycles(2);
+      beats_north = 0;
+      beats_south = 0;
+      finish_epoch_transfer(parity, 0, ran);
+      unseen += !ran;
+      outcomes = {outcomes, $sformatf(" %0d %s", offset, ran ? "ran" : "unseen")};
+    end
+    $display("reg reset behind a read's acknowledge, by reg_clk cycles after the EPOCH's request:%s", outcomes);
+    if (unseen == 0) begin
+      fail("no reg reset kept the EPOCH from the core");
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] status;
     check_id();
@@ -2115,6 +2243,7 @@ module qdc_top_tb;
     // resets at their minimum lengths across a register transfer
     core_reset_sweep();
     reg_reset_sweep();
+    reg_reset_unseen();
     traffic(60, 10);
     core_cycles(200);
     quiesce(1000);
@@ -2161,6 +2290,7 @@ module qdc_top_tb;
       "latency": run_latency();
       "timeout": run_timeout();
       "resets": run_resets();
+      "repeat": run_repeat();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run(test);
