@@ -3,6 +3,7 @@ include flow/tile.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/power.mk
+include tools/reset_random.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
