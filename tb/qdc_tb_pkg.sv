@@ -112,10 +112,7 @@ package qdc_tb_pkg;
     end
   endfunction
 
-  function automatic bit gate_selected(int index, string parts[$]);
-    if (parts.size() == 0) begin
-      return 1;
-    end
+  function automatic bit gate_named(int index, string parts[$]);
     foreach (parts[j]) begin
       if (has_text(gate_names[index], parts[j])) begin
         return 1;
@@ -124,14 +121,14 @@ package qdc_tb_pkg;
     return 0;
   endfunction
 
-  // the selected gates (every gate without parts) passed no edge since the mark; returns their number
-  function automatic int check_gates_closed(string parts[$], string when);
+  // every gate but those named by a part of skip passed no edge since the mark; returns their number
+  function automatic int check_gates_closed(string skip[$], string when);
     int judged;
     int open;
     judged = 0;
     open = 0;
     foreach (gate_names[i]) begin
-      if (!gate_selected(i, parts)) begin
+      if (gate_named(i, skip)) begin
         continue;
       end
       judged++;

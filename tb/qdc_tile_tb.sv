@@ -1713,7 +1713,7 @@ module qdc_tile_tb;
   task automatic run_gates();
     longint pin;
     string every_gate[$];
-    string idle_lanes[$];
+    string busy_gates[$];
     if (gate_names.size() == 0) begin
       fail("no clock gate probes bound, so the gates cannot be judged");
       return;
@@ -1758,13 +1758,14 @@ module qdc_tile_tb;
     cycles(200);
     mark_gates();
     cycles(200);
+    busy_gates.push_back("u_root_gate");
     foreach (lanes[k]) begin
-      if (!(k inside {1, 2, 3, 5})) begin
-        idle_lanes.push_back($sformatf("g_lane[%0d].", k));
-        idle_lanes.push_back($sformatf("g_channel_gate[%0d]", k));
+      if (k inside {1, 2, 3, 5}) begin
+        busy_gates.push_back($sformatf("g_lane[%0d].", k));
+        busy_gates.push_back($sformatf("g_channel_gate[%0d]", k));
       end
     end
-    void'(check_gates_closed(idle_lanes, "at idle lanes"));
+    void'(check_gates_closed(busy_gates, "with lanes 0, 4, 6 and 7 idle"));
     quiesce(600);
   endtask
 
