@@ -79,6 +79,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched in the layout, and the tiles' chains come with their hardened views"
 
+# The gate and fault bench binds edge counters to the kit's clock gate cells and a stuck bit to the
+# SRAM models, which the main bench may not reach, so it counts for the mutant and coverage checks alone.
+[[extra_bench]]
+top = "qdc_top_tb"
+files = ["tb/qdc_tb_pkg.sv", "tb/qdc_top_tb.sv", "tb/qdc_gate_probe.sv", "tb/qdc_sram_fault.sv"]
+plusargs = ["+test=gates", "+test=upset"]
+
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"

@@ -1423,6 +1423,96 @@ module qdc_top_tb;
     expect_register(ADDR_STATUS, 32'h10 | parity_status(), 32'hFFF8_FFFF);
   endtask
 
+  // Clock gating, with probes at the gate cells: every gate passes every edge while both resets hold,
+  // none passes one in an idle region, and under load on half the lanes none at the idle lanes or in
+  // a unit with nothing to do.
+  task automatic run_gates();
+    string every_gate[$];
+    string busy_gates[$];
+    if (gate_names.size() == 0) begin
+      fail("no clock gate probes bound, so the gates cannot be judged");
+      return;
+    end
+
+    // reg_clk's tree takes three edges, and the core's five
+    @(core_step);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    while (reg_low_edges < 5) begin
+      @(core_step);
+    end
+    mark_gates();
+    while (reg_low_edges < 10) begin
+      @(core_step);
+    end
+    check_gates_open("while both resets hold");
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    model_state = STATE_IDLE;
+    model_valid = 0;
+    model_parity = 0;
+    reg_cycles(2);
+    core_cycles(CORE_RESET_EDGES + 2);
+
+    // idle after traffic and a register access
+    check_id();
+    traffic(80, 10);
+    core_cycles(300);
+    quiesce(1000);
+    expect_clean_status(STATE_IDLE);
+    core_cycles(60);
+    mark_gates();
+    core_cycles(300);
+    void'(check_gates_closed(every_gate, "in an idle region"));
+
+    // lanes 0, 1, 4 and 5 of every column under load
+    foreach (lanes[l]) begin
+      lanes[l].send_random = (l % LANES) inside {0, 1, 4, 5};
+      lanes[l].send_percent = 100;
+      lanes[l].stall_percent = 0;
+      lanes[l].send_budget = -1;
+    end
+    core_cycles(200);
+    mark_gates();
+    core_cycles(300);
+    busy_gates = '{"u_root_gate", "g_lane[0].", "g_lane[1].", "g_lane[4].", "g_lane[5].", "g_channel_gate[0]",
+                   "g_channel_gate[1]", "g_channel_gate[4]", "g_channel_gate[5]"};
+    void'(check_gates_closed(busy_gates, "under load on lanes 0, 1, 4 and 5"));
+    quiesce(1000);
+    expect_clean_status(STATE_IDLE);
+  endtask
+
+  // A stored bit held at 0 in column 7's SRAM. An odd bit of an odd word holds the data bit itself in
+  // both backgrounds, so M2's first read there must fail, in that column alone.
+  task automatic run_upset();
+    logic [31:0] status;
+    logic [31:0] expected_fail;
+    if (sram_probes != COLUMNS) begin
+      fail($sformatf("%0d SRAM fault probes bound, expected %0d", sram_probes, COLUMNS));
+      return;
+    end
+    check_id();
+    fault_column = 7;
+    fault_address = 1029;
+    fault_bit = 13;
+    expected_fail = 32'h8000_0000 | 32'(2) << 12 | 32'(fault_address);
+    command(CMD_BIST);
+    settle(STATE_IDLE, 30000);
+    expect_register(ADDR_BIST_RESULT, 32'h100 | 32'(1) << fault_column);
+    for (int c = 0; c < COLUMNS; c++) begin
+      expect_register(ADDR_BIST_FAIL + 8'(c), c == fault_column ? expected_fail : 32'h0);
+    end
+    read_status(status);
+    if (status[STATUS_BIST_FAIL] !== 1'b1) begin
+      fail($sformatf("BIST fail not reported: status %08h", status));
+    end
+    $display("stuck-at-0 bit %0d of word %0d in column %0d: BIST_FAIL_%0d reads %08h", fault_bit, fault_address,
+             fault_column, fault_column, expected_fail);
+    fault_column = -1;
+    reg_write(ADDR_STATUS, 32'h0000_1000);
+    expect_clean_status(STATE_IDLE);
+  endtask
+
   // A second EPOCH before RESUME, in DRAIN, FROZEN and SAVED, is rejected and changes nothing: the
   // lanes see one BARRIER token per epoch, the parity stays and the drain timer of the first runs on.
   task automatic run_repeat();
@@ -2291,6 +2381,8 @@ module qdc_top_tb;
       "timeout": run_timeout();
       "resets": run_resets();
       "repeat": run_repeat();
+      "gates": run_gates();
+      "upset": run_upset();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run(test);
