@@ -59,3 +59,6 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 | top-route-7     | qdc_top  | detailed   | -63      | -5,400    | +4.7 /  | 14       | 0   | not kept        | trial: M5 pairs every 4.5 um, IR 0.50%; |
 |                 |          | route, ECO |          |           | +2.2    |          |     |                 | top_route.rst                           |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| reset-random-1  | both     | RTL sim,   | -        | -         | -       | -        | -   | -               | 16 random start states, all pass;       |
+|                 |          | reset      |          |           |         |          |     |                 | reset_random_start.rst                  |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
