@@ -59,6 +59,12 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 | top-route-7     | qdc_top  | detailed   | -63      | -5,400    | +4.7 /  | 14       | 0   | not kept        | trial: M5 pairs every 4.5 um, IR 0.50%; |
 |                 |          | route, ECO |          |           | +2.2    |          |     |                 | top_route.rst                           |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| function-0      | both     | sign-off,  | -        | -         | -       | -        | -   | -               | commit b618921; mutants tile 29/30,     |
+|                 |          | function   |          |           |         |          |     |                 | 16/20, top 28/30, 15/20; mutants.rst    |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| function-1      | both     | sign-off,  | -        | -         | -       | -        | -   | -               | commit f253849; mutants tile 30/30,     |
+|                 |          | function   |          |           |         |          |     |                 | 19/20, top 30/30, 17/20; mutants.rst    |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
 | reset-random-1  | both     | RTL sim,   | -        | -         | -       | -        | -   | -               | 16 random start states, all pass;       |
 |                 |          | reset      |          |           |         |          |     |                 | reset_random_start.rst                  |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+

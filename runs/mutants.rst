@@ -1,13 +1,29 @@
 Surviving mutants
 =================
 
-The sign-off mutant check of the last runs (tile-route-2 and top-route-3, the default draw) left 5 of
-the tile's 50 mutants and 7 of the top's alive. Each survivor was rebuilt with the benches of the
-repository and run through every bench run. A scratch copy of the benches kept two running hashes of
-the outputs in every cycle: one of every output bit, and one with the bits that the interface leaves
-undefined masked (side and data while valid is low, SRAM address and data without a write, DMA data
-while valid is low, register read data outside the acknowledge). Equal hashes over all runs mean that
-no defined output changed in any cycle of those runs. They are no proof of equivalence.
+The sign-off mutant check with the default draw left 5 of the tile's 50 mutants and 7 of the top's
+alive in run function-0 (commit b618921, the RTL of commit e79fd15, ``signoff run ... --only
+design,bench,mutants,coverage``). Each survivor below has the test that now catches it, or the reason
+that none can be written. The RTL and the draw are unchanged, so run function-1 (commit f253849, the
+same command with ``lock``) drew the same 100 mutants.
+
+Three kinds of test were added. The tile's ``+test=repeat`` issues a second BARRIER before RESUME, which
+the interface now defines as ignored ("Jaspilite-QDC interface, Epoch at the channel pins"). The gate
+bench of each level (``+test=gates``) binds edge counters to the kit's clock gate cells and checks the
+rule of "Jaspilite-QDC specification, Clock gating" in three windows: every gate passes every edge
+while the reset holds, none passes one in an idle region, and under load on half of the lanes none
+passes one outside the tiles' root gates and the loaded lanes. The top's fault bench (``+test=upset``)
+holds bit 13 of word 1029 of column 7's SRAM at 0 through a BIST, and expects BIST_RESULT[7] alone
+and BIST_FAIL_7 = 32'h8000_2405 (element M2, solid background), the first failure that the reference
+model's March gives for that cell. An odd bit of an odd word carries the written data bit in both
+backgrounds, so a BIST that always writes that bit as 0 never sees the fault.
+
+The main bench may not reach inside the design (sign-off's design check, item bench/inside), so the
+gate and fault benches run as ``[[extra_bench]]`` entries of ``signoff/qdc_tile.toml`` and
+``signoff/qdc_top.toml``. They count for the mutant and coverage checks, but not at a release, where
+only the design's own bench binds. The probes are bound to the cells (``ICGx1_ASAP7_75t_R``,
+``fakeram7_2048x39``) and not to the wrappers, because the mutant check simulates a flattened netlist
+in which the wrappers no longer exist and the cells keep their instance paths.
 
 .. list-table::
    :header-rows: 1
@@ -15,61 +31,105 @@ no defined output changed in any cycle of those runs. They are no proof of equiv
    * - mutant
      - level
      - change
-     - verdict
+     - test or reason
+     - function-1
    * - 12
      - tile
      - ``busy`` term of lane 4 stuck at 1
-     - clock-gate enable only; every output equal
+     - gate bench: the root gate and lane 4's channel gate pass every edge in an idle tile
+     - caught
    * - 96
      - tile
      - reset term of lane 7's input and entry gates stuck at 1
-     - gates only registers that have no reset; every output equal
+     - gate bench: lane 7's input and entry gates pass no edge in reset
+     - caught
    * - 98
      - tile
      - channel 0's gate enable stuck at 1
-     - clock-gate enable only; every output equal
+     - gate bench: channel 0's gate passes every edge while lane 0 is idle and lanes 1, 2, 3 and 5 are
+       loaded (the root gate is closed in the idle window, so that window alone misses it)
+     - caught
    * - 99
      - tile
      - output side and data load in every cycle
-     - changes side and data only while valid is low; defined outputs equal
+     - none: it changes side and data only while valid is low, where the interface leaves them
+       undefined
+     - survives
    * - 102
      - tile
      - ``barrier && !withholding`` with the second term stuck at 1
-     - differs only after a second BARRIER before RESUME (seen in a scratch run), an order that the tile interface leaves undefined and the sequencer never issues
+     - ``+test=repeat``: a second BARRIER token on lane 4 after the second BARRIER
+     - caught
    * - 1
      - top
-     - column 1 relay reset inverted in column 3's relay gate enable
-     - outside reset the gate stays open, and in reset the flags clear anyway; every output equal
+     - column 1's relay reset inverted in column 3's relay gate enable
+     - gate bench: column 3's relay gate passes every edge in an idle region
+     - caught
    * - 8
      - top
-     - BIST data bit stuck at 0
-     - writes and expects the same wrong pattern; only a faulty SRAM shows it (``tests/bist_fault``)
+     - BIST data bit stuck at 0 in the odd bits
+     - fault bench: the stuck cell in an odd bit of an odd word gives no fail
+     - caught
    * - 91
      - top
      - column 7's BIST mismatch stuck at 0
-     - only a faulty SRAM shows it (``tests/bist_fault``)
+     - fault bench: column 7 reports no fail
+     - caught
    * - 94
      - top
-     - reset term of an entry write gate stuck at 0
-     - entries have no reset, are read only after a write, and empty slots are written as zeros; every output equal
+     - reset term of an entry write gate of column 0, lane 2 stuck at 0
+     - gate bench: that gate passes no edge while the reset holds
+     - caught
    * - 101
      - top
-     - relay reset stuck in ``pipeline_busy``
-     - holds the port's gate open only, and the owners outlast the pipeline; every output equal
+     - column 5's ``pipeline_busy`` held at its reset value
+     - none found: as the RTL reads, each owner flag stays set until the port's pipeline is empty,
+       so the owner terms hold the gate open through the same cycles; the gate bench passes with
+       it, and the specification fixes no edge of a port while it is owned
+     - survives
    * - 103
      - top
-     - ``own_tile`` term of the port gate stuck at 0
-     - the first open edge reloads it before a request uses it; every output equal
+     - ``own_tile`` term of column 5's port gate stuck at 0
+     - none: at the end of a snapshot the gate may close one edge early and leave the owner copy at
+       1 until the next open edge reloads it, before any request uses it; the specification fixes no
+       edge count after a snapshot, and every output is equal
+     - survives
    * - 108
      - top
      - ``pending_valid`` inverted in the sequencer's reset branch
-     - acknowledges a command early; seen only with reg_clk at 1.0 ns or faster, where flits sent after the acknowledge overtake the BARRIER token
+     - none within the specification: seen only with reg_clk at 1.0 ns or faster (below)
+     - survives
 
 At the specified 5.0 ns register clock, mutant 108's early acknowledge still crosses two reg_clk
 synchronizer stages and the output register, about 20 core_clk cycles, and the tiles hold their
 BARRIER by then. A bench run at a 1.0 ns register clock catches it with the existing barrier-window
-check, but that clock lies outside the specification, so no such run was added. The mutant stays a
-listed survivor, and the sequencer's reset of ``pending_valid`` is covered only by the clock ratio.
+check, but that clock lies outside the specification, so no such run was added.
 
-Sign-off's bench and mutant checks, run again on an unchanged copy of the repository, gave the same scores:
-tile 29 of 30 and 16 of 20, top 28 of 30 and 15 of 20 (bars 85% and 70%).
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - function-0
+     - function-1
+   * - tile mutants, all / control (bars 85% / 70%)
+     - 29 of 30 / 16 of 20
+     - 30 of 30 / 19 of 20 (own bench alone 29 of 30 / 17 of 20)
+   * - top mutants, all / control
+     - 28 of 30 / 15 of 20
+     - 30 of 30 / 17 of 20 (own bench alone 28 of 30 / 15 of 20)
+   * - tile coverage, lines / branches
+     - 100% / 100%
+     - 100% / 100%
+   * - top coverage, lines / branches
+     - 98.69% / 97.37%
+     - 99.13% / 98.16% (own bench alone 98.7% / 97.4%)
+
+Each added check was seen to fail: the gate bench on tile mutants 12, 96 and 98 and top mutants 1 and
+94 (the mutant check's logs, and a build of the tile bench against the mutated netlist), the fault
+bench on top mutants 8 and 91, ``+test=repeat`` on tile mutant 102 and, at the top, on 18 of the
+drawn mutants, among them mutant 97 (``take_epoch || take_snapshot`` stuck at 0 in the sequencer's
+take). Without probes the gate and fault runs fail with "no clock gate probes bound" and "0 SRAM
+fault probes bound".
+
+Not checked: the windows of a snapshot, a readout and a BIST, in which the gate bench judges no edge,
+the SRAM clock gates beyond reset and idle, and a BIST with a fault in any other column or cell.
