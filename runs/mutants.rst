@@ -131,5 +131,14 @@ drawn mutants, among them mutant 97 (``take_epoch || take_snapshot`` stuck at 0 
 take). Without probes the gate and fault runs fail with "no clock gate probes bound" and "0 SRAM
 fault probes bound".
 
+The added runs are short in simulation: ``+test=repeat`` 0.003 s at the tile and 0.39 s at the top,
+the tile's gate run 0.01 s, the top's 0.38 s and its fault run 4.8 s, and the top's ``+test=resets``
+0.5 s longer (3.9 s), in Verilator. The cost lies in building the gate and fault bench once more for
+the coverage and mutant checks, about 4 minutes for the top. The wall time of the command above rose
+from 11 min 27 s to 21 min 42 s at the tile and from 15 min 33 s to 17 min 16 s at the top. The tile's
+run of function-1 shared the machine with a 4-thread build of another bench, and a repeat of it (same
+results) with two sign-off runs of other work, which took 24 min 52 s, so the tile's figure is an
+upper bound.
+
 Not checked: the windows of a snapshot, a readout and a BIST, in which the gate bench judges no edge,
 the SRAM clock gates beyond reset and idle, and a BIST with a fault in any other column or cell.
