@@ -4,6 +4,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/power.mk
 include flow/views.mk
+include tools/reset_random.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff

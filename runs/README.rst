@@ -89,3 +89,12 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 |                 |          |            |          |           |         |          |     |                 | Liberty within 1.21 ps;                 |
 |                 |          |            |          |           |         |          |     |                 | views.rst                               |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| function-0      | both     | sign-off,  | -        | -         | -       | -        | -   | -               | commit b618921; mutants tile 29/30,     |
+|                 |          | function   |          |           |         |          |     |                 | 16/20, top 28/30, 15/20; mutants.rst    |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| function-1      | both     | sign-off,  | -        | -         | -       | -        | -   | -               | commit f253849; mutants tile 30/30,     |
+|                 |          | function   |          |           |         |          |     |                 | 19/20, top 30/30, 17/20; mutants.rst    |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| reset-random-1  | both     | RTL sim,   | -        | -         | -       | -        | -   | -               | 16 random start states, all pass;       |
+|                 |          | reset      |          |           |         |          |     |                 | reset_random_start.rst                  |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
