@@ -187,6 +187,11 @@ and its commit names that reason. The changes since the freeze:
        output and skid flags and the output load, and the pop, pointers and counts follow registers
      - routed timing of run top-route-4e: ``e_dma_ready`` to ``u_readout.stored[3]`` misses setup
        by 70 ps at SS, and 41 registers of the output stage by over 20 ps
+   * - each SRAM port's copies of its tile's ``snap_done`` and ``late`` flags run on the free clock,
+       and the port's gate enable leaves the flags out
+     - sign-off timing of run top-route-6: ``g_column[4].u_tile/late`` to the enable of column 4's
+       SRAM port gate misses setup by 37.4 ps at SS, since the gate's clock arrives about 320 ps before
+       the registers' clock
 
 Floorplan
 =========
