@@ -12,8 +12,9 @@ cycle relation is given in "Jaspilite-QDC interface", and the design in "Jaspili
 specification".
 
 The top is **not signed off**. Both levels are routed to GDS, and the tile passes its full sign-off
-run (run tile-route-2). The top's last routed layout (run top-route-6) misses setup and hold at its
-ports and the static drop on VDD, as listed in section `Status and open items`_. Figures that rest on
+run (run tile-route-2). The top's last routed layout (run top-route-14) misses setup at its ports,
+hold by 0.08 ps on one input at FF, and the static drop at the tiles' centres, as listed in section
+`Status and open items`_. Figures that rest on
 the SRAM's typical-only model are estimates and are marked so (section `SRAM model`_). Every figure
 below names the run that produced it. The runs are listed in the table of runs, and the sign-off lines
 are in the record "Sign-off excerpts".
@@ -177,12 +178,12 @@ Insertion delay and the latency the chip must meet
      - run and source
    * - ``core_clk`` pin to the 8 tile clock pins
      - SS
-     - 597 to 604 ps
-     - top-route-5, the layout tool on extracted wires
-   * - ``core_clk`` pin to tile 1's clock pin
+     - 578.0 to 582.0 ps (mean 579.8 ps)
+     - top-route-14, clock report on extracted wires
+   * - ``core_clk`` pin to the 8 tile clock pins
      - FF
-     - 361.8 ps
-     - top-route-6, sign-off slack
+     - 327.9 to 340.0 ps (mean 333.6 ps)
+     - top-route-14, clock report on extracted wires
    * - tile clock pin to the tile's registers, mean (least to most)
      - SS
      - 345.0 ps (339.2 to 353.2 ps)
@@ -201,29 +202,28 @@ Insertion delay and the latency the chip must meet
      - tile-route-2, sign-off
    * - ``core_clk`` pin to the top's registers, mean
      - SS
-     - 942 ps against an aim of 941 ps
-     - top-route-5, the layout tool on extracted wires
-   * - ``core_clk`` pin to the reference register ``g_column[6].u_sram_port.tile_word[9]``
+     - 885.9 ps
+     - top-route-14, clock report on extracted wires
+   * - ``core_clk`` pin to the top's registers, mean
      - FF
-     - 468.5 ps
-     - top-route-6, sign-off slack
+     - 506.9 ps
+     - top-route-14, clock report on extracted wires
    * - the top's port registers, farthest from their mean
-     - SS
-     - 29.4 ps, limit 37.0 ps
-     - top-route-6, sign-off clocks
+     - SS / TT / FF
+     - 26.6 / 23.6 / 20.7 ps, limit 37.0 ps
+     - top-route-14, sign-off clocks
    * - clock-pin slew, worst
      - TT
-     - 59.2 ps, limit 60 ps
-     - top-route-6, sign-off clocks
+     - 55.7 ps, limit 60 ps
+     - top-route-14, sign-off clocks
 
-Run top-route-6 records no insertion delay at SS or TT. The SS figures of the trunk and of the top's
-registers are those of run top-route-5, before the clock-pin slew repair of run top-route-6. No figure
-is recorded for the ``reg_clk`` tree.
+The clock report gives each latency midway between the early and late clock paths. No figure is
+recorded for the ``reg_clk`` tree beyond its port-register skew (5.1 ps at SS, run top-route-14).
 
 The port budgets count from the clock arrival at the block's reference register (section `Port
 budgets`_), so the array's registers that face the block must be clocked at that arrival. The chip's
 tree must therefore deliver ``core_clk`` to the block's pin earlier than to those registers by the
-block's insertion delay, about 942 ps at SS (run top-route-5) and 468.5 ps at FF (run top-route-6).
+block's insertion delay, about 886 ps at SS and 507 ps at FF (run top-route-14).
 The minimum port delays are 0, so any skew between the array's registers and the reference register
 comes out of the array's side, from its share of the period for setup and from its own hold margin.
 
@@ -233,10 +233,10 @@ Port budgets
 Every budget is an input or output delay counted from the mean clock arrival at the top's own
 registers. The tiles and SRAMs are macros and are not counted in that mean. The constraints stand for
 the mean by one reference register, chosen on each layout as the top register whose clock arrival,
-midway between its early and late paths, lies nearest the mean at every corner. An input's launch
-counts from that register's late arrival and an output's capture from its early one. In run
-top-route-6 the reference register of ``core_clk`` is ``g_column[6].u_sram_port.tile_word[9]``
-(record "Sign-off excerpts"). Before the clock tree exists the budgets count from the ideal edge.
+midway between its early and late paths, lies nearest the mean at the corner timed. Setup counts
+from that register's late arrival and hold from its early one, for inputs and outputs alike. In the
+sign-off of run top-route-14 the reference register of ``core_clk`` is
+``g_column[1].u_sram_port.sram_address[6]`` at SS and ``u_readout.buffer[6][5]`` at FF. Before the clock tree exists the budgets count from the ideal edge.
 
 .. list-table::
    :header-rows: 1
@@ -558,30 +558,28 @@ the tile supply pins and 0.6% inside the tile.
      -
      - tile-route-2, sign-off ir, at the tile bench's 17.4 mW
    * - top
-     - 2.05% (14.3 mV), missed
-     - 1.21%
+     - 2.44% (17.1 mV), missed
+     - 2.49% (17.4 mV), missed
      - 1.8%
-     - VDD at ``clkbuf_0_core_clk`` (721.06, 64.53 um), the clock root buffer, 5 um of rail from the
-       nearest M5 pair
-     - top-route-6, sign-off ir, at 164.7 mW (estimate)
-   * - top, trial
-     - 0.50%
-     - 0.46%
-     - 1.8%
-     - VDD at ``clkbuf_6_1__f_core_clk``
-     - top-route-7, sign-off ir only (M5 pairs every 4.5 um, no other check run)
+     - at the centre of tiles 6 (VDD) and 4 (VSS), where the check draws each tile's 17.4 mW; 0.95%
+       and 1.04% at worst outside the tiles
+     - top-route-14, sign-off ir, 156 mW in all (estimate)
+
+The top's earlier figures (2.05% and 1.21% on top-route-6, 0.50% and 0.46% on the trial
+top-route-7) were taken with the tiles at 0 W: the check takes a tile's power from the tile's own
+sign-off output in the build, which those build folders did not hold.
 
 The maps show the drop of each net as a share of its level's limit, from blue at 0 to red at the
-limit, and magenta above it. The top's maps are of run top-route-6 and the tile's of run tile-route-2,
+limit, and magenta above it. The top's maps are of run top-route-14 and the tile's of run tile-route-2,
 drawn by ``make ir-maps``.
 
 .. image:: images/ir/qdc_top_VDD.png
    :width: 100%
-   :alt: static drop on VDD of the routed top, run top-route-6
+   :alt: static drop on VDD of the routed top, run top-route-14
 
 .. image:: images/ir/qdc_top_VSS.png
    :width: 100%
-   :alt: static drop on VSS of the routed top, run top-route-6
+   :alt: static drop on VSS of the routed top, run top-route-14
 
 .. image:: images/ir/qdc_tile_VDD.png
    :width: 60%
@@ -685,11 +683,9 @@ then be taken again with that SRAM's own views.
 Status and open items
 =====================
 
-The top is not signed off. A whole sign-off run of the top does not fit in the machine's memory,
-because the command reads the layout flat (about 241,000 cells with the tiles). Its checks were
-therefore run in groups on the same layout of run top-route-6, and every check has judged that layout
-once. Every check that applies passes except slack and the static drop on VDD. The open items and
-their figures are kept in ``signoff/pending``.
+The top is not signed off. No whole sign-off run of the top has been made. Its checks were run in
+groups, every check once on run top-route-6, and slack, clocks, electrical and IR again on run
+top-route-14. The open items and their figures are kept in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -699,41 +695,40 @@ their figures are kept in ``signoff/pending``.
      - limit
      - run
    * - setup at SS, ``func``
-     - -49.0 ps on 44 ends, TNS -1.29 ns, from ``e_dma_ready`` into the readout's output registers and
-       from the tiles' outputs into the SRAM ports' gate enables
+     - -45.4 ps on 34 ends, TNS -0.60 ns, from tile 7's snapshot outputs into the column-6 relay,
+       ``e_dma_ready`` into the readout's output registers (-44.9 ps), ``e_term_in`` into the
+       termination detector (-39.4 ps) and input ports into the tiles (``s_snap_valid``,
+       ``s_sb_credit``)
      - 0
-     - top-route-6, sign-off slack
-   * - hold at SS, TT and FF, ``func`` and ``shift``
-     - -17.4, -16.9 and -15.9 ps on 36, 39 and 397 ends, from input ports into the tiles' input pins
-       (``n_nb_credit``, ``n_snap_valid``, ``s_snap_valid``, ``n_snap_data``, ``scan_in``)
+     - top-route-14, sign-off slack
+   * - hold at FF, ``func`` and ``shift``
+     - -0.08 ps on one end, ``s_snap_valid[1]`` into tile 1 (SS +1.8 ps and TT +3.7 ps pass)
      - 0
-     - top-route-6, sign-off slack
+     - top-route-14, sign-off slack
    * - flat timing across both levels, setup at SS, ``func``
-     - -67.3 ps, TNS -26.2 ns, into the tiles from ``s_sb_credit`` and the snapshot valid inputs
+     - -96.0 ps, TNS -86.2 ns, into the tiles from the snapshot valid inputs and ``s_sb_credit``
      - 0
-     - flat-timing on top-route-6 with tile-route-2
+     - flat-timing on top-route-14 with tile-route-2
    * - flat timing, hold
-     - -5.6 ps at SS, -12.0 ps at FF, from ``s_sb_credit``, ``n_nb_credit`` and ``s_snap_valid`` into
-       the tiles' first flip-flops
+     - -6.2 ps at SS, -9.0 ps at FF, from the snapshot valid and credit inputs into the tiles' first
+       flip-flops
      - 0
-     - flat-timing on top-route-6 with tile-route-2
-   * - static drop on VDD
-     - 2.05% at the clock root buffer (estimate)
+     - flat-timing on top-route-14 with tile-route-2
+   * - static drop on VDD and VSS
+     - 2.44% and 2.49% at the tiles' centres (estimate)
      - 1.8%
-     - top-route-6, sign-off ir
+     - top-route-14, sign-off ir
 
 Until these close, the block does not meet its port budgets on the listed inputs. At SS
-``e_dma_ready`` has 49 ps less than its 370 ps, and the inputs that miss hold must not change until
-17.4 ps after the reference edge, where the budget allows them to change at it. The trial run
-top-route-7, with the top's M5 pairs every 4.5 um, passes the static drop (0.50% on VDD, 0.46% on
-VSS) but has run no other check, so the flow does not take it yet.
+``e_dma_ready`` has 45 ps less than its 370 ps, and ``s_snap_valid[1]`` must not change until 0.08 ps
+after the reference edge at FF, where the budget allows it to change at it.
 
 The top's abstract (LEF) in the hand-off views is the layout tool's own. 10,733 of its 10,739 signal
 pins lie under an obstruction of their own layer, so a chip router can't reach them. The tile's edge
 band does not serve here, because the top's channel wires run straight on from its pins, and the
 obstruction must leave each pin's own wire out.
 
-The following checks pass on the same layouts.
+The following checks pass, each on the layout named.
 
 .. list-table::
    :header-rows: 1
@@ -744,20 +739,20 @@ The following checks pass on the same layouts.
    * - tile, full sign-off
      - SIGNOFF PASS, setup +15.3 ps at SS, hold +7.2 ps at FF
      - tile-route-2
-   * - top, clocks
-     - pass, port registers within 29.4 ps of their mean at SS, clock-pin slew 59.2 ps at TT
-     - top-route-6
+   * - top, clocks and electrical
+     - pass, port registers within 26.6 ps of their mean at SS, clock-pin slew 55.7 ps at TT
+     - top-route-14
+   * - top, setup at TT and FF, ``func``
+     - +64.0 ps and +124.1 ps
+     - top-route-14, sign-off slack
+   * - top, setup in ``shift`` at SS, TT and FF
+     - +470.0, +564.7 and +617.7 ps
+     - top-route-14, sign-off slack
    * - top, DRC
      - pass, on 519 of the die's 2,592 windows (the tile's on 36 of its 84)
      - top-route-6, tile-route-2
-   * - top, LVS, equivalence, routing, parasitics, corners, levels, electrical, power
+   * - top, LVS, equivalence, routing, parasitics, corners, levels, power
      - pass
      - top-route-6
-   * - top, setup at TT and FF, ``func``
-     - +75.6 ps and +140.4 ps
-     - top-route-6, sign-off slack
-   * - top, setup in ``shift`` at SS, TT and FF
-     - +528.0, +602.0 and +640.4 ps
-     - top-route-6, sign-off slack
 
 Scan capture is not simulated, and the netlist simulations run without cell delays.

@@ -95,6 +95,10 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 | function-1      | both     | sign-off,  | -        | -         | -       | -        | -   | -               | commit f253849; mutants tile 30/30,     |
 |                 |          | function   |          |           |         |          |     |                 | 19/20, top 30/30, 17/20; mutants.rst    |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| function-2      | both     | sign-off,  | -        | -         | -       | -        | -   | -               | .ci/run on commit b6cdd27 (40 min);     |
+|                 |          | function   |          |           |         |          |     |                 | mutants tile 30/30, 19/20, top 30/30,   |
+|                 |          |            |          |           |         |          |     |                 | 16/20; mutants.rst                      |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
 | reset-random-1  | both     | RTL sim,   | -        | -         | -       | -        | -   | -               | 16 random start states, all pass;       |
 |                 |          | reset      |          |           |         |          |     |                 | reset_random_start.rst                  |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+

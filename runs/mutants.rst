@@ -142,3 +142,32 @@ upper bound.
 
 Not checked: the windows of a snapshot, a readout and a BIST, in which the gate bench judges no edge,
 the SRAM clock gates beyond reset and idle, and a BIST with a fault in any other column or cell.
+
+After the SRAM port change
+--------------------------
+
+The SRAM ports' copies of the tiles' flags moved to the free clock after function-1 (an RTL change
+with a timing report, section "RTL freeze" of the specification), so the top's draw changed. The
+function checks of ``.ci/run`` on a clean clone of the merged commit (run function-2) gave the tile
+30 of 30 and 19 of 20, as before, and the top 30 of 30 and 16 of 20, with coverage 99.13% of lines
+and 98.16% of branches. The top's control survivors of the new draw have no added test yet and are
+listed as open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - state
+   * - 100
+     - ``assign active = own_tile`` stuck at 0 in column 5's SRAM port
+     - survived, not yet judged
+   * - 101
+     - the relay reset stuck at 0 in column 5's ``pipeline_busy``
+     - survived, not yet judged
+   * - 106
+     - ``pending_valid`` inverted in the sequencer's ``command_done`` reset branch
+     - survived, not yet judged
+   * - 109
+     - tile 3's ``barrier[0]`` stuck at 0 in lane 7's ``returning``
+     - survived, not yet judged

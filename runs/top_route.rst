@@ -245,7 +245,8 @@ ends, since some of those buffers sit on port paths that also bound setup.
 
 The next runs took a fix for each remaining class:
 
-- The SRAM ports' gate enables (-37.0 ps on column 4 in top-route-8). Each port copied its tile's
+- The SRAM ports' gate enables (-37.4 ps on column 4 in the sign-off of top-route-6, -37.0 ps in the
+  layout of top-route-8). Each port copied its tile's
   ``late`` and ``snap_done`` flags into registers behind its own gate, so the gate opened whenever a
   flag changed, and the tile's output, which leaves the tile some 540 ps after its clock pin at SS,
   reached the enable of a gate whose clock arrives about 320 ps before the registers'. The copies now
