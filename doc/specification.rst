@@ -778,7 +778,10 @@ Frozen state
 
 In FROZEN every channel has sent its BARRIER token and holds only flits of the next epoch. No channel
 forwards and none returns credits. Senders may still spend credits they held, and those flits are
-buffered and frozen. The tiles' clocks stay on while any channel holds a flit or is owed a credit.
+buffered and frozen. A sealed channel's frozen flits and withheld credits do not keep its clock
+running, because neither changes until RESUME. Its channel gate closes once it owes no downstream credit
+and has no token due, and a late flit's valid pin opens the root and channel gates for the cycle that
+writes it, as in normal operation.
 
 Snapshot
 --------
@@ -1198,8 +1201,9 @@ The idle budget leaves no room for an ungated clock tree, so gating is hierarchi
      - at the unit
      - the unit active or the SRAM owned, or reset
 
-A channel is busy while it holds a flit, owes or is owed a credit, has a valid output or a token
-due. A credit can only arrive while it is owed, so the credit counters sit behind the root gate and
+A channel is busy while it holds a flit that it may still forward, waits for a downstream credit,
+returns or still owes an upstream credit outside the withholding, has a valid output or a token due.
+A sealed channel's frozen flits and the credits it withholds until RESUME do not count. A credit can only arrive while it is owed, so the credit counters sit behind the root gate and
 take the credit pins directly.
 
 The always-on branch holds only the 8 input valid flip-flops, the command register, the reset stage, the
