@@ -1608,8 +1608,9 @@ module qdc_top_tb;
   endtask
 
   // barrier arrival at every channel and the cumulative flags at both edges, with end-region ties (0),
-  // neighbours that drain with the region (1) and neighbours that drain after it (2)
-  task automatic latency_epoch(int variant);
+  // neighbours that drain with the region (1) and neighbours that drain after it (2); the even lanes
+  // of every tile carry the load, or the odd ones with odd_busy
+  task automatic latency_epoch(int variant, bit odd_busy = 0);
     logic [31:0] status;
     longint split_low;
     longint split_high;
@@ -1619,12 +1620,12 @@ module qdc_top_tb;
     bit all_tokens;
     bit parity;
     int held_lane;
-    held_lane = 8 * 7 + 5;
+    held_lane = odd_busy ? 8 * 7 + 4 : 8 * 7 + 5;
     parity = !model_parity;
 
     set_neighbours(variant == 0, variant == 1, parity);
     foreach (lanes[l]) begin
-      lanes[l].send_random = (l % 2) == 0;
+      lanes[l].send_random = (l % 2) == odd_busy;
       lanes[l].send_percent = 100;
       lanes[l].stall_percent = 0;
       lanes[l].send_budget = -1;
@@ -1681,7 +1682,7 @@ module qdc_top_tb;
     split_high = NEVER;
     token_time = -1;
     foreach (lanes[l]) begin
-      if (l % 2 == 0) begin
+      if (l % 2 == odd_busy) begin
         if (lanes[l].split_last + 1 > split_low) split_low = lanes[l].split_last + 1;
         if (lanes[l].split_next < split_high) split_high = lanes[l].split_next;
       end else if (token_time < 0) begin
@@ -1791,7 +1792,7 @@ module qdc_top_tb;
       latency_epoch(variant);
     end
     neighbour_epochs();
-    latency_epoch(0);
+    latency_epoch(0, 1);
     neighbour_epochs();
     quiesce(1000);
   endtask
