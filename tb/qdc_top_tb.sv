@@ -1454,11 +1454,12 @@ module qdc_top_tb;
     reg_cycles(2);
     core_cycles(CORE_RESET_EDGES + 2);
 
-    // idle after traffic and a register access
+    // idle after traffic, an epoch and register accesses
     check_id();
     traffic(80, 10);
     core_cycles(300);
     quiesce(1000);
+    idle_epoch();
     expect_clean_status(STATE_IDLE);
     core_cycles(60);
     mark_gates();
