@@ -14,7 +14,7 @@ module qdc_sram_fault (
   end
 
   always @(posedge clk) begin
-    written <= ce_in === 1'b1 && we_in === 1'b1 && column == qdc_tb_pkg::fault_column
+    written <= ce_in === 1'b1 && we_in === 1'b1 && column >= 0 && qdc_tb_pkg::fault_columns[column] === 1'b1
                && addr_in == 11'(qdc_tb_pkg::fault_address);
   end
 

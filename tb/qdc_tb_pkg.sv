@@ -60,7 +60,7 @@ package qdc_tb_pkg;
   longint gate_edges[GATE_LIMIT];
 
   int sram_probes = 0;
-  int fault_column = -1;
+  logic [COLUMNS-1:0] fault_columns = '0;
   int fault_address = 0;
   int fault_bit = 0;
 

@@ -1483,8 +1483,9 @@ module qdc_top_tb;
     expect_clean_status(STATE_IDLE);
   endtask
 
-  // A stored bit held at 0 in column 7's SRAM. An odd bit of an odd word holds the data bit itself in
-  // both backgrounds, so M2's first read there must fail, in that column alone.
+  // A stored bit held at 0 in the SRAMs of the odd columns. An odd bit of an odd word holds the data
+  // bit itself in both backgrounds, so M2's first read there must fail, in those columns alone. A second
+  // BIST with no fault must clear every result as it starts, and a reset then ends it.
   task automatic run_upset();
     logic [31:0] status;
     logic [31:0] expected_fail;
@@ -1493,24 +1494,33 @@ module qdc_top_tb;
       return;
     end
     check_id();
-    fault_column = 7;
+    fault_columns = 8'b1010_1010;
     fault_address = 1029;
     fault_bit = 13;
     expected_fail = 32'h8000_0000 | 32'(2) << 12 | 32'(fault_address);
     command(CMD_BIST);
     settle(STATE_IDLE, 30000);
-    expect_register(ADDR_BIST_RESULT, 32'h100 | 32'(1) << fault_column);
+    expect_register(ADDR_BIST_RESULT, 32'h100 | 32'(fault_columns));
     for (int c = 0; c < COLUMNS; c++) begin
-      expect_register(ADDR_BIST_FAIL + 8'(c), c == fault_column ? expected_fail : 32'h0);
+      expect_register(ADDR_BIST_FAIL + 8'(c), fault_columns[c] ? expected_fail : 32'h0);
     end
     read_status(status);
     if (status[STATUS_BIST_FAIL] !== 1'b1) begin
       fail($sformatf("BIST fail not reported: status %08h", status));
     end
-    $display("stuck-at-0 bit %0d of word %0d in column %0d: BIST_FAIL_%0d reads %08h", fault_bit, fault_address,
-             fault_column, fault_column, expected_fail);
-    fault_column = -1;
+    $display("stuck-at-0 bit %0d of word %0d in columns %08b: BIST_FAIL_c reads %08h in each", fault_bit,
+             fault_address, fault_columns, expected_fail);
     reg_write(ADDR_STATUS, 32'h0000_1000);
+
+    // a second BIST without the fault, ended by a reset
+    fault_columns = '0;
+    command(CMD_BIST);
+    expect_register(ADDR_BIST_RESULT, 32'h100);
+    for (int c = 0; c < COLUMNS; c++) begin
+      expect_register(ADDR_BIST_FAIL + 8'(c), 32'h0);
+    end
+    reset_both();
+    expect_register(ADDR_BIST_RESULT, 32'h0);
     expect_clean_status(STATE_IDLE);
   endtask
 
