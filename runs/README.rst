@@ -99,6 +99,9 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 |                 |          | function   |          |           |         |          |     |                 | mutants tile 30/30, 19/20, top 30/30,   |
 |                 |          |            |          |           |         |          |     |                 | 16/20; mutants.rst                      |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| function-3      | qdc_top  | sign-off,  | -        | -         | -       | -        | -   | -               | commit 8ff58f9 (18 min); mutants top    |
+|                 |          | function   |          |           |         |          |     |                 | 30/30, 16/20; mutants.rst               |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
 | reset-random-1  | both     | RTL sim,   | -        | -         | -       | -        | -   | -               | 16 random start states, all pass;       |
 |                 |          | reset      |          |           |         |          |     |                 | reset_random_start.rst                  |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+

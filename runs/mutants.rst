@@ -150,24 +150,90 @@ The SRAM ports' copies of the tiles' flags moved to the free clock after functio
 with a timing report, section "RTL freeze" of the specification), so the top's draw changed. The
 function checks of ``.ci/run`` on a clean clone of the merged commit (run function-2) gave the tile
 30 of 30 and 19 of 20, as before, and the top 30 of 30 and 16 of 20, with coverage 99.13% of lines
-and 98.16% of branches. The top's control survivors of the new draw have no added test yet and are
-listed as open:
+and 98.16% of branches. Run function-3 (commit 8ff58f9, the top alone, the command above, 18 min
+30 s) gave the same figures and the same four control survivors. The changes below are those of its
+report, each read again in the mutated netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - state
+     - test or reason
+     - result
    * - 100
-     - ``assign active = own_tile`` stuck at 0 in column 5's SRAM port
-     - survived, not yet judged
+     - ``assign active = own_tile`` stuck at 0 in column 5's SRAM port, which is the OR of the three
+       owner copies (``own_tile``, ``own_bist``, ``own_readout``) in the gate enable
+     - fault bench: a BIST with the stuck bit in columns 1, 3, 5 and 7, then a BIST without it, whose
+       start must clear BIST_RESULT[7:0] and every BIST_FAIL_c
+     - caught by the hand build: BIST_RESULT reads 32'h120 and BIST_FAIL_5 32'h8000_2405 after the
+       second start
    * - 101
-     - the relay reset stuck at 0 in column 5's ``pipeline_busy``
-     - survived, not yet judged
+     - ``rst_n`` stuck at 0 in the reset branch of column 5's ``pipeline_busy``, which then holds its
+       reset value
+     - none: the owner terms hold the gate open in every cycle in which ``pipeline_busy`` is 1, so
+       the gate passes the same edges and every output is equal
+     - survives
    * - 106
-     - ``pending_valid`` inverted in the sequencer's ``command_done`` reset branch
-     - survived, not yet judged
+     - ``pending_valid`` inverted in the sequencer's ``command_done`` reset branch, so that
+       ``command_done`` follows ``!pending_valid`` out of reset
+     - gate bench: an EPOCH and a RESUME before the idle window, in which the sequencer's gate and
+       the relay gates of columns 1 and 3 then pass every edge
+     - caught by the hand build: those 3 gates pass 300 of 300 edges
    * - 109
      - tile 3's ``barrier[0]`` stuck at 0 in lane 7's ``returning``
-     - survived, not yet judged
+     - ``+test=latency``: the fourth of its barrier epochs loads the odd lanes of every tile instead
+       of the even ones, and no lane may return a credit after the barrier cycle
+     - caught by the hand build: "column 3 lane 7 returned a credit in cycle 3239, after the
+       barrier"
+
+The hand build is the bench compiled in the simulator against the mutated netlist, the cell models
+and the unmutated top of function-3, with the bench of commit 5e29c3d, and run with the mutant's
+number. The same build with no mutant, and the bench against the RTL, pass every run.
+
+Mutant 100 differs from mutant 103 of the first draw, which held ``own_tile`` alone at 0. Without
+the copies in the enable, the port's gate closes in the cycle that its owner input falls, before the
+copy has taken the 0, so ``own_bist`` stays 1 after a BIST until the gate next opens. The next BIST's
+start (``owner_bist && !own_bist``) is then lost, and the column keeps its fail flag and first fail
+from the run before. A snapshot or a readout of the column in between reloads the copy, so only two
+BISTs in a row show it, and only with a fail in the first. The interface requires the clear
+("Jaspilite-QDC interface, Registers").
+
+Mutant 101 leaves no trace because each owner is released only on an answer that leaves the port's
+own pipeline first: the tile's done flag after its last write, the BIST's 12 cycles after its last
+operation, and the last DMA word of a readout. The owner input therefore falls at the port 5 to 9
+cycles after ``pipeline_busy`` was last 1. A probe of all 8 ports, built outside the project over
+every run of both benches, found no cycle in which ``pipeline_busy`` was the only term of the enable.
+
+Mutant 106 breaks no register answer at the specified clocks. Its early acknowledge is the one of
+mutant 108 of the first draw and shows only with a register clock of 1.0 ns or faster. After the first
+command, however, ``command_done`` stays 1, and it holds the sequencer's gate open for good, with the
+relays that carry it back to the register port. The gate bench's idle window had come before any
+command, so it missed this.
+
+Mutant 109 breaks the rule of section "Barrier" of the specification that no credit is loaded into
+the credit output register in cycle b or later. The credit of the flit that leaves in cycle b goes
+out in cycle b+1, and a withheld credit left over from the last epoch would go out too. The latency
+run already checked every lane's last credit against the barrier cycle, but only the even lanes were
+loaded at the barrier, and lane 7 is odd.
+
+The added bench time is small. ``+test=latency`` is unchanged at 3.61 us of simulated time, the gate
+run grows from 1.07 to 1.34 us, and the fault run from 30.9 to 31.4 us, since a reset ends the second
+BIST as soon as its results have been read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - function-3
+   * - top mutants, all / control (bars 26 of 30 / 14 of 20)
+     - 30 of 30 / 16 of 20 (own bench alone 28 of 30 / 14 of 20)
+   * - top coverage, lines / branches
+     - 99.13% / 98.16% (own bench alone 98.7% / 97.4%)
+
+The mutant check has not yet been run on commit 5e29c3d, so the three catches above rest on the hand
+builds alone.
+
+Some checks stay weak. The clear at a BIST start is checked only in the odd columns, so the same
+mutant in an even column's port would survive, and no BIST has a fault in an even column. The SRAM
+clock gates are still judged only in reset and in idle windows.
