@@ -55,8 +55,12 @@ signoff: signoff-tile signoff-top signoff-scripts
 signoff-tile: tile-final tile-gds tile-views
 	$(SIGNOFF) run signoff/qdc_tile.toml -j $(THREADS) --out build/signoff/qdc_tile
 
+# The command reads the top flat with the tiles, and its largest checks take 17 to 21 GB each, so
+# the whole run of the top is held to two checks at a time.
+TOP_SIGNOFF_JOBS ?= 2
+
 signoff-top: signoff-tile top-final
-	$(SIGNOFF) run signoff/qdc_top.toml -j $(THREADS) --out build/signoff/qdc_top
+	$(SIGNOFF) run signoff/qdc_top.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/qdc_top
 
 signoff-scripts: tile-final top-final
 	$(MAKE) check-netlists power sram-enable flat-timing ir-maps
