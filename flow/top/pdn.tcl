@@ -23,8 +23,12 @@ add_pdn_connect -grid top -layers {M5 M6}
 
 # M7 straps over everything, and the mesh that the bumps feed
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 3.956 -pitch 9.0 -offset 1.92
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.0
+
+# The tiles draw nine tenths of the current at about 3 W/mm2, and the thin M8 and M9 carry it from
+# the bumps, so both take their widest strap (2 um) at the closest pitch that the spacing allows.
+# At 1.6 um every 10 um the tiles' centres dropped 2.44% (run top-route-14).
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 # The default via arrays between M6 and M7 and between M8 and M9 break the cut spacing. Every M6 to
 # M7 array takes the same pitch, because the top and the tile grids both drop vias onto the tile's
 # straps, and arrays of two pitches that overlap there break the V6 spacing.
