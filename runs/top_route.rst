@@ -287,6 +287,61 @@ buffers (108 ps at SS) on ``e_term_in[1]``. ``e_dma_ready`` into the readout mis
 and hold at FF, at ``u_readout.done``), so repair can mend neither. Closing these needs a shorter tree
 at the top, which means a shorter tile tree, as the clock report asks.
 
+The supply mesh over the tiles
+-----------------------------
+
+The tiles draw 139 of the 156 mW of the IR case (8 x 17.4 mW, each in 7,296 um2, about 2.4 W/mm2),
+and the bumps feed them through the M9 and M8 mesh, whose straps were 1.6 um wide every 10 um. At
+0.4 ohm a square on M9 that mesh, and not the tile, took most of the drop: on top-route-14 the top's
+own cells at the tiles' north and south edges read 4.5 mV (0.64%) below the supply, and the check's
+point at the centre of each tile, where it draws the tile's current, 17.1 mV (2.44%). The tile's own
+run, fed ideally at its M6 pins, drops 0.23%.
+
+M8 and M9 carry no signal, so both now take their widest strap (2.0 um, the LEF's MAXWIDTH) at the
+closest pitch that the spacing rule allows for that width (6 um, 1 um apart), which doubles their
+conductance, and the bump sources were written again on the new M9 straps (452 points of VDD and
+444 of VSS under the same pads). Nothing else changed. The placement came out different all the
+same (the placed DEF differs at 4 and at 8 threads alike), and the timing with it:
+
++--------------------------------------+----------------------------+----------------------------+
+| figure                               | top-route-14               | top-route-15               |
++======================================+============================+============================+
+| static drop, VDD (sign-off ir)       | 2.44% at g_column[6]       | 1.57% at g_column[6]       |
++--------------------------------------+----------------------------+----------------------------+
+| static drop, VSS (sign-off ir)       | 2.49% at g_column[4]       | 1.65% at g_column[4]       |
++--------------------------------------+----------------------------+----------------------------+
+| setup WNS / TNS at SS (layout)       | -52.5 ps / -0.68 ns, 39    | -42.2 ps / -3.52 ns, 302   |
+|                                      | ends                       | ends                       |
++--------------------------------------+----------------------------+----------------------------+
+| hold WNS at SS / FF (layout)         | +2.1 / +0.7 ps             | +7.9 / +1.1 ps             |
++--------------------------------------+----------------------------+----------------------------+
+| tile clock pins, routed, SS          | 615.0 to 620.0 ps          | 600.0 to 611.7 ps          |
++--------------------------------------+----------------------------+----------------------------+
+| overflow, router DRC                 | 34, 0                      | 43, 0                      |
++--------------------------------------+----------------------------+----------------------------+
+
+Each ir check ran alone with ``--only ir`` (36 and 38 minutes, 16.7 and 17.6 GB). The extra ends of
+top-route-15 are input ports into the tiles' snapshot and channel pins (``s_snap_data``,
+``s_nb_data``, ``n_snap_data``), where hold repair at FF put two or three small buffers (up to 78 ps
+at SS) and setup at SS then misses by up to 18 ps. They have the cause of the earlier port misses
+(previous section): with the tree's latency the hold bound at FF and the setup bound at SS lie close together,
+and a different placement moves each path to one side or the other.
+
+The global route of top-route-15 ends with 34 tracks on 34 gcell edges over the adjusted capacity
+(43 before the repair's incremental route), and the router adds that all of them have free tracks.
+The adjustment holds back half of M2, 30% of M3 and 15% of M4 to M7 for pin access and the rails,
+so the count is of demand above those reduced capacities, not above the tracks that exist. The
+congestion report lists every edge as horizontal and only one or two tracks over. They lie in three
+places: a column of gcells at x = 1349 um south of tile 7 (y = 38 to 63 um), where the readout's
+logic and its gated clock meet the wires from tile 7's south pins, and the port strip at the west
+foot of SRAMs 1 and 4 (x = 337 and 877 um, y under 8 um). Detailed routing closes each of them with 0
+violations. ``scripts/congestion_map.py`` draws the report over the floorplan
+(``doc/images/qdc_top_congestion.svg``, tiles blue, SRAMs grey, each congested edge a red dot):
+
+.. image:: ../doc/images/qdc_top_congestion.svg
+   :width: 100%
+   :alt: congested gcell edges of the global route of run top-route-15
+
 Runs
 ----
 
