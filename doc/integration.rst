@@ -12,9 +12,8 @@ cycle relation is given in "Jaspilite-QDC interface", and the design in "Jaspili
 specification".
 
 The top is **not signed off**. Both levels are routed to GDS, and the tile passes its full sign-off
-run (run tile-route-2). The top's last routed layout (run top-route-14) misses setup at its ports,
-hold by 0.08 ps on one input at FF, and the static drop at the tiles' centres, as listed in section
-`Status and open items`_. Figures that rest on
+run (run tile-route-2). The top's last routed layout (run top-route-15) misses setup at its ports
+and hold by 1.2 ps on 22 inputs at FF, as listed in section `Status and open items`_. Figures that rest on
 the SRAM's typical-only model are estimates and are marked so (section `SRAM model`_). Every figure
 below names the run that produced it. The runs are listed in the table of runs, and the sign-off lines
 are in the record "Sign-off excerpts".
@@ -178,12 +177,12 @@ Insertion delay and the latency the chip must meet
      - run and source
    * - ``core_clk`` pin to the 8 tile clock pins
      - SS
-     - 578.0 to 582.0 ps (mean 579.8 ps)
-     - top-route-14, clock report on extracted wires
+     - 562.7 to 574.8 ps (mean 568.1 ps)
+     - top-route-15, clock report on extracted wires
    * - ``core_clk`` pin to the 8 tile clock pins
      - FF
-     - 327.9 to 340.0 ps (mean 333.6 ps)
-     - top-route-14, clock report on extracted wires
+     - 318.3 to 335.2 ps (mean 325.6 ps)
+     - top-route-15, clock report on extracted wires
    * - tile clock pin to the tile's registers, mean (least to most)
      - SS
      - 345.0 ps (339.2 to 353.2 ps)
@@ -202,20 +201,20 @@ Insertion delay and the latency the chip must meet
      - tile-route-2, sign-off
    * - ``core_clk`` pin to the top's registers, mean
      - SS
-     - 885.9 ps
-     - top-route-14, clock report on extracted wires
+     - 879.1 ps
+     - top-route-15, clock report on extracted wires
    * - ``core_clk`` pin to the top's registers, mean
      - FF
-     - 506.9 ps
-     - top-route-14, clock report on extracted wires
+     - 499.3 ps
+     - top-route-15, clock report on extracted wires
    * - the top's port registers, farthest from their mean
      - SS / TT / FF
-     - 26.6 / 23.6 / 20.7 ps, limit 37.0 ps
-     - top-route-14, sign-off clocks
+     - within the limit of 37.0 ps at every corner (26.6 / 23.6 / 20.7 ps on top-route-14)
+     - top-route-15, whole sign-off run
    * - clock-pin slew, worst
      - TT
-     - 55.7 ps, limit 60 ps
-     - top-route-14, sign-off clocks
+     - within the limit of 60 ps (55.7 ps on top-route-14)
+     - top-route-15, whole sign-off run
 
 The clock report gives each latency midway between the early and late clock paths. No figure is
 recorded for the ``reg_clk`` tree beyond its port-register skew (5.1 ps at SS, run top-route-14).
@@ -223,7 +222,7 @@ recorded for the ``reg_clk`` tree beyond its port-register skew (5.1 ps at SS, r
 The port budgets count from the clock arrival at the block's reference register (section `Port
 budgets`_), so the array's registers that face the block must be clocked at that arrival. The chip's
 tree must therefore deliver ``core_clk`` to the block's pin earlier than to those registers by the
-block's insertion delay, about 886 ps at SS and 507 ps at FF (run top-route-14).
+block's insertion delay, about 879 ps at SS and 499 ps at FF (run top-route-15).
 The minimum port delays are 0, so any skew between the array's registers and the reference register
 comes out of the array's side, from its share of the period for setup and from its own hold margin.
 
@@ -235,8 +234,9 @@ registers. The tiles and SRAMs are macros and are not counted in that mean. The 
 the mean by one reference register, chosen on each layout as the top register whose clock arrival,
 midway between its early and late paths, lies nearest the mean at the corner timed. Setup counts
 from that register's late arrival and hold from its early one, for inputs and outputs alike. In the
-sign-off of run top-route-14 the reference register of ``core_clk`` is
-``g_column[1].u_sram_port.sram_address[6]`` at SS and ``u_readout.buffer[6][5]`` at FF. Before the clock tree exists the budgets count from the ideal edge.
+sign-off of run top-route-15 the reference register of ``core_clk`` is
+``g_column[1].u_sram_port.g_relay.u_relay.g_data.data[15]`` at SS and
+``g_column[6].u_sram_port.check_element_result[2]`` at FF. Before the clock tree exists the budgets count from the ideal edge.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +452,7 @@ take their supply from the top's grid.
      - straps every 9 um per net (0.544 um) over the whole outline, and a second pair over each tile,
        2.25 um from the top's strap of the same net
    * - M8, M9
-     - mesh of 1.6 um straps, every 10 um per net, VDD and VSS 5 um apart
+     - mesh of 2 um straps (the widest the layers allow), every 6 um per net, VDD and VSS 3 um apart
    * - over each SRAM
      - M5 straps every 2.16 um across the macro's M4 supply pins, carried by M6 to M7
    * - tile supply pins
@@ -472,10 +472,10 @@ The bumps stand on a 50 um checkerboard over the outline, VDD and VSS alternatin
      - VDD where i plus the row index (0 to 2 from the south) is even, VSS where it is odd, VDD at
        (45, 40) um
    * - pad
-     - 16 um, over two M9 straps of its net
+     - 16 um, over two or three M9 straps of its net
    * - model in the IR check
      - each pad as points 4 um apart along each strap under it, over the pad's height (y - 6, y - 2,
-       y + 2 and y + 6 um), 8 points a bump and 336 a net
+       y + 2 and y + 6 um), 452 points for VDD and 444 for VSS
 
 The sign-off configuration of the top lists these points for each net under ``[power]``, and
 ``flow/top/bump_sources.tcl`` writes them from the floorplan. A chip bump plan with another pitch or
@@ -504,32 +504,32 @@ no flit and no snapshot with the clocks running.
      - limit
      - run
    * - idle
-     - 5.392
-     - 3.272
+     - 5.146
+     - 3.026
      - 2.120
-     - 0.265 (column 5)
-     - 3.3%
+     - 0.265 (column 1)
+     - 3.1%
      - 14%
-     - power on top-route-6 with tile-route-2
+     - power on top-route-15 with tile-route-2
    * - partial load
-     - 88.365
-     - 10.220
-     - 78.145
-     - 9.782 (column 7)
-     - 53.9%
+     - 88.549
+     - 10.404
+     - 78.144
+     - 9.781 (column 7)
+     - 53.8%
      - 60%
-     - power on top-route-6 with tile-route-2
+     - power on top-route-15 with tile-route-2
    * - full load
-     - 163.915
-     - 17.091
-     - 146.824
-     - 18.379 (column 7)
+     - 164.444
+     - 17.577
+     - 146.867
+     - 18.392 (column 7)
      - 100%
      -
-     - power on top-route-6 with tile-route-2
+     - power on top-route-15 with tile-route-2
 
-Full load splits into a fixed part of 3.3% (idle, budget 8%) and a busy-shared part of 4.5% (budget
-12%), 7.8% in all against 20%, and the rest scales with the busy channels (same run). No SRAM was
+Full load splits into a fixed part of 3.1% (idle, budget 8%) and a busy-shared part of 4.6% (budget
+12%), 7.7% in all against 20%, and the rest scales with the busy channels (same run). No SRAM was
 enabled in any of the 3,089 idle and 2,298 partial-load cycles (sram-enable on the same netlists).
 
 The SRAMs add an estimated 0.1 mW each while disabled and 3 mW each while enabled (estimates, section
@@ -558,28 +558,28 @@ the tile supply pins and 0.6% inside the tile.
      -
      - tile-route-2, sign-off ir, at the tile bench's 17.4 mW
    * - top
-     - 2.44% (17.1 mV), missed
-     - 2.49% (17.4 mV), missed
+     - 1.57% (11.0 mV)
+     - 1.65% (11.5 mV)
      - 1.8%
-     - at the centre of tiles 6 (VDD) and 4 (VSS), where the check draws each tile's 17.4 mW; 0.95%
-       and 1.04% at worst outside the tiles
-     - top-route-14, sign-off ir, 156 mW in all (estimate)
+     - at the centre of tiles 6 (VDD) and 4 (VSS), where the check draws each tile's 17.4 mW
+     - top-route-15, whole sign-off run, 156 mW in all (estimate)
 
+With the M8 and M9 mesh at 1.6 um every 10 um the top dropped 2.44% and 2.49% (run top-route-14).
 The top's earlier figures (2.05% and 1.21% on top-route-6, 0.50% and 0.46% on the trial
 top-route-7) were taken with the tiles at 0 W: the check takes a tile's power from the tile's own
 sign-off output in the build, which those build folders did not hold.
 
 The maps show the drop of each net as a share of its level's limit, from blue at 0 to red at the
-limit, and magenta above it. The top's maps are of run top-route-14 and the tile's of run tile-route-2,
+limit, and magenta above it. The top's maps are of run top-route-15 and the tile's of run tile-route-2,
 drawn by ``make ir-maps``.
 
 .. image:: images/ir/qdc_top_VDD.png
    :width: 100%
-   :alt: static drop on VDD of the routed top, run top-route-14
+   :alt: static drop on VDD of the routed top, run top-route-15
 
 .. image:: images/ir/qdc_top_VSS.png
    :width: 100%
-   :alt: static drop on VSS of the routed top, run top-route-14
+   :alt: static drop on VSS of the routed top, run top-route-15
 
 .. image:: images/ir/qdc_tile_VDD.png
    :width: 60%
@@ -683,9 +683,9 @@ then be taken again with that SRAM's own views.
 Status and open items
 =====================
 
-The top is not signed off. No whole sign-off run of the top has been made. Its checks were run in
-groups, every check once on run top-route-6, and slack, clocks, electrical and IR again on run
-top-route-14. The open items and their figures are kept in ``signoff/pending``.
+The top is not signed off. Its whole sign-off run on run top-route-15 judged 27 checks and was
+stopped before ``drc``, ``routing``, ``levels`` and ``goals`` had ended (record "Sign-off excerpts").
+The open items and their figures are kept in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -695,32 +695,25 @@ top-route-14. The open items and their figures are kept in ``signoff/pending``.
      - limit
      - run
    * - setup at SS, ``func``
-     - -45.4 ps on 34 ends, TNS -0.60 ns, from tile 7's snapshot outputs into the column-6 relay,
-       ``e_dma_ready`` into the readout's output registers (-44.9 ps), ``e_term_in`` into the
-       termination detector (-39.4 ps) and input ports into the tiles (``s_snap_valid``,
-       ``s_sb_credit``)
+     - -42.3 ps on 334 ends, TNS -3.95 ns, from ``e_dma_ready`` into the readout's output registers
+       and from input ports into the tiles' snapshot and channel pins
      - 0
-     - top-route-14, sign-off slack
+     - top-route-15, whole sign-off run
    * - hold at FF, ``func`` and ``shift``
-     - -0.08 ps on one end, ``s_snap_valid[1]`` into tile 1 (SS +1.8 ps and TT +3.7 ps pass)
+     - -1.2 ps on 22 ends, ``n_nb_credit`` into tile 3 (SS +7.7 ps and TT +4.0 ps pass)
      - 0
-     - top-route-14, sign-off slack
+     - top-route-15, whole sign-off run
    * - flat timing across both levels, setup at SS, ``func``
-     - -96.0 ps, TNS -86.2 ns, into the tiles from the snapshot valid inputs and ``s_sb_credit``
+     - -88.7 ps, TNS -163.3 ns, into the tiles from the snapshot valid inputs and ``s_sb_credit``
      - 0
-     - flat-timing on top-route-14 with tile-route-2
-   * - flat timing, hold
-     - -6.2 ps at SS, -9.0 ps at FF, from the snapshot valid and credit inputs into the tiles' first
-       flip-flops
+     - flat-timing on top-route-15 with tile-route-2
+   * - flat timing, hold at FF
+     - -14.3 ps (SS met); -1.4 ps at worst across a tile's boundary
      - 0
-     - flat-timing on top-route-14 with tile-route-2
-   * - static drop on VDD and VSS
-     - 2.44% and 2.49% at the tiles' centres (estimate)
-     - 1.8%
-     - top-route-14, sign-off ir
+     - flat-timing on top-route-15 with tile-route-2
 
 Until these close, the block does not meet its port budgets on the listed inputs. At SS
-``e_dma_ready`` has 45 ps less than its 370 ps, and ``s_snap_valid[1]`` must not change until 0.08 ps
+``e_dma_ready`` has 42 ps less than its 370 ps, and ``n_nb_credit[15]`` must not change until 1.2 ps
 after the reference edge at FF, where the budget allows it to change at it.
 
 The top's abstract (LEF) in the hand-off views is the layout tool's own. 10,733 of its 10,739 signal
@@ -739,19 +732,20 @@ The following checks pass, each on the layout named.
    * - tile, full sign-off
      - SIGNOFF PASS, setup +15.3 ps at SS, hold +7.2 ps at FF
      - tile-route-2
-   * - top, clocks and electrical
-     - pass, port registers within 26.6 ps of their mean at SS, clock-pin slew 55.7 ps at TT
-     - top-route-14
+   * - top, clocks, electrical, static drop, LVS, equivalence, parasitics, corners, power, gate-level
+       simulation, bench, coverage and mutants
+     - pass
+     - top-route-15, whole sign-off run
    * - top, setup at TT and FF, ``func``
-     - +64.0 ps and +124.1 ps
-     - top-route-14, sign-off slack
+     - +61.8 ps and +114.7 ps
+     - top-route-15, whole sign-off run
    * - top, setup in ``shift`` at SS, TT and FF
-     - +470.0, +564.7 and +617.7 ps
-     - top-route-14, sign-off slack
+     - +493.8, +580.4 and +627.5 ps
+     - top-route-15, whole sign-off run
    * - top, DRC
      - pass, on 519 of the die's 2,592 windows (the tile's on 36 of its 84)
      - top-route-6, tile-route-2
-   * - top, LVS, equivalence, routing, parasitics, corners, levels, power
+   * - top, routing and levels
      - pass
      - top-route-6
 

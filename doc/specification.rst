@@ -1298,7 +1298,9 @@ power). Both SRAM figures are estimates. The SRAM's typical view lists 0.129 mW 
 0.1 mW used.
 
 The top carries power on M7 straps over everything and an M8 and M9 mesh fed by bumps at 50 um pitch
-over the whole outline, VDD and VSS in a checkerboard. The outline takes 28 x 3 = 84 bumps, 42 for each
+over the whole outline, VDD and VSS in a checkerboard. The tiles draw nine tenths of the current, and
+the thin M8 and M9 carry it from the bumps, so both take 2 um straps, the widest the layers allow, every
+6 um per net. The outline takes 28 x 3 = 84 bumps, 42 for each
 rail, and each bump is modelled as sources on the M9 straps under a 16 um pad.
 
 Goals and figures

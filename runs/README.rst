@@ -102,6 +102,20 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 | function-3      | qdc_top  | sign-off,  | -        | -         | -       | -        | -   | -               | commit 8ff58f9 (18 min); mutants top    |
 |                 |          | function   |          |           |         |          |     |                 | 30/30, 16/20; mutants.rst               |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-15    | qdc_top  | detailed   | -42      | -3,520    | +7.9 /  | 34       | 0   | 90,050 (35%)    | M8 and M9 at 2 um every 6 um; sign-off  |
+|                 |          | route, ECO |          |           | +1.1    |          |     |                 | IR 1.57% / 1.65%; top_route.rst         |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-signoff-1   | qdc_top  | sign-off,  | -42.3    | -3,949    | +7.7 /  | -        | not | -               | top-route-15, -j 2 alone, stopped at    |
+|                 |          | whole      |          |           | -1.2    |          | run |                 | 2 h 52 min before drc, routing, levels  |
+|                 |          |            |          |           |         |          |     |                 | and goals; 45.3 GB at lvs; mutants top  |
+|                 |          |            |          |           |         |          |     |                 | 30/30, 19/20; signoff_excerpts.rst      |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-rest-1      | qdc_top  | sign-off,  | -        | -         | -       | -        | -   | -               | routing, drc, levels and goals of the   |
+|                 |          | groups     |          |           |         |          |     |                 | same layout, -j 7; signoff_excerpts.rst |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| tile-signoff-3  | qdc_tile | sign-off,  | +15.3    | 0         | +7.2    | 0        | 0   | 5,012 (73.2%)   | tile-route-2 again on this machine,     |
+|                 |          | whole      |          |           |         |          |     |                 | SIGNOFF PASS in 36 min at -j 4          |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
 | reset-random-1  | both     | RTL sim,   | -        | -         | -       | -        | -   | -               | 16 random start states, all pass;       |
 |                 |          | reset      |          |           |         |          |     |                 | reset_random_start.rst                  |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+

@@ -226,13 +226,20 @@ BIST as soon as its results have been read.
 
    * - figure
      - function-3
+     - top-signoff-1
    * - top mutants, all / control (bars 26 of 30 / 14 of 20)
      - 30 of 30 / 16 of 20 (own bench alone 28 of 30 / 14 of 20)
+     - 30 of 30 / 19 of 20 (own bench alone 28 of 30 / 15 of 20)
    * - top coverage, lines / branches
      - 99.13% / 98.16% (own bench alone 98.7% / 97.4%)
+     - own bench alone 98.7% / 97.4%
 
-The mutant check has not yet been run on commit 5e29c3d, so the three catches above rest on the hand
-builds alone.
+The whole sign-off run of the top (run top-signoff-1, on the merged commit that holds these benches)
+drew the same mutants and confirmed the three catches: mutant 100 fails ``+test=upset``, 106
+``+test=gates`` and 109 ``+test=latency``. It gave 30 of 30 and 19 of 20 (own bench alone 28 of 30 and
+15 of 20), with 101 the one survivor, and coverage 98.7% of lines and 97.4% of branches by the
+design's own bench alone. Nine of the killed mutants are listed as hung, the bench having run into
+its time limit, and the rest as caught.
 
 Some checks stay weak. The clear at a BIST start is checked only in the odd columns, so the same
 mutant in an even column's port would survive, and no BIST has a fault in an even column. The SRAM

@@ -2,7 +2,7 @@ Sign-off excerpts
 =================
 
 Short excerpts of the reports of the routed layouts of runs tile-route-2 (RTL at the freeze) and
-top-route-6 (RTL with the readout's skid register). The sign-off command's lines are copied from its
+top-route-15 (RTL with the readout's skid register and the SRAM ports' flag copies on the free clock). The sign-off command's lines are copied from its
 reports. The project's own scripts ran on the same final netlists and layouts.
 
 Tile, full sign-off
@@ -10,7 +10,9 @@ Tile, full sign-off
 
 ``signoff run signoff/qdc_tile.toml --record`` on tile-route-2, run again whole after the outline joined
 the locked limits as a goal on the die area (28.6 minutes at ``-j 4``, 4.8 GB at most), with the same
-figures as the first run::
+figures as the first run. It was made once more on a new machine, so that the top's checks could read
+the tile's run (run tile-signoff-3, 36.4 minutes at ``-j 4`` beside a build of the top, 4.8 GB), with
+the same lines and figures::
 
     PASS  placement    4 of 4 items passed
     PASS  grid         7 of 7 items passed
@@ -54,69 +56,48 @@ figures as the first run::
 Top
 ---
 
-The sign-off command on run top-route-6 (RTL with the readout's skid register; the tile abstract's
-edge band, the clock-pin slew repair and the M7 pair over each tile). A whole run does not fit in the
-machine's 47 GB: the command reads the layout flat, about 241,000 cells with the tiles, and a run of
-six checks at ``-j 3`` was stopped by the kernel at 37 GB. The checks were therefore run in groups,
-``signoff run signoff/qdc_top.toml --only ...`` each with its own output folder, every check on the
-same layout. ``gatesim`` passed in the group that the kernel stopped, and that group's other checks
-ran again at ``-j 1``. ``levels`` failed in the first group, since no tile run had yet judged the
-tile's GDS on this machine; it passed after the tile's full run (SIGNOFF PASS, the same figures as
-tile-route-2), in the ``-j 1`` group. The ``routing`` check of this layout was started beside that
-group and stopped when the machine ran short of memory, and ran again alone (27 minutes, 21 GB).
-Every check of the top has so judged top-route-6 once. The lines, with each
-group's times left out::
+``signoff run signoff/qdc_top.toml --record -j 2`` on run top-route-15, started alone on the machine
+(run top-signoff-1). The command reads the top flat with the tiles. Its own process reached 45.3 GB
+during ``lvs``, with 47.2 GB in the machine, so two checks at a time is the most that fits. After 2 h
+52 min, 27 checks had ended and ``drc`` had judged 236 of its windows at about 1.7 a minute, with
+``routing``, ``levels`` and ``goals`` still to run, and the run was stopped so that its results could
+land within the working period. No verdict line and no ``runs/signoff.csv`` were written. The lines,
+with the times left out::
 
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed
     PASS  size         2 of 2 items passed
     PASS  structure    7 of 7 items passed
     PASS  design       14 of 14 items passed
+    N/A   antenna      the kit has no antenna rules
     PASS  equiv        6 of 6 items passed
-    PASS  bench        13 of 13 items passed
-    PASS  coverage     3 of 3 items passed
     PASS  rtl          7 of 7 items passed
+    PASS  bench        14 of 14 items passed
     PASS  crossings    7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  grid         7 of 7 items passed
     PASS  placement    4 of 4 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+            note: each qdc_tile counts with the 17.4 mW of its own run
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.04227 ns (at least 0), e_dma_ready to u_readout.e_dma_data[22]$_DFFE_PP_/D; 334 of 14326 endpoints miss, by 3.949 ns in all
+            fail hold/func/FF: -0.001163 ns (at least 0), n_nb_credit[15] to g_column[3].u_tile/n_nb_credit[3]; 22 of 14238 endpoints miss, by 0.005583 ns in all
+            fail hold/shift/FF: (the same as func)
+    PASS  corners      11 of 11 items passed
     PASS  mutants      2 of 2 items passed
+            note: survivor 101 (control): rtl/qdc_sram_port.sv:213: g_column[1].u_sram_port.g_relay.u_relay.rst_n stuck at 0 in 'if (!rst_n) begin', in the logic of g_column[5].u_sram_port.pipeline_busy
+    PASS  ir           2 of 2 items passed
+            note: static, with ideal supplies: VDD at the 452 points of power.sources; VSS at the 444 points of power.sources
     PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
     PASS  constrained  19 of 19 items passed
     PASS  sdc          23 of 23 items passed
-    PASS  macros       11 of 11 items passed
-    PASS  goals        2 of 2 items passed
-    N/A   antenna      the kit has no antenna rules
-    N/A   faults       no [[fault]] is listed for this run
-    N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    OPEN  slack        29 of 36 items passed
-            fail setup/func/SS: -0.049007 ns (at least 0), e_dma_ready to u_readout.e_dma_data[24]$_DFFE_PP_/D; 44 of 14326 endpoints miss, by 1.286 ns in all
-            fail hold/func/SS: -0.017368 ns (at least 0), n_nb_credit[5] to g_column[1].u_tile/n_nb_credit[1]; 36 of 14238 endpoints miss, by 0.1863 ns in all
-            fail hold/func/TT: -0.016852 ns (at least 0), n_nb_credit[5] to g_column[1].u_tile/n_nb_credit[1]; 39 of 14238 endpoints miss, by 0.2051 ns in all
-            fail hold/func/FF: -0.015869 ns (at least 0), n_nb_credit[5] to g_column[1].u_tile/n_nb_credit[1]; 397 of 14238 endpoints miss, by 1.456 ns in all
-            (the same three hold lines for shift)
-            note: timed by the project's Liberty views as given, not flat: qdc_tile
-    PASS  electrical   13 of 13 items passed
-    FAIL  clocks       16 of 17 items passed
-            fail pending/*: nothing fails under the pending row qdc_top:clocks: remove the row
-    OPEN  ir           1 of 2 items passed
-            fail drop/VDD: 2.047 % (at most 1.8), 14.3 mV at clkbuf_0_core_clk (721.062, 64.53)
-    FAIL  drc          3 of 4 items passed
-            fail pending/*: nothing fails under the pending row qdc_top:drc: remove the row
-            note: the deck ran on 519 of the die's 2592 windows; --seed draws others
-    PASS  gatesim      18 of 18 items passed
-    PASS  lvs          7 of 7 items passed
-    PASS  grid         7 of 7 items passed
-    PASS  power        4 of 4 items passed
-    PASS  parasitics   3 of 3 items passed
-    PASS  corners      11 of 11 items passed
-    PASS  levels       1 of 1 items passed
-    PASS  routing      6 of 6 items passed
-            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-
-The rows ``qdc_top:clocks`` and ``qdc_top:drc`` are gone from ``signoff/pending`` since: clock-pin
-slew is 59.2 ps at worst (``g_group[1].u_tile_flags.flags[2]``), port-register skew 29.4 ps at SS
-against 37.0 ps, and the deck found no marker in its windows. VSS drops 1.21%, within the limit; the
-VDD drop is at one clock root buffer (section "Clock-pin slew, the tile's edge band and the supply
-grid" of the top route record). The IR maps are in ``doc/images/ir`` (``make ir-maps``).
 
 .. list-table::
    :header-rows: 1
@@ -125,33 +106,33 @@ grid" of the top route record). The IR maps are in ``doc/images/ir`` (``make ir-
      - setup WNS
      - hold WNS
    * - func, SS
-     - -49.0 ps, 44 ends, TNS -1.29 ns (``e_dma_ready`` into the readout's output registers)
-     - -17.4 ps, 36 ends (``n_nb_credit[5]`` into tile 1)
+     - -42.3 ps, 334 ends, TNS -3.95 ns (``e_dma_ready`` into the readout's output registers)
+     - +7.7 ps
    * - func, TT
-     - +75.6 ps
-     - -16.9 ps, 39 ends
+     - +61.8 ps
+     - +4.0 ps
    * - func, FF
-     - +140.4 ps
-     - -15.9 ps, 397 ends
+     - +114.7 ps
+     - -1.2 ps, 22 ends (``n_nb_credit[15]`` into tile 3)
    * - shift, SS / TT / FF
-     - +528.0 / +602.0 / +640.4 ps
-     - -17.4 / -16.9 / -15.9 ps
+     - +493.8 / +580.4 / +627.5 ps
+     - +7.7 / +4.0 / -1.2 ps
 
-Every hold miss starts at an input port and ends at a tile's input pin or a top register behind one.
-The port budgets count from ``g_column[6].u_sram_port.tile_word[9]``, one of the top's registers,
-whose clock at FF comes about 20 ps before the tiles' own registers, to which the top's registers
-are aligned at SS.
+The static drop from the voltage files of the same run is 10.97 mV (1.57%) on VDD at the centre of
+``g_column[6].u_tile`` and 11.52 mV (1.65%) on VSS at ``g_column[4].u_tile``, at 1.25 times the
+workload's power with each tile at its own run's 17.4 mW. Its maps are in ``doc/images/ir``.
 
-On run top-route-5, the layout before these changes, the same groups had failed clocks (9 pins over
-60 ps at TT, worst 117.9 ps), DRC (2 markers of M5.S.2 at tile 7's south edge) and IR on VSS
-(2.46%), with setup -44.3 ps on 19 ends and hold -26.9 / -17.7 / -20.2 ps, and had passed the
-routing check (27 minutes, 21 GB, run alone).
+REST_PLACEHOLDER
+
+The earlier layouts' group runs (top-route-5, -6, -10, -13 and -14) and their figures are in the top
+route record. On top-route-6 every check had judged the layout once in groups, ``drc`` among them
+(no marker in its 519 windows).
 
 Netlist checks
 --------------
 
 ``make check-netlists`` on the final netlists, the tile's of tile-route-2 and the top's of
-top-route-14::
+top-route-15::
 
     scan qdc_tile: 5 chains of 1814 to 1815 flops, 9074 of 9074 scan flops shifted, pass
     scan qdc_top: 44 chains (tiles' 1814 to 1815, the top's own 1251, 1251, 1251, 172), 76517 of 76517 scan flops shifted, pass
@@ -159,9 +140,9 @@ top-route-14::
     reset qdc_top: 0 unknown bits on 12 control outputs after reset from all X, pass
     bist qdc_top: clean run passes; stuck0 at column 5, address 700, bit 18 caught in column 5 at address 700, element 2, background 0, pass
     vt qdc_tile: SLVT 0.0%, LVT 9.7%, RVT 90.3% of 25544 cells (limit 25% SLVT), pass
-    vt qdc_top: SLVT 0.0%, LVT 0.0%, RVT 100.0% of 29623 cells (limit 25% SLVT), pass
-    equiv qdc_tile: EQUIVALENT, exit 0, 5.3 s (golden_x free, scan_en held at 0, clocks core_clk), pass
-    equiv qdc_top: EQUIVALENT, exit 0, 4.2 s (golden_x dont_care, scan_en held at 0, clocks core_clk reg_clk), pass
+    vt qdc_top: SLVT 0.0%, LVT 0.0%, RVT 100.0% of 32887 cells (limit 25% SLVT), pass
+    equiv qdc_tile: EQUIVALENT, exit 0, 5.0 s (golden_x free, scan_en held at 0, clocks core_clk), pass
+    equiv qdc_top: EQUIVALENT, exit 0, 3.9 s (golden_x dont_care, scan_en held at 0, clocks core_clk reg_clk), pass
 
 The top's equivalence treats an unknown of the RTL as free (``golden_x dont_care``), because the
 readout's 5-bit read pointer can name entries 20 to 31 of its 20-word buffer in the RTL's semantics.
@@ -171,44 +152,44 @@ simulations run without cell delays.
 Power and SRAM enable
 ---------------------
 
-``make power sram-enable ir-case`` on top-route-14 with tile-route-2: standard-cell power at TT of the
+``make power sram-enable`` on top-route-15 with tile-route-2: standard-cell power at TT of the
 whole block (top and 8 tiles), from the RTL bench's traces mapped by name onto the final netlists,
 with extracted parasitics, SRAMs excluded::
 
     run        bench   cells mW   top mW  tiles mW  hottest tile
-    idle       pass       5.106    2.986     2.120    0.265 (c1)
-    partial    pass      87.412    9.331    78.081    9.773 (c7)
-    workload   pass     162.502   15.781   146.720   18.371 (c7)
+    idle       pass       5.146    3.026     2.120    0.265 (c1)
+    partial    pass      88.549   10.404    78.144    9.781 (c7)
+    workload   pass     164.444   17.577   146.867   18.392 (c7)
 
     ratio                      value   limit  kind
     idle / full load            3.1%   14.0%  requirement
     partial / full load        53.8%   60.0%  requirement
     fixed part (idle)           3.1%    8.0%  budget
-    busy-shared part            4.4%   12.0%  budget
-    fixed plus busy-shared      7.6%   20.0%  budget
+    busy-shared part            4.6%   12.0%  budget
+    fixed plus busy-shared      7.7%   20.0%  budget
 
 Every SRAM's chip enable was low in all 3,089 idle and 2,298 partial-load cycles, and high in 3,598
-cycles of the snapshot run, which is shown as a control. The full load (163.3 mW with 8 disabled
-SRAMs at 0.1 mW) is heavier than the 8-column snapshot (56.6 mW with 8 enabled SRAMs at 3 mW), so it
-is the IR case (204.1 mW at 1.25 times).
+cycles of the snapshot run, which is shown as a control. On top-route-14 the full load (163.3 mW with
+8 disabled SRAMs at 0.1 mW) was heavier than the 8-column snapshot (56.6 mW with 8 enabled SRAMs at 3
+mW), so it is the IR case; ``make ir-case`` was not run again on top-route-15.
 
 Flat timing
 -----------
 
-``make flat-timing`` on top-route-14 with tile-route-2: the top's netlist with the tile's netlist in
+``make flat-timing`` on top-route-15 with tile-route-2: the top's netlist with the tile's netlist in
 each of the 8 instances, each SPEF on its instance path, propagated clocks::
 
     corner  mode   clocks       setup WNS    setup TNS  hold WNS   hold TNS  (ps)
-    SS      func   propagated       -96.0     -86168.9      -6.2      -60.5
-    SS      shift  propagated       463.7          0.0      -6.2      -60.5
-    FF      func   propagated       124.1          0.0      -9.0     -158.8
-    FF      shift  propagated       615.0          0.0      -9.0     -158.8
+    SS      func   propagated       -88.7    -163268.1       9.2        0.0
+    SS      shift  propagated       485.4          0.0       9.2        0.0
+    FF      func   propagated       110.0          0.0     -14.3     -184.1
+    FF      shift  propagated       624.0          0.0     -14.3     -184.1
 
-Across the tile boundary the worst setup slack is -96.0 ps at SS, from ``s_snap_valid[0]`` into tile
-0's snapshot writer (``beat_data[24]``), with ``s_sb_credit`` into the channels close behind. On
-top-route-6 the figures were -67.3 ps (TNS -26.2 ns) and hold -5.6 / -12.0 ps. The ECO of top-route-14
-added 241 hold buffers, and which of them lie on the
-flat misses was not traced. The worst hold is -6.2 ps at
-SS and -9.0 ps at FF, from the snapshot valid and credit inputs into the tiles' first flops. With the tiles' internal clock
+On top-route-15 the worst setup across a tile's boundary is -88.7 ps at SS, from ``s_snap_valid[6]``
+into tile 6's snapshot writer, with ``s_sb_credit[16]`` into tile 4 at -88.1 ps. The worst hold across
+a boundary is -1.4 ps at FF (tile 6's SRAM address into its port), and the path of the -14.3 ps hold
+miss, which does not cross a boundary, was not traced. On top-route-14 the figures were -96.0 ps
+(TNS -86.2 ns) for setup and -6.2 / -9.0 ps for hold at SS / FF, and on top-route-6 -67.3 ps (TNS
+-26.2 ns) and -5.6 / -12.0 ps. With the tiles' internal clock
 trees in place of their timing views, the derates reach the trees inside the tiles too, so the
 setup misses into the tiles that sign-off's timing by the views does not show appear here.

@@ -288,7 +288,7 @@ and hold at FF, at ``u_readout.done``), so repair can mend neither. Closing thes
 at the top, which means a shorter tile tree, as the clock report asks.
 
 The supply mesh over the tiles
------------------------------
+------------------------------
 
 The tiles draw 139 of the 156 mW of the IR case (8 x 17.4 mW, each in 7,296 um2, about 2.4 W/mm2),
 and the bumps feed them through the M9 and M8 mesh, whose straps were 1.6 um wide every 10 um. At
@@ -326,6 +326,12 @@ top-route-15 are input ports into the tiles' snapshot and channel pins (``s_snap
 at SS) and setup at SS then misses by up to 18 ps. They have the cause of the earlier port misses
 (previous section): with the tree's latency the hold bound at FF and the setup bound at SS lie close together,
 and a different placement moves each path to one side or the other.
+
+The whole sign-off run of top-route-15 (run top-signoff-1, ``runs/signoff_excerpts.rst``) gave the same
+static drop (1.57% and 1.65%), setup -42.3 ps at SS on 334 ends (TNS -3.95 ns) and hold -1.2 ps at FF
+on 22 inputs into the tiles, against -45.4 ps on 34 ends and -0.08 ps on one end on top-route-14. It is
+the final layout of this record, because it closes the drop, and its slack stays open with the cause
+above.
 
 The global route of top-route-15 ends with 34 tracks on 34 gcell edges over the adjusted capacity
 (43 before the repair's incremental route), and the router adds that all of them have free tracks.
@@ -435,6 +441,11 @@ Runs
 |                 |                           |           |          |                 |          |            | extraction; sign-off: -45.4 ps   |
 |                 |                           |           |          |                 |          |            | on 34 ends, hold -0.08 ps at FF; |
 |                 |                           |           |          |                 |          |            | GDS                              |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-15    | detailed route, ECO       | -42       | -3.52    | +7.9 / +1.1     | 34 (1)   | 0          | M8 and M9 at 2 um every 6 um;    |
+|                 |                           |           |          |                 |          |            | whole sign-off: -42.3 ps on 334  |
+|                 |                           |           |          |                 |          |            | ends, hold -1.2 ps at FF, IR     |
+|                 |                           |           |          |                 |          |            | 1.57% / 1.65%; GDS               |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 
 (1) tracks over the adjusted capacity of M2 to M7, every one of them with free tracks.
