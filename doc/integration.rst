@@ -684,7 +684,8 @@ Status and open items
 =====================
 
 The top is not signed off. Its whole sign-off run on run top-route-15 judged 27 checks and was
-stopped before ``drc``, ``routing``, ``levels`` and ``goals`` had ended (record "Sign-off excerpts").
+stopped before ``drc``, ``routing``, ``levels`` and ``goals`` had ended. The first three then passed
+in a group of their own, and ``goals`` has not been judged (record "Sign-off excerpts").
 The open items and their figures are kept in ``signoff/pending``.
 
 .. list-table::
@@ -744,9 +745,9 @@ The following checks pass, each on the layout named.
      - top-route-15, whole sign-off run
    * - top, DRC
      - pass, on 519 of the die's 2,592 windows (the tile's on 36 of its 84)
-     - top-route-6, tile-route-2
+     - top-route-15 (sign-off group), tile-route-2
    * - top, routing and levels
      - pass
-     - top-route-6
+     - top-route-15, sign-off group
 
 Scan capture is not simulated, and the netlist simulations run without cell delays.

@@ -110,8 +110,9 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 |                 |          |            |          |           |         |          |     |                 | and goals; 45.3 GB at lvs; mutants top  |
 |                 |          |            |          |           |         |          |     |                 | 30/30, 19/20; signoff_excerpts.rst      |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
-| top-rest-1      | qdc_top  | sign-off,  | -        | -         | -       | -        | -   | -               | routing, drc, levels and goals of the   |
-|                 |          | groups     |          |           |         |          |     |                 | same layout, -j 7; signoff_excerpts.rst |
+| top-rest-1      | qdc_top  | sign-off,  | -        | -         | -       | -        | 0   | -               | routing, drc (519 windows) and levels   |
+|                 |          | groups     |          |           |         |          |     |                 | pass on top-route-15; goals not judged  |
+|                 |          |            |          |           |         |          |     |                 | in a group; signoff_excerpts.rst        |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
 | tile-signoff-3  | qdc_tile | sign-off,  | +15.3    | 0         | +7.2    | 0        | 0   | 5,012 (73.2%)   | tile-route-2 again on this machine,     |
 |                 |          | whole      |          |           |         |          |     |                 | SIGNOFF PASS in 36 min at -j 4          |

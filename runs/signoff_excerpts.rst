@@ -122,7 +122,21 @@ The static drop from the voltage files of the same run is 10.97 mV (1.57%) on VD
 ``g_column[6].u_tile`` and 11.52 mV (1.65%) on VSS at ``g_column[4].u_tile``, at 1.25 times the
 workload's power with each tile at its own run's 17.4 mW. Its maps are in ``doc/images/ir``.
 
-REST_PLACEHOLDER
+The four checks that the whole run left were run again as one group on the same layout
+(``--only routing,drc,levels,goals -j 7``, run top-rest-1, 1 h 9 min, 32.4 GB, beside a CI run)::
+
+    PASS  routing      6 of 6 items passed
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 519 of the die's 2592 windows; --seed draws others
+            note: 544371 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed
+    ERROR goals        0 of 3 items passed
+            error channel_rate: this run measured no figure bench_channel_flits_per_kcycle; ...
+
+``goals`` reads figures that other checks measure (the bench's channel and snapshot rates), so it
+cannot be judged in a group without them, and the error is the group's, not the layout's. Every other
+check of the top has now judged top-route-15, in the whole run or in this group. ``goals`` has not.
 
 The earlier layouts' group runs (top-route-5, -6, -10, -13 and -14) and their figures are in the top
 route record. On top-route-6 every check had judged the layout once in groups, ``drc`` among them
