@@ -685,7 +685,8 @@ Status and open items
 
 The top is not signed off. Its whole sign-off run on run top-route-15 judged 27 checks and was
 stopped before ``drc``, ``routing``, ``levels`` and ``goals`` had ended. The first three then passed
-in a group of their own, and ``goals`` has not been judged (record "Sign-off excerpts").
+in a group of their own, and of ``goals`` only the die-area item has not been judged (record
+"Sign-off excerpts").
 The open items and their figures are kept in ``signoff/pending``.
 
 .. list-table::

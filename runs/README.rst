@@ -114,6 +114,9 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 |                 |          | groups     |          |           |         |          |     |                 | pass on top-route-15; goals not judged  |
 |                 |          |            |          |           |         |          |     |                 | in a group; signoff_excerpts.rst        |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-goals-1     | qdc_top  | sign-off,  | -        | -         | -       | -        | -   | -               | design, bench, goals: rate goals pass,  |
+|                 |          | groups     |          |           |         |          |     |                 | die area not measured in the group      |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
 | tile-signoff-3  | qdc_tile | sign-off,  | +15.3    | 0         | +7.2    | 0        | 0   | 5,012 (73.2%)   | tile-route-2 again on this machine,     |
 |                 |          | whole      |          |           |         |          |     |                 | SIGNOFF PASS in 36 min at -j 4          |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+

@@ -134,9 +134,17 @@ The four checks that the whole run left were run again as one group on the same 
     ERROR goals        0 of 3 items passed
             error channel_rate: this run measured no figure bench_channel_flits_per_kcycle; ...
 
-``goals`` reads figures that other checks measure (the bench's channel and snapshot rates), so it
-cannot be judged in a group without them, and the error is the group's, not the layout's. Every other
-check of the top has now judged top-route-15, in the whole run or in this group. ``goals`` has not.
+``goals`` reads figures that other checks measure, so it cannot be judged in a group without them,
+and the error is the group's, not the layout's. A group of ``design``, ``bench`` and ``goals`` (run
+top-goals-1) then passed the channel-rate and snapshot-rate goals (1,000 flits and 1,000 words per
+1,000 cycles) and again lacked one figure::
+
+    ERROR goals        2 of 3 items passed
+            error die_area_um2: this run measured no figure die_area_um2; ...
+
+The die-area goal was not judged on top-route-15. The layout's DEF gives a die of 1,440 x 180 um,
+259,200 um2, which is the goal's bound, and the outline has not changed since top-route-6. Every other
+check of the top has judged top-route-15, in the whole run or in these groups.
 
 The earlier layouts' group runs (top-route-5, -6, -10, -13 and -14) and their figures are in the top
 route record. On top-route-6 every check had judged the layout once in groups, ``drc`` among them
