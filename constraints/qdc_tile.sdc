@@ -17,8 +17,9 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# array channels and snapshot ports
-set channel_budget 360
+# array channels and snapshot ports, as derived in the specification's Port budgets: 300 + 40 + 20
+# + 60 ps of on-chip variation on the top's clock trunk
+set channel_budget 420
 set channel_inputs [get_ports {n_sb_valid n_sb_side n_sb_data n_nb_credit n_snap_valid n_snap_data
                                s_nb_valid s_nb_side s_nb_data s_sb_credit s_snap_valid s_snap_data}]
 set channel_outputs [get_ports {n_sb_credit n_nb_valid n_nb_side n_nb_data n_snap_ready

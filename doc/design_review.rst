@@ -86,7 +86,9 @@ Review findings
        end-column outputs and centre-column inputs miss the 300 ps port budget.
      - serious
      - A balanced binary clock tree along the band gives every tile's clock pin the same path. The
-       tile's channel budget is 360 ps (300 + 40 for the buffer and wire + 20 of residual skew), and
+       tile's channel budget is 360 ps (300 + 40 for the buffer and wire + 20 of residual skew; 420 ps
+       since the on-chip variation of the trunk was counted, "Jaspilite-QDC specification, Port
+       budgets"), and
        the tile balances its port registers across gate depths.
      - Flat timing across both levels at SS and FF in ``func`` and ``shift``, with each column's port
        paths reported. The skew and insertion script on the tiles' clock pins.

@@ -343,7 +343,7 @@ Tile ports
 
 Every tile output is registered and is 0 while the tile is in reset, except the side and data outputs,
 which are not reset. The tile registers every command input. The channel and snapshot pins have a
-budget of 360 ps, and the pins to top logic 60% of the period (444.4 ps), as derived in
+budget of 420 ps, and the pins to top logic 60% of the period (444.4 ps), as derived in
 "Jaspilite-QDC specification, Port budgets".
 
 Channel ports

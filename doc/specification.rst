@@ -431,8 +431,9 @@ Port budgets count from the mean clock arrival at the port registers.
      - 300 ps
      - 740.7 - 300 - 22 = 418.7 ps for the port buffer, wire and the tile's own path
    * - tile, channel and snapshot pins
-     - 360 ps = 300 + 40 (the top's port buffer and wire) + 20 (residual skew between tile clock pins)
-     - 740.7 - 360 - 22 = 358.7 ps
+     - 420 ps = 300 + 40 (the top's port buffer and wire) + 20 (residual skew between tile clock pins)
+       + 60 (on-chip variation on the top's clock trunk, below)
+     - 740.7 - 420 - 22 = 298.7 ps
    * - tile, pins to top logic
      - 60% of the period, 444.4 ps
      - 740.7 - 444.4 - 22 = 274.3 ps
@@ -451,6 +452,17 @@ tile's port register is timed as the top's, and the tile's own budget splits it.
 and top logic are registered on both sides (tile outputs come straight from flip-flops, and the tile
 registers every command input), so 60% of the period goes to the top's wire and 40% to the flip-flop
 next to the tile's pin. The tile's budgets are derived, not locked.
+
+The 60 ps term is the on-chip variation of the top's clock trunk, the path from the clock port to the
+tile's clock pin. At the top, a port's budget counts from the reference register's late arrival
+(setup) or early arrival (hold), and the timer credits no path that this register shares with the
+capturing or launching register inside the tile. The top's registers are balanced to the tiles' own
+registers, so the tile's own tree adds the same late derate on both sides and cancels; what is left
+is 5% late on one side and 5% early on the other of the trunk alone, 0.10 x 568 ps = 57 ps at SS on
+the trunk of run top-route-15, rounded up to 60 ps (53 ps on the 528 ps trunk of run top-route-17). The same term at FF (0.10 x 326 ps = 33 ps)
+falls on the hold side of an input into a tile, where the minimum budget stays 0 and the top's hold
+repair adds the delay on its own wire. A shorter trunk lowers the term, and the budget is derived again
+when the trunk changes by more than 40 ps.
 
 Command, drained and register latency
 -------------------------------------

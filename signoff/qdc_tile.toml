@@ -14,12 +14,13 @@ sdc = ["constraints/qdc_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/qdc_tile_shift.sdc"]
 
-# array channels and snapshot ports: the top's 300 ps, plus 40 ps for its port buffer and wire
-# and 20 ps of residual skew between the tiles' clock pins
+# array channels and snapshot ports: the top's 300 ps, plus 40 ps for its port buffer and wire,
+# 20 ps of residual skew between the tiles' clock pins and 60 ps of on-chip variation on the top's
+# clock trunk (specification, Port budgets)
 [[timing.port]]
 name = ["n_*", "s_*"]
-input_ns = [0.0, 0.360]
-output_ns = [0.0, 0.360]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
