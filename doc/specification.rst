@@ -369,13 +369,20 @@ Clock tree
 core_clk enters at the centre of the south edge. A balanced binary tree runs along the rows under the
 SRAMs, with branch buffers at the centre (x = 704.65 um), the quarter points (344.65 and 1,064.65 um)
 and the eighth points (164.65, 524.65, 884.65 and 1,244.65 um), midway between the tile clock pins
-that they serve, and a repeater at every 60 um at most.
+that they serve, and a repeater (``BUFx16f``) at every 150 um at most. Over these runs the wire's delay
+outweighs the buffer's: with repeaters every 60 um (``BUFx12f``) the routed trunk reached the tile pins
+at 568.1 ps at SS (run top-route-15), and with 150 um at 528.5 ps (run top-route-17).
 From each eighth point a run leads to the two tile clock pins at the centres of the tiles' south
 edges, through a leaf buffer just below each pin. Every branch is the mirror image of its sibling.
 
 The top's registers are clocked by a tree of their own from the same pin. Delay cells at its root
 bring the mean arrival at the top's registers to that at the tile pins plus the tile's own latency
-from its slow view (339.7 ps, midway between its early and late clock tree path at a 20 ps edge).
+from its slow view (320.4 ps, midway between its early and late clock tree path at a 20 ps edge). Both
+sides are taken midway between their early and late arrival, as the port budgets count a register's
+clock: comparing the late arrival at the top's registers with the late arrival at the tile pins plus
+the midway latency inside the tile had left the top's registers about 35 ps early on the routed layout
+(878.4 ps against 568.1 + 345.0 ps at SS on run top-route-15), which took that much from every
+tile output's port budget.
 Each clock gate's registers are then brought to the same arrival, a late gate by taking its clock one
 buffer higher up the tree and an early one by a delay cell. The SRAM clock pins are off their gates
 while the trees are built, and join the register tree afterwards through their gates. On the routed

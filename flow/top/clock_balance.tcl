@@ -28,10 +28,15 @@ proc tiles_below {net} {
   return $found
 }
 
+# Midway between the early and late arrival at the slow corner, as the port budgets count a
+# register's clock, so that the tiles' pins and the tile's own latency from its view are taken alike.
+# The constraints derate every cell and net of the tree by 5% each way: midway is the late arrival
+# over 1.05.
+set late_derate 1.05
 proc trunk_mean {pins} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [get_property $pin arrival_max_rise] / $::late_derate}]
   }
   return [expr {$total / [llength $pins]}]
 }

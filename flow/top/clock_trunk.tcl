@@ -3,8 +3,8 @@
 # rows under the SRAMs, which are free of macros over the whole width, and every branch is the
 # mirror image of its sibling, so the tiles differ only by the few sites that legalization moves
 # a cell.
-set trunk_cell BUFx12f_ASAP7_75t_R
-set repeat_length 60.0
+set trunk_cell BUFx16f_ASAP7_75t_R
+set repeat_length 150.0
 set trunk_y [row_edge 5.4]
 
 proc site_x {x} {

@@ -22,10 +22,14 @@ proc row_edge {y} {
   return [expr {$first + round(($y - $first) / $::row_height) * $::row_height}]
 }
 
+# Midway between the early and late arrival at the slow corner, as the port budgets count a
+# register's clock. The constraints derate every cell and net of the tree by 5% each way, so that is
+# the late arrival over 1.05. The tile's own latency, from its view, is taken midway as well.
+set late_derate 1.05
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [get_property $pin arrival_max_rise] / $::late_derate}]
   }
   return [expr {$total / [llength $pins]}]
 }
