@@ -192,6 +192,12 @@ and its commit names that reason. The changes since the freeze:
      - sign-off timing of run top-route-6: ``g_column[4].u_tile/late`` to the enable of column 4's
        SRAM port gate misses setup by 37.4 ps at SS, since the gate's clock arrives about 320 ps before
        the registers' clock
+   * - the readout's output word stands behind a leaf gate of its own, opened by a load or the reset,
+       so that ``e_dma_ready`` reaches that gate's enable and three flags, and the word's inputs come
+       from registers alone
+     - routed timing of run top-route-17: ``e_dma_ready`` to ``u_readout.e_dma_data[21]`` misses setup
+       by 52 ps at SS, through two levels of select logic and three hold buffers that the shortest of
+       its branches needs at FF
 
 Floorplan
 =========
@@ -1219,6 +1225,9 @@ The idle budget leaves no room for an ungated clock tree, so gating is hierarchi
    * - each top unit and each SRAM clock
      - at the unit
      - the unit active or the SRAM owned, or reset
+   * - the readout's output word
+     - below the readout's gate
+     - a load of the output word (the port free and a word in the skid register or popped), or reset
 
 A channel is busy while it holds a flit that it may still forward, waits for a downstream credit,
 returns or still owes an upstream credit outside the withholding, has a valid output or a token due.

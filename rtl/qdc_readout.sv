@@ -57,6 +57,8 @@ module qdc_readout (
   logic        next_valid;
   logic [32:0] next_word;
   logic        output_free;
+  logic        output_load;
+  logic        output_clk;
   logic        pop;
   logic        skid_valid;
   logic [32:0] skid_word;
@@ -232,8 +234,6 @@ module qdc_readout (
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       e_dma_valid <= 1'b0;
-      e_dma_data <= '0;
-      e_dma_last <= 1'b0;
       skid_valid <= 1'b0;
       done <= 1'b0;
       credit_return <= 1'b0;
@@ -243,14 +243,28 @@ module qdc_readout (
       if (output_free) begin
         e_dma_valid <= skid_valid || pop;
         skid_valid <= 1'b0;
-        if (skid_valid) begin
-          {e_dma_last, e_dma_data} <= skid_word;
-        end else if (pop) begin
-          {e_dma_last, e_dma_data} <= next_word;
-        end
       end else if (pop) begin
         skid_valid <= 1'b1;
       end
+    end
+  end
+
+  // The output word stands behind a leaf gate of its own, which opens for a load or the reset, so that
+  // e_dma_ready reaches the gate's enable alone and the word's inputs come from registers.
+  assign output_load = output_free && (skid_valid || pop);
+
+  qdc_clock_gate u_output_gate (
+    .clk(gated_clk),
+    .enable(output_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      {e_dma_last, e_dma_data} <= '0;
+    end else begin
+      {e_dma_last, e_dma_data} <= skid_valid ? skid_word : next_word;
     end
   end
 
