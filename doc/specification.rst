@@ -192,6 +192,12 @@ and its commit names that reason. The changes since the freeze:
      - sign-off timing of run top-route-6: ``g_column[4].u_tile/late`` to the enable of column 4's
        SRAM port gate misses setup by 37.4 ps at SS, since the gate's clock arrives about 320 ps before
        the registers' clock
+   * - the readout's output word stands behind a leaf gate of its own, opened by a load or the reset,
+       so that ``e_dma_ready`` reaches that gate's enable and three flags, and the word's inputs come
+       from registers alone
+     - routed timing of run top-route-17: ``e_dma_ready`` to ``u_readout.e_dma_data[21]`` misses setup
+       by 52 ps at SS, through two levels of select logic and three hold buffers that the shortest of
+       its branches needs at FF
 
 Floorplan
 =========
@@ -369,13 +375,20 @@ Clock tree
 core_clk enters at the centre of the south edge. A balanced binary tree runs along the rows under the
 SRAMs, with branch buffers at the centre (x = 704.65 um), the quarter points (344.65 and 1,064.65 um)
 and the eighth points (164.65, 524.65, 884.65 and 1,244.65 um), midway between the tile clock pins
-that they serve, and a repeater at every 60 um at most.
+that they serve, and a repeater (``BUFx16f``) at every 150 um at most. Over these runs the wire's delay
+outweighs the buffer's: with repeaters every 60 um (``BUFx12f``) the routed trunk reached the tile pins
+at 568.1 ps at SS (run top-route-15), and with 150 um at 528.5 ps (run top-route-17).
 From each eighth point a run leads to the two tile clock pins at the centres of the tiles' south
 edges, through a leaf buffer just below each pin. Every branch is the mirror image of its sibling.
 
 The top's registers are clocked by a tree of their own from the same pin. Delay cells at its root
 bring the mean arrival at the top's registers to that at the tile pins plus the tile's own latency
-from its slow view (339.7 ps, midway between its early and late clock tree path at a 20 ps edge).
+from its slow view (320.4 ps, midway between its early and late clock tree path at a 20 ps edge). Both
+sides are taken midway between their early and late arrival, as the port budgets count a register's
+clock: comparing the late arrival at the top's registers with the late arrival at the tile pins plus
+the midway latency inside the tile had left the top's registers about 35 ps early on the routed layout
+(878.4 ps against 568.1 + 345.0 ps at SS on run top-route-15), which took that much from every
+tile output's port budget.
 Each clock gate's registers are then brought to the same arrival, a late gate by taking its clock one
 buffer higher up the tree and an early one by a delay cell. The SRAM clock pins are off their gates
 while the trees are built, and join the register tree afterwards through their gates. On the routed
@@ -431,8 +444,9 @@ Port budgets count from the mean clock arrival at the port registers.
      - 300 ps
      - 740.7 - 300 - 22 = 418.7 ps for the port buffer, wire and the tile's own path
    * - tile, channel and snapshot pins
-     - 360 ps = 300 + 40 (the top's port buffer and wire) + 20 (residual skew between tile clock pins)
-     - 740.7 - 360 - 22 = 358.7 ps
+     - 420 ps = 300 + 40 (the top's port buffer and wire) + 20 (residual skew between tile clock pins)
+       + 60 (on-chip variation on the top's clock trunk, below)
+     - 740.7 - 420 - 22 = 298.7 ps
    * - tile, pins to top logic
      - 60% of the period, 444.4 ps
      - 740.7 - 444.4 - 22 = 274.3 ps
@@ -451,6 +465,17 @@ tile's port register is timed as the top's, and the tile's own budget splits it.
 and top logic are registered on both sides (tile outputs come straight from flip-flops, and the tile
 registers every command input), so 60% of the period goes to the top's wire and 40% to the flip-flop
 next to the tile's pin. The tile's budgets are derived, not locked.
+
+The 60 ps term is the on-chip variation of the top's clock trunk, the path from the clock port to the
+tile's clock pin. At the top, a port's budget counts from the reference register's late arrival
+(setup) or early arrival (hold), and the timer credits no path that this register shares with the
+capturing or launching register inside the tile. The top's registers are balanced to the tiles' own
+registers, so the tile's own tree adds the same late derate on both sides and cancels; what is left
+is 5% late on one side and 5% early on the other of the trunk alone, 0.10 x 568 ps = 57 ps at SS on
+the trunk of run top-route-15, rounded up to 60 ps (53 ps on the 528 ps trunk of run top-route-17). The same term at FF (0.10 x 326 ps = 33 ps)
+falls on the hold side of an input into a tile, where the minimum budget stays 0 and the top's hold
+repair adds the delay on its own wire. A shorter trunk lowers the term, and the budget is derived again
+when the trunk changes by more than 40 ps.
 
 Command, drained and register latency
 -------------------------------------
@@ -1200,6 +1225,9 @@ The idle budget leaves no room for an ungated clock tree, so gating is hierarchi
    * - each top unit and each SRAM clock
      - at the unit
      - the unit active or the SRAM owned, or reset
+   * - the readout's output word
+     - below the readout's gate
+     - a load of the output word (the port free and a word in the skid register or popped), or reset
 
 A channel is busy while it holds a flit that it may still forward, waits for a downstream credit,
 returns or still owes an upstream credit outside the withholding, has a valid output or a token due.
