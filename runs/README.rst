@@ -120,6 +120,32 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 | tile-signoff-3  | qdc_tile | sign-off,  | +15.3    | 0         | +7.2    | 0        | 0   | 5,012 (73.2%)   | tile-route-2 again on this machine,     |
 |                 |          | whole      |          |           |         |          |     |                 | SIGNOFF PASS in 36 min at -j 4          |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-signoff-2   | qdc_top  | sign-off,  | -42.3    | -3,949    | +7.7 /  | -        | 0   | -               | top-route-15, -j 3 with a 32 GB swap    |
+|                 |          | whole      |          |           | -1.2    |          |     |                 | file: SIGNOFF OPEN in 2 h 29 min, all   |
+|                 |          |            |          |           |         |          |     |                 | but slack; signoff_excerpts.rst         |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| tile-route-3    | qdc_tile | detailed   | +3.4     | 0         | +12.4 / | 0        | 0   | 5,024 (73%)     | channel budget 420 ps; tile_route.rst   |
+|                 |          | route, ECO |          |           | +6.5    |          |     |                 |                                         |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| tile-route-3b   | qdc_tile | detailed   | -31.5    | -2,262    | -9.4 /  | 0        | 0   | 5,159 (75%)     | trial: inputs' hold budget -30 ps; not  |
+|                 |          | route, ECO |          |           | -19.3   |          |     |                 | taken; tile_route.rst                   |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| tile-signoff-4  | qdc_tile | sign-off,  | +10.1    | 0         | +6.4    | 0        | 0   | 4,999 (73%)     | tile-route-3: SIGNOFF PASS, IR 0.23%    |
+|                 |          | whole      |          |           |         |          |     |                 |                                         |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-16    | qdc_top  | detailed   | -54      | -553      | +2.7 /  | 25       | 0   | 89,982 (35%)    | tile-route-3's views; top_route.rst     |
+|                 |          | route, ECO |          |           | +1.0    |          |     |                 |                                         |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-17    | qdc_top  | detailed   | -54      | -1,776    | +3.2 /  | 25       | 0   | -               | trunk repeaters 150 um, midway          |
+|                 |          | route, ECO |          |           | +1.0    |          |     |                 | alignment; top_route.rst                |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-18    | qdc_top  | detailed   | -37      | -132      | +8.7 /  | -        | 0   | -               | readout output gate; sign-off group     |
+|                 |          | route, ECO |          |           | +0.8    |          |     |                 | top-slack-18: -37.7 ps on 7 ends, hold  |
+|                 |          |            |          |           |         |          |     |                 | +0.6 ps; clocks pass; top_route.rst     |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| function-4      | qdc_top  | sign-off,  | -        | -         | -       | -        | -   | -               | top-route-18's RTL: bench, coverage and |
+|                 |          | function   |          |           |         |          |     |                 | mutants pass (30/30, 19/20, 101 left)   |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
 | reset-random-1  | both     | RTL sim,   | -        | -         | -       | -        | -   | -               | 16 random start states, all pass;       |
 |                 |          | reset      |          |           |         |          |     |                 | reset_random_start.rst                  |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+

@@ -1,9 +1,98 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the reports of the routed layouts of runs tile-route-2 (RTL at the freeze) and
-top-route-15 (RTL with the readout's skid register and the SRAM ports' flag copies on the free clock). The sign-off command's lines are copied from its
+Short excerpts of the reports of the routed layouts of runs tile-route-3 and top-route-18 (first
+section), and of the earlier runs tile-route-2 (RTL at the freeze) and top-route-15 (RTL with the readout's skid register and the SRAM ports' flag copies on the free clock). The sign-off command's lines are copied from its
 reports. The project's own scripts ran on the same final netlists and layouts.
+
+Whole runs of tile-route-3 and top-route-15, and the slack group of top-route-18
+--------------------------------------------------------------------------------
+
+``signoff run signoff/qdc_tile.toml --record -j 4`` on tile-route-3, the tile at the 420 ps channel
+budget (run tile-signoff-4), with the times left out::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   macros       the layout holds no macro
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        5 of 5 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  bench        13 of 13 items passed
+    PASS  rtl          5 of 5 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS qdc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/qdc_top.toml --record -j 3`` on top-route-15 (run top-signoff-2), with a 32 GB
+swap file beside the machine's 47.2 GB, 2 h 29 min in all, the times and notes left out::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        33 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN qdc_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, fault
+
+``signoff run signoff/qdc_top.toml --only slack,clocks -j 2`` on top-route-18 (run top-slack-18), each
+failing item cut to its first 140 characters::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.037679 ns (at least 0), e_dma_ready to u_readout.u_output_gate.u_icg/ENA; 7 of 14327 endpoints miss, by 0.127
+    PASS  clocks       16 of 16 items passed
+    SIGNOFF PARTIAL qdc_top (not signed off): 1 passed; open: slack; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
 
 Tile, full sign-off
 -------------------

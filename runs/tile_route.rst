@@ -229,3 +229,19 @@ tool's analysis with an input activity of 0.2, not with the workload, and only t
 through sign-off. The ECO stage's count of router markers and its reroute have not been seen with a
 marker. Equivalence of the final netlist was left to sign-off (``equiv`` and ``rtl`` pass), and the
 equivalence checker was not run on its own.
+
+Channel budget of 420 ps
+------------------------
+
+The channel and snapshot pins' budget went from 360 to 420 ps (specification, Port budgets), to count
+the on-chip variation of the top's clock trunk. Nothing else changed, and the tile was built again
+from synthesis (run tile-route-3): setup +3.4 ps at SS and hold +6.5 ps at FF in the layout's own
+timing, 5,024 um2 (73%), and clock latency 327.0 / 231.3 / 177.3 ps at SS / TT / FF. Its whole
+sign-off run (tile-signoff-4, ``signoff run signoff/qdc_tile.toml --record -j 4``) ends in SIGNOFF
+PASS: setup +10.1 ps at SS, hold +6.4 ps at FF, static drop 0.23%, power 17.2 mW at TT.
+
+A trial also let the channel inputs change 30 ps before the reference edge (``-min -30``), so that
+the tile, not the top's wire, would carry the hold delay that the trunk's variation asks for at FF
+(run tile-route-3b). The tile then missed setup by 31.5 ps at SS (``n_snap_valid`` into the writer)
+and hold by 19.3 ps at FF (``n_nb_credit`` into a channel), since the same pins have long and short
+branches inside; it was not taken, and the minimum budget stays 0.

@@ -348,6 +348,61 @@ violations. ``scripts/congestion_map.py`` draws the report over the floorplan
    :width: 100%
    :alt: congested gcell edges of the global route of run top-route-15
 
+Port budgets, the trunk and the readout's output gate
+-----------------------------------------------------
+
+Runs top-route-16 to top-route-18 take the port misses of top-route-15 at their cause. The timer
+credits no clock path between a port's reference register and the register that captures or launches
+the port's data (sign-off's input paths show a reconvergence credit of 0). On a path from a top port
+into a tile, both the reference register and the tile's register sit some 900 ps down the tree at
+SS. The tile's own sign-off already charges the 5% derates of its own tree, so what was left
+uncounted is the trunk above the tile pin: 0.10 x 568 ps = 57 ps at SS on top-route-15, which fell on
+the tile's 360 ps channel budget. Three changes followed, each judged on the routed layout:
+
+- The tile's channel budget is 420 ps (specification, Port budgets), and the tile closes at it
+  (tile-route-3, ``runs/tile_route.rst``). On top-route-16 the top's inputs into the tiles nearly
+  clear, and the tiles' outputs to the ports miss by up to 34 ps instead.
+- Those output misses came from the alignment of the top's registers with the tiles', which compared
+  late arrivals on one side with the tile's midway latency on the other, and left the top's registers
+  about 35 ps early (878.4 against 568.1 + 345.0 ps on top-route-15). Both sides are now taken
+  midway. The trunk's repeaters stand every 150 um (``BUFx16f``) in place of 60 um (``BUFx12f``),
+  since over these runs the wire outweighs the buffer: the routed tile pins come at 528.5 ps at SS
+  against 568.1 (top-route-17).
+- ``e_dma_ready`` still missed by 52 ps, through two levels of select logic into 33 output registers
+  and three hold buffers that its shortest branch needs at FF. The output word now stands behind a
+  leaf gate of its own (an RTL change with this report as its reason, section RTL freeze of the
+  specification), so ``e_dma_ready`` reaches only that gate's enable and three flags (top-route-18).
+
++----------------------------------+------------------+------------------+------------------+------------------+
+| figure                           | top-route-15     | top-route-16     | top-route-17     | top-route-18     |
++==================================+==================+==================+==================+==================+
+| layout setup WNS / TNS at SS     | -42.2 / -3.52 ns | -54.1 / -0.55 ns | -54.0 / -1.78 ns | -37.5 / -0.13 ns |
++----------------------------------+------------------+------------------+------------------+------------------+
+| layout hold WNS, SS / FF (ps)    | +7.9 / +1.1      | +2.7 / +1.0      | +3.2 / +1.0      | +8.7 / +0.8      |
++----------------------------------+------------------+------------------+------------------+------------------+
+| tile pins, midway, SS (ps)       | 568.1            | 590.1            | 528.5            | 505.9            |
++----------------------------------+------------------+------------------+------------------+------------------+
+| sign-off setup at SS             | -42.3 ps, 334    | not run          | not run          | -37.7 ps, 7 ends |
+|                                  | ends, -3.95 ns   |                  |                  | -0.128 ns        |
++----------------------------------+------------------+------------------+------------------+------------------+
+| sign-off hold at FF              | -1.2 ps, 22 ends | not run          | not run          | +0.6 ps          |
++----------------------------------+------------------+------------------+------------------+------------------+
+
+The sign-off figures of top-route-18 come from ``signoff run signoff/qdc_top.toml --only slack,clocks``
+(run top-slack-18, clocks passing). On top-route-18 the tile pins spread over 23.5 ps at SS, over the
+tile's 20 ps budget for it, and the top's registers sit at 804.5 ps, 28 ps before the tiles' (505.9 +
+327.0 ps): the routed alignment stops within 25 ps, about half the step of its delay cell. The seven
+ends that miss: ``e_dma_ready`` into the output gate's
+enable (-37.7 ps) and into ``u_readout.done`` (-25.5 ps), the enables of the sequencer's gate and of
+column 4's relay gate from registers about 280 um away (-29.1 ps each), and ``n_nb_credit`` into tile
+2 (-3.1 ps). A gate's enable needs 57 ps of setup at SS in RVT (``ICGx1_ASAP7_75t_R``) at a clock
+about 100 ps ahead of its registers', and the hold buffer at the ``e_dma_ready`` port, which the
+shortest branch needs at FF, lies on every one of its paths. A trial ECO that gives the missing gates
+their low-threshold twin (41 ps of setup) and lets the repair swap thresholds on the failing paths
+reached -2.2 ps in the layout's own timing, but the final stage then stopped for want of a filler of
+the low-threshold kind (``DPL-0050``), so it is not in the flow, and its figure was not judged by
+sign-off.
+
 Runs
 ----
 
@@ -446,6 +501,15 @@ Runs
 |                 |                           |           |          |                 |          |            | whole sign-off: -42.3 ps on 334  |
 |                 |                           |           |          |                 |          |            | ends, hold -1.2 ps at FF, IR     |
 |                 |                           |           |          |                 |          |            | 1.57% / 1.65%; GDS               |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-16    | detailed route, ECO       | -54       | -0.55    | +2.7 / +1.0     | 25 (1)   | 0          | tile-route-3's views (channel    |
+|                 |                           |           |          |                 |          |            | budget 420 ps)                   |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-17    | detailed route, ECO       | -54       | -1.78    | +3.2 / +1.0     | 25 (1)   | 0          | trunk repeaters 150 um, midway   |
+|                 |                           |           |          |                 |          |            | alignment                        |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-18    | detailed route, ECO       | -37       | -0.13    | +8.7 / +0.8     | -        | 0          | readout output gate; sign-off:   |
+|                 |                           |           |          |                 |          |            | -37.7 ps on 7 ends, hold +0.6 ps |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 
 (1) tracks over the adjusted capacity of M2 to M7, every one of them with free tracks.
