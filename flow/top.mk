@@ -69,10 +69,10 @@ $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/5_1_global_route.odb \
     $(call content,top_detail_route,$(TOP_SETUP) flow/top/route_layers.tcl flow/top/detail_route.tcl)
 	$(call run_stage,detail_route,5_2_detail_route)
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_detail_route.odb $(call content,top_eco,$(TOP_SETUP) flow/top/groups.tcl flow/top/route_layers.tcl flow/top/clock_balance.tcl flow/top/eco.tcl)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_detail_route.odb $(call content,top_eco,$(TOP_SETUP) flow/top/groups.tcl flow/top/route_layers.tcl flow/top/clock_balance.tcl flow/top/low_vt.tcl flow/top/eco.tcl)
 	$(call run_stage,eco,5_3_eco)
 
-$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/5_3_eco.odb $(call content,top_final,$(TOP_SETUP) flow/top/final.tcl scripts/clock_report.tcl)
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/5_3_eco.odb $(call content,top_final,$(TOP_SETUP) flow/top/low_vt.tcl flow/top/final.tcl scripts/clock_report.tcl)
 	$(call run_stage,final,6_final)
 
 # The layout viewer's technology with the LEFs of this design. It names each LEF by its path from the

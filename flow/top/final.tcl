@@ -1,17 +1,19 @@
 source flow/top/setup.tcl
+source flow/top/low_vt.tcl
+read_low_vt_views
 read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 source flow/top/constraints.tcl
 set_propagated_clock [all_clocks]
 
 # fill every free site, with no decap beside the wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement
 
 write_db $build/6_final.odb
 write_def $build/final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $build/final.v
+write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_R} $build/final.v
 
 # reports on the extracted wires, after the database is written
 extract_for_timing 6_final
