@@ -16,7 +16,7 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-picture
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
@@ -24,6 +24,7 @@ top-place: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
 top-cts: $(TOP_BUILD)/4_2_cts_repair.odb
 top-route: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds
+top-picture: $(TOP_BUILD)/final.png
 
 # a failing stage shows the end of its log
 run_stage = $(TOP_ENV) $(PNR) flow/top/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 || (tail -20 $(TOP_BUILD)/$(2).log; false)
@@ -51,9 +52,9 @@ $(TOP_BUILD)/3_3_repair.odb: $(TOP_BUILD)/3_2_global_place.odb $(call content,to
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/3_3_repair.odb $(call content,top_detail_place,$(TOP_SETUP) flow/top/groups.tcl flow/top/detail_place.tcl)
 	$(call run_stage,detail_place,3_4_detail_place)
 
-$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(call content,top_picture,flow/top/picture.tcl)
-	$(TOP_ENV) TOP_PICTURE=placed QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/top/picture.tcl \
-	  > $(TOP_BUILD)/picture.log 2>&1 || (tail -20 $(TOP_BUILD)/picture.log; false)
+$(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def $(call content,top_picture,flow/top/picture.tcl)
+	$(TOP_ENV) TOP_PICTURE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/top/picture.tcl \
+	  > $(TOP_BUILD)/picture_$*.log 2>&1 || (tail -20 $(TOP_BUILD)/picture_$*.log; false)
 
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/placed.def $(call content,top_cts,$(TOP_SETUP) flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/clock_supply.tcl flow/top/groups.tcl)
 	$(call run_stage,cts,4_1_cts)
