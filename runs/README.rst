@@ -149,3 +149,18 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 | reset-random-1  | both     | RTL sim,   | -        | -         | -       | -        | -   | -               | 16 random start states, all pass;       |
 |                 |          | reset      |          |           |         |          |     |                 | reset_random_start.rst                  |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-19    | qdc_top  | detailed   | +3.3     | 0         | +7.6 /  | -        | 0   | 90,158 (35%)    | LVT twins of the missed gates and a     |
+|                 |          | route, ECO |          |           | +0.9    |          |     |                 | port branch ahead of a hold buffer;     |
+|                 |          |            |          |           |         |          |     |                 | top_route.rst                           |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-19b   | qdc_top  | detailed   | -0.35    | -0.35     | +7.6 /  | -        | 0   | -               | trial without the port branch; not      |
+|                 |          | route, ECO |          |           | +0.9    |          |     |                 | taken; top_route.rst                    |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| flat-19         | both     | flat STA   | -48.3    | -33,521   | +0.5 /  | -        | -   | -               | top-route-19 with tile-route-3: misses  |
+|                 |          |            |          |           | -25.5   |          |     |                 | into the tiles and at the outputs;      |
+|                 |          |            |          |           |         |          |     |                 | flat_timing.rst                         |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| views-derate-1  | both     | views, STA | -22.2    | -         | -14.4 / | -        | -   | -               | trial: tile views with the tile's       |
+|                 |          |            |          |           | -12.5   |          |     |                 | derates, top-route-19 timed with them;  |
+|                 |          |            |          |           |         |          |     |                 | not taken; flat_timing.rst              |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+

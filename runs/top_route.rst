@@ -403,6 +403,45 @@ reached -2.2 ps in the layout's own timing, but the final stage then stopped for
 the low-threshold kind (``DPL-0050``), so it is not in the flow, and its figure was not judged by
 sign-off.
 
+Routed repair of the last setup misses
+--------------------------------------
+
+Run top-route-19 closes the seven ends of top-route-18 on the routed database, as the last part of
+the ECO stage, and changes nothing before it. Three moves, in this order:
+
+- The clock gates whose enables miss take their low-threshold twins (``ICGx1_ASAP7_75t_L``): the
+  readout's output gate, the sequencer's gate and column 4's relay gate. A twin has the footprint and
+  pins of the cell, so no wire moves. The enable's setup falls from 57 to 41 ps at SS.
+- ``e_dma_ready`` enters through a hold buffer and then its port buffer. Only the short branches need
+  the hold buffer at FF, with 3 to 5 ps of hold in hand, while the branch into the output gate's
+  enable has 48 ps. That branch now takes a buffer of its own on the port's net, beside the port
+  buffer and ahead of the hold buffer (``port_branch*``). The other branches keep their buffers.
+- The repair then swaps thresholds and sizes on the failing paths with a margin of 5 ps, and may
+  buffer where that is not enough. It changed 29 cells, 12 of them to LVT. Only the touched nets are
+  routed again.
+
+The final stage places LVT fillers beside the new cells, since the filler placement refuses a row with
+LVT cells and RVT fillers alone (``DPL-0050``), and its reports read the LVT views. The top holds 25
+LVT cells of 31,576 (0.1%), and no SLVT.
+
++----------------------------------+------------------+------------------+
+| figure                           | top-route-18     | top-route-19     |
++==================================+==================+==================+
+| layout setup WNS / TNS at SS     | -37.5 / -0.13 ns | +3.3 / 0         |
++----------------------------------+------------------+------------------+
+| layout hold WNS, SS / FF (ps)    | +8.7 / +0.8      | +7.6 / +0.9      |
++----------------------------------+------------------+------------------+
+| router violations                | 0                | 0                |
++----------------------------------+------------------+------------------+
+| LVT cells                        | 0                | 25               |
++----------------------------------+------------------+------------------+
+
+A trial without the port branch (top-route-19b), with the same twins and repair, left -0.35 ps at SS
+in the layout's timing. The ECO leaves the clock tree alone, and the clock report of top-route-19
+gives the figures of top-route-18: tile pins at 505.9 ps midway at SS with a spread of 23.5 ps (22.5 ps at FF), and the top's registers at
+803.7 ps, 29 ps before the tiles' registers (505.9 + 327.0 ps) at SS and 26 ps at FF (464.5 against
+313.0 + 177.3 ps).
+
 Runs
 ----
 
@@ -510,6 +549,13 @@ Runs
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 | top-route-18    | detailed route, ECO       | -37       | -0.13    | +8.7 / +0.8     | -        | 0          | readout output gate; sign-off:   |
 |                 |                           |           |          |                 |          |            | -37.7 ps on 7 ends, hold +0.6 ps |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-19    | detailed route, ECO       | +3.3      | 0        | +7.6 / +0.9     | -        | 0          | LVT twins of the missed gates,   |
+|                 |                           |           |          |                 |          |            | e_dma_ready's enable branch ahead|
+|                 |                           |           |          |                 |          |            | of its hold buffer               |
++-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
+| top-route-19b   | detailed route, ECO       | -0.35     | -0.0004  | +7.6 / +0.9     | -        | 0          | twins and repair without the port|
+|                 |                           |           |          |                 |          |            | branch; not taken                |
 +-----------------+---------------------------+-----------+----------+-----------------+----------+------------+----------------------------------+
 
 (1) tracks over the adjusted capacity of M2 to M7, every one of them with free tracks.
