@@ -1,6 +1,35 @@
 Hand-off views
 ==============
 
+On the final layouts
+--------------------
+
+``make views check-views`` at commit 42719ce wrote the views from the routed tile of run tile-route-3
+and the routed top of run top-route-19, and checked them against the same databases (run views-19,
+52 s of wall time). The tile's views agree with its layout within 1.9 ps at every corner. The top's
+do not, and the check fails:
+
++---------+-------------------------------+-------------------------------+
+| corner  | setup, view against layout    | hold, view against layout     |
++=========+===============================+===============================+
+| SS      | -25.0 (``n_nb_data[1865]``),  | -24.7 (``s_nb_side[69]``),    |
+|         | +76.3 (``scan_en``)           | +23.0 (``n_nb_data[1865]``)   |
++---------+-------------------------------+-------------------------------+
+| TT      | -21.7, +56.7 (``scan_en``)    | -22.8, +21.2                  |
++---------+-------------------------------+-------------------------------+
+| FF      | -19.1, +41.2 (``scan_en``)    | -20.3, +18.7                  |
++---------+-------------------------------+-------------------------------+
+
+Slacks are in ps, and a positive difference means that the view is optimistic. The largest
+differences are at the channel ports, where a port passes through the top to a tile pin, and at
+``scan_en``, whose tree reaches every register. On top-route-6 the same check passed within 1.2 ps.
+The cause was not traced, so the top's views are not fit for hand-off as they stand.
+
+The views below were written earlier, at commit 100dbdf.
+
+Earlier views
+-------------
+
 The hand-off views were written by ``make views`` at commit 100dbdf from the routed tile of run
 tile-route-2 and the routed top of run top-route-6, and checked against the same databases. The build
 folder held only the top's final products, so make was kept off the top's flow by ``-o``::
