@@ -164,3 +164,7 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 |                 |          |            |          |           | -12.5   |          |     |                 | derates, top-route-19 timed with them;  |
 |                 |          |            |          |           |         |          |     |                 | not taken; flat_timing.rst              |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-20    | qdc_top  | detailed   | -61.5    | -6,723    | +4.4 /  | -        | -   | -               | trial outside the flow: derated tile    |
+|                 |          | route, ECO |          |           | +0.6    |          |     |                 | views, alignment within 8 ps; flat      |
+|                 |          |            |          |           |         |          |     |                 | -68.0 / -0.1 ps; flat_timing.rst        |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+

@@ -49,7 +49,7 @@ Two parts of the miss do not appear in the top's sign-off:
   inside the tile and 200 ps of logic from the tile's pin to the register.
 
 Run views-derate-1 wrote the tile's views again from tile-route-3 with the tile's derates in the
-views' constraints, on a branch. The checks moved and the delay arcs did not:
+views' constraints, as a trial outside the flow. The checks moved and the delay arcs did not:
 
 +-------------------------------+---------------+---------------+
 | arcs of the slow view         | mean change   | largest       |
@@ -76,14 +76,48 @@ ps, while the reference register, a register of tile 7, arrives at 508.4 ps agai
 over all registers. In the top's sign-off the same outputs meet hold, since the reference is one of
 the top's own registers.
 
+Both causes taken together
+--------------------------
+
+Run top-route-20, a trial outside the flow, built the top again from the tile views of
+views-derate-1 (the tile's four derate lines added to the views' constraints), with the routed
+alignment of the top's registers stopping within 8 ps in place of 25 ps (one more alignment cell). The alignment then held at SS and not at FF, and the layout's timing and flat
+timing came within 7 ps of each other:
+
++---------------------------------------+------------------+------------------+
+| figure                                | top-route-19     | top-route-20     |
++=======================================+==================+==================+
+| top's registers against the tiles',   | -29 / -26        | -3 / -22         |
+| SS / FF, midway (ps)                  |                  |                  |
++---------------------------------------+------------------+------------------+
+| tile pins' spread at SS (ps)          | 23.5             | 4.1              |
++---------------------------------------+------------------+------------------+
+| layout setup WNS / TNS at SS          | +3.3 / 0         | -61.5 / -6.72 ns |
++---------------------------------------+------------------+------------------+
+| layout hold WNS at FF (ps)            | +0.9             | +0.6             |
++---------------------------------------+------------------+------------------+
+| flat setup WNS at SS func (ps)        | -48.3            | -68.0            |
++---------------------------------------+------------------+------------------+
+| flat hold WNS, SS / FF (ps)           | +0.5 / -25.5     | -9.3 / -0.1      |
++---------------------------------------+------------------+------------------+
+
+The worst end of top-route-20 is ``s_sb_credit[6]`` into tile 1 at -61.4 ps in the layout's timing.
+Its reference register now arrives at 894.0 ps at SS, 36 ps later than on top-route-19, and the port
+reaches the tile pin through three hold buffers and the port buffer in 129.6 ps. The hold buffers are
+there for FF, where the top's registers still run 22 ps before the tiles' and the views' hold checks
+grew by about 11 ps. The top's register tree is made of cells alone (a chain of ``BUFx4`` delay cells
+and the tree's buffers), while the path to a tile's registers runs some 500 um of trunk wire, whose
+delay changes little between corners, so the two cannot be aligned at both corners by delay cells at
+the root.
+
 What this leaves
 ----------------
 
 The flat misses come from two causes, which the hierarchical sign-off cannot see: the top's register
 tree runs 26 to 29 ps ahead of the tiles' registers at both corners, and the tiles' views carry no
-derates on their checks. Both are open items of the clock structure across the levels. The routed
-alignment of the top's registers stops within 25 ps, about half the step of its delay cell
-(``BUFx4_ASAP7_75t_R``), so a finer step can take up the first. Views with the tile's derates take up
-the second, but on top-route-19 they leave the tiles' inputs with less window than they need: 22 ps
-too much delay at SS, 12 ps too little at FF. How much of the hold padding on those inputs the
-alignment frees was not measured, so whether the channel budget must move again is open.
+derates on their checks. With both taken up (top-route-20) the layout's timing and flat timing agree,
+and both miss setup by about 60 ps on the top's inputs into the tiles. Closing that needs a register
+tree at the top that tracks the tiles' across corners, so that the hold buffers on those inputs can
+go, for example the top's registers fed from the trunk at the tiles' depth. Neither top-route-20 nor
+such a tree is in the flow, and the hierarchical sign-off of top-route-19 rests on views without the
+tile's derates.
