@@ -18,11 +18,12 @@ module qdc_sram_fault (
                && addr_in == 11'(qdc_tb_pkg::fault_address);
   end
 
-  // The stuck cell is cleared after every write to its word, before the next edge, so that every
-  // read of the word finds it at 0. The SRAM model's array is reached upward by its module name.
+  // The stuck cell is set to its stuck value after every write to its word, before the next edge, so
+  // that every read of the word finds that value. The SRAM model's array is reached upward by its
+  // module name.
   always @(negedge clk) begin
     if (written) begin
-      fakeram7_2048x39.mem[qdc_tb_pkg::fault_address][qdc_tb_pkg::fault_bit] = 1'b0;
+      fakeram7_2048x39.mem[qdc_tb_pkg::fault_address][qdc_tb_pkg::fault_bit] = qdc_tb_pkg::fault_value;
     end
   end
 

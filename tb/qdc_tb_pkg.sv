@@ -63,6 +63,7 @@ package qdc_tb_pkg;
   logic [COLUMNS-1:0] fault_columns = '0;
   int fault_address = 0;
   int fault_bit = 0;
+  logic fault_value = 1'b0;
 
   // the instance path below dut, without the cell and the probe
   function automatic string probe_scope(string path);

@@ -1483,11 +1483,12 @@ module qdc_top_tb;
     expect_clean_status(STATE_IDLE);
   endtask
 
-  // A stored bit held at 0 in the SRAMs of the odd columns. An odd bit of an odd word holds the data
-  // bit itself in both backgrounds, so M2's first read there must fail, in those columns alone. A second
-  // BIST with no fault must clear every result as it starts, and a reset then ends it.
+  // A stored bit held at 0 in the SRAMs of the odd columns, then one held at 1 in the even columns. An
+  // odd bit of an odd word and an even bit of an even word hold the data bit itself in both
+  // backgrounds, so the first fails are M2's first read of the odd word and M1's of the even one, in
+  // those columns alone. Each BIST start must clear the results of the one before, so a third BIST
+  // with no fault, ended by a reset, checks the clear in the even columns.
   task automatic run_upset();
-    logic [31:0] status;
     logic [31:0] expected_fail;
     if (sram_probes != COLUMNS) begin
       fail($sformatf("%0d SRAM fault probes bound, expected %0d", sram_probes, COLUMNS));
@@ -1497,8 +1498,50 @@ module qdc_top_tb;
     fault_columns = 8'b1010_1010;
     fault_address = 1029;
     fault_bit = 13;
+    fault_value = 1'b0;
     expected_fail = 32'h8000_0000 | 32'(2) << 12 | 32'(fault_address);
+    upset_bist(8'b0000_0000, 1'b0, expected_fail);
+
+    fault_columns = 8'b0101_0101;
+    fault_address = 1030;
+    fault_bit = 6;
+    fault_value = 1'b1;
+    expected_fail = 32'h8000_0000 | 32'(1) << 12 | 32'(fault_address);
+    upset_bist(8'b1010_1010, 1'b1, expected_fail);
+
+    // a third BIST without the fault, ended by a reset
+    fault_columns = '0;
     command(CMD_BIST);
+    expect_cleared_results(8'b0101_0101, 1'b1);
+    reset_both();
+    expect_register(ADDR_BIST_RESULT, 32'h0);
+    expect_clean_status(STATE_IDLE);
+  endtask
+
+  // every BIST result reads 0 just after a BIST start, the columns in failed having failed before;
+  // the done bit stays as the last BIST left it
+  task automatic expect_cleared_results(logic [COLUMNS-1:0] failed, logic done);
+    logic [31:0] result;
+    logic [31:0] first_fail;
+    reg_read(ADDR_BIST_RESULT, result);
+    if (result !== 32'(done) << 8) begin
+      fail($sformatf("BIST_RESULT reads %08h after a BIST start, expected %08h (columns %08b failed before)",
+                     result, 32'(done) << 8, failed));
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      reg_read(ADDR_BIST_FAIL + 8'(c), first_fail);
+      if (first_fail !== 32'h0) begin
+        fail($sformatf("BIST_FAIL_%0d reads %08h after a BIST start, expected 0 (failed before: %0b)", c,
+                       first_fail, failed[c]));
+      end
+    end
+  endtask
+
+  // a BIST with the fault set up, which must first clear the results of the one before
+  task automatic upset_bist(logic [COLUMNS-1:0] failed, logic done, logic [31:0] expected_fail);
+    logic [31:0] status;
+    command(CMD_BIST);
+    expect_cleared_results(failed, done);
     settle(STATE_IDLE, 30000);
     expect_register(ADDR_BIST_RESULT, 32'h100 | 32'(fault_columns));
     for (int c = 0; c < COLUMNS; c++) begin
@@ -1508,20 +1551,9 @@ module qdc_top_tb;
     if (status[STATUS_BIST_FAIL] !== 1'b1) begin
       fail($sformatf("BIST fail not reported: status %08h", status));
     end
-    $display("stuck-at-0 bit %0d of word %0d in columns %08b: BIST_FAIL_c reads %08h in each", fault_bit,
-             fault_address, fault_columns, expected_fail);
+    $display("stuck-at-%0b bit %0d of word %0d in columns %08b: BIST_FAIL_c reads %08h in each", fault_value,
+             fault_bit, fault_address, fault_columns, expected_fail);
     reg_write(ADDR_STATUS, 32'h0000_1000);
-
-    // a second BIST without the fault, ended by a reset
-    fault_columns = '0;
-    command(CMD_BIST);
-    expect_register(ADDR_BIST_RESULT, 32'h100);
-    for (int c = 0; c < COLUMNS; c++) begin
-      expect_register(ADDR_BIST_FAIL + 8'(c), 32'h0);
-    end
-    reset_both();
-    expect_register(ADDR_BIST_RESULT, 32'h0);
-    expect_clean_status(STATE_IDLE);
   endtask
 
   // A second EPOCH before RESUME, in DRAIN, FROZEN and SAVED, is rejected and changes nothing: the

@@ -292,6 +292,13 @@ def test_march_stuck_at_zero_in_an_odd_bit_of_an_odd_word():
     assert ref.bist_fail_register(failures) == 0x8000_2405
 
 
+def test_march_stuck_at_one_in_an_even_bit_of_an_even_word():
+    # the even columns' case of the top's fault bench
+    failures = ref.march_run(faults=[ref.StuckAt(1030, 6, 1)])
+    assert (failures[0].background, failures[0].element, failures[0].address) == (ref.SOLID, 1, 1030)
+    assert ref.bist_fail_register(failures) == 0x8000_1406
+
+
 def test_march_on_full_memory():
     failures = ref.march_run(ref.SRAM_WORDS, [ref.StuckAt(2047, 0, 1)])
     assert (failures[0].element, failures[0].address) == (1, 2047)
