@@ -170,6 +170,42 @@ package qdc_tb_pkg;
     return -1;
   endfunction
 
+  // the clock gate of column c's SRAM, or -1
+  function automatic int sram_gate(int column);
+    foreach (gate_names[i]) begin
+      if (has_text(gate_names[i], "u_sram_clock_gate") && path_column(gate_names[i]) == column) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // since the mark, the SRAM clock gates of the columns in owned passed at least least edges each,
+  // and those of the other columns none
+  function automatic void check_sram_gates(logic [COLUMNS-1:0] owned, longint least, string when);
+    int index;
+    longint passed;
+    string counts;
+    counts = "";
+    for (int c = 0; c < COLUMNS; c++) begin
+      index = sram_gate(c);
+      if (index < 0) begin
+        fail($sformatf("no probe at the SRAM clock gate of column %0d", c));
+        continue;
+      end
+      passed = gate_edges[index] - gate_edge_mark[index];
+      counts = {counts, $sformatf(" %0d", passed)};
+      if (owned[c] && passed < least) begin
+        fail($sformatf("SRAM clock gate of column %0d passed %0d of %0d edges %s, expected at least %0d", c, passed,
+                       gate_clock_edges[index] - gate_clock_mark[index], when, least));
+      end else if (!owned[c] && passed != 0) begin
+        fail($sformatf("SRAM clock gate of column %0d passed %0d of %0d edges %s, expected none", c, passed,
+                       gate_clock_edges[index] - gate_clock_mark[index], when));
+      end
+    end
+    $display("SRAM clock gates %s, columns %08b owned, edges by column:%s", when, owned, counts);
+  endfunction
+
   // xorshift generator, so that runs repeat in every simulator
   class qdc_random;
     longint unsigned state;

@@ -7,6 +7,9 @@ module qdc_top_tb;
   localparam int ALL_LANES = COLUMNS * LANES;
   localparam int CHAINS = 8 * TILE_CHAINS + TOP_CORE_CHAINS + TOP_REG_CHAINS;
 
+  // march c- on both backgrounds
+  localparam int BIST_OPERATIONS = 10 * 2048 * 2;
+
   // two synchronizer flops, two reset tree stages and the tile's own stage
   localparam int CORE_RESET_EDGES = 5;
   localparam int CORE_QUIET_EDGES = 8;
@@ -1425,7 +1428,8 @@ module qdc_top_tb;
 
   // Clock gating, with probes at the gate cells: every gate passes every edge while both resets hold,
   // none passes one in an idle region, and under load on half the lanes none at the idle lanes or in
-  // a unit with nothing to do.
+  // a unit with nothing to do. The SRAM clocks are then judged through a snapshot, two readouts and a
+  // BIST.
   task automatic run_gates();
     string every_gate[$];
     string busy_gates[$];
@@ -1481,6 +1485,69 @@ module qdc_top_tb;
     void'(check_gates_closed(busy_gates, "under load on lanes 0, 1, 4 and 5"));
     quiesce(1000);
     expect_clean_status(STATE_IDLE);
+    sram_gate_windows();
+  endtask
+
+  // An SRAM's clock runs only while the SRAM is owned: by every tile in SNAPSHOT, by the BIST in BIST,
+  // and in READOUT by the readout in the selected column alone. Each owner's writes and reads take an
+  // edge each, which bounds the owned gates from below.
+  task automatic sram_gate_windows();
+    string every_gate[$];
+    int words;
+    int read_columns[2] = '{2, 5};
+    logic [COLUMNS-1:0] selected;
+    set_beats(3, 2);
+    foreach (north_stream[c]) begin
+      north_stream[c].valid_percent = 100;
+      south_stream[c].valid_percent = 100;
+    end
+    traffic(60, 20);
+    core_cycles(200);
+    command(CMD_EPOCH);
+    settle(STATE_FROZEN);
+    pause_senders();
+    core_cycles(10);
+    mark_gates();
+    core_cycles(200);
+    check_sram_gates('0, 0, "in FROZEN");
+
+    // snapshot, then SAVED
+    words = snapshot_words(beats_north, beats_south);
+    mark_gates();
+    command(CMD_SNAPSHOT);
+    settle(STATE_SAVED);
+    model_valid = 1;
+    check_sram_gates('1, words, "in a snapshot");
+    mark_gates();
+    core_cycles(200);
+    check_sram_gates('0, 0, "in SAVED");
+
+    // readouts of an even and an odd column
+    foreach (read_columns[i]) begin
+      selected = '0;
+      selected[read_columns[i]] = 1'b1;
+      mark_gates();
+      readout(read_columns[i], 100);
+      check_sram_gates(selected, words, $sformatf("in a readout of column %0d", read_columns[i]));
+    end
+
+    // BIST from SAVED, then SAVED and IDLE
+    mark_gates();
+    command(CMD_BIST);
+    settle(STATE_SAVED, 30000);
+    check_sram_gates('1, BIST_OPERATIONS, "in a BIST");
+    mark_gates();
+    core_cycles(200);
+    check_sram_gates('0, 0, "in SAVED after a BIST");
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+    unpause_senders();
+    quiesce(1000);
+    core_cycles(60);
+    mark_gates();
+    core_cycles(300);
+    void'(check_gates_closed(every_gate, "in an idle region after a snapshot, readouts and a BIST"));
   endtask
 
   // A stored bit held at 0 in the SRAMs of the odd columns, then one held at 1 in the even columns. An
