@@ -149,3 +149,10 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 | reset-random-1  | both     | RTL sim,   | -        | -         | -       | -        | -   | -               | 16 random start states, all pass;       |
 |                 |          | reset      |          |           |         |          |     |                 | reset_random_start.rst                  |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| function-5      | qdc_top  | sign-off,  | -        | -         | -       | -        | -   | -               | commit a9f7de9 (17 min 32 s): BIST      |
+|                 |          | function   |          |           |         |          |     |                 | faults in the even columns, SRAM gate   |
+|                 |          |            |          |           |         |          |     |                 | windows; mutants top 30/30, 19/20       |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| function-6      | qdc_top  | sign-off,  | -        | -         | -       | -        | -   | -               | benches of 42719ce on the same RTL, for |
+|                 |          | function   |          |           |         |          |     |                 | comparison (15 min 26 s): 30/30, 19/20  |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+

@@ -241,6 +241,133 @@ drew the same mutants and confirmed the three catches: mutant 100 fails ``+test=
 design's own bench alone. Nine of the killed mutants are listed as hung, the bench having run into
 its time limit, and the rest as caught.
 
-Some checks stay weak. The clear at a BIST start is checked only in the odd columns, so the same
-mutant in an even column's port would survive, and no BIST has a fault in an even column. The SRAM
-clock gates are still judged only in reset and in idle windows.
+Even columns and SRAM clock windows
+-----------------------------------
+
+Three checks were weak after top-signoff-1. The clear at a BIST start was checked only in the odd
+columns, so mutant 100 placed in an even column's port would have survived (seen below), no BIST had
+a fault in an even column, and the SRAM clock gates were judged only in reset and in idle windows. The two benches
+of the ``[[extra_bench]]`` entry now cover these, and no file was added.
+
+The fault bench (``+test=upset``) runs three BISTs in a row. The first holds bit 13 of word 1029 at 0
+in columns 1, 3, 5 and 7, as before. The second holds bit 6 of word 1030 at 1 in columns 0, 2, 4 and
+6. An even bit of an even word carries the written data bit in both backgrounds, so the reference
+model's March gives the first failure at M1's read of word 1030 in the solid background, and the
+bench expects BIST_RESULT = 32'h155 and BIST_FAIL_c = 32'h8000_1406 in the even columns and 0 in the
+odd ones. The model's tests hold the same case. The third BIST runs with no fault and a reset ends
+it. Right after each start the bench reads BIST_RESULT and all 8 BIST_FAIL_c and expects them clear,
+so the second start checks the odd columns and the third the even ones.
+
+The gate bench (``+test=gates``) goes on after its load window with a snapshot of 3 and 2 beats
+(301 words a column), readouts of columns 2 and 5 and a BIST from SAVED. It judges the SRAM clock
+gate of each column (``u_sram_clock_gate``) by the rule of "Jaspilite-QDC specification, SRAM
+ownership" and "Clock gating". A gate runs only while its SRAM is owned, and every write or read of
+an owner takes an edge. No upper bound is set for an owned gate, since its enable may stay on for
+the whole state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - SRAM gates that must pass edges
+     - SRAM gates that must pass none
+   * - FROZEN, 200 cycles
+     - none
+     - all 8
+   * - SNAPSHOT command until SAVED is read
+     - all 8, at least 301 edges each
+     - none
+   * - SAVED, 200 cycles
+     - none
+     - all 8
+   * - readout of column 2, then of column 5
+     - the selected column, at least 301 edges
+     - the other 7
+   * - BIST from SAVED until SAVED is read
+     - all 8, at least 40,960 edges each
+     - none
+   * - SAVED after the BIST, 200 cycles
+     - none
+     - all 8
+
+After RESUME the existing idle check runs once more, over all 965 gates. In the RTL each owned gate
+passes exactly one edge an access, 301 in the snapshot and in each readout and 40,960 in the BIST.
+
+Each new check was seen to fail on a bad input, in the simulator with the RTL and a temporary copy
+of the file with the change (not committed). The same runs with the benches of commit 42719ce pass.
+The FROZEN case reads the sequencer's state by its hierarchical name, which only the temporary copy
+does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - run
+     - what the new bench reports
+   * - the three owner copies dropped from column 4's port gate enable (mutant 100's change)
+     - ``+test=upset``
+     - BIST_RESULT reads 00000110 after a BIST start, expected 00000100, and BIST_FAIL_4 reads
+       80001406
+   * - column 6's BIST mismatch held at 0
+     - ``+test=upset``
+     - register 06 reads 00000115, expected 00000155, and register 0e reads 00000000, expected
+       80001406
+   * - column 6's SRAM gate also opened by ``read_valid``
+     - ``+test=gates``
+     - SRAM clock gate of column 6 passed 301 of 395 edges in a readout of column 2, expected none
+   * - column 1's SRAM gate also opened by the tile's done copy
+     - ``+test=gates``
+     - column 1 passed 200 of 200 edges in SAVED, both readouts, and SAVED after the BIST
+   * - column 3's SRAM gate also opened in FROZEN
+     - ``+test=gates``
+     - SRAM clock gate of column 3 passed 200 of 200 edges in FROZEN, expected none
+   * - column 0's SRAM gate shut while the BIST owns it
+     - ``+test=gates``
+     - SRAM clock gate of column 0 passed 0 of 41034 edges in a BIST, expected at least 40960
+   * - column 7's SRAM gate shut while the tile owns it
+     - ``+test=gates``
+     - SRAM clock gate of column 7 passed 0 of 371 edges in a snapshot, expected at least 301
+   * - the BIST controller's gate also opened by its done flag
+     - ``+test=gates``
+     - clock gate u_bist.u_clock_gate passed 300 of 300 edges in an idle region after a snapshot,
+       readouts and a BIST
+
+Run function-5 (commit a9f7de9, ``signoff run signoff/qdc_top.toml --only
+lock,design,bench,mutants,coverage --out build/signoff/tests_function -j 4``) passed all five
+checks. Run function-6 is the same command with the benches of commit 42719ce on the same RTL, for
+comparison. Both drew the 50 mutants of function-3 and top-signoff-1, and the new checks kill none
+of them that was not caught before. Mutants 8, 91 and 100 still fall to ``+test=upset``, 1, 94 and
+106 to ``+test=gates``, and 101 survives. No drawn mutant lies in the even columns' BIST paths or in
+an SRAM gate enable, so the gain is in the checks above and not in the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - function-6 (benches of 42719ce)
+     - function-5 (benches of a9f7de9)
+   * - top mutants, all / control (bars 26 of 30 / 14 of 20)
+     - 30 of 30 / 19 of 20 (own bench alone 28 of 30 / 15 of 20)
+     - 30 of 30 / 19 of 20 (own bench alone 28 of 30 / 15 of 20)
+   * - top coverage, lines / branches
+     - 99.13% / 98.16% (own bench alone 98.7% / 97.4%)
+     - 99.13% / 98.16% (own bench alone 98.7% / 97.4%)
+   * - ``+test=gates``, simulated time / Verilator on the mutant check's netlist
+     - 1 us / 0.21 s
+     - 34 us / 3.8 to 4.3 s
+   * - ``+test=upset``, simulated time / Verilator on the mutant check's netlist
+     - 31 us / 3.1 to 3.7 s
+     - 62 us / 7.3 to 9.3 s
+   * - wall time of the command
+     - 15 min 26 s
+     - 17 min 32 s
+
+The cost is the BIST that each run now adds, about 30 us of simulated time. The two extra runs take
+at most 13.6 s together in Verilator, and the command took 2 min 6 s longer. The machine was shared
+with another sign-off run in both, so the wall times are upper bounds.
+
+Still unchecked are the port, read and fail gates of the SRAM ports and the gates of the BIST and
+readout units in these windows, since the specification ties them to "the unit active" without
+fixing the cycles. No BIST has its first failure in the checkerboard background, because a stuck
+cell always fails first in the solid one, so BIST_FAIL_c[15] is never seen at 1. The clear of the
+results is checked only for BISTs started from IDLE. Mutant 101 survives for the reason given above.
