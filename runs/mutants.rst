@@ -246,8 +246,8 @@ Even columns and SRAM clock windows
 
 Three checks were weak after top-signoff-1. The clear at a BIST start was checked only in the odd
 columns, so mutant 100 placed in an even column's port would have survived (seen below), no BIST had
-a fault in an even column, and the SRAM clock gates were judged only in reset and in idle windows. The two benches
-of the ``[[extra_bench]]`` entry now cover these, and no file was added.
+a fault in an even column, and the SRAM clock gates were judged only in reset and in idle windows.
+The two benches of the ``[[extra_bench]]`` entry now cover these, and no file was added.
 
 The fault bench (``+test=upset``) runs three BISTs in a row. The first holds bit 13 of word 1029 at 0
 in columns 1, 3, 5 and 7, as before. The second holds bit 6 of word 1030 at 1 in columns 0, 2, 4 and
