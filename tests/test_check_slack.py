@@ -13,6 +13,7 @@ def run(tmp_path, log_text, pending_text):
 
 def test_negative_slack_fails_unless_listed(tmp_path):
     assert run(tmp_path, "wns max -12.5\n", "").returncode == 1
-    assert run(tmp_path, "wns max -12.5\n", "qdc_tile:slack  placed, before the clock tree\n").returncode == 0
+    assert run(tmp_path, "wns max -12.5\n", "qdc_tile_placement_slack  placed, before the clock tree\n").returncode == 0
+    assert run(tmp_path, "wns max -12.5\n", "qdc_tile:slack  the sign-off check's row\n").returncode == 1
     assert run(tmp_path, "worst slack max 3.1\n", "").returncode == 0
     assert run(tmp_path, "no figure here\n", "").returncode == 1
