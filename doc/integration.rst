@@ -11,12 +11,17 @@ give what the chip needs to place, connect, clock, reset, power and test it. Eve
 cycle relation is given in "Jaspilite-QDC interface", and the design in "Jaspilite-QDC
 specification".
 
-The top is **not signed off**. Both levels are routed to GDS, and the tile passes its full sign-off
-run (run tile-route-2). The top's last routed layout (run top-route-15) misses setup at its ports
-and hold by 1.2 ps on 22 inputs at FF, as listed in section `Status and open items`_. Figures that rest on
-the SRAM's typical-only model are estimates and are marked so (section `SRAM model`_). Every figure
-below names the run that produced it. The runs are listed in the table of runs, and the sign-off lines
-are in the record "Sign-off excerpts".
+The top is **not signed off**. Both levels are routed to GDS. The final layouts are the tile of run
+tile-route-3, whose whole sign-off run (run tile-signoff-4) ends in SIGNOFF PASS, and the top of run
+top-route-19 (flow at commit 42719ce). The top meets setup and hold in the layout's own timing. Its
+whole sign-off run (run top-signoff-3) judged 20 checks and gave no verdict. Every check it judged
+passed except slack, whose 36 timing items all passed and whose one failing item was a row of the
+pending list left from the earlier layout. Its static drop, clock, DRC and routing checks were not
+reached. Timed flat across both levels, the final layouts miss setup by 48.3 ps at SS and hold by
+25.5 ps at FF, and the top's timing views do not agree with its layout, as listed in section `Status
+and open items`_. Figures that rest on the SRAM's typical-only model are estimates and are marked so
+(section `SRAM model`_). Every figure below names the run that produced it. The runs are listed in
+the table of runs, and the sign-off lines are in the record "Sign-off excerpts".
 
 Outline and placement
 =====================
@@ -161,9 +166,13 @@ Clock distribution
 the SRAMs, with branch buffers at the centre, the quarter points and the eighth points, to a leaf
 buffer below each tile's clock pin at x = cP + 74.652 um on the tile's south edge. The tile adds its
 own gated tree. The top's registers are clocked by a second tree from the same pin, whose root delay
-brings their mean arrival to that of the tiles' registers, the mean at the tile clock pins plus the
-tile's own latency from its slow view (339.7 ps, run tile-route-2). The SRAM clock pins are fed
-through a clock gate each and are not counted in that mean.
+aims their mean arrival at that of the tiles' registers, the mean at the tile clock pins plus the
+tile's own latency from its slow view (327.0 ps, run tile-route-3). The SRAM clock pins are fed
+through a clock gate each and are not part of that aim.
+
+On the final layout (run top-route-19) the routed alignment stops short of the aim. The top's
+registers run 29 ps before the tiles' registers at SS and 26 ps at FF, and the tile clock pins spread
+over 23.5 ps at SS, more than the 20 ps that the tile's budget allows for them.
 
 Insertion delay and the latency the chip must meet
 --------------------------------------------------
@@ -177,54 +186,81 @@ Insertion delay and the latency the chip must meet
      - run and source
    * - ``core_clk`` pin to the 8 tile clock pins
      - SS
-     - 562.7 to 574.8 ps (mean 568.1 ps)
-     - top-route-15, clock report on extracted wires
+     - 499.2 to 522.7 ps (mean 505.9 ps, spread 23.5 ps)
+     - top-route-19, clock report on extracted wires
    * - ``core_clk`` pin to the 8 tile clock pins
      - FF
-     - 318.3 to 335.2 ps (mean 325.6 ps)
-     - top-route-15, clock report on extracted wires
+     - 304.5 to 327.0 ps (mean 313.0 ps, spread 22.5 ps)
+     - top-route-19, clock report on extracted wires
    * - tile clock pin to the tile's registers, mean (least to most)
      - SS
-     - 345.0 ps (339.2 to 353.2 ps)
-     - tile-route-2, clock report on extracted wires
+     - 327.0 ps (318.6 to 333.9 ps)
+     - tile-route-3, clock report on extracted wires
    * - tile clock pin to the tile's registers, mean (least to most)
      - TT
-     - 245.7 ps (238.0 to 250.4 ps)
-     - tile-route-2, clock report on extracted wires
+     - 231.3 ps (222.6 to 236.7 ps)
+     - tile-route-3, clock report on extracted wires
    * - tile clock pin to the tile's registers, mean (least to most)
      - FF
-     - 189.4 ps (181.3 to 195.2 ps)
-     - tile-route-2, clock report on extracted wires
-   * - tile clock latency, skew, port-register skew
+     - 177.3 ps (164.5 to 183.5 ps)
+     - tile-route-3, clock report on extracted wires
+   * - the tile's port registers, farthest from the mean of all its registers
+     - SS / TT / FF
+     - 8.4 / 8.7 / 12.9 ps
+     - tile-route-3, clock report on extracted wires
+   * - tile clock latency, skew and port-register skew, sign-off
+     - SS for the latency, the worst corner for each skew
+     - 325.0 ps, 19.9 ps, 13.4 ps (at FF)
+     - tile-route-3, whole sign-off run tile-signoff-4
+   * - ``core_clk`` pin to all 3,769 clock pins of registers and macros, mean
      - SS
-     - 343 ps, 14.6 ps, 8.8 ps
-     - tile-route-2, sign-off
-   * - ``core_clk`` pin to the top's registers, mean
-     - SS
-     - 879.1 ps
-     - top-route-15, clock report on extracted wires
-   * - ``core_clk`` pin to the top's registers, mean
+     - 803.7 ps
+     - top-route-19, clock report on extracted wires
+   * - ``core_clk`` pin to all 3,769 clock pins of registers and macros, mean
      - FF
-     - 499.3 ps
-     - top-route-15, clock report on extracted wires
+     - 464.5 ps
+     - top-route-19, clock report on extracted wires
+   * - the top's registers against the tiles' registers (mean of all, against tile pins plus tile
+       latency)
+     - SS / FF
+     - 29 ps early (803.7 against 505.9 + 327.0 ps) / 26 ps early (464.5 against 313.0 + 177.3 ps)
+     - top-route-19 and tile-route-3, clock reports
+   * - ``core_clk`` pin to the 8 SRAM clock pins
+     - SS
+     - 832.6 to 953.1 ps (mean 883.4 ps)
+     - top-route-19, clock report on extracted wires
+   * - ``core_clk`` pin to the 8 SRAM clock pins
+     - FF
+     - 479.3 to 541.6 ps (mean 508.3 ps)
+     - top-route-19, clock report on extracted wires
+   * - sign-off's mean clock arrival (clock latency)
+     - SS / FF
+     - not yet measured on top-route-19, since its whole run did not reach the clock check. 804.8 /
+       464.9 ps on top-route-18.
+     - top-route-18, sign-off group top-slack-18
    * - the top's port registers, farthest from their mean
      - SS / TT / FF
-     - within the limit of 37.0 ps at every corner (26.6 / 23.6 / 20.7 ps on top-route-14)
+     - not yet measured on top-route-19. Within the limit of 37.0 ps at every corner on top-route-15
+       (26.6 / 23.6 / 20.7 ps on top-route-14).
      - top-route-15, whole sign-off run
    * - clock-pin slew, worst
      - TT
-     - within the limit of 60 ps (55.7 ps on top-route-14)
+     - not yet measured on top-route-19. Within the limit of 60 ps on top-route-15 (55.7 ps on
+       top-route-14).
      - top-route-15, whole sign-off run
 
-The clock report gives each latency midway between the early and late clock paths. No figure is
-recorded for the ``reg_clk`` tree beyond its port-register skew (5.1 ps at SS, run top-route-14).
+The clock report gives each latency midway between the early and late clock paths, and its mean of
+all registers counts every clock pin of a register or macro, the 8 tile and 8 SRAM clock pins among
+them. No figure is recorded for the ``reg_clk`` tree beyond its port-register skew (5.1 ps at SS, run
+top-route-14).
 
 The port budgets count from the clock arrival at the block's reference register (section `Port
 budgets`_), so the array's registers that face the block must be clocked at that arrival. The chip's
 tree must therefore deliver ``core_clk`` to the block's pin earlier than to those registers by the
-block's insertion delay, about 879 ps at SS and 499 ps at FF (run top-route-15).
-The minimum port delays are 0, so any skew between the array's registers and the reference register
-comes out of the array's side, from its share of the period for setup and from its own hold margin.
+block's insertion delay, about 804 ps at SS and 465 ps at FF (run top-route-19, mean of all
+registers in the clock report). The minimum port delays are 0, so any skew between the array's
+registers and the reference register comes out of the array's side, from its share of the period
+for setup and from its own hold margin.
 
 Port budgets
 ============
@@ -234,9 +270,11 @@ registers. The tiles and SRAMs are macros and are not counted in that mean. The 
 the mean by one reference register, chosen on each layout as the top register whose clock arrival,
 midway between its early and late paths, lies nearest the mean at the corner timed. Setup counts
 from that register's late arrival and hold from its early one, for inputs and outputs alike. In the
-sign-off of run top-route-15 the reference register of ``core_clk`` is
-``g_column[1].u_sram_port.g_relay.u_relay.g_data.data[15]`` at SS and
-``g_column[6].u_sram_port.check_element_result[2]`` at FF. Before the clock tree exists the budgets count from the ideal edge.
+sign-off of run top-route-19 (run top-signoff-3, the constraints as its timer read them) the
+reference register of ``core_clk`` is ``g_column[6].u_sram_port.read_data[25]`` at SS and
+``g_column[2].u_sram_port.check_element_result[2]`` at FF, and that of ``reg_clk`` is
+``u_reg_port.beats_north[5]`` at SS and ``u_reg_port.request_payload[11]`` at FF. Before the clock
+tree exists the budgets count from the ideal edge.
 
 .. list-table::
    :header-rows: 1
@@ -410,22 +448,23 @@ simulation of the RTL shows no chain.
      - ``core_clk``
      - south edge, column c
      - 1,814 to 1,815
-     - check-netlists on tile-route-2
+     - check-netlists on tile-route-3
    * - ``[42:40]``
      - the top's chains
      - ``core_clk``
      - west edge
      - 1,251 each
-     - check-netlists on top-route-6
+     - check-netlists on top-route-19
    * - ``[43]``
      - the top's chain
      - ``reg_clk``
      - west edge
      - 172
-     - check-netlists on top-route-6
+     - check-netlists on top-route-19
 
-All 76,517 scan flip-flops shifted through their chains in simulation of the final netlists
-(check-netlists on top-route-6 with tile-route-2). Shift runs at 100 MHz (10 ns) on both clocks with
+All 76,517 scan flip-flops of the block shifted through their 44 chains in simulation of the final
+netlists, and all 9,074 of the tile's through its 5 chains (check-netlists on top-route-19 with
+tile-route-3, commit 42719ce). Shift runs at 100 MHz (10 ns) on both clocks with
 ``scan_en`` at 1, which opens every clock gate through its test enable, and only the chains are timed.
 Capture runs at speed and is covered by the functional timing. ``scan_en`` must be 0 in functional
 operation.
@@ -504,37 +543,40 @@ no flit and no snapshot with the clocks running.
      - limit
      - run
    * - idle
-     - 5.146
-     - 3.026
-     - 2.120
-     - 0.265 (column 1)
-     - 3.1%
+     - 5.202
+     - 3.061
+     - 2.141
+     - 0.268 (column 5)
+     - 3.2%
      - 14%
-     - power on top-route-15 with tile-route-2
+     - power on top-route-19 with tile-route-3
    * - partial load
-     - 88.549
-     - 10.404
-     - 78.144
-     - 9.781 (column 7)
+     - 87.244
+     - 10.004
+     - 77.241
+     - 9.676 (column 7)
      - 53.8%
      - 60%
-     - power on top-route-15 with tile-route-2
+     - power on top-route-19 with tile-route-3
    * - full load
-     - 164.444
-     - 17.577
-     - 146.867
-     - 18.392 (column 7)
+     - 162.107
+     - 17.232
+     - 144.875
+     - 18.140 (column 7)
      - 100%
      -
-     - power on top-route-15 with tile-route-2
+     - power on top-route-19 with tile-route-3
 
-Full load splits into a fixed part of 3.1% (idle, budget 8%) and a busy-shared part of 4.6% (budget
-12%), 7.7% in all against 20%, and the rest scales with the busy channels (same run). No SRAM was
-enabled in any of the 3,089 idle and 2,298 partial-load cycles (sram-enable on the same netlists).
+Full load splits into a fixed part of 3.2% (idle, budget 8%) and a busy-shared part of 4.4% (budget
+12%), 7.6% in all against 20%, and the rest scales with the busy channels (same run). Every SRAM's
+enable stayed low in all 3,089 idle and 2,298 partial-load cycles, and was high in 3,598 cycles of a
+snapshot run, which serves as a control (sram-enable on the same netlists).
 
 The SRAMs add an estimated 0.1 mW each while disabled and 3 mW each while enabled (estimates, section
-`SRAM model`_). With them the full load is 164.7 mW and a snapshot of all 8 columns 56.9 mW (estimates,
-ir-case on top-route-6 with tile-route-2), so the full load is the IR workload.
+`SRAM model`_). The IR workload was chosen on earlier layouts, where with them the full load was
+164.7 mW and a snapshot of all 8 columns 56.9 mW (estimates, ir-case on top-route-6 with
+tile-route-2). The ir-case comparison was not run again on the final layouts. Their full load,
+162.1 mW without the SRAMs, is still nearly three times that snapshot and stays the IR workload.
 
 Static IR drop
 --------------
@@ -553,10 +595,10 @@ the tile supply pins and 0.6% inside the tile.
      - run
    * - tile
      - 0.23% (1.64 mV)
-     - 0.22%
+     - 0.23% (1.64 mV)
      - 0.6%
-     -
-     - tile-route-2, sign-off ir, at the tile bench's 17.4 mW
+     - near the north edge, at (13.1, 48.3) um (VDD) and (49.8, 48.6) um (VSS)
+     - tile-route-3, whole sign-off run tile-signoff-4, at the tile bench's 17.2 mW
    * - top
      - 1.57% (11.0 mV)
      - 1.65% (11.5 mV)
@@ -564,14 +606,19 @@ the tile supply pins and 0.6% inside the tile.
      - at the centre of tiles 6 (VDD) and 4 (VSS), where the check draws each tile's 17.4 mW
      - top-route-15, whole sign-off run, 156 mW in all (estimate)
 
+The top's drop has not yet been measured on top-route-19, since its whole sign-off run
+(top-signoff-3) ended before the IR check. The top's row above is therefore of top-route-15 with the
+tiles of tile-route-2.
+
 With the M8 and M9 mesh at 1.6 um every 10 um the top dropped 2.44% and 2.49% (run top-route-14).
 The top's earlier figures (2.05% and 1.21% on top-route-6, 0.50% and 0.46% on the trial
 top-route-7) were taken with the tiles at 0 W: the check takes a tile's power from the tile's own
 sign-off output in the build, which those build folders did not hold.
 
 The maps show the drop of each net as a share of its level's limit, from blue at 0 to red at the
-limit, and magenta above it. The top's maps are of run top-route-15 and the tile's of run tile-route-2,
-drawn by ``make ir-maps``.
+limit, and magenta above it. They were drawn by ``make ir-maps`` on earlier layouts and have not
+been drawn again for the final ones. The top's maps are of run top-route-15 and the tile's of run
+tile-route-2.
 
 .. image:: images/ir/qdc_top_VDD.png
    :width: 100%
@@ -594,9 +641,10 @@ Hand-off views
 
 The hand-off views of each level are written from its routed database by ``make views`` into
 ``build/views/qdc_tile`` and ``build/views/qdc_top`` (``views-qdc_tile`` and ``views-qdc_top`` build
-one level). The layout flow is not run again. The views in use are those of the routed tile of run
-tile-route-2 and the routed top of run top-route-6. Every file is named after its level (``LEVEL``
-below), and the corners are slow (SS), typical (TT) and fast (FF).
+one level). The layout flow is not run again. The views of the final layouts were written at commit
+42719ce from the routed tile of run tile-route-3 and the routed top of run top-route-19 (run
+views-19). Every file is named after its level (``LEVEL`` below), and the corners are slow (SS),
+typical (TT) and fast (FF).
 
 .. list-table::
    :header-rows: 1
@@ -635,10 +683,25 @@ below), and the corners are slow (SS), typical (TT) and fast (FF).
        clock ports have no driving cell, and the other inputs keep ``BUFx4_ASAP7_75t_R`` without a
        library name, so that the file serves at every corner.
 
-The Liberty views agree with the routed levels within the 2 ps that ``make check-views`` allows, at
-every port and corner (1.21 ps at most, on the views of runs tile-route-2 and top-route-6). The SDC
-views give the layout's own slack once the clock ports' driving cell is put back. Both checks are
-recorded in the run record "Hand-off views".
+``make check-views`` compares each level's Liberty views with its routed database, port by port at
+every corner, and allows 2 ps. On the views of run views-19 the tile's agree with its layout within
+1.9 ps at every corner. The top's differ from its layout by up to 76.3 ps (setup at ``scan_en`` at
+SS) and fail the check. The largest differences lie at the channel ports, where a port passes
+through the top to a tile pin, and at ``scan_en``, whose tree reaches every register. The cause was
+not traced, and the top's views of top-route-19 are not fit for hand-off. The last top views that
+passed the check are those of top-route-6 with tile-route-2 (within 1.21 ps), and they do not
+describe the final layouts.
+
+The tile's views carry no derates on their setup and hold checks, since they are written from
+constraints that hold the clocks alone. The 5% derates of the tile's own clock tree and input logic
+are therefore missing from every check that the top times through them. Written again with the
+tile's derates as a trial (run views-derate-1), the slow view's setup checks grew by 26.8 and
+27.8 ps on average (rise and fall, 82.3 ps at most), its hold checks by 27.4 and 28.3 ps, and its
+delay arcs not at all (record "Flat timing across the levels").
+
+The SDC views were checked on the views of tile-route-2 and top-route-6, where they give the layout's
+own slack once the clock ports' driving cell is put back. Both checks are recorded in the run record
+"Hand-off views".
 
 The SRAMs stand upright at R0 and are read through the kit's own ``fakeram7_2048x39`` abstract. The
 top reads the tile's abstract (``build/qdc_tile/qdc_tile.lef``) exactly as the tile's flow writes it.
@@ -670,8 +733,9 @@ an estimate.
      - 0.1 mW disabled, 3 mW enabled, each
      - assumed, the typical view lists 0.129 mW of leakage
    * - IR workload and the top's static drop
-     - 164.7 mW, 2.05% and 1.21% (run top-route-6)
-     - includes 0.8 mW of SRAM power
+     - 164.7 mW (ir-case on top-route-6), 1.57% and 1.65% (top-route-15)
+     - the workload includes 0.8 mW of assumed SRAM power, and sign-off counts an SRAM's power only as
+       far as its typical view states it
    * - snapshot power
      - 56.9 mW (ir-case on top-route-6 with tile-route-2)
      - includes 24 mW of SRAM power
@@ -683,11 +747,13 @@ then be taken again with that SRAM's own views.
 Status and open items
 =====================
 
-The top is not signed off. Its whole sign-off run on run top-route-15 judged 27 checks and was
-stopped before ``drc``, ``routing``, ``levels`` and ``goals`` had ended. The first three then passed
-in a group of their own, and of ``goals`` only the die-area item has not been judged (record
-"Sign-off excerpts").
-The open items and their figures are kept in ``signoff/pending``.
+The top is not signed off. Its whole sign-off run on top-route-19 (run top-signoff-3) judged 20
+checks and passed 19 of them. ``slack`` passed every one of its 36 timing items and failed on its
+37th, the pending list's row for the top's slack, which still held the misses of top-route-18 that
+top-route-19 has closed. The run ended after ``slack`` without a verdict, so ``ir``, ``clocks``,
+``exceptions``, ``constrained``, ``sdc``, ``routing``, ``drc``, ``levels`` and ``goals`` have not
+judged top-route-19. The slack row has since left the pending list. The open items and their figures
+are kept in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -696,32 +762,46 @@ The open items and their figures are kept in ``signoff/pending``.
      - figure
      - limit
      - run
-   * - setup at SS, ``func``
-     - -42.3 ps on 334 ends, TNS -3.95 ns, from ``e_dma_ready`` into the readout's output registers
-       and from input ports into the tiles' snapshot and channel pins
-     - 0
-     - top-route-15, whole sign-off run
-   * - hold at FF, ``func`` and ``shift``
-     - -1.2 ps on 22 ends, ``n_nb_credit`` into tile 3 (SS +7.7 ps and TT +4.0 ps pass)
-     - 0
-     - top-route-15, whole sign-off run
    * - flat timing across both levels, setup at SS, ``func``
-     - -88.7 ps, TNS -163.3 ns, into the tiles from the snapshot valid inputs and ``s_sb_credit``
+     - -48.3 ps, TNS -33.5 ns, from the input ports into the tiles' registers (worst
+       ``s_sb_credit[9]`` into tile 2), and the worst of each column between -26.4 and -48.3 ps
      - 0
-     - flat-timing on top-route-15 with tile-route-2
-   * - flat timing, hold at FF
-     - -14.3 ps (SS met); -1.4 ps at worst across a tile's boundary
+     - flat-19, on top-route-19 with tile-route-3
+   * - flat timing, hold at FF, ``func`` and ``shift``
+     - -25.5 ps, TNS -0.081 ns, at ``e_term_out[0]`` and ``[1]`` and ``e_dma_data``, outputs of the
+       top's registers (SS +0.5 ps passes)
      - 0
-     - flat-timing on top-route-15 with tile-route-2
+     - flat-19, on top-route-19 with tile-route-3
+   * - the tile's views, derates on their checks
+     - none. Timed with views that carry the tile's derates, top-route-19 misses setup by 22.2 ps at
+       SS and hold by 14.4 ps at SS and 12.5 ps at FF (layout timer on the sign-off extraction).
+     - the tile's 5% derates
+     - views-derate-1, a trial outside the flow
+   * - the top's Liberty views against its layout
+     - up to +76.3 ps (setup at ``scan_en`` at SS, optimistic), -25.0 and +23.0 ps at the channel
+       ports
+     - 2 ps
+     - views-19, on top-route-19
+   * - spread of the tile clock pins
+     - 23.5 ps at SS, 22.5 ps at FF
+     - 20 ps, the tile's budget
+     - top-route-19, clock report
 
-Until these close, the block does not meet its port budgets on the listed inputs. At SS
-``e_dma_ready`` has 42 ps less than its 370 ps, and ``n_nb_credit[15]`` must not change until 1.2 ps
-after the reference edge at FF, where the budget allows it to change at it.
+The flat misses have two causes that the top's hierarchical sign-off cannot see (record "Flat timing
+across the levels"). The top's register tree runs 26 to 29 ps ahead of the tiles' registers at both
+corners, and timed flat the port budgets count from a tile's register, since nearly all registers
+are the tiles'. The tiles' views carry no derates on their checks, so the top's sign-off of
+top-route-19 rests on tile views without the tile's derates and is optimistic at the tile pins. With
+both taken up in a trial outside the flow (run top-route-20), the layout's timing and flat timing
+agree within 7 ps, and both miss setup by about 60 ps on the inputs into the tiles. Closing that
+needs a register tree at the top that tracks the tiles' across corners, which the flow does not yet
+build. Until then, timed flat, the inputs into the tiles need their data up to 48.3 ps earlier at SS
+than their 300 ps budget allows.
 
-The top's abstract (LEF) in the hand-off views is the layout tool's own. 10,733 of its 10,739 signal
-pins lie under an obstruction of their own layer, so a chip router can't reach them. The tile's edge
-band does not serve here, because the top's channel wires run straight on from its pins, and the
-obstruction must leave each pin's own wire out.
+The top's abstract (LEF) in the hand-off views is the layout tool's own. On the views of top-route-6,
+10,733 of its 10,739 signal pins lie under an obstruction of their own layer, so a chip router can't
+reach them. The tile's edge band does not serve here, because the top's channel wires run straight on
+from its pins, and the obstruction must leave each pin's own wire out.
 
 The following checks pass, each on the layout named.
 
@@ -731,24 +811,38 @@ The following checks pass, each on the layout named.
    * - check
      - result
      - run
-   * - tile, full sign-off
-     - SIGNOFF PASS, setup +15.3 ps at SS, hold +7.2 ps at FF
-     - tile-route-2
-   * - top, clocks, electrical, static drop, LVS, equivalence, parasitics, corners, power, gate-level
-       simulation, bench, coverage and mutants
+   * - tile, whole sign-off
+     - SIGNOFF PASS, setup +10.1 ps at SS, hold +6.4 ps at FF (+14.3 ps at SS), utilization 73.0%
+       (25,261 placed cells, 4,999 um2 of cells in a 7,295 um2 die), 0 router violations
+     - tile-route-3, whole sign-off run tile-signoff-4
+   * - tile, DRC
+     - pass, on 36 of the die's 84 windows
+     - tile-route-3, whole sign-off run tile-signoff-4
+   * - top, layout timing on extracted wires
+     - setup +3.3 ps at SS, hold +7.6 ps at SS and +0.9 ps at FF, 0 router violations, design area
+       90,158 um2 (35%), 31,576 cells (25 LVT, no SLVT)
+     - top-route-19
+   * - top, sign-off slack
+     - 36 of 37 items pass, setup and hold at every corner in ``func`` and ``shift``. The worst in
+       ``func`` at SS are setup +2.7 ps (``n_nb_credit[13]`` into tile 3) and hold +6.9 ps
+       (``s_nb_valid[17]`` into tile 4). The failing item is the pending list's stale slack row.
+     - top-route-19, whole sign-off run top-signoff-3
+   * - top, lock, size, structure, design, equivalence, RTL equivalence, bench, coverage, gate-level
+       simulation, crossings, LVS, grid, placement, macros, power, mutants, parasitics, electrical
+       and corners
      - pass
-     - top-route-15, whole sign-off run
-   * - top, setup at TT and FF, ``func``
-     - +61.8 ps and +114.7 ps
-     - top-route-15, whole sign-off run
-   * - top, setup in ``shift`` at SS, TT and FF
-     - +493.8, +580.4 and +627.5 ps
-     - top-route-15, whole sign-off run
+     - top-route-19, whole sign-off run top-signoff-3
+   * - both levels, netlist checks
+     - scan (section `Scan`_), four-state reset with 0 unknown bits on 11 tile and 12 top control
+       outputs, memory BIST on the final netlist (clean run passes, a stuck-at-0 at column 5, address
+       700, bit 18 caught), equivalence of both netlists to the RTL with ``scan_en`` held at 0, SLVT
+       0% at both levels (LVT 13.4% of the tile's 25,261 cells and 0.1% of the top's 31,576)
+     - check-netlists on top-route-19 with tile-route-3
    * - top, DRC
-     - pass, on 519 of the die's 2,592 windows (the tile's on 36 of its 84)
-     - top-route-15 (sign-off group), tile-route-2
+     - pass, on 519 of the die's 2,592 windows. Not yet judged on top-route-19.
+     - top-route-15, sign-off group
    * - top, routing and levels
-     - pass
+     - pass. Not yet judged on top-route-19.
      - top-route-15, sign-off group
 
 Scan capture is not simulated, and the netlist simulations run without cell delays.
