@@ -438,8 +438,9 @@ LVT cells of 31,576 (0.1%), and no SLVT.
 
 A trial without the port branch (top-route-19b), with the same twins and repair, left -0.35 ps at SS
 in the layout's timing. The ECO leaves the clock tree alone, and the clock report of top-route-19
-gives the figures of top-route-18: tile pins at 505.9 ps midway at SS with a spread of 23.5 ps (22.5 ps at FF), and the top's registers at
-803.7 ps, 29 ps before the tiles' registers (505.9 + 327.0 ps) at SS and 26 ps at FF (464.5 against
+gives the figures of top-route-18: tile pins at 505.9 ps midway at SS with a spread of 23.5 ps (22.5 ps
+at FF), and the mean of all 3,769 clock pins, the 8 tile and 8 SRAM pins among them, at 803.7 ps, 29 ps
+before the tiles' registers (505.9 + 327.0 ps) at SS and 26 ps at FF (464.5 against
 313.0 + 177.3 ps).
 
 Runs
