@@ -1,9 +1,79 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the reports of the routed layouts of runs tile-route-3 and top-route-18 (first
-section), and of the earlier runs tile-route-2 (RTL at the freeze) and top-route-15 (RTL with the readout's skid register and the SRAM ports' flag copies on the free clock). The sign-off command's lines are copied from its
+Short excerpts of the reports of the routed layouts of runs top-route-19 (first section),
+tile-route-3 and top-route-18, and of the earlier runs tile-route-2 (RTL at the freeze) and top-route-15 (RTL with the readout's skid register and the SRAM ports' flag copies on the free clock). The sign-off command's lines are copied from its
 reports. The project's own scripts ran on the same final netlists and layouts.
+
+Whole run of top-route-19
+-------------------------
+
+``signoff run signoff/qdc_top.toml --record -j 3`` on top-route-19 with the tile of tile-route-3 (run
+top-signoff-4), with a 32 GB swap file beside the machine's 47.2 GB, 2 h 23 min in all, the times and
+notes left out. The layout is the one that commit 42719ce builds, and the run started on commit
+e47b106. The benches of commit cd1f983 came into the working tree two minutes into the run, and the
+report's input hashes of the benches are theirs. Both versions of the benches pass the bench,
+coverage and mutant checks on their own (runs function-5 and function-6)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS qdc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of that run, from its report:
+
++---------------------------+-----------------+-----------------+-----------------+
+| figure                    | SS              | TT              | FF              |
++===========================+=================+=================+=================+
+| setup WNS, func           | +2.7 ps         | +99.2 ps        | +148.9 ps       |
++---------------------------+-----------------+-----------------+-----------------+
+| setup WNS, shift          | +519.3 ps       | +597.0 ps       | +636.7 ps       |
++---------------------------+-----------------+-----------------+-----------------+
+| hold WNS, func and shift  | +6.9 ps         | +6.6 ps         | +0.6 ps         |
++---------------------------+-----------------+-----------------+-----------------+
+| core_clk latency          | 804.0 ps        | 590.1 ps        | 464.6 ps        |
++---------------------------+-----------------+-----------------+-----------------+
+| port-register skew        | 27.7 ps         | 18.0 ps         | 15.3 ps         |
+| (limit 37.0 ps)           |                 |                 |                 |
++---------------------------+-----------------+-----------------+-----------------+
+
+Static drop 1.55% on VDD (10.9 mV at tile 1) and 1.62% on VSS (11.4 mV at tile 4) against 1.8%, worst
+clock-pin slew 49.1 ps at TT against 60 ps, 0 router violations, and ``drc`` passing on 519 of the
+die's 2,592 windows. The run before it on the same layout (top-signoff-3) was stopped after its slack
+check, which passed all 36 timing items and failed only on a row of ``signoff/pending`` under which
+nothing failed any longer; the row was removed and the run made again. The top's figures rest on
+the tile's views, which carry no derates on their checks (record "Flat timing across the levels").
 
 Whole runs of tile-route-3 and top-route-15, and the slack group of top-route-18
 --------------------------------------------------------------------------------
