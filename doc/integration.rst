@@ -11,13 +11,11 @@ give what the chip needs to place, connect, clock, reset, power and test it. Eve
 cycle relation is given in "Jaspilite-QDC interface", and the design in "Jaspilite-QDC
 specification".
 
-The top is **not signed off**. Both levels are routed to GDS. The final layouts are the tile of run
-tile-route-3, whose whole sign-off run (run tile-signoff-4) ends in SIGNOFF PASS, and the top of run
-top-route-19 (flow at commit 42719ce). The top meets setup and hold in the layout's own timing. Its
-whole sign-off run (run top-signoff-3) judged 20 checks and gave no verdict. Every check it judged
-passed except slack, whose 36 timing items all passed and whose one failing item was a row of the
-pending list left from the earlier layout. Its static drop, clock, DRC and routing checks were not
-reached. Timed flat across both levels, the final layouts miss setup by 48.3 ps at SS and hold by
+Both levels are routed to GDS, and each level's whole sign-off run ends in SIGNOFF PASS: the tile of
+run tile-route-3 (run tile-signoff-4) and the top of run top-route-19 (run top-signoff-4), both built
+by the flow at commit 42719ce. The block is **not ready for hand-off**, for the open items of section
+`Status and open items`_. The top's sign-off times the tiles by views that carry no derates on their
+checks. Timed flat across both levels, the final layouts miss setup by 48.3 ps at SS and hold by
 25.5 ps at FF, and the top's timing views do not agree with its layout, as listed in section `Status
 and open items`_. Figures that rest on the SRAM's typical-only model are estimates and are marked so
 (section `SRAM model`_). Every figure below names the run that produced it. The runs are listed in
@@ -235,24 +233,21 @@ Insertion delay and the latency the chip must meet
      - top-route-19, clock report on extracted wires
    * - sign-off's mean clock arrival (clock latency)
      - SS / FF
-     - not yet measured on top-route-19, since its whole run did not reach the clock check. 804.8 /
-       464.9 ps on top-route-18.
-     - top-route-18, sign-off group top-slack-18
+     - 804.0 / 464.6 ps (590.1 ps at TT)
+     - top-route-19, whole sign-off run top-signoff-4
    * - the top's port registers, farthest from their mean
      - SS / TT / FF
-     - not yet measured on top-route-19. Within the limit of 37.0 ps at every corner on top-route-15
-       (26.6 / 23.6 / 20.7 ps on top-route-14).
-     - top-route-15, whole sign-off run
+     - 27.7 / 18.0 / 15.3 ps, within the limit of 37.0 ps
+     - top-route-19, whole sign-off run top-signoff-4
    * - clock-pin slew, worst
      - TT
-     - not yet measured on top-route-19. Within the limit of 60 ps on top-route-15 (55.7 ps on
-       top-route-14).
-     - top-route-15, whole sign-off run
+     - 49.1 ps, within the limit of 60 ps
+     - top-route-19, whole sign-off run top-signoff-4
 
 The clock report gives each latency midway between the early and late clock paths, and its mean of
 all registers counts every clock pin of a register or macro, the 8 tile and 8 SRAM clock pins among
-them. No figure is recorded for the ``reg_clk`` tree beyond its port-register skew (5.1 ps at SS, run
-top-route-14).
+them. No figure is recorded for the ``reg_clk`` tree beyond its port-register skew (5.7 ps at SS, run
+top-signoff-4).
 
 The port budgets count from the clock arrival at the block's reference register (section `Port
 budgets`_), so the array's registers that face the block must be clocked at that arrival. The chip's
@@ -270,7 +265,7 @@ registers. The tiles and SRAMs are macros and are not counted in that mean. The 
 the mean by one reference register, chosen on each layout as the top register whose clock arrival,
 midway between its early and late paths, lies nearest the mean at the corner timed. Setup counts
 from that register's late arrival and hold from its early one, for inputs and outputs alike. In the
-sign-off of run top-route-19 (run top-signoff-3, the constraints as its timer read them) the
+sign-off of run top-route-19 (run top-signoff-3, on the same layout, the constraints as its timer read them) the
 reference register of ``core_clk`` is ``g_column[6].u_sram_port.read_data[25]`` at SS and
 ``g_column[2].u_sram_port.check_element_result[2]`` at FF, and that of ``reg_clk`` is
 ``u_reg_port.beats_north[5]`` at SS and ``u_reg_port.request_payload[11]`` at FF. Before the clock
@@ -600,15 +595,12 @@ the tile supply pins and 0.6% inside the tile.
      - near the north edge, at (13.1, 48.3) um (VDD) and (49.8, 48.6) um (VSS)
      - tile-route-3, whole sign-off run tile-signoff-4, at the tile bench's 17.2 mW
    * - top
-     - 1.57% (11.0 mV)
-     - 1.65% (11.5 mV)
+     - 1.55% (10.9 mV)
+     - 1.62% (11.4 mV)
      - 1.8%
-     - at the centre of tiles 6 (VDD) and 4 (VSS), where the check draws each tile's 17.4 mW
-     - top-route-15, whole sign-off run, 156 mW in all (estimate)
-
-The top's drop has not yet been measured on top-route-19, since its whole sign-off run
-(top-signoff-3) ended before the IR check. The top's row above is therefore of top-route-15 with the
-tiles of tile-route-2.
+     - at tiles 1 (VDD) and 4 (VSS), where the check draws each tile's power from the tile's own
+       sign-off
+     - top-route-19, whole sign-off run top-signoff-4, 155.6 mW in all (estimate)
 
 With the M8 and M9 mesh at 1.6 um every 10 um the top dropped 2.44% and 2.49% (run top-route-14).
 The top's earlier figures (2.05% and 1.21% on top-route-6, 0.50% and 0.46% on the trial
@@ -616,17 +608,16 @@ top-route-7) were taken with the tiles at 0 W: the check takes a tile's power fr
 sign-off output in the build, which those build folders did not hold.
 
 The maps show the drop of each net as a share of its level's limit, from blue at 0 to red at the
-limit, and magenta above it. They were drawn by ``make ir-maps`` on earlier layouts and have not
-been drawn again for the final ones. The top's maps are of run top-route-15 and the tile's of run
-tile-route-2.
+limit, and magenta above it. They were drawn by ``make ir-maps`` from the whole sign-off runs
+top-signoff-4 and tile-signoff-4.
 
 .. image:: images/ir/qdc_top_VDD.png
    :width: 100%
-   :alt: static drop on VDD of the routed top, run top-route-15
+   :alt: static drop on VDD of the routed top, run top-route-19
 
 .. image:: images/ir/qdc_top_VSS.png
    :width: 100%
-   :alt: static drop on VSS of the routed top, run top-route-15
+   :alt: static drop on VSS of the routed top, run top-route-19
 
 .. image:: images/ir/qdc_tile_VDD.png
    :width: 60%
@@ -733,7 +724,7 @@ an estimate.
      - 0.1 mW disabled, 3 mW enabled, each
      - assumed, the typical view lists 0.129 mW of leakage
    * - IR workload and the top's static drop
-     - 164.7 mW (ir-case on top-route-6), 1.57% and 1.65% (top-route-15)
+     - 164.7 mW (ir-case on top-route-6), 1.55% and 1.62% (top-route-19)
      - the workload includes 0.8 mW of assumed SRAM power, and sign-off counts an SRAM's power only as
        far as its typical view states it
    * - snapshot power
@@ -747,13 +738,10 @@ then be taken again with that SRAM's own views.
 Status and open items
 =====================
 
-The top is not signed off. Its whole sign-off run on top-route-19 (run top-signoff-3) judged 20
-checks and passed 19 of them. ``slack`` passed every one of its 36 timing items and failed on its
-37th, the pending list's row for the top's slack, which still held the misses of top-route-18 that
-top-route-19 has closed. The run ended after ``slack`` without a verdict, so ``ir``, ``clocks``,
-``exceptions``, ``constrained``, ``sdc``, ``routing``, ``drc``, ``levels`` and ``goals`` have not
-judged top-route-19. The slack row has since left the pending list. The open items and their figures
-are kept in ``signoff/pending``.
+The whole sign-off run of the top on top-route-19 (run top-signoff-4) ends in SIGNOFF PASS, with 29
+checks passing. An earlier run on the same layout (top-signoff-3) was stopped after ``slack``, which
+failed only on a row of the pending list that nothing failed under any longer. The open items and
+their figures are kept in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -823,15 +811,15 @@ The following checks pass, each on the layout named.
        90,158 um2 (35%), 31,576 cells (25 LVT, no SLVT)
      - top-route-19
    * - top, sign-off slack
-     - 36 of 37 items pass, setup and hold at every corner in ``func`` and ``shift``. The worst in
-       ``func`` at SS are setup +2.7 ps (``n_nb_credit[13]`` into tile 3) and hold +6.9 ps
-       (``s_nb_valid[17]`` into tile 4). The failing item is the pending list's stale slack row.
-     - top-route-19, whole sign-off run top-signoff-3
+     - 36 of 36 items pass. Setup +2.7 / +99.2 / +148.9 ps at SS / TT / FF in ``func`` (worst
+       ``n_nb_credit[13]`` into tile 3, top-signoff-3), +519.3 ps at SS in ``shift``; hold +6.9 / +6.6
+       / +0.6 ps in both modes
+     - top-route-19, whole sign-off run top-signoff-4
    * - top, lock, size, structure, design, equivalence, RTL equivalence, bench, coverage, gate-level
        simulation, crossings, LVS, grid, placement, macros, power, mutants, parasitics, electrical
-       and corners
+       and corners, ir, clocks, exceptions, constrained, sdc, routing, levels and goals
      - pass
-     - top-route-19, whole sign-off run top-signoff-3
+     - top-route-19, whole sign-off run top-signoff-4
    * - both levels, netlist checks
      - scan (section `Scan`_), four-state reset with 0 unknown bits on 11 tile and 12 top control
        outputs, memory BIST on the final netlist (clean run passes, a stuck-at-0 at column 5, address
@@ -839,10 +827,7 @@ The following checks pass, each on the layout named.
        0% at both levels (LVT 13.4% of the tile's 25,261 cells and 0.1% of the top's 31,576)
      - check-netlists on top-route-19 with tile-route-3
    * - top, DRC
-     - pass, on 519 of the die's 2,592 windows. Not yet judged on top-route-19.
-     - top-route-15, sign-off group
-   * - top, routing and levels
-     - pass. Not yet judged on top-route-19.
-     - top-route-15, sign-off group
+     - pass, on 519 of the die's 2,592 windows
+     - top-route-19, whole sign-off run top-signoff-4
 
 Scan capture is not simulated, and the netlist simulations run without cell delays.
