@@ -175,3 +175,16 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 | function-6      | qdc_top  | sign-off,  | -        | -         | -       | -        | -   | -               | benches of 42719ce on the same RTL, for |
 |                 |          | function   |          |           |         |          |     |                 | comparison (15 min 26 s): 30/30, 19/20  |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-signoff-3   | qdc_top  | sign-off,  | +2.7     | 0         | +6.9 /  | -        | -   | -               | top-route-19: slack 36 of 36 timing     |
+|                 |          | whole,     |          |           | +0.6    |          |     |                 | items pass, failed on a stale pending   |
+|                 |          | stopped    |          |           |         |          |     |                 | row; stopped and made again;            |
+|                 |          |            |          |           |         |          |     |                 | signoff_excerpts.rst                    |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-signoff-4   | qdc_top  | sign-off,  | +2.7     | 0         | +6.9 /  | -        | 0   | -               | top-route-19, -j 3 with a 32 GB swap    |
+|                 |          | whole      |          |           | +0.6    |          |     |                 | file: SIGNOFF PASS in 2 h 23 min, IR    |
+|                 |          |            |          |           |         |          |     |                 | 1.55% / 1.62%; signoff_excerpts.rst     |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| views-19        | both     | views      | -        | -         | -       | -        | -   | -               | views of tile-route-3 and top-route-19: |
+|                 |          |            |          |           |         |          |     |                 | tile within 1.9 ps, top's view check    |
+|                 |          |            |          |           |         |          |     |                 | fails by up to 76 ps; views.rst         |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
