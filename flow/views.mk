@@ -60,7 +60,8 @@ $(VIEWS_BUILD)/qdc_top/qdc_top_%.lib: $(TOP_BUILD)/final.def $(TILE_VIEWS)/qdc_t
 $(VIEWS_BUILD)/qdc_top/qdc_top.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/qdc_top/qdc_top_$(corner).spef) &: \
     $(TOP_BUILD)/final.def $(call content,views_parasitics,flow/views/parasitics.tcl)
 	mkdir -p $(@D)
-	$(call view_session,VIEWS_LEVEL=qdc_top VIEWS_DB=$(TOP_BUILD)/6_final.odb VIEWS_DIR=$(@D),parasitics,$(TOP_BUILD)/views_parasitics.log)
+	$(call view_session,VIEWS_LEVEL=qdc_top VIEWS_DB=$(TOP_BUILD)/6_final.odb VIEWS_EXTRACTED=$(TOP_BUILD)/6_final.spef \
+	  VIEWS_DIR=$(@D),parasitics,$(TOP_BUILD)/views_parasitics.log)
 
 $(VIEWS_BUILD)/qdc_top/qdc_top_%.sdc: $(TOP_BUILD)/final.def $(TILE_LIBS) $(VIEWS_BUILD)/qdc_top/qdc_top_slow.spef \
     $(call content,top_views_sdc,flow/views/sdc.tcl flow/top/setup.tcl constraints/qdc_top.sdc \
