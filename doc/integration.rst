@@ -16,8 +16,7 @@ run tile-route-3 (run tile-signoff-4) and the top of run top-route-19 (run top-s
 by the flow at commit 42719ce. The block is **not ready for hand-off**, for the open items of section
 `Status and open items`_. The top's sign-off times the tiles by views that carry no derates on their
 checks. Timed flat across both levels, the final layouts miss setup by 48.3 ps at SS and hold by
-25.5 ps at FF, and the top's timing views do not agree with its layout, as listed in section `Status
-and open items`_. Figures that rest on the SRAM's typical-only model are estimates and are marked so
+25.5 ps at FF, as listed in section `Status and open items`_. Figures that rest on the SRAM's typical-only model are estimates and are marked so
 (section `SRAM model`_). Every figure below names the run that produced it. The runs are listed in
 the table of runs, and the sign-off lines are in the record "Sign-off excerpts".
 
@@ -633,8 +632,8 @@ Hand-off views
 The hand-off views of each level are written from its routed database by ``make views`` into
 ``build/views/qdc_tile`` and ``build/views/qdc_top`` (``views-qdc_tile`` and ``views-qdc_top`` build
 one level). The layout flow is not run again. The views of the final layouts were written at commit
-42719ce from the routed tile of run tile-route-3 and the routed top of run top-route-19 (run
-views-19). Every file is named after its level (``LEVEL`` below), and the corners are slow (SS),
+b6575f0 from the routed tile of run tile-route-3 and the routed top of run top-route-19 (run
+views-20). Every file is named after its level (``LEVEL`` below), and the corners are slow (SS),
 typical (TT) and fast (FF).
 
 .. list-table::
@@ -675,13 +674,12 @@ typical (TT) and fast (FF).
        library name, so that the file serves at every corner.
 
 ``make check-views`` compares each level's Liberty views with its routed database, port by port at
-every corner, and allows 2 ps. On the views of run views-19 the tile's agree with its layout within
-1.9 ps at every corner. The top's differ from its layout by up to 76.3 ps (setup at ``scan_en`` at
-SS) and fail the check. The largest differences lie at the channel ports, where a port passes
-through the top to a tile pin, and at ``scan_en``, whose tree reaches every register. The cause was
-not traced, and the top's views of top-route-19 are not fit for hand-off. The last top views that
-passed the check are those of top-route-6 with tile-route-2 (within 1.21 ps), and they do not
-describe the final layouts.
+every corner, and allows 2 ps. On the views of run views-20 (the layouts of tile-route-3 and
+top-route-19) the tile's agree with its layout within 1.9 ps at every corner and the top's within
+1.1 ps. The top's SPEF of each corner is the extraction of its final DEF in a session of its own,
+as sign-off extracts it, and the top's Liberty views are written from the same file; the earlier views
+of run views-19 took a second extraction for the SPEF and differed from the layout by up to 76 ps
+(``runs/views.rst``).
 
 The tile's views carry no derates on their setup and hold checks, since they are written from
 constraints that hold the clocks alone. The 5% derates of the tile's own clock tree and input logic
@@ -765,11 +763,6 @@ their figures are kept in ``signoff/pending``.
        SS and hold by 14.4 ps at SS and 12.5 ps at FF (layout timer on the sign-off extraction).
      - the tile's 5% derates
      - views-derate-1, a trial outside the flow
-   * - the top's Liberty views against its layout
-     - up to +76.3 ps (setup at ``scan_en`` at SS, optimistic), -25.0 and +23.0 ps at the channel
-       ports
-     - 2 ps
-     - views-19, on top-route-19
    * - spread of the tile clock pins
      - 23.5 ps at SS, 22.5 ps at FF
      - 20 ps, the tile's budget
@@ -829,5 +822,8 @@ The following checks pass, each on the layout named.
    * - top, DRC
      - pass, on 519 of the die's 2,592 windows
      - top-route-19, whole sign-off run top-signoff-4
+   * - Liberty views of both levels against their layouts (``make check-views``)
+     - tile within 1.9 ps, top within 1.1 ps, at SS, TT and FF (limit 2 ps)
+     - views-20, on tile-route-3 and top-route-19
 
 Scan capture is not simulated, and the netlist simulations run without cell delays.

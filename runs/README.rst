@@ -188,3 +188,7 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 |                 |          |            |          |           |         |          |     |                 | tile within 1.9 ps, top's view check    |
 |                 |          |            |          |           |         |          |     |                 | fails by up to 76 ps; views.rst         |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| views-20        | both     | views      | -        | -         | -       | -        | -   | -               | top's SPEF is its own extraction:       |
+|                 |          |            |          |           |         |          |     |                 | tile within 1.9 ps, top within 1.1 ps;  |
+|                 |          |            |          |           |         |          |     |                 | views.rst                               |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+

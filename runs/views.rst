@@ -1,6 +1,37 @@
 Hand-off views
 ==============
 
+The top's views on its own extraction
+-------------------------------------
+
+The check of run views-19 (below) failed on the top's views. Both sides of that check read the same
+routed database at each corner, but not the same wires: the top's views were written from the
+extraction of its final DEF in a session of its own, as sign-off extracts it (the file that the
+layout's own timing reads), while the check's layout side read a second extraction of the database
+that the views step made itself. Timed by the layout tool on the same database at SS, the two files
+put ``n_nb_data[1865]`` 23.1 ps apart in hold and ``scan_en`` 76.3 ps apart in setup, the differences
+that the check reported. The view matched the first file within 0.2 ps. On top-route-6 the check had passed, since the top's
+flow then extracted its wires in its own session too, as the views step does; the extraction from
+the DEF came later (commit 93703ab).
+
+The views step now hands on the top's own extraction as the SPEF of each corner, so that the views,
+their check and sign-off read one extraction. ``make views check-views`` on the same layouts as
+views-19 (run views-20, commit b6575f0, 8 s of wall time for the rebuilt parts) passes:
+
++---------+----------------------------+----------------------------+
+| corner  | top, setup: view - layout  | top, hold: view - layout   |
++=========+============================+============================+
+| SS      | -1.10 to +0.38 ps          | -1.05 to +0.01 ps          |
++---------+----------------------------+----------------------------+
+| TT      | -0.99 to +0.14 ps          | -0.82 to +0.01 ps          |
++---------+----------------------------+----------------------------+
+| FF      | -0.74 to +0.06 ps          | -0.55 to +0.01 ps          |
++---------+----------------------------+----------------------------+
+
+The tile's views, whose SPEF is still extracted by the views step from the tile's database as its own
+flow extracts it, agree within 1.88 ps (setup at ``n_nb_credit[2]`` at SS). The tile's views still
+leave out the tile's own derates (section "On the final layouts").
+
 On the final layouts
 --------------------
 
@@ -23,7 +54,7 @@ do not, and the check fails:
 Slacks are in ps, and a positive difference means that the view is optimistic. The largest
 differences are at the channel ports, where a port passes through the top to a tile pin, and at
 ``scan_en``, whose tree reaches every register. On top-route-6 the same check passed within 1.2 ps.
-The cause was not traced, so the top's views are not fit for hand-off as they stand.
+The cause is traced in the section above (run views-20).
 
 The views below were written earlier, at commit 100dbdf.
 
