@@ -49,21 +49,28 @@ check-route: check-flow
 check-equiv-ci: check-flow
 	$(MAKE) check-equiv
 
-# outside CI: every level to GDS, the sign-off command on each, and the project's own scripts
+# Outside CI: every level to GDS, the sign-off command's whole run on each, and the project's own
+# scripts. SIGNOFF_ARGS passes options to both runs: --record renews runs/signoff.csv, and --release
+# makes the whole runs the release runs, which run every check and allow nothing open. make -k goes
+# on past a script that fails, so that each result is written.
+SIGNOFF_ARGS ?=
+
 signoff: signoff-tile signoff-top signoff-scripts
 
 signoff-tile: tile-final tile-gds tile-views
-	$(SIGNOFF) run signoff/qdc_tile.toml -j $(THREADS) --out build/signoff/qdc_tile
+	$(SIGNOFF) run signoff/qdc_tile.toml -j $(THREADS) --out build/signoff/qdc_tile $(SIGNOFF_ARGS)
 
 # The command reads the top flat with the tiles, and its largest checks take 17 to 21 GB each, so
 # the whole run of the top is held to two checks at a time.
 TOP_SIGNOFF_JOBS ?= 2
 
+# the IR maps are drawn from the whole runs' results
 signoff-top: signoff-tile top-final
-	$(SIGNOFF) run signoff/qdc_top.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/qdc_top
+	$(SIGNOFF) run signoff/qdc_top.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/qdc_top $(SIGNOFF_ARGS)
+	$(MAKE) ir-maps
 
 signoff-scripts: tile-final top-final
-	$(MAKE) check-netlists power sram-enable flat-timing ir-maps
+	$(MAKE) check-netlists power sram-enable flat-timing
 
 # protocol models, outside CI
 model:
