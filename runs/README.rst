@@ -168,6 +168,14 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 |                 |          | route, ECO |          |           | +0.6    |          |     |                 | views, alignment within 8 ps; flat      |
 |                 |          |            |          |           |         |          |     |                 | -68.0 / -0.1 ps; flat_timing.rst        |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-21    | qdc_top  | detailed   | -70.3    | -55,954   | -7.9 /  | -        | 0   | 91,925 (36%)    | trial outside the flow: register tree   |
+|                 |          | route, ECO |          |           | +1.2    |          |     |                 | through a trunk-like run; flat -107.9 / |
+|                 |          |            |          |           |         |          |     |                 | -14.8 ps; flat_timing.rst               |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| tile-route-4    | qdc_tile | detailed   | -42.5    | -15,489   | -33.6 / | -        | 0   | 5,251 (76%)     | trial outside the flow: channel inputs  |
+|                 |          | route, ECO |          |           | -49.5   |          |     |                 | -min -60 ps; the tile misses, the top   |
+|                 |          |            |          |           |         |          |     |                 | not built on it; flat_timing.rst        |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
 | function-5      | qdc_top  | sign-off,  | -        | -         | -       | -        | -   | -               | commit a9f7de9 (17 min 32 s): BIST      |
 |                 |          | function   |          |           |         |          |     |                 | faults in the even columns, SRAM gate   |
 |                 |          |            |          |           |         |          |     |                 | windows; mutants top 30/30, 19/20       |

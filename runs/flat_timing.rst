@@ -121,3 +121,112 @@ tree at the top that tracks the tiles' across corners, so that the hold buffers 
 go, for example the top's registers fed from the trunk at the tiles' depth. Neither top-route-20 nor
 such a tree is in the flow, and the hierarchical sign-off of top-route-19 rests on views without the
 tile's derates.
+
+Two more attempts
+-----------------
+
+Run top-route-20 was the first attempt at the flat misses. Two more followed, each on its own cause,
+on trial branches outside the flow. Neither closes, and what they show sets the limit.
+
+Register tree through a trunk run (top-route-21)
+................................................
+
+Cause taken up: the trunk's wires give about 130 ps at both corners, while the delay cells at the root
+of the top's register tree are cells alone, nearly twice as fast at FF as at SS. Aligned at SS by
+delay cells, the top's registers ran 22 ps early at FF (top-route-20). Timed on the final layout of
+top-route-19, the trunk path to tile 3's clock pin has 135.7 ps of wire at SS and 130.1 ps at FF, and
+its cells 369 and 190 ps.
+
+Fix: the register tree takes its clock through two segments of trunk buffer and wire, out and back
+along the trunk's rows (``BUFx16f_ASAP7_75t_R``, 148 um each), ahead of the delay cells, with the
+derated tile views and the 8 ps alignment of top-route-20. Built from the placement of top-route-20.
+
+Result: the registers now track the tiles the other way. Midway between early and late arrival, by the
+same measure on both layouts (top's registers minus the tiles' registers, so that a negative figure
+is an early register):
+
++----------------------------------------+------------------+------------------+
+| figure                                 | top-route-19     | top-route-21     |
++========================================+==================+==================+
+| top's registers against the tiles',    | -16.2 / -20.3    | -31.1 / +3.1     |
+| SS / FF (ps)                           |                  |                  |
++----------------------------------------+------------------+------------------+
+| tile clock pins, mean at SS (ps)       | 512.6            | 631.5            |
++----------------------------------------+------------------+------------------+
+| layout setup WNS at SS (ps)            | +3.3             | -70.3            |
++----------------------------------------+------------------+------------------+
+| layout hold WNS, SS / FF (ps)          | +7.6 / +0.9      | -7.9 / +1.2      |
++----------------------------------------+------------------+------------------+
+| flat setup WNS / TNS at SS func        | -48.3 / -33.5 ns | -107.9 / -358 ns |
++----------------------------------------+------------------+------------------+
+| flat hold WNS, SS / FF (ps)            | +0.5 / -25.5     | -1.7 / -14.8     |
++----------------------------------------+------------------+------------------+
+
+The run's two wires gave 48.3 and 57.3 ps at SS and 45.6 and 54.7 ps at FF, twice the trunk's own per
+segment, and the whole run 274 ps at SS. It over-corrected: the top's registers now run 34 ps later,
+against the tiles', at FF than at SS, where top-route-20 had them 19 ps earlier. Its latency also came
+on top of the trunk's: the routed alignment put two cells ahead of the trunk, which stepped the
+registers from 32 ps late through 12 ps late to 30 ps early at SS, and stopped there. The tiles' clock
+pins came 119 ps later and the top's registers 104 ps later than on top-route-19, and the derates on
+the paths that cross the levels grew with them. On the placement's wire estimates the run put the top's
+registers 65 ps after the tiles' at FF after the tree (38 ps on top-route-19, by the same measure),
+so hold repair found 5,387 ends on the paths from the tiles into the top's registers and stopped at
+its buffer limit twice, after 10,530 buffers at the tree's repair and 12,624 at global routing (1,847
+and 15 on top-route-19); the design area rose to 91,925 um2.
+
+The worst end is ``s_sb_credit[1]`` into tile 0 (layout timer, SS, func). The reference register
+arrives at 964.9 ps, the port reaches the tile pin through its port buffer and two hold buffers in
+169 ps, the tile's clock pin arrives at 584.8 ps early, and the derated view's setup check is 61.9 ps:
+-68.6 ps. The same input into tile 4 misses hold by 12.1 ps against the view's hold check of 278.0
+ps. The input's window is closed at SS from both sides at once.
+
+Hold budget of the tile's channel inputs (tile trial of the third attempt)
+..........................................................................
+
+Cause taken up: the specification's port budgets give the tile's channel inputs 60 ps of the top's
+on-chip variation on the setup side (420 ps) and none on the hold side (-min 0), so that the top pads
+hold on its own wire. The top's reference register and the tile's clock pin share no clock path, so
+the padding that the top needs at SS is about 0.1 of the trunk's latency, some 50 ps, and it delays the
+setup path by as much again.
+
+Fix: the tile's channel inputs take ``set_input_delay -min -60``, so that the tile pads its own short
+input paths instead, with the derated views. The tile was built again from synthesis (trial
+tile-route-4, on the same outline).
+
+Result: the tile does not close, so the top was not built on it:
+
++----------------------------------------+------------------+------------------+
+| figure                                 | tile-route-3     | tile-route-4     |
++========================================+==================+==================+
+| setup WNS / TNS at SS (ps)             | +3.4 / 0         | -42.5 / -15,489  |
++----------------------------------------+------------------+------------------+
+| hold WNS, SS / FF (ps)                 | +12.4 / +6.5     | -33.6 / -49.5    |
++----------------------------------------+------------------+------------------+
+| hold buffers of the tree's repair      | 3,085            | 4,475            |
++----------------------------------------+------------------+------------------+
+| cell area, utilization                 | 5,024 um2, 73%   | 5,251 um2, 76%   |
++----------------------------------------+------------------+------------------+
+
+(flow reports of the tile's final stage.) The worst setup end is ``n_sb_data[143]`` into
+``g_lane[2].u_channel.input_data[15]``, a register with the pin as its only input: seven hold buffers
+give 230 ps at SS, and the path misses by 38.5 ps. The hold padding that 60 ps needs at FF costs about
+twice as much at SS, so a single-register input cannot take both 420 ps of setup budget and -60 ps of
+hold budget.
+
+What limits the channel inputs
+..............................
+
+Across both levels a channel input must fit, within one period of 740.7 ps, the external window of
+300 ps (0 to 300 ps, from the locked limits), the clock uncertainty of 22 + 8 ps, the top's port buffer
+and wire, the derates of the top's clock on both sides of the window, and the tile's own window from
+the pin, its view's setup check plus its hold check. With no clock path shared between the top's
+reference register and the tiles' clock pins, the top's derates take about 0.1 of the trunk's latency
+on each side, 50 ps at SS on top-route-19 and 63 ps on top-route-21. On ``s_sb_credit[1]`` the tile's
+own window is 340 ps (setup check 61.9 ps, hold check 278.0 ps in the derated slow view): the pin
+reaches some registers by short paths and others through the credit counters' logic (flat, its worst
+hold end is a ``withheld`` register and its worst setup end a ``down_credits`` register). On top-route-21 that input misses setup by
+68.6 ps and hold by 12.1 ps at SS at once, so no place of its data in the window serves.
+Aligning the top's registers, in either of the ways tried, cannot close it, and the hold side cannot
+move into the tile. What is left are changes to the structure: a shorter trunk, a clock path that the
+top's reference register shares with the tiles, or fewer inputs whose short and long paths diverge
+inside the tile. None was made.
