@@ -48,9 +48,19 @@ $(VIEWS_BUILD)/qdc_top/qdc_top.gds: $(TOP_BUILD)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_BUILD)/qdc_top/qdc_top.lef: $(TOP_BUILD)/final.def $(call content,top_abstract,flow/top/abstract.tcl)
-	mkdir -p $(@D)
-	VIEWS_DIR=$(@D) $(call run_stage,abstract,abstract)
+# The obstruction is opened over each signal pin, inward of it and beside it, less the metal of every
+# other net. The DEF is read with the cells near the die edges and the blocks.
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+ABSTRACT_LEFS = $(TECH_LEF) $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(TILE_LEF)
+
+$(VIEWS_BUILD)/qdc_top/qdc_top.lef: $(TOP_BUILD)/final.def $(TILE_LEF) \
+    $(call content,top_abstract,flow/top/abstract.tcl scripts/abstract_pins.py)
+	mkdir -p $(@D) $(TOP_BUILD)/abstract
+	ABSTRACT_LEF=$(TOP_BUILD)/abstract/qdc_top.lef $(call run_stage,abstract,abstract)
+	$(PYTHON_EXE) scripts/abstract_pins.py --def $(TOP_BUILD)/final.def $(addprefix --lef ,$(ABSTRACT_LEFS)) \
+	  --abstract $(TOP_BUILD)/abstract/qdc_top.lef --out $@ > $(TOP_BUILD)/abstract_pins.log 2>&1 || \
+	  (tail -20 $(TOP_BUILD)/abstract_pins.log; false)
 
 $(VIEWS_BUILD)/qdc_top/qdc_top_%.lib: $(TOP_BUILD)/final.def $(TILE_VIEWS)/qdc_tile_%.lib \
     $(call content,top_views,flow/top/views.tcl constraints/qdc_top_views.sdc)
