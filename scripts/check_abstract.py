@@ -128,7 +128,7 @@ def gap(first, second):
 
 
 def microns(rect):
-    return " ".join("%g" % (value / SCALE) for value in rect)
+    return " ".join(("%.4f" % (value / SCALE)).rstrip("0").rstrip(".") for value in rect)
 
 
 def check(macro, pins, obstructions, spacings):
