@@ -779,10 +779,13 @@ needs a register tree at the top that tracks the tiles' across corners, which th
 build. Until then, timed flat, the inputs into the tiles need their data up to 48.3 ps earlier at SS
 than their 300 ps budget allows.
 
-The top's abstract (LEF) in the hand-off views is the layout tool's own. On the views of top-route-6,
-10,733 of its 10,739 signal pins lie under an obstruction of their own layer, so a chip router can't
-reach them. The tile's edge band does not serve here, because the top's channel wires run straight on
-from its pins, and the obstruction must leave each pin's own wire out.
+The top's abstract (LEF) in the hand-off views is the layout tool's own, opened at each signal pin.
+As written by the tool, 10,733 of its 10,739 signal pins lie under an obstruction of their own layer.
+The abstract step now removes the obstruction from the die edge to 0.2 um inward of each pin and
+0.048 um beside it, less the metal of every other net, and all 10,739 pins are clear of their layer's
+obstruction by its spacing (run views-21). No chip-level route to the top has been tried, and the
+pins' end-of-line spacing is not checked. The tile's abstract fails the same check, with 82 of its
+pins 0.005 um from its M5 band.
 
 The following checks pass, each on the layout named.
 

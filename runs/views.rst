@@ -32,6 +32,86 @@ The tile's views, whose SPEF is still extracted by the views step from the tile'
 flow extracts it, agree within 1.88 ps (setup at ``n_nb_credit[2]`` at SS). The tile's views still
 leave out the tile's own derates (section "On the final layouts").
 
+The top's abstract opened over its pins
+---------------------------------------
+
+The layout tool writes the top's abstract with every net's metal in the obstruction, and it fills the
+gaps between neighbouring shapes as well. At the east edge a single M4 rectangle runs from y = 1.008
+to 4.68 um over the pins and the spaces between them, and on the south edge two M5 rectangles run
+along the edge between x = 7.056 and 119.544 um. The new check of the abstract's pins, run by hand on
+the written abstract, finds nearly every signal pin covered::
+
+    FAIL qdc_top: 10733 of 10739 signal pins under or within spacing of an obstruction on their own layer (M4 0.024, M5 0.024, M7 0.032)
+      core_clk M5 (720 0 720.024 0.084) under obstruction (720 0 720.024 2.22)
+      core_rst_n M5 (721.008 0 721.032 0.084) under obstruction (721.008 0 721.032 0.084)
+
+The abstract step now keeps the tool's LEF under ``build/qdc_top/abstract`` and opens it at each
+signal pin before hand-off. A window is taken from the die edge to 0.2 um inward of the pin and
+0.048 um to either side, and every shape of another net in it is cut out of the window. The rest of
+the window is removed from the obstruction of the pin's layer. The other nets' metal is read from
+the final DEF with every net, both special nets and the cells near the edges. The reader gives vias
+and cell metal no net, so such a shape counts as the pin's own only where it touches the pin's
+metal. Obstruction rectangles that meet no window are written back as they were, and the others are
+split into rectangles.
+
+``make build/views/qdc_top/qdc_top.lef check-abstracts THREADS=4`` with ``-o`` on the top's final DEF
+and database and on the tile's LEF rewrote the abstract from the copies of the routed top's database
+and DEF in the build folder (run views-21, commit 465312f, with the check hooked in at 5076c89). The
+tool's LEF written again there is identical, below its first line, to the abstract that the hand-off
+views held. The step took 23 s of wall time, 16.4 s of it in the opening script, which held 0.42 GB
+when run by hand on the same inputs with the same output. The check now passes::
+
+    PASS qdc_top: 10739 signal pins clear of obstruction by their layer's spacing (M4 0.024, M5 0.024, M7 0.032), pin shapes M4 129, M5 9970, M7 640
+
++-------+--------+-----------------+-----------------+------------------+-------------+
+| layer | pins   | obstruction     | removed         | of it, the pins' | rectangles  |
+|       |        | (um2)           | (um2)           | own metal (um2)  | rewritten   |
++=======+========+=================+=================+==================+=============+
+| M4    | 129    | 116,591.462     | 4.441           | 0.735            | 7           |
++-------+--------+-----------------+-----------------+------------------+-------------+
+| M5    | 9,970  | 176,328.490     | 320.394         | 46.651           | 740         |
++-------+--------+-----------------+-----------------+------------------+-------------+
+| M7    | 640    | 124,480.145     | 13.035          | 4.259            | 295         |
++-------+--------+-----------------+-----------------+------------------+-------------+
+
+The obstruction grew from 145,445 to 180,802 rectangles, since each strip between pins is now cut at
+every window. The other ten layers of the obstruction are unchanged. A one-off pass, not kept in the
+project, over the views' GDS found that every piece of drawn metal overlapping the removed area on M4,
+M5 and M7 touches a signal pin (123, 9,970 and 640 pieces), so no other net's metal was removed. The
+M5 pieces that begin 0.052 um from the south edge are among the metal so checked. The spot checks give
+the nearest obstruction on the pin's own layer:
+
++---------------------+-------+-------+--------------+-------------+
+| pin                 | layer | edge  | before (um)  | after (um)  |
++=====================+=======+=======+==============+=============+
+| ``n_nb_data[5]``    | M5    | north | 0 (under)    | 0.048       |
++---------------------+-------+-------+--------------+-------------+
+| ``core_clk``        | M5    | south | 0 (under)    | 0.248       |
++---------------------+-------+-------+--------------+-------------+
+| ``s_sb_data[5]``    | M5    | south | 0 (under)    | 0.048       |
++---------------------+-------+-------+--------------+-------------+
+| ``n_nb_data[1000]`` | M7    | north | 0 (under)    | 0.048       |
++---------------------+-------+-------+--------------+-------------+
+| ``e_dma_data[0]``   | M4    | east  | 0 (under)    | 0.248       |
++---------------------+-------+-------+--------------+-------------+
+| ``w_term_out[1]``   | M4    | west  | 0 (under)    | 0.048       |
++---------------------+-------+-------+--------------+-------------+
+
+At 0.048 um the nearest obstruction is the filled gap beside the window, and at 0.248 um it is the
+pin's own wire past the window. The layout tool reads the new LEF after the technology LEF without a
+warning, with 10,741 pins and 180,802 obstructions::
+
+    [INFO ODB-0227] LEF file: build/views/qdc_top/qdc_top.lef, created 21 vias, 1 library cells
+
+The tile's abstract fails the same check, with 82 of its 1,450 signal pins 0.005 um from the M5 band
+below its north edge (``n_nb_credit[1]`` first), so the check is hooked for the top only.
+
+Not checked in views-21: no chip-level route to the top was tried. The check measures the layer's
+plain spacing and not its end-of-line rule of 0.04 um. The pins' own metal inside the windows, 51.6
+um2 in all, is now neither pin nor obstruction in the abstract. The whole ``make views-qdc_top
+check-views`` was not run, because make wanted the tile's flow and the top's GDS merge for the other
+views and the timing checks, and those views were not rewritten.
+
 On the final layouts
 --------------------
 
