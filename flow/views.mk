@@ -88,7 +88,7 @@ view_timing = $(1) $(PNR) scripts/view_timing.tcl > $(2).log 2>&1 || (tail -20 $
 
 check-views: check-abstracts $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/$(level)_$(corner).layout \
     $(VIEW_CHECK)/$(level)_$(corner).model)) scripts/check_views.py
-	$(PYTHON) scripts/check_views.py $(filter-out %.py,$^) > $(VIEW_CHECK)/check_views.txt; \
+	$(PYTHON) scripts/check_views.py $(filter-out %.py check-abstracts,$^) > $(VIEW_CHECK)/check_views.txt; \
 	  status=$$?; cat $(VIEW_CHECK)/check_views.txt; exit $$status
 
 # Signal pins clear of their own layer's obstruction, on the top's abstract only. The tile's abstract

@@ -55,8 +55,8 @@ metal. Obstruction rectangles that meet no window are written back as they were,
 split into rectangles.
 
 ``make build/views/qdc_top/qdc_top.lef check-abstracts THREADS=4`` with ``-o`` on the top's final DEF
-and database and on the tile's LEF rewrote the abstract from the copies of the routed top's database
-and DEF in the build folder (run views-21, commit 465312f, with the check hooked in at 5076c89). The
+and database and on the tile's LEF rewrote the abstract from copies of the routed database and DEF of
+run top-route-19 (run views-21, commit 465312f, with the check hooked in at 5076c89). The
 tool's LEF written again there is identical, below its first line, to the abstract that the hand-off
 views held. The step took 23 s of wall time, 16.4 s of it in the opening script, which held 0.42 GB
 when run by hand on the same inputs with the same output. The check now passes::
@@ -99,18 +99,16 @@ the nearest obstruction on the pin's own layer:
 
 At 0.048 um the nearest obstruction is the filled gap beside the window, and at 0.248 um it is the
 pin's own wire past the window. The layout tool reads the new LEF after the technology LEF without a
-warning, with 10,741 pins and 180,802 obstructions::
-
-    [INFO ODB-0227] LEF file: build/views/qdc_top/qdc_top.lef, created 21 vias, 1 library cells
+warning, with 10,741 pins and 180,802 obstructions.
 
 The tile's abstract fails the same check, with 82 of its 1,450 signal pins 0.005 um from the M5 band
 below its north edge (``n_nb_credit[1]`` first), so the check is hooked for the top only.
 
 Not checked in views-21: no chip-level route to the top was tried. The check measures the layer's
 plain spacing and not its end-of-line rule of 0.04 um. The pins' own metal inside the windows, 51.6
-um2 in all, is now neither pin nor obstruction in the abstract. The whole ``make views-qdc_top
-check-views`` was not run, because make wanted the tile's flow and the top's GDS merge for the other
-views and the timing checks, and those views were not rewritten.
+um2 in all, is now neither pin nor obstruction in the abstract. In the build of top-route-19 and
+tile-route-3 the whole ``make views check-views`` then ran at commit cf20f70 in 26 s, with the abstract
+check and the timing views' check passing.
 
 On the final layouts
 --------------------
