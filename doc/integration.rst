@@ -11,9 +11,10 @@ give what the chip needs to place, connect, clock, reset, power and test it. Eve
 cycle relation is given in "Jaspilite-QDC interface", and the design in "Jaspilite-QDC
 specification".
 
-Both levels are routed to GDS, and each level's whole sign-off run ends in SIGNOFF PASS: the tile of
-run tile-route-3 (run tile-signoff-4) and the top of run top-route-19 (run top-signoff-4), both built
-by the flow at commit 42719ce. The block is **not ready for hand-off**, for the open items of section
+Release 1.0 is commit 4611f58. Both levels are routed to GDS, and each level's whole sign-off
+run ends in SIGNOFF PASS, at the release too: the tile of run tile-route-3 (runs tile-signoff-4 and
+release-1.0) and the top of run top-route-19 (runs top-signoff-4 and release-1.0). The block is **not
+ready for hand-off**, for the open items of section
 `Status and open items`_. The top's sign-off times the tiles by views that carry no derates on their
 checks. Timed flat across both levels, the final layouts miss setup by 48.3 ps at SS and hold by
 25.5 ps at FF, as listed in section `Status and open items`_. Figures that rest on the SRAM's typical-only model are estimates and are marked so
@@ -769,15 +770,18 @@ their figures are kept in ``signoff/pending``.
      - top-route-19, clock report
 
 The flat misses have two causes that the top's hierarchical sign-off cannot see (record "Flat timing
-across the levels"). The top's register tree runs 26 to 29 ps ahead of the tiles' registers at both
-corners, and timed flat the port budgets count from a tile's register, since nearly all registers
-are the tiles'. The tiles' views carry no derates on their checks, so the top's sign-off of
-top-route-19 rests on tile views without the tile's derates and is optimistic at the tile pins. With
-both taken up in a trial outside the flow (run top-route-20), the layout's timing and flat timing
-agree within 7 ps, and both miss setup by about 60 ps on the inputs into the tiles. Closing that
-needs a register tree at the top that tracks the tiles' across corners, which the flow does not yet
-build. Until then, timed flat, the inputs into the tiles need their data up to 48.3 ps earlier at SS
-than their 300 ps budget allows.
+across the levels"). Timed flat, the port budgets count from a tile's register, since nearly all
+registers are the tiles', and the tiles' views carry no derates on their checks, so the top's
+sign-off of top-route-19 is optimistic at the tile pins. Underneath both, a channel input's window is
+too narrow: within one period it must hold the 300 ps external window, the top's clock derates on
+both sides (about 0.1 of the trunk's 500 to 630 ps each, since the top's reference register shares no
+clock path with the tiles' clock pins) and the tile's own setup and hold checks at the pin (340 ps at
+``s_sb_credit[1]``). Three attempts missed: the top's registers aligned at SS with derated views
+(top-route-20), a trunk-like run ahead of the top's register tree (top-route-21), and a -60 ps hold
+budget on the tile's channel inputs (tile-route-4). A chip that instances this block must allow for
+the inputs into the tiles needing their data up to 48.3 ps earlier at SS than their 300 ps budget
+allows, until the trunk is shortened, shared with the top's registers, or the tile's inputs are
+restructured.
 
 The top's abstract (LEF) in the hand-off views is the layout tool's own, opened at each signal pin.
 As written by the tool, 10,733 of its 10,739 signal pins lie under an obstruction of their own layer.

@@ -200,3 +200,15 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 |                 |          |            |          |           |         |          |     |                 | tile within 1.9 ps, top within 1.1 ps;  |
 |                 |          |            |          |           |         |          |     |                 | views.rst                               |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| release-1.0     | qdc_tile | sign-off,  | +10.1    | 0         | +14.3 / | -        | 0   | 4,999 (73%)     | commit 4611f58 from a clean clone,      |
+|                 |          | release    |          |           | +6.4    |          |     |                 | -j 4: SIGNOFF PASS, figures as          |
+|                 |          |            |          |           |         |          |     |                 | tile-signoff-4; release.rst             |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| release-1.0     | qdc_top  | sign-off,  | +2.7     | 0         | +6.9 /  | -        | 0   | -               | same make run, -j 3: SIGNOFF PASS in    |
+|                 |          | release    |          |           | +0.6    |          |     |                 | about 2 h 35 min, figures as            |
+|                 |          |            |          |           |         |          |     |                 | top-signoff-4; release.rst              |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| views-21        | qdc_top  | views      | -        | -         | -       | -        | -   | -               | top's abstract opened over its pins:    |
+|                 |          |            |          |           |         |          |     |                 | 10,739 of 10,739 clear (10,733 were     |
+|                 |          |            |          |           |         |          |     |                 | covered); views.rst                     |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+

@@ -1,9 +1,94 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the reports of the routed layouts of runs top-route-19 (first section),
-tile-route-3 and top-route-18, and of the earlier runs tile-route-2 (RTL at the freeze) and top-route-15 (RTL with the readout's skid register and the SRAM ports' flag copies on the free clock). The sign-off command's lines are copied from its
-reports. The project's own scripts ran on the same final netlists and layouts.
+Short excerpts of the reports of release 1.0 (first section), of the routed layouts of runs
+top-route-19, tile-route-3 and top-route-18, and of the earlier runs tile-route-2 (RTL at the freeze)
+and top-route-15 (RTL with the readout's skid register and the SRAM ports' flag copies on the free
+clock). The sign-off command's lines are copied from its reports. The project's own scripts ran on
+the same final netlists and layouts.
+
+Release 1.0
+-----------
+
+``make -k signoff SIGNOFF_ARGS=--release THREADS=4 TOP_SIGNOFF_JOBS=3 -j3`` on a clean clone of commit
+4611f58 (run release-1.0, 3 h 3 min in all). It rebuilt tile-route-3 and top-route-19 and ran each
+level's whole sign-off as a release run, the times and notes left out. The tile, at ``-j 4``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    N/A   macros       the layout holds no macro
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  equiv        5 of 5 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  bench        13 of 13 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  rtl          5 of 5 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS qdc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top, at ``-j 3`` with a 32 GB swap file, about 2 h 35 min::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS qdc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures of both runs equal those of tile-signoff-4 and top-signoff-4 (``runs/release.rst``).
 
 Whole run of top-route-19
 -------------------------
