@@ -406,8 +406,9 @@ The array's senders and receivers keep the following rules on every one of the 6
 - The array never sends side code 8'hFF or 8'hFE. The block forwards such a flit unchanged, and the
   receiver beyond would take it for a token.
 - A snapshot port delivers the beat count programmed in SNAP_BEATS, and the DMA port takes every word
-  of a readout. Otherwise the sequencer stays in SNAPSHOT or READOUT until a core reset. A receiver that
-  never frees a BARRIER token likewise holds the sequencer in RESUME.
+  of a readout. Otherwise the sequencer stays in SNAPSHOT or READOUT until a core reset. A receiver
+  with no free entry for the RESUME token holds the sequencer in RESUME until it frees one or the core
+  is reset.
 
 Termination links
 =================

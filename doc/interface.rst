@@ -341,10 +341,10 @@ Tile ports
      - south
      - scan_out tied 0 in RTL
 
-Every tile output is registered and is 0 while the tile is in reset, except the side and data outputs,
-which are not reset. The tile registers every command input. The channel and snapshot pins have a
-budget of 420 ps, and the pins to top logic 60% of the period (444.4 ps), as derived in
-"Jaspilite-QDC specification, Port budgets".
+Every tile output is registered and is 0 while the tile is in reset, except the channel side and data
+outputs and ``sram_wdata``, which are not reset. The tile registers every command input. The channel
+and snapshot pins have a budget of 420 ps, and the pins to top logic 60% of the period (444.4 ps), as
+derived in "Jaspilite-QDC specification, Port budgets".
 
 Channel ports
 =============
@@ -435,14 +435,14 @@ channel's counter back to RX_DEPTH after its BARRIER token. After a RESUME in cy
 
 ``tokens_due`` is 1 from cycle m+2 after BARRIER or RESUME in cycle t, and 0 again from the cycle after
 the last channel's token is on the output pins. Without downstream credits it stays 1, and a receiver
-that never frees the BARRIER token holds it at 1 through the RESUME.
+with no free entry for the RESUME token holds it at 1 until it frees one or the core is reset.
 
-Kept credits are never dropped by BARRIER or RESUME. A kept credit goes out only in a cycle without a
-send, so at full rate up to D - 8 credits of one epoch can still be kept when the next BARRIER arrives,
-and they are returned after the next RESUME. Both tokens of every epoch are delivered to the array and
-paid back like any flit. Note that a processing element that has received the BARRIER token must send no
-new flit into the block until it has received the RESUME token ("Jaspilite-QDC specification, The
-array's obligation").
+Kept credits are never dropped by BARRIER or RESUME. A kept credit goes out only in a cycle in which no
+flit leaves the buffer, so at full rate up to D - 8 credits of one epoch can still be kept when the
+next BARRIER arrives, and they are returned after the next RESUME. Both tokens of every epoch are
+delivered to the array and paid back like any flit. Note that a processing element that has received
+the BARRIER token must send no new flit into the block until it has received the RESUME token
+("Jaspilite-QDC specification, The array's obligation").
 
 The top issues tile commands in the order BARRIER, then optionally SNAPSHOT, then RESUME, and at least
 8 cycles apart. SNAPSHOT is only issued once every tile is drained, and BARRIER only once
@@ -493,9 +493,10 @@ These pins are registered on both sides, so each carries one cycle of wire.
        following cycle, only while the sequencer is in SNAPSHOT.
    * - ``snap_done``, ``snap_words``, ``snap_misr``
      - ``snap_done`` is 0 until the signature's write request has been on the pins and is 1 at most 2
-       cycles after it. It stays 1 until a RESUME or the next SNAPSHOT reaches the tile. ``snap_words``
-       (N) and ``snap_misr`` are valid from then until the next SNAPSHOT reaches the tile, also after a
-       RESUME, and not defined while a snapshot runs.
+       cycles after it. It stays 1 until a RESUME or the next SNAPSHOT on ``cmd_valid`` in cycle t, and
+       is 0 from cycle m+1 (m = t+2). ``snap_words`` (N) and ``snap_misr`` are valid from the rise of
+       ``snap_done`` until the next SNAPSHOT reaches the tile, also after a RESUME, and not defined while
+       a snapshot runs.
    * - ``late``
      - Sticky, registered, as in section `Epoch at the channel pins`_.
 
@@ -564,7 +565,7 @@ and is acknowledged. Writes to read-only registers and to the read-only bits of 
    :header-rows: 1
 
    * - access
-     - ack, counted from the first cycle of the request
+     - ack, at most this many reg_clk cycles after the first cycle of the request
    * - reg-domain register, or an address with no register
      - within 2 reg_clk cycles
    * - core-domain register, core running

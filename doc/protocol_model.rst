@@ -177,10 +177,11 @@ token order and drain are still checked.
 Tokens due and the RESUME state
 -------------------------------
 
-A channel has a token due from the cycle after its BARRIER marker cycle until the cycle in which its
-resume token is loaded. The flag passes the tile register, the group register and the centre register,
-so the centre register shows the channels' state of 3 cycles earlier. The sequencer takes RESUME in
-cycle x, the markers hold it in cycle m = x + 4, and the sequencer's eighth RESUME cycle is x + 8. In
+In the models a channel has a token due from the cycle after its BARRIER marker cycle until the cycle in
+which its resume token is loaded, so the flag stays up between the barrier token and the RESUME marker,
+where the channel RTL has none and the sequencer never reads it. The flag passes the tile register, the
+group register and the centre register, so the centre register shows the channels' state of 3 cycles
+earlier. The sequencer takes RESUME in cycle x, the markers hold it in cycle m = x + 4, and the sequencer's eighth RESUME cycle is x + 8. In
 that cycle the centre register shows the channels in cycle x + 5 = m + 1, the first cycle in which
 RESUME has acted on them. The resume token is loaded in cycle m + 1 at the earliest, so every channel
 still shows a token due in m + 1, and the sequencer always stays at least one cycle longer. It leaves
@@ -303,7 +304,8 @@ a barrier token before it"), and clearing the withheld credits at RESUME ("sende
 
 No cover of the pipeline model asks for a BARRIER that meets withheld credits, because at D = 2 the
 traffic leaves gaps in which they are returned. The message model reaches that case. At D = 12 with traffic at one flit per cycle, up to D - 8 = 4
-credits can stay withheld, since a withheld credit goes back only in a cycle without a send.
+credits can stay withheld, since a withheld credit goes back only in a cycle in which no flit leaves
+the buffer.
 They are returned in the next gap and are never lost.
 
 Counterexample: drain without the obligation
@@ -427,11 +429,13 @@ same, because these versions are the ones checked.
   never cleared by BARRIER or RESUME.
 * Forwarding after the resume token restarts at the read pointer, so frozen flits become ordinary
   flits of the new epoch.
-* A channel has a token due from the cycle after its BARRIER marker until its resume token is loaded,
-  and the tile's flag is the registered OR of its channels.
+* The tile's tokens-due flag is the registered OR of its channels.
 * A PE holds from the cycle after it takes the barrier token out of its receiver until it takes the
   resume token. Holding from the token's arrival would be stricter for the array and is covered by
   this case.
+
+The tokens-due flag of a channel is the exception: the models keep it up between the barrier token and
+the RESUME marker, where the channel RTL has none (section `Tokens due and the RESUME state`_).
 
 What the models leave out
 =========================

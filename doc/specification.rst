@@ -766,11 +766,12 @@ flag may still be in the pipeline.
 In an empty region the centre register shows drained 16 cycles after the sequencer entered DRAIN at the
 earliest (3 for the barrier, 2 for the token to reach the pins, 7 for the receiver's credit and 4 to the
 centre register), and FROZEN follows one cycle later. The drain timer starts with the EPOCH command and
-counts core_clk cycles up to DRAIN_TIMEOUT (reset value 65,536, 48.5 us). When it expires the sequencer
-sets the drain-timeout error and stays in DRAIN. A timed-out epoch is never reported as drained: the
-sequencer stays in DRAIN even if the region drains later, and only RESUME leaves it. A DRAIN_TIMEOUT of
-0 means no timeout, and a value of 16 or less always expires. If the region is drained in the cycle the
-timer expires, drained wins and no error is set.
+counts core_clk cycles up to DRAIN_TIMEOUT (reset value 65,536, 48.5 us). It expires in the
+DRAIN_TIMEOUT-th cycle after the cycle in which the sequencer takes the EPOCH. When it expires the
+sequencer sets the drain-timeout error and stays in DRAIN. A timed-out epoch is never reported as
+drained: the sequencer stays in DRAIN even if the region drains later, and only RESUME leaves it. A
+DRAIN_TIMEOUT of 0 means no timeout, and a value of 16 or less always expires. If the region is drained
+in the cycle the timer expires, drained wins and no error is set.
 
 RESUME is also the recovery from a timeout. A channel whose BARRIER token has not gone when RESUME
 reaches it keeps its barrier count, so the tokens of the abandoned epoch still go out in order once the
@@ -790,7 +791,8 @@ case and reports it as an error, never as drained.
 
 A processing element that has received the BARRIER token holds its state and sends no new flit into
 this block until it has received the RESUME token. Flits it sent before it saw the BARRIER token are
-buffered, as frozen or late flits. The receiver frees the RESUME token like any flit.
+buffered, as frozen or late flits. The block relies on credits alone and buffers any flit that a credit
+pays for, whichever element sends it. The receiver frees the RESUME token like any flit.
 
 ``core_rst_n`` also resets the array's end of every channel, that is the senders' credit counters and
 the receivers' buffers. The array's ends must leave reset no earlier than the tiles: no flit may be sent
@@ -847,10 +849,12 @@ token, the RESUME token and the flits behind. The buffered flits are ordinary fl
 The withholding ends in cycle r whether or not the tokens have gone, so the first withheld credit pulse
 is on the pins in cycle r+2. The withheld credits are returned one per cycle, merged with newly owed
 credits so that there is still at most one pulse per cycle. The withheld-credit counter is never cleared
-by BARRIER or RESUME. A withheld credit is paid back only in a cycle without a send, so at full rate up
-to D - 8 credits can still be withheld when the next BARRIER arrives, and they are kept, not lost.
+by BARRIER or RESUME. A withheld credit is paid back only in a cycle in which no flit leaves the
+buffer, so at full rate up to D - 8 credits can still be withheld when the next BARRIER arrives, and
+they are kept, not lost.
 
-A channel has tokens due from the BARRIER marker until its RESUME token has been loaded. The tile's
+A channel has a token due from the cycle after its BARRIER marker until its BARRIER token is loaded,
+and from the cycle after its RESUME marker until its RESUME token is loaded. The tile's
 ``tokens_due`` is the registered OR of its 8 channels, the group registers of the two halves OR the
 tiles of each half, and the sequencer registers the OR of the two groups, so the sequencer
 sees the channels' flag 3 cycles late. The sequencer stays in RESUME for at least 8 cycles and then
@@ -859,9 +863,8 @@ that the sequencer reads in the 8th RESUME cycle (s+8) shows the channels in cyc
 in which every RESUME token is due. In an idle region the tokens go in cycle r+1, the flag is 0 in the
 sequencer in cycle s+9, and the sequencer enters IDLE after 9 RESUME cycles. Every command is rejected
 in RESUME, so the next EPOCH is only taken once every token of the last epoch has been sent, and a second
-barrier never reaches a channel whose token is still due. A receiver that never frees the BARRIER token
-keeps the sequencer in RESUME, and only a core reset leaves it. The drain timeout has already reported
-that fault.
+barrier never reaches a channel whose token is still due. A receiver with no free entry for the RESUME
+token holds the sequencer in RESUME until it frees one or the core is reset.
 
 The drained flags fall in cycle r+1, also on a channel whose RESUME token is still due, and the fall
 reaches the centre register 8 cycles after the RESUME command is taken. A RESUME state of 6 cycles is the
@@ -1042,7 +1045,7 @@ nothing else. Command codes 0, 6 and 7 are rejected in every state.
      - BARRIER, timer, DRAIN
      - rejected
      - READOUT if snapshot-valid, else rejected
-     - BIST
+     - clear snapshot-valid, BIST
      - rejected
    * - DRAIN (1)
      - rejected
@@ -1118,9 +1121,9 @@ in the cycle the drain timer expires sets no timeout error. A rejected command d
 so a SNAPSHOT in the cycle the region drains is rejected and the sequencer still enters FROZEN.
 
 Four states wait for the outside. A snapshot port that never delivers its beats holds the sequencer
-in SNAPSHOT, a DMA port that never takes a word holds it in READOUT, and a receiver that never frees a
-BARRIER token holds it in RESUME. These states reject every command, so only a core reset leaves them.
-A drain that never ends is left by RESUME.
+in SNAPSHOT, a DMA port that never takes a word holds it in READOUT, and a receiver that never frees an
+entry for the RESUME token holds it in RESUME. These states reject every command, so only a core reset
+leaves them. A drain that never ends is left by RESUME.
 
 A taken EPOCH also loads the epoch parity from COMMAND[8] (section `Termination links`_). The parity is
 ignored with every other command.
