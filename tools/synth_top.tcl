@@ -40,6 +40,11 @@ set_design_rules -same_polarity
 # the tile is hardened on its own and enters as its timing view
 read_rtl -top qdc_top -blackbox qdc_tile {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
+# the layout's base netlist, with the SRAM's check times as the view gives them
+if {[info exists env(TOP_BASE)]} {
+  set_timing_derate -early 1.0 -cell_check [get_lib_cells */fakeram7_2048x39]
+  set_timing_derate -late 1.0 -cell_check [get_lib_cells */fakeram7_2048x39]
+}
 
 synthesize
 report_results > $out_dir/synth_results.txt
