@@ -354,9 +354,10 @@ may come one cycle later if the synchronizer resolves the rising edge late.
      - The array's senders and receivers, reset by the same reset, send no flit and return no credit
        before cycle 5.
    * - ``core_rst_n`` rises
-     - the register port stops treating the core as in reset 2 or 3 ``reg_clk`` cycles later
-     - A core-domain access presented in the next ``reg_clk`` cycle is taken. Until then a
-       core-domain access is acknowledged within 2 cycles, reads 0 and is dropped.
+     - the register port sees the core out of reset 2 or 3 ``reg_clk`` cycles after ``core_clk``
+       cycle 3
+     - A core-domain access goes through in the next ``reg_clk`` cycle. Until then it waits
+       unacknowledged.
    * - ``reg_rst_n`` rises
      - register port in ``reg_clk`` cycle 2
      - An access presented in cycle 2 is taken.
@@ -364,7 +365,7 @@ may come one cycle later if the synchronizer resolves the rising edge late.
 A chip reset therefore holds both pins low with both clocks running for the minimum lengths, releases
 them, and starts the array's channel ends no earlier than ``core_clk`` cycle 5. The array's senders
 and receivers must be reset by the same core reset, because the block returns no credit for a flit
-sent before its release. Software waits for the register port before it writes a command. Either
+sent before its release. A core-domain access waits, unacknowledged, while the core is in reset. Either
 reset may also be applied alone, and what each port does then is given in "Jaspilite-QDC interface",
 section "Resets at the ports".
 

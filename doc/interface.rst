@@ -572,7 +572,8 @@ and is acknowledged. Writes to read-only registers and to the read-only bits of 
      - within 8 reg_clk cycles at the nominal clocks (STATUS and COMMAND within 7), through the crossing
        and the repeaters across the strip
    * - core-domain register, core in reset as seen by the register port
-     - within 2 reg_clk cycles, reads 0, a write is dropped
+     - none while the port sees the core in reset. The access waits and is acknowledged within 8
+       reg_clk cycles after the port sees the core out of reset.
 
 A COMMAND write is acknowledged once the sequencer has taken or rejected the command. The host reads
 STATUS to learn which. SNAP_BEATS, DRAIN_TIMEOUT and READOUT_COLUMN travel with every command and are
@@ -771,8 +772,9 @@ resolves the rising edge late.
      - a flit on a tile's input pins in cycle 4. The array's ends of the channels, reset by the same
        reset, must not send a flit or return a credit before cycle 5.
    * - ``core_rst_n`` rises
-     - the register port stops treating the core as in reset 2 or 3 reg_clk cycles later
-     - a core-domain access presented in the next reg_clk cycle goes through the crossing
+     - the register port sees the core out of reset 2 or 3 reg_clk cycles after core_clk cycle 3
+     - a core-domain access goes through the crossing in the next reg_clk cycle, also one that was
+       presented earlier and has waited unacknowledged
    * - ``reg_rst_n`` rises
      - register port in reg_clk cycle 2
      - an access presented in reg_clk cycle 2 is taken then
@@ -817,10 +819,13 @@ A reset of one domain alone
      - served normally, values kept
      - ack 0, no access taken, registers to reset values
    * - register port, core-domain registers
-     - ack within 2 reg_clk cycles, reads 0, writes and commands dropped
+     - no ack while the port sees the core in reset. The access waits and goes through once the port
+       sees the core out of reset.
      - no access taken
    * - a core-domain access in flight
-     - acknowledged with read 0 once the port sees the core in reset, any effect it had is cleared
+     - not acknowledged. The port takes it back when it sees the core in reset and carries it again
+       after the release, where it acts once. An access acknowledged before the port saw the reset is
+       complete, and the reset clears any effect it had.
      - completed by the core or never seen by it (order free), never executed twice, and never
        acknowledged to the host
    * - core state
@@ -853,7 +858,8 @@ Requests that meet
    * - a STATUS W1C write in the same cycle as a new error of the same bit
      - The set wins and the bit reads 1.
    * - a register read while the core is in reset
-     - Core-domain registers read 0 within 2 reg_clk cycles, reg-domain registers read normally.
+     - A core-domain read waits unacknowledged until the port sees the core out of reset and then
+       returns the register's value. Reg-domain registers read normally.
    * - BIST and READOUT requests
      - Commands reach the sequencer one at a time. BIST in READOUT and READOUT in BIST are rejected. A
        READOUT after a BIST is rejected until the next snapshot, because BIST clears snapshot-valid. No

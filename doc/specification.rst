@@ -198,6 +198,12 @@ and its commit names that reason. The changes since the freeze:
      - routed timing of run top-route-17: ``e_dma_ready`` to ``u_readout.e_dma_data[21]`` misses setup
        by 52 ps at SS, through two levels of select logic and three hold buffers that the shortest of
        its branches needs at FF
+   * - the register port holds a core-domain access unacknowledged while it sees the core in reset
+       and launches it again after the release, and the read data gate opens for a returned word alone
+     - the testbench's reset cases: an EPOCH presented in the first reg_clk cycle after a core reset,
+       or while the port sees the core in reset, is acknowledged with read data 0 and never reaches the
+       sequencer, and a core reset after a read's acknowledge reloads the read data that the reg side
+       is still taking
 
 Floorplan
 =========
@@ -577,7 +583,8 @@ reg_clk), which tells the register port that the core is in reset.
      - 3 reg_clk edges
 
 The synchronized reset is ORed into every clock gate's enable, and the reset stages sit on the
-always-on branch, so a reset reaches every flip-flop behind a closed gate. A gate's enable register
+always-on branch, so a reset reaches every flip-flop behind a closed gate. The register port's read
+data gate is the exception: it opens only for a returned word (section `Register crossing`_). A gate's enable register
 adds one cycle before the gate opens.
 
 Minimum reset lengths
@@ -606,7 +613,7 @@ logic behind the last stage needs, plus the synchronizer's uncertainty.
      - 1 reg_clk
    * - its two stages pass the reset, so the port sees the core in reset
      - 2 reg_clk
-   * - the port acknowledges the access in flight with read data 0 and drops its request
+   * - the port drops the request of the access in flight, which waits unacknowledged
      - 1 reg_clk
    * - the request's fall passes the core's request synchronizer, two stages and one more if it
        resolves late, before the core leaves reset
@@ -654,8 +661,12 @@ acknowledge and drops its request, and the core drops its acknowledge when it se
 reg side starts no new request until it sees the acknowledge low.
 
 The levels make the reset rules safe. A reg reset drops the request, so the core either took the access
-before or never sees it, and a command never executes twice. A core reset clears the core side, and the
-reg side, seeing the core in reset, acknowledges the host itself.
+before or never sees it, and a command never executes twice. A core reset clears the core side. The reg
+side launches no core-domain access while it sees the core in reset, and it drops the request of an
+access in flight without acknowledging the host. Once it sees the core out of reset, it launches the
+waiting access again, so the access acts exactly once after the release. The read data register has no
+reset and is loaded only by a returned word, so it holds through a core reset while the reg side may
+still be taking it.
 
 A reset of one domain alone
 ---------------------------
@@ -798,7 +809,7 @@ pays for, whichever element sends it. The receiver frees the RESUME token like a
 the receivers' buffers. The array's ends must leave reset no earlier than the tiles: no flit may be sent
 and no credit returned before core_clk cycle 5 after ``core_rst_n`` rises, counted as in "Jaspilite-QDC
 interface, Resets at the ports". The register port takes no core-domain access, and so no EPOCH, until
-it has seen the core out of reset.
+it has seen the core out of reset. An access presented earlier waits unacknowledged until then.
 
 Frozen state
 ------------

@@ -154,19 +154,23 @@ module qdc_reg_port
       w_reg_ack <= 1'b0;
       w_reg_rdata <= '0;
       if (waiting) begin
-        // a core that has gone into reset ends the access with read data 0
-        if (acknowledge_seen || !core_rst_n_at_reg) begin
+        // A core that goes into reset takes the access back unacknowledged, and the launch carries it
+        // again once the core is out of reset.
+        if (!core_rst_n_at_reg) begin
+          waiting <= 1'b0;
+          request <= 1'b0;
+        end else if (acknowledge_seen) begin
           waiting <= 1'b0;
           request <= 1'b0;
           w_reg_ack <= 1'b1;
-          if (acknowledge_seen && !request_we) begin
+          if (!request_we) begin
             w_reg_rdata <= core_read_data;
           end
         end
       end else if (launch) begin
         waiting <= 1'b1;
         request <= 1'b1;
-      end else if (w_reg_req && !w_reg_ack && (!core_register || !core_rst_n_at_reg)) begin
+      end else if (w_reg_req && !w_reg_ack && !core_register) begin
         w_reg_ack <= 1'b1;
         if (!w_reg_we) begin
           w_reg_rdata <= local_read_data;
@@ -310,10 +314,11 @@ module qdc_reg_port
     returned_word <= read_word;
   end
 
-  // read data, held from the acknowledge until the next access
+  // Read data, held from the acknowledge until the next access. It has no reset, and the gate opens
+  // for a returned word alone, because the reg side may still be taking it when the core enters reset.
   qdc_clock_gate u_read_data_clock_gate (
     .clk(core_clk),
-    .enable(!core_rst_n || returned),
+    .enable(returned),
     .test_enable(scan_en),
     .gated_clk(read_data_clk)
   );

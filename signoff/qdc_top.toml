@@ -105,7 +105,7 @@ reason = "held from the acknowledge until the next access, and taken into reg_cl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reset.core_rst_n_west"]
-reason = "core reset as the register port sees it, so that it can end an access to a core in reset"
+reason = "core reset as the register port sees it, so that a core-domain access waits while the core is in reset"
 
 # resets
 [[crossing]]

@@ -56,6 +56,7 @@ package qdc_tb_pkg;
   localparam int GATE_LIMIT = 2048;
 
   string gate_names[$];
+  string gate_paths[$];
   longint gate_clock_edges[GATE_LIMIT];
   longint gate_edges[GATE_LIMIT];
 
@@ -91,6 +92,7 @@ package qdc_tb_pkg;
       return GATE_LIMIT - 1;
     end
     gate_names.push_back(probe_scope(path));
+    gate_paths.push_back(path);
     return gate_names.size() - 1;
   endfunction
 
@@ -148,16 +150,60 @@ package qdc_tb_pkg;
 
   // every gate passed every edge of its clock since the mark, and had some
   function automatic void check_gates_open(string when);
-    int shut;
-    shut = 0;
-    foreach (gate_names[i]) begin
-      if (gate_clock_edges[i] == gate_clock_mark[i] || gate_edges[i] - gate_edge_mark[i] != gate_clock_edges[i] - gate_clock_mark[i]) begin
-        shut++;
-        fail($sformatf("clock gate %s passed %0d of %0d edges %s", gate_names[i], gate_edges[i] - gate_edge_mark[i],
-                       gate_clock_edges[i] - gate_clock_mark[i], when));
+    string none[$];
+    check_gates_open_except(none, when);
+  endfunction
+
+  // A gate is exempt when its full instance path holds every part, so that names joined by '.' or '/',
+  // or escaped, in a flattened netlist match as in RTL.
+  function automatic bit gate_path_holds(int index, string parts[$]);
+    if (parts.size() == 0) begin
+      return 0;
+    end
+    foreach (parts[j]) begin
+      if (!has_text(gate_paths[index], parts[j])) begin
+        return 0;
       end
     end
-    $display("%0d clock gates judged %s, %0d held an edge back", gate_names.size(), when, shut);
+    return 1;
+  endfunction
+
+  // as check_gates_open, but the exempt gates must have passed none of their clock's edges
+  function automatic void check_gates_open_except(string exempt[$], string when);
+    int shut;
+    int kept;
+    longint passed;
+    longint edges;
+    string name;
+    shut = 0;
+    kept = 0;
+    name = "";
+    foreach (exempt[j]) begin
+      name = {name, j == 0 ? "" : " and ", exempt[j]};
+    end
+    foreach (gate_names[i]) begin
+      passed = gate_edges[i] - gate_edge_mark[i];
+      edges = gate_clock_edges[i] - gate_clock_mark[i];
+      if (gate_path_holds(i, exempt)) begin
+        kept++;
+        if (edges == 0 || passed != 0) begin
+          fail($sformatf("clock gate %s passed %0d of %0d edges %s, expected none", gate_names[i], passed, edges,
+                         when));
+        end
+      end else if (edges == 0 || passed != edges) begin
+        shut++;
+        fail($sformatf("clock gate %s passed %0d of %0d edges %s", gate_names[i], passed, edges, when));
+      end
+    end
+    if (exempt.size() == 0) begin
+      $display("%0d clock gates judged %s, %0d held an edge back", gate_names.size(), when, shut);
+      return;
+    end
+    if (kept == 0) begin
+      fail($sformatf("no clock gate with %s in its name %s", name, when));
+    end
+    $display("%0d clock gates judged %s, %0d held an edge back, and %0d with %s in the name judged shut",
+             gate_names.size() - kept, when, shut, kept, name);
   endfunction
 
   // column c of the top, from "g_column[c]" in a path, or -1

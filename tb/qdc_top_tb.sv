@@ -475,6 +475,33 @@ module qdc_top_tb;
   longint host_request_cycle = 0;
   longint host_request_reg_cycle = 0;
   longint host_ack_cycle = 0;
+  realtime host_ack_time = 0.0;
+
+  // core_rst_n's last edges, from which the port's view of the core reset is bounded
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = -1.0;
+
+  always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_rise_time = $realtime;
+  end
+
+  function automatic bit core_address(logic [7:0] address);
+    return address == ADDR_COMMAND || address == ADDR_STATUS || address == ADDR_BIST_RESULT
+           || (address >= ADDR_BIST_FAIL && address <= ADDR_ECC_COUNT);
+  endfunction
+
+  // The port sees the core in reset 4 core_clk and 2 or 3 reg_clk cycles after core_rst_n falls, and
+  // out of it as long after core_rst_n rises. A reg_clk edge inside both bounds is surely in reset.
+  function automatic bit port_sees_core_reset(realtime edge_time);
+    if (edge_time < core_fall_time + 4 * period_ns + 3 * reg_period_ns) begin
+      return 0;
+    end
+    return core_rise_time < core_fall_time || edge_time < core_rise_time + 4 * period_ns + 2 * reg_period_ns;
+  endfunction
 
   function automatic void host_start(bit write, logic [7:0] address, logic [31:0] data);
     w_reg_req = 1'b1;
@@ -530,6 +557,10 @@ module qdc_top_tb;
           host_release = 1;
           host_latency = host_wait + 1;
           host_ack_cycle = cycle;
+          host_ack_time = $realtime;
+          if (core_address(w_reg_addr) && port_sees_core_reset(host_ack_time - reg_period_ns / 2.0)) begin
+            fail($sformatf("register %02h acknowledged while the port sees the core in reset", w_reg_addr));
+          end
           host_done++;
         end else begin
           host_wait++;
@@ -1433,6 +1464,7 @@ module qdc_top_tb;
   task automatic run_gates();
     string every_gate[$];
     string busy_gates[$];
+    string read_data_gate[$];
     if (gate_names.size() == 0) begin
       fail("no clock gate probes bound, so the gates cannot be judged");
       return;
@@ -1449,7 +1481,10 @@ module qdc_top_tb;
     while (reg_low_edges < 10) begin
       @(core_step);
     end
-    check_gates_open("while both resets hold");
+
+    // the read data gate opens for a returned word alone, so it stays shut in reset
+    read_data_gate = '{"u_reg_port", "u_read_data_clock_gate"};
+    check_gates_open_except(read_data_gate, "while both resets hold");
     core_rst_n = 1'b1;
     reg_rst_n = 1'b1;
     model_state = STATE_IDLE;
@@ -2053,36 +2088,44 @@ module qdc_top_tb;
     held_token();
   endtask
 
-  // core reset alone in mid-traffic, with register traffic on through it
+  // Core reset alone in mid-traffic, with register traffic on through it. Reg-domain registers answer
+  // in the reset, and a STATUS read presented in it waits for the release and reads the reset value.
   task automatic core_reset_alone();
-    logic [31:0] data;
-    bit ok;
+    longint ticket;
+    bit early;
     traffic(100, 10);
     core_cycles(200);
     @(core_step);
     core_rst_n = 1'b0;
     reg_cycles(4);
-    reg_read(ADDR_STATUS, data);
-    if (data !== 32'h0) begin
-      fail($sformatf("STATUS in core reset reads %08h", data));
-    end
-    reg_write(ADDR_COMMAND, {29'b0, CMD_EPOCH});
     expect_register(ADDR_SNAP_BEATS, {6'b0, 10'(beats_south), 6'b0, 10'(beats_north)});
-    expect_register(ADDR_MISR, 32'h0);
+    if (host_latency > 2) begin
+      fail($sformatf("SNAP_BEATS acknowledged after %0d cycles in core reset", host_latency));
+    end
+    present_access(0, ADDR_STATUS, 32'h0, ticket);
+    reg_cycles(4);
     while (core_low_edges < CORE_RESET_CYCLES) begin
       @(core_step);
     end
+    early = host_done > ticket;
+    if (early) begin
+      fail($sformatf("STATUS read acknowledged in core reset, reads %08h", host_result));
+    end
 
-    // release at a register clock edge with an access going out at once
+    // release at a register clock edge with the read still waiting
     @(reg_step);
     core_rst_n = 1'b1;
-    reg_access(0, ADDR_STATUS, 32'h0, data, ok, 1);
-    if (!ok || data !== 32'h0) begin
-      fail($sformatf("STATUS read right after core reset: %08h", data));
-    end
     model_state = STATE_IDLE;
     model_valid = 0;
     model_parity = 0;
+    wait (host_done > ticket);
+    if (host_aborted || host_result !== 32'h0) begin
+      fail($sformatf("STATUS read through a core reset: %s, reads %08h, expected 00000000",
+                     host_aborted ? "aborted" : "acknowledged", host_result));
+    end else if (!early) begin
+      void'(check_release_ack("STATUS read presented in core reset"));
+    end
+    expect_register(ADDR_MISR, 32'h0);
     core_cycles(300);
     expect_clean_status(STATE_IDLE);
   endtask
@@ -2120,7 +2163,6 @@ module qdc_top_tb;
     bit full;
     bit parity;
     longint release_reg;
-    int attempts;
     foreach (lanes[l]) begin
       lanes[l].send_random = 1;
       lanes[l].send_percent = 100;
@@ -2144,9 +2186,9 @@ module qdc_top_tb;
 
     core_rst_n = 1'b0;
     reg_cycles(4);
-    reg_read(ADDR_STATUS, data);
-    if (data !== 32'h0) begin
-      fail($sformatf("STATUS in core reset reads %08h", data));
+    expect_register(ADDR_SNAP_BEATS, {6'b0, 10'(beats_south), 6'b0, 10'(beats_north)});
+    if (host_latency > 2) begin
+      fail($sformatf("SNAP_BEATS acknowledged after %0d cycles in core reset", host_latency));
     end
     while (core_low_edges < CORE_RESET_CYCLES) begin
       @(core_step);
@@ -2166,39 +2208,83 @@ module qdc_top_tb;
       @(core_step);
     end
 
-    // EPOCH writes back to back; the port drops them until it sees the core running
+    // one EPOCH, which waits until the port sees the core running
     parity = 1;
     model_parity = parity;
     foreach (lanes[l]) begin
       lanes[l].barrier(-1);
     end
-    attempts = 0;
-    do begin
-      reg_access(1, ADDR_COMMAND, 32'({parity, 5'b0, CMD_EPOCH}), data, ok);
-      attempts++;
-    end while (ok && host_latency <= 2 && attempts < 12);
-    model_state = STATE_DRAIN;
-    foreach (lanes[l]) begin
-      lanes[l].set_barrier_window(host_request_cycle, host_ack_cycle);
+    reg_access(1, ADDR_COMMAND, 32'({parity, 5'b0, CMD_EPOCH}), data, ok);
+    if (!ok) begin
+      fail("no acknowledge for the EPOCH after the core reset");
+    end else if (check_release_ack("EPOCH after a core reset with full buffers")) begin
+      foreach (lanes[l]) begin
+        lanes[l].set_barrier_window(host_request_cycle, host_ack_cycle);
+      end
     end
-    $display("core reset with full buffers: EPOCH taken at attempt %0d, presented in reg_clk cycle %0d after the release",
-             attempts, host_request_reg_cycle - release_reg - 1);
+    model_state = STATE_DRAIN;
+    $display("core reset with full buffers: EPOCH presented in reg_clk cycle %0d after the release, acknowledged %0d cycles later",
+             host_request_reg_cycle - release_reg - 1, host_latency);
     if (host_request_reg_cycle - release_reg - 1 > 4) begin
-      fail("first core access after the core reset taken later than reg_clk cycle 4");
+      fail("first core access after the core reset presented later than reg_clk cycle 4");
     end
     read_status(status);
     if ((status[3:0] !== STATE_DRAIN && status[3:0] !== STATE_FROZEN) || status[STATUS_ILLEGAL] !== 1'b0
         || status[STATUS_PARITY] !== parity) begin
       fail($sformatf("EPOCH at the first access after the core reset: status %08h", status));
     end
-    settle(STATE_FROZEN);
-    command(CMD_RESUME);
-    settle(STATE_IDLE);
-    resume_settled();
+
+    // an EPOCH that was not taken leaves the lanes without an epoch
+    if (status[3:0] === STATE_IDLE) begin
+      disarm_lanes();
+      model_state = STATE_IDLE;
+      model_parity = 0;
+    end else begin
+      settle(STATE_FROZEN);
+      command(CMD_RESUME);
+      settle(STATE_IDLE);
+      resume_settled();
+    end
     core_cycles(200);
     quiesce(1000);
     expect_clean_status(STATE_IDLE);
   endtask
+
+  // an access presented without waiting for its end, which raises host_done past ticket
+  task automatic present_access(bit write, logic [7:0] address, logic [31:0] data, output longint ticket);
+    ticket = host_done;
+    if (!host_busy && !host_release && !host_pending) begin
+      host_start(write, address, data);
+    end else begin
+      pending_write = write;
+      pending_address = address;
+      pending_data = data;
+      host_pending = 1;
+      while (!host_busy) begin
+        @(reg_step);
+      end
+    end
+  endtask
+
+  // A core-domain access that waited for the release goes through once the port sees the core out of
+  // reset, and is acknowledged within 8 reg_clk cycles of that.
+  function automatic bit check_release_ack(string what);
+    realtime edge_time;
+    realtime earliest;
+    edge_time = host_ack_time - reg_period_ns / 2.0;
+    earliest = core_rise_time + 4 * period_ns + 2 * reg_period_ns;
+    if (edge_time < earliest) begin
+      fail($sformatf("%s acknowledged %0.2f ns after core_rst_n rose, before the port can see the core out of reset",
+                     what, edge_time - core_rise_time));
+      return 0;
+    end
+    if (edge_time > earliest + 9 * reg_period_ns) begin
+      fail($sformatf("%s acknowledged %0.2f ns after core_rst_n rose, more than 8 reg_clk cycles after the port saw the core out of reset",
+                     what, edge_time - core_rise_time));
+      return 0;
+    end
+    return 1;
+  endfunction
 
   function automatic int core_reset_minimum();
     int reg_bound;
@@ -2229,15 +2315,21 @@ module qdc_top_tb;
     end
   endtask
 
-  // after a reset in the transfer: the command ran once or not at all, and the next one works
-  task automatic finish_epoch_transfer(bit parity, bit core_reset, output bit ran);
+  // After a reset in the transfer the command ran once or not at all, and the next one works. An EPOCH
+  // carried over a core reset must have run after the release, and one acknowledged before it must not.
+  task automatic finish_epoch_transfer(bit parity, bit core_reset, bit carried, output bit ran);
     logic [31:0] status;
     read_status(status);
     ran = status[3:0] != STATE_IDLE;
     if (status[STATUS_ILLEGAL] !== 1'b0) begin
       fail($sformatf("command ran twice: status %08h", status));
     end
-    if (status[3:0] == STATE_IDLE) begin
+    if (core_reset && carried && !ran) begin
+      fail($sformatf("EPOCH carried over a core reset not taken after the release: status %08h", status));
+    end else if (core_reset && !carried && ran) begin
+      fail($sformatf("sequencer not idle after a core reset behind the EPOCH's acknowledge: status %08h", status));
+    end
+    if (!ran) begin
       model_parity = core_reset ? 1'b0 : !parity;
       if (status[STATUS_PARITY] !== model_parity) begin
         fail($sformatf("parity of a command that did not run: status %08h", status));
@@ -2245,21 +2337,238 @@ module qdc_top_tb;
       disarm_lanes();
       model_state = STATE_IDLE;
       command(CMD_EPOCH);
-    end else if (core_reset) begin
-      fail($sformatf("sequencer not idle after a core reset in a COMMAND transfer: status %08h", status));
     end else if ((status[3:0] != STATE_DRAIN && status[3:0] != STATE_FROZEN) || status[STATUS_PARITY] !== parity) begin
-      fail($sformatf("status %08h after a reg reset in a COMMAND transfer", status));
+      fail($sformatf("status %08h after a %s reset in a COMMAND transfer", status, core_reset ? "core" : "reg"));
     end else begin
       model_state = status[3:0];
     end
     settle(STATE_FROZEN, 200);
+    foreach (lanes[l]) begin
+      if (!lanes[l].token_seen) begin
+        fail($sformatf("%s frozen without a BARRIER token", lanes[l].name));
+      end
+    end
     command(CMD_RESUME);
     settle(STATE_IDLE);
     resume_settled();
   endtask
 
+  // Arms the lanes for an EPOCH still waiting at the release, as soon as the array's ends are out of
+  // reset, which is well before the port can see the core out of reset.
+  task automatic carry_epoch(longint ticket, bit parity, string what);
+    foreach (lanes[l]) begin
+      lanes[l].barrier(-1);
+    end
+    model_parity = parity;
+    wait (host_done > ticket);
+    if (host_aborted) begin
+      fail($sformatf("no acknowledge for %s", what));
+    end else if (check_release_ack(what)) begin
+      foreach (lanes[l]) begin
+        lanes[l].set_barrier_window(core_activated, host_ack_cycle);
+      end
+    end
+  endtask
+
+  // An EPOCH presented before the port sees the core out of reset is taken once after the release, and
+  // resumed. One receiver holds its entries, so that STATUS shows DRAIN before FROZEN.
+  task automatic release_epoch(longint ticket, bit parity, string what);
+    logic [31:0] status;
+    int held_lane;
+    held_lane = 8 * 5 + 6;
+    model_state = STATE_IDLE;
+    model_valid = 0;
+    model_parity = 0;
+    while (!core_active) begin
+      @(core_step);
+    end
+    if (host_done > ticket) begin
+      fail($sformatf("%s acknowledged before the core left reset", what));
+      return;
+    end
+    lanes[held_lane].hold = 1;
+    carry_epoch(ticket, parity, what);
+    $display("%s: acknowledged %0d reg_clk cycles after its request, %0.1f ns after core_rst_n rose", what,
+             host_latency, host_ack_time - reg_period_ns / 2.0 - core_rise_time);
+    read_status(status);
+    lanes[held_lane].hold = 0;
+    if (status[3:0] !== STATE_DRAIN || status[STATUS_ILLEGAL] !== 1'b0 || status[STATUS_PARITY] !== parity) begin
+      fail($sformatf("%s: status %08h after the acknowledge, expected DRAIN with parity %0b", what, status, parity));
+      if (status[3:0] === STATE_IDLE) begin
+        disarm_lanes();
+        model_parity = 0;
+        return;
+      end
+    end
+    model_state = STATE_DRAIN;
+    settle(STATE_FROZEN, 200);
+    read_status(status);
+    if (status[STATUS_ILLEGAL] !== 1'b0 || status[STATUS_PARITY] !== parity) begin
+      fail($sformatf("%s: status %08h when frozen", what, status));
+    end
+    foreach (lanes[l]) begin
+      if (!lanes[l].token_seen) begin
+        fail($sformatf("%s frozen without a BARRIER token after the release", lanes[l].name));
+      end
+    end
+    command(CMD_RESUME);
+    settle(STATE_IDLE);
+    resume_settled();
+  endtask
+
+  // The shortest core reset, released at a reg_clk edge with an EPOCH presented at once, so that the
+  // request is on the pins from reg_clk cycle 0 of the release.
+  task automatic core_reset_first_access();
+    longint ticket;
+    longint target;
+    realtime release_time;
+    int length;
+    length = core_reset_minimum();
+    traffic(60, 10);
+    core_cycles(100);
+
+    // fall on the core_clk edge that leaves exactly length rising edges before the release
+    @(reg_step);
+    target = reg_cycle + 8;
+    release_time = $realtime + 8 * reg_period_ns;
+    while ($realtime + (length + 0.5) * period_ns < release_time) begin
+      @(core_step);
+    end
+    core_rst_n = 1'b0;
+    while (reg_cycle < target) begin
+      @(reg_step);
+    end
+    if (core_low_edges != length) begin
+      fail($sformatf("core_rst_n low for %0d core_clk cycles, expected %0d", core_low_edges, length));
+    end
+    if (host_busy || host_release || host_pending) begin
+      fail("register host busy at the release");
+    end
+    core_rst_n = 1'b1;
+    ticket = host_done;
+    host_start(1, ADDR_COMMAND, 32'({1'b1, 5'b0, CMD_EPOCH}));
+    release_epoch(ticket, 1'b1, $sformatf("EPOCH presented at the release of a %0d-cycle core reset", length));
+  endtask
+
+  // an EPOCH presented while the port sees the core in reset, which stays for 300 core_clk cycles more
+  task automatic core_reset_waiting_access();
+    longint ticket;
+    traffic(60, 10);
+    core_cycles(100);
+    @(reg_step);
+    core_rst_n = 1'b0;
+    reg_cycles(6);
+    present_access(1, ADDR_COMMAND, 32'({1'b1, 5'b0, CMD_EPOCH}), ticket);
+    core_cycles(300);
+    if (host_done > ticket) begin
+      fail("EPOCH presented in core reset acknowledged before the release");
+    end
+    core_rst_n = 1'b1;
+    release_epoch(ticket, 1'b1, "EPOCH presented in core reset");
+  endtask
+
+  // core_rst_n at its minimum length, started in each core_clk cycle of a STATUS read from the host's
+  // request to three reg_clk cycles after its acknowledge. A read acknowledged before the port saw the
+  // reset returns the word the core gave it, also where the reset reached the core before the port took
+  // that word. A read carried over the reset returns the reset value.
+  task automatic core_reset_read_sweep();
+    logic [31:0] expected_word;
+    longint ticket;
+    longint span;
+    int length;
+    int swept;
+    int carried_count;
+    int cut;
+    int transfer;
+    int soonest;
+    bit waiting;
+    bit carried;
+    length = core_reset_minimum();
+    traffic(60, 10);
+    core_cycles(100);
+    command(3'd0, 0);
+    read_status(expected_word);
+    transfer = host_latency;
+    span = host_ack_cycle - host_request_cycle + longint'($ceil(3 * reg_period_ns / period_ns));
+
+    swept = 0;
+    carried_count = 0;
+    cut = 0;
+    soonest = 1000;
+    for (int offset = 0; offset <= span; offset++) begin
+      // a rejected command sets STATUS[8], so the word read differs from the reset value
+      command(3'd0, 0);
+      read_status(expected_word);
+      transfer = host_latency < transfer ? host_latency : transfer;
+      if (expected_word[STATUS_ILLEGAL] !== 1'b1) begin
+        fail($sformatf("STATUS %08h after an illegal command", expected_word));
+      end
+
+      ticket = host_done;
+      pending_write = 0;
+      pending_address = ADDR_STATUS;
+      pending_data = '0;
+      host_pending = 1;
+      while (!host_busy) begin
+        @(core_step);
+      end
+      core_cycles(offset);
+      core_rst_n = 1'b0;
+      waiting = host_done == ticket;
+      core_cycles(length);
+      core_rst_n = 1'b1;
+      model_state = STATE_IDLE;
+      model_valid = 0;
+      model_parity = 0;
+      while (!core_active) begin
+        @(core_step);
+      end
+
+      carried = host_done == ticket;
+      if (carried) begin
+        wait (host_done > ticket);
+        if (host_aborted) begin
+          fail($sformatf("no acknowledge for a STATUS read with a core reset %0d cycles into it", offset));
+        end else if (host_result !== 32'h0) begin
+          fail($sformatf("STATUS read carried over a core reset %0d cycles into it reads %08h, expected 00000000",
+                         offset, host_result));
+        end else begin
+          void'(check_release_ack($sformatf("STATUS read with a core reset %0d cycles into it", offset)));
+        end
+      end else if (host_aborted) begin
+        fail($sformatf("no acknowledge for a STATUS read with a core reset %0d cycles into it", offset));
+      end else begin
+        if (host_result !== expected_word) begin
+          fail($sformatf("STATUS read with a core reset %0d cycles into it reads %08h, expected %08h", offset,
+                         host_result, expected_word));
+        end
+        if (waiting) begin
+          cut++;
+          soonest = host_latency < soonest ? host_latency : soonest;
+        end else begin
+          transfer = host_latency < transfer ? host_latency : transfer;
+        end
+      end
+      swept++;
+      carried_count += carried;
+      reg_cycles(4);
+    end
+    $display("core reset of %0d cycles in a STATUS read of %0d reg_clk cycles: %0d core_clk cycles swept, carried over the reset in %0d, acknowledged with it under way in %0d after %0d cycles at the soonest",
+             length, transfer, swept, carried_count, cut, soonest);
+    if (carried_count == 0 || cut == 0) begin
+      fail($sformatf("of %0d STATUS reads cut by a core reset, %0d were carried over it and %0d acknowledged in it, expected some of each",
+                     swept, carried_count, cut));
+    end
+    if (soonest < transfer) begin
+      fail($sformatf("STATUS read acknowledged %0d reg_clk cycles after its request with a core reset under way, a read takes %0d",
+                     soonest, transfer));
+    end
+    expect_clean_status(STATE_IDLE);
+  endtask
+
   // core_rst_n at its minimum length, started in each core_clk cycle of an EPOCH transfer from the
-  // host's request to the end of the handshake, three reg_clk cycles after the acknowledge
+  // host's request to the end of the handshake, three reg_clk cycles after the acknowledge. The EPOCH is
+  // either complete before the port sees the reset, or carried over it and taken after the release.
   task automatic core_reset_sweep();
     longint ticket;
     longint span;
@@ -2267,11 +2576,17 @@ module qdc_top_tb;
     int length;
     int swept;
     int taken;
+    int carried_count;
+    int transfer;
+    int soonest;
     bit tokens;
+    bit waiting;
+    bit carried;
     bit ran;
     length = core_reset_minimum();
     start_epoch_transfer(0, ticket, parity);
     wait (host_done > ticket);
+    transfer = host_latency;
     span = host_ack_cycle - host_request_cycle + longint'($ceil(3 * reg_period_ns / period_ns));
     model_state = STATE_DRAIN;
     settle(STATE_FROZEN);
@@ -2281,32 +2596,54 @@ module qdc_top_tb;
 
     swept = 0;
     taken = 0;
+    carried_count = 0;
+    soonest = 1000;
     for (int offset = 0; offset <= span; offset++) begin
       start_epoch_transfer(0, ticket, parity);
       core_cycles(offset);
       core_rst_n = 1'b0;
+      waiting = host_done == ticket;
       tokens = 0;
       foreach (lanes[l]) begin
         tokens = tokens || lanes[l].token_seen;
       end
       core_cycles(length);
       core_rst_n = 1'b1;
-      wait (host_done > ticket);
-      if (host_aborted) begin
-        fail($sformatf("no acknowledge for a COMMAND with a core reset %0d cycles into it", offset));
-      end
+      model_state = STATE_IDLE;
+      model_valid = 0;
+      model_parity = 0;
       while (!core_active) begin
         @(core_step);
       end
-      model_state = STATE_IDLE;
-      model_valid = 0;
+
+      // An acknowledge that came in the reset before the port saw it ended a whole transfer, so it cannot
+      // have come sooner than the quickest transfer that no reset cut into.
+      carried = host_done == ticket;
+      if (carried) begin
+        carry_epoch(ticket, parity, $sformatf("COMMAND with a core reset %0d cycles into it", offset));
+      end else if (host_aborted) begin
+        fail($sformatf("no acknowledge for a COMMAND with a core reset %0d cycles into it", offset));
+      end else if (waiting) begin
+        soonest = host_latency < soonest ? host_latency : soonest;
+      end else begin
+        transfer = host_latency < transfer ? host_latency : transfer;
+      end
       reg_cycles(4);
-      finish_epoch_transfer(parity, 1, ran);
+      finish_epoch_transfer(parity, 1, carried, ran);
       swept++;
       taken += tokens;
+      carried_count += carried;
     end
-    $display("core reset of %0d cycles in a COMMAND transfer: %0d core_clk cycles swept, BARRIER tokens before the reset in %0d",
-             length, swept, taken);
+    $display("core reset of %0d cycles in a COMMAND transfer of %0d reg_clk cycles: %0d core_clk cycles swept, BARRIER tokens before the reset in %0d, carried over the reset in %0d, acknowledged with it under way after %0d cycles at the soonest",
+             length, transfer, swept, taken, carried_count, soonest);
+    if (soonest < transfer) begin
+      fail($sformatf("COMMAND acknowledged %0d reg_clk cycles after its request with a core reset under way, a transfer takes %0d",
+                     soonest, transfer));
+    end
+    if (carried_count == 0 || carried_count == swept) begin
+      fail($sformatf("a core reset carried %0d of %0d COMMAND transfers over the release, expected some but not all",
+                     carried_count, swept));
+    end
   endtask
 
   // reg_rst_n at its minimum length, started in each reg_clk cycle of an EPOCH transfer
@@ -2338,7 +2675,7 @@ module qdc_top_tb;
       reg_cycles(2);
       beats_north = 0;
       beats_south = 0;
-      finish_epoch_transfer(parity, 0, ran);
+      finish_epoch_transfer(parity, 0, 0, ran);
       count += ran;
       swept++;
     end
@@ -2389,7 +2726,7 @@ module qdc_top_tb;
       reg_cycles(2);
       beats_north = 0;
       beats_south = 0;
-      finish_epoch_transfer(parity, 0, ran);
+      finish_epoch_transfer(parity, 0, 0, ran);
       unseen += !ran;
       outcomes = {outcomes, $sformatf(" %0d %s", offset, ran ? "ran" : "unseen")};
     end
@@ -2428,6 +2765,10 @@ module qdc_top_tb;
     command(CMD_READOUT);
     expect_register(ADDR_SNAP_INFO, 32'h0);
 
+    // core-domain accesses presented at and in a core reset
+    core_reset_first_access();
+    core_reset_waiting_access();
+
     // reg reset alone, then both together at their minimum lengths
     reg_reset_alone();
     set_beats(7, 5);
@@ -2443,6 +2784,7 @@ module qdc_top_tb;
 
     // resets at their minimum lengths across a register transfer
     core_reset_sweep();
+    core_reset_read_sweep();
     reg_reset_sweep();
     reg_reset_unseen();
     traffic(60, 10);
