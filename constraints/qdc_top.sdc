@@ -10,9 +10,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has only a typical view, so its own delays get twice the margin of the kit cells.
+# The SRAM has only a typical view, so its own delays get twice the margin of the kit cells, and its
+# setup and hold times 10% more each (55 ps for the view's 50).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_2048x39]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -711,8 +711,8 @@ an estimate.
    * - figure
      - value
      - why it is an estimate
-   * - SRAM read and setup
-     - 218 ps and 50 ps in the typical view, 240 ps and 55 ps with a 10% derate
+   * - SRAM read, setup and hold
+     - 218, 50 and 50 ps in the typical view, 240, 55 and 55 ps with a 10% derate
      - the typical view stands in at SS and FF, with twice the kit cells' margin
    * - the top's timing at SS and FF, and flat timing
      - every path that starts or ends at an SRAM

@@ -1149,8 +1149,8 @@ IDLE, DRAIN, FROZEN, SAVED or RESUME, and none in any idle or partial-load cycle
 
 The tile's write request (``sram_we``, ``sram_addr``, ``sram_wdata``) is registered in the tile and
 again in the column's SRAM port, which drives the SRAM in the next cycle. The SRAM's typical view gives
-a 218 ps read and a 50 ps setup, 240 ps and 55 ps with the 10% derate for a typical-only view
-(estimates).
+a 218 ps read and a 50 ps setup and hold. With the 10% derate for a typical-only view they are 240 ps
+and 55 ps, the hold time raised like the setup time (estimates).
 
 Readout
 =======
