@@ -46,7 +46,7 @@ check-slack: check-flow
 
 check-route: check-flow
 	$(PYTHON) scripts/check_route.py --level qdc_tile --def $(TILE_BUILD)/final.def $(TILE_BUILD)/final.log
-	$(PYTHON) scripts/check_route.py --level qdc_top --corners slow,fast --drc-log $(TOP_BUILD)/5_3_eco.log \
+	$(PYTHON) scripts/check_route.py --level qdc_top --corners slow,fast --drc-log $(TOP_BUILD)/5_4_function_eco.log \
 	  --def $(TOP_BUILD)/final.def $(TOP_BUILD)/6_final.log
 
 # the last netlist of each level's flow against its RTL

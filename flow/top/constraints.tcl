@@ -2,6 +2,13 @@
 tool_hook sdc
 read_sdc constraints/qdc_top_func.sdc
 
+# The stages before the register port's mend rebuild the layout as it was made, with the SRAM's
+# setup and hold times as the view gives them.
+if {[info exists ::env(TOP_BASE)]} {
+  set_timing_derate -early 1.0 -cell_check [get_lib_cells */fakeram7_2048x39]
+  set_timing_derate -late 1.0 -cell_check [get_lib_cells */fakeram7_2048x39]
+}
+
 # scan_en stays free in the layout, so that repair buffers it and later sees the shift paths
 unset_case_analysis [get_ports scan_en]
 

@@ -1,7 +1,7 @@
 source flow/top/setup.tcl
 source flow/top/low_vt.tcl
 read_low_vt_views
-read_db $build/5_3_eco.odb
+read_db $build/5_4_function_eco.odb
 set ::clock_tree_built 1
 source flow/top/constraints.tcl
 set_propagated_clock [all_clocks]

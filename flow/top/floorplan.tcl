@@ -5,7 +5,7 @@ foreach flavour {R L SL} {
 }
 read_lef $platform/lef/fakeram7_2048x39.lef
 read_lef $::env(TILE_VIEWS)/qdc_tile.lef
-read_verilog $build/synth.v
+read_verilog $build/base/synth.v
 link_design qdc_top
 source flow/top/constraints.tcl
 
