@@ -13,11 +13,13 @@ specification".
 
 Release 1.0 is commit 4611f58. Both levels are routed to GDS, and each level's whole sign-off
 run ends in SIGNOFF PASS, at the release too: the tile of run tile-route-3 (runs tile-signoff-4 and
-release-1.0) and the top of run top-route-19 (runs top-signoff-4 and release-1.0). The block is **not
-ready for hand-off**, for the open items of section
-`Status and open items`_. The top's sign-off times the tiles by views that carry no derates on their
-checks. Timed flat across both levels, the final layouts miss setup by 51.9 ps at SS and hold by
-1.1 ps at FF in ``shift``, as listed in section `Status and open items`_. Figures that rest on the SRAM's typical-only model are estimates and are marked so
+release-1.0) and the top of run top-route-19 (runs top-signoff-4 and release-1.0). The top now stands
+as run top-route-29, top-route-19 with the register port's mend and the SRAM's check margins applied
+on its routed database, and its whole sign-off run had not ended when this was written (section
+`Status and open items`_). The block is **not ready for hand-off**, for the open items of that
+section. The top's sign-off times the tiles by views that carry no derates on their checks. Timed
+flat across both levels, the final layouts miss setup by 49.7 ps at SS and hold by 3.5 ps at FF, as
+listed in section `Status and open items`_. Figures that rest on the SRAM's typical-only model are estimates and are marked so
 (section `SRAM model`_). Every figure below names the run that produced it. The runs are listed in
 the table of runs, and the sign-off lines are in the record "Sign-off excerpts".
 
@@ -168,7 +170,7 @@ aims their mean arrival at that of the tiles' registers, the mean at the tile cl
 tile's own latency from its slow view (327.0 ps, run tile-route-3). The SRAM clock pins are fed
 through a clock gate each and are not part of that aim.
 
-On the final layout (run top-route-19) the routed alignment stops short of the aim. The top's
+On the final layout (run top-route-29, whose clock tree is top-route-19's) the routed alignment stops short of the aim. The top's
 registers run 29 ps before the tiles' registers at SS and 26 ps at FF, and the tile clock pins spread
 over 23.5 ps at SS, more than the 20 ps that the tile's budget allows for them.
 
@@ -185,11 +187,11 @@ Insertion delay and the latency the chip must meet
    * - ``core_clk`` pin to the 8 tile clock pins
      - SS
      - 499.2 to 522.7 ps (mean 505.9 ps, spread 23.5 ps)
-     - top-route-19, clock report on extracted wires
+     - top-route-29, clock report on extracted wires
    * - ``core_clk`` pin to the 8 tile clock pins
      - FF
      - 304.5 to 327.0 ps (mean 313.0 ps, spread 22.5 ps)
-     - top-route-19, clock report on extracted wires
+     - top-route-29, clock report on extracted wires
    * - tile clock pin to the tile's registers, mean (least to most)
      - SS
      - 327.0 ps (318.6 to 333.9 ps)
@@ -213,24 +215,24 @@ Insertion delay and the latency the chip must meet
    * - ``core_clk`` pin to all 3,769 clock pins of registers and macros, mean
      - SS
      - 803.7 ps
-     - top-route-19, clock report on extracted wires
+     - top-route-29, clock report on extracted wires
    * - ``core_clk`` pin to all 3,769 clock pins of registers and macros, mean
      - FF
-     - 464.5 ps
-     - top-route-19, clock report on extracted wires
+     - 464.4 ps
+     - top-route-29, clock report on extracted wires
    * - the top's registers against the tiles' registers (mean of all, against tile pins plus tile
        latency)
      - SS / FF
-     - 29 ps early (803.7 against 505.9 + 327.0 ps) / 26 ps early (464.5 against 313.0 + 177.3 ps)
-     - top-route-19 and tile-route-3, clock reports
+     - 29 ps early (803.7 against 505.9 + 327.0 ps) / 26 ps early (464.4 against 313.0 + 177.3 ps)
+     - top-route-29 and tile-route-3, clock reports
    * - ``core_clk`` pin to the 8 SRAM clock pins
      - SS
-     - 832.6 to 953.1 ps (mean 883.4 ps)
-     - top-route-19, clock report on extracted wires
+     - 832.6 to 953.1 ps (mean 883.5 ps)
+     - top-route-29, clock report on extracted wires
    * - ``core_clk`` pin to the 8 SRAM clock pins
      - FF
      - 479.3 to 541.6 ps (mean 508.3 ps)
-     - top-route-19, clock report on extracted wires
+     - top-route-29, clock report on extracted wires
    * - sign-off's mean clock arrival (clock latency)
      - SS / FF
      - 804.0 / 464.6 ps (590.1 ps at TT)
@@ -252,7 +254,7 @@ top-signoff-4).
 The port budgets count from the clock arrival at the block's reference register (section `Port
 budgets`_), so the array's registers that face the block must be clocked at that arrival. The chip's
 tree must therefore deliver ``core_clk`` to the block's pin earlier than to those registers by the
-block's insertion delay, about 804 ps at SS and 465 ps at FF (run top-route-19, mean of all
+block's insertion delay, about 804 ps at SS and 464 ps at FF (run top-route-29, mean of all
 registers in the clock report). The minimum port delays are 0, so any skew between the array's
 registers and the reference register comes out of the array's side, from its share of the period
 for setup and from its own hold margin.
@@ -451,17 +453,17 @@ simulation of the RTL shows no chain.
      - ``core_clk``
      - west edge
      - 1,251 each
-     - check-netlists on top-route-19
+     - check-netlists on top-route-29
    * - ``[43]``
      - the top's chain
      - ``reg_clk``
      - west edge
      - 172
-     - check-netlists on top-route-19
+     - check-netlists on top-route-29
 
 All 76,517 scan flip-flops of the block shifted through their 44 chains in simulation of the final
-netlists, and all 9,074 of the tile's through its 5 chains (check-netlists on top-route-19 with
-tile-route-3, commit 42719ce). Shift runs at 100 MHz (10 ns) on both clocks with
+netlists, and all 9,074 of the tile's through its 5 chains (check-netlists on top-route-29 with
+tile-route-3). Shift runs at 100 MHz (10 ns) on both clocks with
 ``scan_en`` at 1, which opens every clock gate through its test enable, and only the chains are timed.
 Capture runs at speed and is covered by the functional timing. ``scan_en`` must be 0 in functional
 operation.
@@ -546,23 +548,23 @@ no flit and no snapshot with the clocks running.
      - 0.268 (column 5)
      - 3.2%
      - 14%
-     - power on top-route-19 with tile-route-3
+     - power on top-route-29 with tile-route-3
    * - partial load
-     - 87.244
-     - 10.004
+     - 87.248
+     - 10.007
      - 77.241
      - 9.676 (column 7)
      - 53.8%
      - 60%
-     - power on top-route-19 with tile-route-3
+     - power on top-route-29 with tile-route-3
    * - full load
-     - 162.107
-     - 17.232
-     - 144.875
+     - 162.118
+     - 17.242
+     - 144.876
      - 18.140 (column 7)
      - 100%
      -
-     - power on top-route-19 with tile-route-3
+     - power on top-route-29 with tile-route-3
 
 Full load splits into a fixed part of 3.2% (idle, budget 8%) and a busy-shared part of 4.4% (budget
 12%), 7.6% in all against 20%, and the rest scales with the busy channels (same run). Every SRAM's
@@ -634,9 +636,8 @@ Hand-off views
 
 The hand-off views of each level are written from its routed database by ``make views`` into
 ``build/views/qdc_tile`` and ``build/views/qdc_top`` (``views-qdc_tile`` and ``views-qdc_top`` build
-one level). The layout flow is not run again. The views of the final layouts were written at commit
-b6575f0 from the routed tile of run tile-route-3 and the routed top of run top-route-19 (run
-views-20). Every file is named after its level (``LEVEL`` below), and the corners are slow (SS),
+one level). The layout flow is not run again. The views of the final layouts were written from the
+routed tile of run tile-route-3 and the routed top of run top-route-29 (run views-29). Every file is named after its level (``LEVEL`` below), and the corners are slow (SS),
 typical (TT) and fast (FF).
 
 .. list-table::
@@ -676,9 +677,9 @@ typical (TT) and fast (FF).
        library name, so that the file serves at every corner.
 
 ``make check-views`` compares each level's Liberty views with its routed database, port by port at
-every corner, and allows 2 ps. On the views of run views-20 (the layouts of tile-route-3 and
-top-route-19) the tile's agree with its layout within 1.9 ps at every corner and the top's within
-1.1 ps. The top's SPEF of each corner is the extraction of its final DEF in a session of its own,
+every corner, and allows 2 ps. On the views of run views-29 (the layouts of tile-route-3 and
+top-route-29) the tile's agree with its layout within 1.9 ps at every corner and the top's within
+1.0 ps. The top's SPEF of each corner is the extraction of its final DEF in a session of its own,
 as sign-off extracts it, and the top's Liberty views are written from the same file; the earlier views
 of run views-19 took a second extraction for the SPEF and differed from the layout by up to 76 ps
 (``runs/views.rst``).
@@ -716,8 +717,8 @@ an estimate.
      - the typical view stands in at SS and FF, with twice the kit cells' margin
    * - the top's timing at SS and FF, and flat timing
      - every path that starts or ends at an SRAM
-     - as above. The worst paths listed in section `Status and open items`_ do not pass through an
-       SRAM.
+     - as above. The flat hold miss at FF listed in section `Status and open items`_ ends at an SRAM
+       address pin.
    * - the top's Liberty views at SS and FF
      - arcs through the SRAMs
      - as above
@@ -739,9 +740,12 @@ then be taken again with that SRAM's own views.
 Status and open items
 =====================
 
-The whole sign-off run of the top on top-route-19 (run top-signoff-4) ends in SIGNOFF PASS, with 29
-checks passing. An earlier run on the same layout (top-signoff-3) was stopped after ``slack``, which
-failed only on a row of the pending list that nothing failed under any longer. The open items and
+The whole sign-off run of the top on top-route-19 (run top-signoff-4, and release-1.0) ends in SIGNOFF
+PASS. On top-route-29, which is top-route-19 with the register port's mend and the SRAM's check
+margins, the whole run top-signoff-29 had passed 19 checks and failed none 3 h 14 min into the run, and
+``drc``, ``ir``, ``routing``, ``macros``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``levels``, ``goals``, ``faults`` and ``record`` had not ended. Figures below that name top-signoff-4
+are from top-route-19 and were not yet taken again on top-route-29. The open items and
 their figures are kept in ``signoff/pending``.
 
 .. list-table::
@@ -752,31 +756,33 @@ their figures are kept in ``signoff/pending``.
      - limit
      - run
    * - flat timing across both levels, setup at SS, ``func``
-     - -51.9 ps, TNS -40.4 ns, from the input ports into the tiles' registers (worst
-       ``s_sb_credit[9]`` into tile 2): credit, snapshot valid, ``scan_in`` and snapshot data inputs
+     - -49.7 ps, TNS -35.9 ns, from the input ports into the tiles' registers: credit, snapshot
+       valid, ``scan_in`` and snapshot data inputs
      - 0
-     - flat-19b, on top-route-19 with tile-route-3, in OpenSTA
-   * - flat timing, hold at FF, ``shift``
-     - -1.1 ps at ``n_sb_valid`` into the ``write`` registers of tiles 0 and 1 (``func`` +1.1 ps,
-       SS +1.6 ps pass)
+     - flat-29, on top-route-29 with tile-route-3, in OpenSTA
+   * - flat timing, hold at FF, ``func``
+     - -3.5 ps into column 6's SRAM address (``addr_in[7]``) at the SRAM's 55 ps hold time, where the
+       sign-off's timing of the same layout gives +5.0 ps and the layout's +1.2 ps; -0.0 ps at FF in
+       ``shift`` at a valid input; SS +4.7 ps passes
      - 0
-     - flat-19b
+     - flat-29
    * - the tile's views, derates on their checks
-     - none. Timed with views that carry the tile's derates, top-route-19 misses setup by 22.2 ps at
-       SS and hold by 14.4 ps at SS and 12.5 ps at FF (layout timer on the sign-off extraction).
+     - none. Timed with views that carry the tile's derates, top-route-19, the base of top-route-29,
+       misses setup by 22.2 ps at SS and hold by 14.4 ps at SS and 12.5 ps at FF (layout timer on the
+       sign-off extraction).
      - the tile's 5% derates
      - views-derate-1, a trial outside the flow
    * - spread of the tile clock pins
      - 23.5 ps at SS, 22.5 ps at FF (3.9 to 8.5 ps on the trial tops top-route-22 to -27, which
        miss setup)
      - 20 ps, the tile's budget
-     - top-route-19, clock report
+     - top-route-29, clock report
 
 The flat misses come from the window of a channel input, which the top's hierarchical sign-off sees
 only in part (record "Flat timing across the levels"). Within one period it must hold the 300 ps
 external window, the derates on the clock paths of the reference register and of the capturing tile
 register, which share only the trunk's root, and the tile's own setup and hold checks at the pin. The
-tiles' views carry no derates on their checks, so the top's sign-off of top-route-19 is optimistic at
+tiles' views carry no derates on their checks, so the top's sign-off of top-route-29 is optimistic at
 the tile pins. On the credit and snapshot valid inputs, whose paths into the tile are both short and
 long, the window leaves no room. Seven attempts missed: the top's registers aligned at SS with derated
 views (top-route-20), a trunk-like run ahead of the top's register tree (top-route-21), a -60 ps hold
@@ -785,7 +791,7 @@ alone (tile-route-5), next states computed for each value of those pins (tile-ro
 external delay on them (tile-route-7) and trunk nets at twice the width (top-route-26), which the
 router routed at the default width. The same inputs decide the top's own closure, and four tops
 built after the release missed setup on them by 9.2 to 75.8 ps. A chip that instances this block
-must allow for the inputs into the tiles needing their data up to 51.9 ps earlier at SS than their
+must allow for the inputs into the tiles needing their data up to 49.7 ps earlier at SS than their
 300 ps budget allows, until the trunk and the tile's tree are shortened, the trunk is shared with the
 top's registers, or the tile's credit and valid inputs are restructured. The flat analysis runs in
 OpenSTA, since the layout tool reads output delays that name a reference register from its early
@@ -818,14 +824,15 @@ The following checks pass, each on the layout named.
      - pass, on 36 of the die's 84 windows
      - tile-route-3, whole sign-off run tile-signoff-4
    * - top, layout timing on extracted wires
-     - setup +3.3 ps at SS, hold +7.6 ps at SS and +0.9 ps at FF, 0 router violations, design area
-       90,158 um2 (35%), 31,576 cells (25 LVT, no SLVT)
-     - top-route-19
+     - setup +3.3 ps at SS, hold +7.6 ps at SS and +2.0 ps at FF, 0 router violations, design area
+       90,155 um2 (35%), 31,619 cells (no SLVT)
+     - top-route-29
    * - top, sign-off slack
-     - 36 of 36 items pass. Setup +2.7 / +99.2 / +148.9 ps at SS / TT / FF in ``func`` (worst
-       ``n_nb_credit[13]`` into tile 3, top-signoff-3), +519.3 ps at SS in ``shift``; hold +6.9 / +6.6
-       / +0.6 ps in both modes
-     - top-route-19, whole sign-off run top-signoff-4
+     - 36 of 36 items pass. Setup +2.7 / +98.6 / +149.0 ps at SS / TT / FF in ``func`` (worst
+       ``n_nb_credit[13]`` into tile 3), +519.0 ps at SS in ``shift``; hold +6.9 / +6.2 / +1.7 ps in
+       both modes. Into the SRAMs, at their 55 ps setup and hold times: setup +75.5 ps at SS, hold
+       +2.2 ps at FF.
+     - top-route-29, whole sign-off run top-signoff-29
    * - top, lock, size, structure, design, equivalence, RTL equivalence, bench, coverage, gate-level
        simulation, crossings, LVS, grid, placement, macros, power, mutants, parasitics, electrical
        and corners, ir, clocks, exceptions, constrained, sdc, routing, levels and goals
@@ -835,13 +842,13 @@ The following checks pass, each on the layout named.
      - scan (section `Scan`_), four-state reset with 0 unknown bits on 11 tile and 12 top control
        outputs, memory BIST on the final netlist (clean run passes, a stuck-at-0 at column 5, address
        700, bit 18 caught), equivalence of both netlists to the RTL with ``scan_en`` held at 0, SLVT
-       0% at both levels (LVT 13.4% of the tile's 25,261 cells and 0.1% of the top's 31,576)
-     - check-netlists on top-route-19 with tile-route-3
+       0% at both levels (LVT 13.4% of the tile's 25,261 cells and 0.1% of the top's 31,619)
+     - check-netlists on top-route-29 with tile-route-3
    * - top, DRC
      - pass, on 519 of the die's 2,592 windows
      - top-route-19, whole sign-off run top-signoff-4
    * - Liberty views of both levels against their layouts (``make check-views``)
-     - tile within 1.9 ps, top within 1.1 ps, at SS, TT and FF (limit 2 ps)
-     - views-20, on tile-route-3 and top-route-19
+     - tile within 1.9 ps, top within 1.0 ps, at SS, TT and FF (limit 2 ps)
+     - views-29, on tile-route-3 and top-route-29
 
 Scan capture is not simulated, and the netlist simulations run without cell delays.

@@ -267,3 +267,41 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 |                 |          | release    |          |           | +0.6    |          |     |                 | and none failed when written, slack as  |
 |                 |          |            |          |           |         |          |     |                 | release-1.0; release.rst                |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-28    | qdc_top  | detailed   | -57.2    | -311      | +4.5 /  | -        | -   | 89,792 (35%)    | trial: a new run from the mended RTL    |
+|                 |          | route, ECO |          |           | +0.5    |          |     |                 | and constraints; not taken;             |
+|                 |          |            |          |           |         |          |     |                 | top_route.rst                           |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-route-29    | qdc_top  | detailed   | +4.3     | 0         | +6.8 /  | -        | 0   | 90,155 (35%)    | top-route-19 rebuilt, then the register |
+|                 |          | route,     |          |           | +1.2    |          |     |                 | port's mend and the SRAM's check        |
+|                 |          | function   |          |           |         |          |     |                 | margins on the routed database;         |
+|                 |          | ECO        |          |           |         |          |     |                 | top_route.rst                           |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| quick-29        | qdc_top  | sign-off,  | pass     | -         | pass    | -        | -   | -               | top-route-29 before its new nets were   |
+|                 |          | slack and  |          |           |         |          |     |                 | renamed: slack 36 of 36, electrical 13  |
+|                 |          | electrical |          |           |         |          |     |                 | of 13; top_route.rst                    |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| equiv-29        | qdc_top  | sign-off,  | -        | -         | -       | -        | -   | -               | top-route-29: equiv 6 of 6, rtl 7 of 7; |
+|                 |          | equiv and  |          |           |         |          |     |                 | top_route.rst                           |
+|                 |          | rtl        |          |           |         |          |     |                 |                                         |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| flat-29         | both     | flat STA   | -49.7    | -35,877   | +4.7 /  | -        | -   | -               | top-route-29 with tile-route-3,         |
+|                 |          |            |          |           | -3.5    |          |     |                 | OpenSTA: hold miss into column 6's SRAM |
+|                 |          |            |          |           |         |          |     |                 | address at FF; flat_timing.rst          |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| top-signoff-29  | qdc_top  | sign-off,  | +2.7     | 0         | +6.9 /  | -        | -   | -               | top-route-29, -j 3 --record: 19 checks  |
+|                 |          | whole run  |          |           | +1.7    |          |     |                 | passed and none failed at 3 h 14 min,   |
+|                 |          |            |          |           |         |          |     |                 | drc, ir, routing and nine more not      |
+|                 |          |            |          |           |         |          |     |                 | ended; signoff_excerpts.rst             |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| netlists-29     | both     | netlist    | -        | -         | -       | -        | -   | -               | check-netlists, power and sram-enable   |
+|                 |          | checks     |          |           |         |          |     |                 | on top-route-29 with tile-route-3: all  |
+|                 |          |            |          |           |         |          |     |                 | pass, ratios 3.2% and 53.8%             |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| views-29        | both     | views      | -        | -         | -       | -        | -   | -               | views of tile-route-3 and top-route-29: |
+|                 |          |            |          |           |         |          |     |                 | tile within 1.9 ps, top within 1.0 ps,  |
+|                 |          |            |          |           |         |          |     |                 | both abstracts clear                    |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| ci-973e3d5      | both     | CI         | +3.3     | 0         | +7.6 /  | -        | 0   | -               | clean clone, .ci/run passed in 38 min   |
+|                 |          |            |          |           | +2.0    |          |     |                 | 44 s beside top-signoff-29; the same    |
+|                 |          |            |          |           |         |          |     |                 | top-route-29                            |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+

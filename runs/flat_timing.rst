@@ -310,3 +310,28 @@ trade. The window of a credit input is about as wide as what it must hold, so th
 on a margin of a few ps there. The changes of structure named above are still what is left. Registering
 the credit inputs at the tile's pin would also change the credit timing at the pins, which the
 interface and both benches specify.
+
+On top-route-29
+---------------
+
+top-route-29 is top-route-19 with the register port's mend and the SRAM's 55 ps setup and hold times
+(``runs/top_route.rst``). ``make flat-timing`` on it with tile-route-3 (run flat-29):
+
++--------+-------+-------------------+---------------+
+| corner | mode  | setup WNS / TNS   | hold WNS (ps) |
++========+=======+===================+===============+
+| SS     | func  | -49.7 / -35.9 ns  | +4.7          |
++--------+-------+-------------------+---------------+
+| SS     | shift | +576.7            | +4.0          |
++--------+-------+-------------------+---------------+
+| FF     | func  | +124.7            | -3.5          |
++--------+-------+-------------------+---------------+
+| FF     | shift | +665.0            | -0.0          |
++--------+-------+-------------------+---------------+
+
+Setup still misses on the inputs into the tiles, as before. The new hold miss at FF in func is
+column 6's SRAM address (``g_column[6].u_sram_port.u_sram.u_ram/addr_in[7]``, -3.47 ps) at the
+55 ps hold time. The layout's own timing gives that end +1.2 ps after the hold repair, which ran at a
+2 ps margin, and the sign-off command's timing of the same layout +5.0 ps. The 8.5 ps between the
+sign-off's and this script's figures on a path inside the top was not traced, and no repair at a wider
+margin was made.

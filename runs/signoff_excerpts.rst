@@ -1,11 +1,49 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the reports of release 1.0 (first section), of the routed layouts of runs
-top-route-19, tile-route-3 and top-route-18, and of the earlier runs tile-route-2 (RTL at the freeze)
+Short excerpts of the reports of the whole run on top-route-29 (first section), of release 1.0, of
+the routed layouts of runs top-route-19, tile-route-3 and top-route-18, and of the earlier runs tile-route-2 (RTL at the freeze)
 and top-route-15 (RTL with the readout's skid register and the SRAM ports' flag copies on the free
 clock). The sign-off command's lines are copied from its reports. The project's own scripts ran on
 the same final netlists and layouts.
+
+Whole run of top-route-29
+-------------------------
+
+``signoff run signoff/qdc_top.toml -j 3 --record`` on top-route-29, commit 973e3d5, with a 32 GB swap
+file beside the machine's 47.2 GB (run top-signoff-29). These checks had ended when this record was
+written, 3 h 14 min into the run, the times and notes left out::
+
+    PASS  lock         2 of 2 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  power        4 of 4 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+
+``drc``, ``ir``, ``routing``, ``macros``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``levels``, ``goals``, ``faults`` and ``record`` had not ended, and the run wrote no verdict line
+before this record was made. The slack check's figures: setup +2.7 / +98.6 / +149.0 ps at SS / TT / FF
+in ``func`` and +519.0 / +596.8 / +636.6 ps in ``shift``, hold +6.9 / +6.2 / +1.7 ps in both modes. The
+SRAMs' inputs, at the 55 ps setup and hold times that the constraints now give them, have +75.5 ps of
+setup at SS and +2.2 ps of hold at FF. Coverage is 98.7% of lines and 97.4% of branches by the design's
+own bench.
 
 Release 1.0
 -----------
