@@ -9,7 +9,9 @@ POWER_TILE_LEF ?= build/qdc_tile/qdc_tile.lef
 POWER_SRAM_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef
 POWER_TILE_NETLIST ?= build/qdc_tile/final.v
 POWER_TOP_NETLIST ?= build/qdc_top/final.v
-POWER_TILE_SPEF ?= build/qdc_tile/final.spef
+# Both levels' parasitics come from one extraction, whose cuts have the platform's resistance; the
+# tile's layout session extracts its final.spef without it.
+POWER_TILE_SPEF ?= $(POWER_BUILD)/db/qdc_tile.spef
 POWER_TOP_SPEF ?= $(POWER_BUILD)/db/qdc_top.spef
 
 # extract for a routed database, estimate for a placed one; a placed one has no clock tree yet
@@ -28,12 +30,14 @@ include tools/power_sim.mk
 power-sim: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/sim/$(run).vcd)
 power-activity: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/activity/$(run).saif)
 
-# netlist and parasitics of each level, from its DEF
+# Netlist and parasitics of each level, from its DEF, extracted in OpenROAD as the top's layout and
+# the sign-off extract theirs. The layout tool's own extraction of the same top, read in the same
+# timing session, gave column 6's SRAM address 8.4 ps less hold slack at FF (run flat-29).
 $(POWER_BUILD)/db/qdc_tile.v $(POWER_BUILD)/db/qdc_tile.spef &: $(POWER_TILE_DEF) scripts/level_parasitics.tcl
 	mkdir -p $(@D)
 	POWER_CORNER=TT LEVEL_DEF=$(POWER_TILE_DEF) LEVEL_MACRO_LEFS= LEVEL_PARASITICS=$(POWER_PARASITICS) \
 	  LEVEL_NETLIST=$(POWER_BUILD)/db/qdc_tile.v LEVEL_SPEF=$(POWER_BUILD)/db/qdc_tile.spef \
-	  $(PNR) scripts/level_parasitics.tcl > $(@D)/qdc_tile.log 2>&1 || (tail -20 $(@D)/qdc_tile.log; false)
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/level_parasitics.tcl > $(@D)/qdc_tile.log 2>&1 || (tail -20 $(@D)/qdc_tile.log; false)
 
 $(POWER_BUILD)/db/qdc_top.v $(POWER_BUILD)/db/qdc_top.spef &: $(POWER_TOP_DEF) $(POWER_TILE_LEF) $(POWER_SRAM_LEF) \
     scripts/level_parasitics.tcl
@@ -41,7 +45,7 @@ $(POWER_BUILD)/db/qdc_top.v $(POWER_BUILD)/db/qdc_top.spef &: $(POWER_TOP_DEF) $
 	POWER_CORNER=TT LEVEL_DEF=$(POWER_TOP_DEF) LEVEL_MACRO_LEFS="$(POWER_TILE_LEF) $(POWER_SRAM_LEF)" \
 	  LEVEL_PARASITICS=$(POWER_PARASITICS) LEVEL_NETLIST=$(POWER_BUILD)/db/qdc_top.v \
 	  LEVEL_SPEF=$(POWER_BUILD)/db/qdc_top.spef \
-	  $(PNR) scripts/level_parasitics.tcl > $(@D)/qdc_top.log 2>&1 || (tail -20 $(@D)/qdc_top.log; false)
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/level_parasitics.tcl > $(@D)/qdc_top.log 2>&1 || (tail -20 $(@D)/qdc_top.log; false)
 
 # activity of each run, carried over to the netlists
 $(POWER_BUILD)/activity/snapshot.saif: POWER_WINDOW = snapshot

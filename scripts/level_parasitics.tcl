@@ -16,7 +16,16 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # A placed database gets estimates from the placement, a routed one is extracted with the kit's rules.
+# The technology LEF gives the cuts no resistance, so they take the platform's own figures (kohm),
+# as in the top's final extraction and the sign-off's.
 if {$::env(LEVEL_PARASITICS) eq "extract"} {
+  set rc_file [open $platform/setRC.tcl]
+  foreach line [split [read $rc_file] \n] {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
+    }
+  }
+  close $rc_file
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $::env(LEVEL_SPEF)
 } else {
