@@ -18,8 +18,8 @@ as run top-route-29, top-route-19 with the register port's mend and the SRAM's c
 on its routed database, and its whole sign-off run had not ended when this was written (section
 `Status and open items`_). The block is **not ready for hand-off**, for the open items of that
 section. The top's sign-off times the tiles by views that carry no derates on their checks. Timed
-flat across both levels, the final layouts miss setup by 49.7 ps at SS and hold by 3.5 ps at FF, as
-listed in section `Status and open items`_. Figures that rest on the SRAM's typical-only model are estimates and are marked so
+flat across both levels, the final layouts miss setup by 45.9 ps at SS and meet hold, as listed in
+section `Status and open items`_. Figures that rest on the SRAM's typical-only model are estimates and are marked so
 (section `SRAM model`_). Every figure below names the run that produced it. The runs are listed in
 the table of runs, and the sign-off lines are in the record "Sign-off excerpts".
 
@@ -542,32 +542,35 @@ no flit and no snapshot with the clocks running.
      - limit
      - run
    * - idle
-     - 5.202
-     - 3.061
-     - 2.141
-     - 0.268 (column 5)
+     - 5.153
+     - 3.036
+     - 2.116
+     - 0.265 (column 5)
      - 3.2%
      - 14%
-     - power on top-route-29 with tile-route-3
+     - power-29b, on top-route-29 with tile-route-3
    * - partial load
-     - 87.248
-     - 10.007
-     - 77.241
-     - 9.676 (column 7)
+     - 85.893
+     - 9.836
+     - 76.057
+     - 9.527 (column 7)
      - 53.8%
      - 60%
-     - power on top-route-29 with tile-route-3
+     - power-29b
    * - full load
-     - 162.118
-     - 17.242
-     - 144.876
-     - 18.140 (column 7)
+     - 159.505
+     - 16.931
+     - 142.574
+     - 17.851 (column 7)
      - 100%
      -
-     - power on top-route-29 with tile-route-3
+     - power-29b
 
-Full load splits into a fixed part of 3.2% (idle, budget 8%) and a busy-shared part of 4.4% (budget
-12%), 7.6% in all against 20%, and the rest scales with the busy channels (same run). Every SRAM's
+Full load splits into a fixed part of 3.2% (idle, budget 8%) and a busy-shared part of 4.5% (budget
+12%), 7.7% in all against 20%, and the rest scales with the busy channels (same run). Both levels'
+parasitics come from OpenROAD's extraction, as the layout's and the sign-off's do; the layout tool's
+extraction of the same layouts gave 162.1 mW at full load and ratios within 0.1 point of these
+(run netlists-29). Every SRAM's
 enable stayed low in all 3,089 idle and 2,298 partial-load cycles, and was high in 3,598 cycles of a
 snapshot run, which serves as a control (sram-enable on the same netlists).
 
@@ -575,7 +578,7 @@ The SRAMs add an estimated 0.1 mW each while disabled and 3 mW each while enable
 `SRAM model`_). The IR workload was chosen on earlier layouts, where with them the full load was
 164.7 mW and a snapshot of all 8 columns 56.9 mW (estimates, ir-case on top-route-6 with
 tile-route-2). The ir-case comparison was not run again on the final layouts. Their full load,
-162.1 mW without the SRAMs, is still nearly three times that snapshot and stays the IR workload.
+159.5 mW without the SRAMs, is still nearly three times that snapshot and stays the IR workload.
 
 Static IR drop
 --------------
@@ -756,16 +759,12 @@ their figures are kept in ``signoff/pending``.
      - limit
      - run
    * - flat timing across both levels, setup at SS, ``func``
-     - -49.7 ps, TNS -35.9 ns, from the input ports into the tiles' registers: credit, snapshot
-       valid, ``scan_in`` and snapshot data inputs
+     - -45.9 ps, TNS -37.6 ns, from the input ports into the tiles' registers: the credit and
+       snapshot valid inputs at 2,279 of the 2,307 failing ends, and a few ``scan_in``, snapshot data,
+       termination, channel and ``e_dma_ready`` inputs; hold met at every corner and mode (+0.8 ps at
+       the least)
      - 0
-     - flat-29, on top-route-29 with tile-route-3, in OpenSTA
-   * - flat timing, hold at FF, ``func``
-     - -3.5 ps into column 6's SRAM address (``addr_in[7]``) at the SRAM's 55 ps hold time, where the
-       sign-off's timing of the same layout gives +5.0 ps and the layout's +1.2 ps; -0.0 ps at FF in
-       ``shift`` at a valid input; SS +4.7 ps passes
-     - 0
-     - flat-29
+     - flat-29b, on top-route-29 with tile-route-3, in OpenSTA, both levels extracted in OpenROAD
    * - the tile's views, derates on their checks
      - none. Timed with views that carry the tile's derates, top-route-19, the base of top-route-29,
        misses setup by 22.2 ps at SS and hold by 14.4 ps at SS and 12.5 ps at FF (layout timer on the
@@ -791,7 +790,7 @@ alone (tile-route-5), next states computed for each value of those pins (tile-ro
 external delay on them (tile-route-7) and trunk nets at twice the width (top-route-26), which the
 router routed at the default width. The same inputs decide the top's own closure, and four tops
 built after the release missed setup on them by 9.2 to 75.8 ps. A chip that instances this block
-must allow for the inputs into the tiles needing their data up to 49.7 ps earlier at SS than their
+must allow for the inputs into the tiles needing their data up to 45.9 ps earlier at SS than their
 300 ps budget allows, until the trunk and the tile's tree are shortened, the trunk is shared with the
 top's registers, or the tile's credit and valid inputs are restructured. The flat analysis runs in
 OpenSTA, since the layout tool reads output delays that name a reference register from its early

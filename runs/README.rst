@@ -305,3 +305,12 @@ of the last recorded full sign-off run (written by ``signoff run --record``).
 |                 |          |            |          |           | +2.0    |          |     |                 | 44 s beside top-signoff-29; the same    |
 |                 |          |            |          |           |         |          |     |                 | top-route-29                            |
 +-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| flat-29b        | both     | flat STA   | -45.9    | -37,589   | +2.5 /  | -        | -   | -               | top-route-29 with tile-route-3,         |
+|                 |          |            |          |           | +0.8    |          |     |                 | OpenSTA, both levels extracted in       |
+|                 |          |            |          |           |         |          |     |                 | OpenROAD: hold met; flat_timing.rst     |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+
+| power-29b       | both     | power      | -        | -         | -       | -        | -   | -               | make power on top-route-29 with         |
+|                 |          |            |          |           |         |          |     |                 | tile-route-3, OpenROAD's extraction:    |
+|                 |          |            |          |           |         |          |     |                 | 5.153 / 85.893 / 159.505 mW, ratios     |
+|                 |          |            |          |           |         |          |     |                 | 3.2% and 53.8%                          |
++-----------------+----------+------------+----------+-----------+---------+----------+-----+-----------------+-----------------------------------------+

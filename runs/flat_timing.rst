@@ -329,9 +329,38 @@ top-route-29 is top-route-19 with the register port's mend and the SRAM's 55 ps 
 | FF     | shift | +665.0            | -0.0          |
 +--------+-------+-------------------+---------------+
 
-Setup still misses on the inputs into the tiles, as before. The new hold miss at FF in func is
-column 6's SRAM address (``g_column[6].u_sram_port.u_sram.u_ram/addr_in[7]``, -3.47 ps) at the
-55 ps hold time. The layout's own timing gives that end +1.2 ps after the hold repair, which ran at a
-2 ps margin, and the sign-off command's timing of the same layout +5.0 ps. The 8.5 ps between the
-sign-off's and this script's figures on a path inside the top was not traced, and no repair at a wider
-margin was made.
+Setup still misses on the inputs into the tiles, as before. The hold miss at FF in func was column
+6's SRAM address (``g_column[6].u_sram_port.u_sram.u_ram/addr_in[7]``, -3.47 ps) at the 55 ps hold
+time, where the layout's own timing gave +1.2 ps and the sign-off command's +5.0 ps.
+
+That difference came from the parasitics, not the timer. The script's SPEFs came from the layout
+tool's extraction (the top's file was 103 MB, the sign-off's 196 MB). In one OpenSTA session with the sign-off's
+libraries and the top's func constraints, that end read -3.48 ps with the script's SPEF of the top,
+and +4.96 ps with the sign-off's SPEF or with the flow's own (``flow/top/extract.tcl``, in
+OpenROAD). The address net's load was 20.4 fF against 23.3 fF, and its arrival 12.6 ps earlier, with
+the SRAM's clock 4.1 ps earlier.
+
+Since commit 5fac14c the script extracts both levels in OpenROAD with the platform's cut
+resistances, as the flow and the sign-off do. Run flat-29b, the same layouts:
+
++--------+-------+-------------------+---------------+
+| corner | mode  | setup WNS / TNS   | hold WNS (ps) |
++========+=======+===================+===============+
+| SS     | func  | -45.9 / -37.6 ns  | +4.1          |
++--------+-------+-------------------+---------------+
+| SS     | shift | +578.6            | +2.5          |
++--------+-------+-------------------+---------------+
+| FF     | func  | +124.2            | +2.2          |
++--------+-------+-------------------+---------------+
+| FF     | shift | +665.7            | +0.8          |
++--------+-------+-------------------+---------------+
+
+Hold is met at every corner and mode. The worst end at FF in func is column 4's SRAM write data
+(``wd_in[20]``, +2.17 ps), and column 5's address is +2.42 ps. Setup misses by 45.9 ps on the credit inputs into the tiles
+(``n_nb_credit[13]`` into column 3's lane 5 count, and the like), 32.6 to 45.9 ps in every column.
+
+The tile's views come from the layout tool's extraction of the tile too. Views written in the same
+way from the OpenROAD extraction of tile-route-3 (one corner a session) left the top's worst setup
+slack at SS unchanged (+5.5 ps) and moved its worst hold at FF from +1.2 to +1.4 ps, in an OpenSTA
+session with the sign-off's SPEF of top-route-29 and the func constraints (a trace outside the flow,
+not kept). The views were not changed.
