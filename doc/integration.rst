@@ -236,20 +236,20 @@ Insertion delay and the latency the chip must meet
    * - sign-off's mean clock arrival (clock latency)
      - SS / FF
      - 804.0 / 464.6 ps (590.1 ps at TT)
-     - top-route-19, whole sign-off run top-signoff-4
+     - top-route-29, whole sign-off run top-signoff-29b
    * - the top's port registers, farthest from their mean
      - SS / TT / FF
      - 27.7 / 18.0 / 15.3 ps, within the limit of 37.0 ps
-     - top-route-19, whole sign-off run top-signoff-4
+     - top-route-29, whole sign-off run top-signoff-29b
    * - clock-pin slew, worst
      - TT
      - 49.1 ps, within the limit of 60 ps
-     - top-route-19, whole sign-off run top-signoff-4
+     - top-route-29, whole sign-off run top-signoff-29b
 
 The clock report gives each latency midway between the early and late clock paths, and its mean of
 all registers counts every clock pin of a register or macro, the 8 tile and 8 SRAM clock pins among
 them. No figure is recorded for the ``reg_clk`` tree beyond its port-register skew (5.7 ps at SS, run
-top-signoff-4).
+top-signoff-29b).
 
 The port budgets count from the clock arrival at the block's reference register (section `Port
 budgets`_), so the array's registers that face the block must be clocked at that arrival. The chip's
@@ -831,7 +831,7 @@ The following checks pass, each on the layout named.
        ``n_nb_credit[13]`` into tile 3), +519.0 ps at SS in ``shift``; hold +6.9 / +6.2 / +1.7 ps in
        both modes. Into the SRAMs, at their 55 ps setup and hold times: setup +75.5 ps at SS, hold
        +2.2 ps at FF.
-     - top-route-29, whole sign-off run top-signoff-29
+     - top-route-29, whole sign-off run top-signoff-29b
    * - top, lock, size, structure, design, equivalence, RTL equivalence, bench, coverage, gate-level
        simulation, crossings, LVS, grid, placement, macros, power, mutants, parasitics, electrical
        and corners, ir, clocks, exceptions, constrained, sdc, routing, levels and goals
@@ -845,7 +845,7 @@ The following checks pass, each on the layout named.
      - check-netlists on top-route-29 with tile-route-3
    * - top, DRC
      - pass, on 519 of the die's 2,592 windows
-     - top-route-19, whole sign-off run top-signoff-4
+     - top-route-29, whole sign-off run top-signoff-29b
    * - Liberty views of both levels against their layouts (``make check-views``)
      - tile within 1.9 ps, top within 1.0 ps, at SS, TT and FF (limit 2 ps)
      - views-29, on tile-route-3 and top-route-29

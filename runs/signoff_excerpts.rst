@@ -10,40 +10,59 @@ the same final netlists and layouts.
 Whole run of top-route-29
 -------------------------
 
-``signoff run signoff/qdc_top.toml -j 3 --record`` on top-route-29, commit 973e3d5, with a 32 GB swap
-file beside the machine's 47.2 GB (run top-signoff-29). These checks had ended when this record was
-written, 3 h 14 min into the run, the times and notes left out::
+``signoff run signoff/qdc_top.toml -j 4 --record`` on top-route-29, commit 3798b0f, with a 32 GB swap
+file beside the machine's 47.2 GB, 3 h 34 min in all (run top-signoff-29b), the times and notes left
+out::
 
-    PASS  lock         2 of 2 items passed
     N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
     N/A   frozen       the configuration freezes nothing
     PASS  size         2 of 2 items passed
     PASS  structure    7 of 7 items passed
     PASS  design       14 of 14 items passed
     PASS  equiv        6 of 6 items passed
-    N/A   antenna      the kit has no antenna rules
-    PASS  coverage     3 of 3 items passed
     PASS  rtl          7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
     PASS  bench        14 of 14 items passed
-    PASS  placement    4 of 4 items passed
-    PASS  gatesim      20 of 20 items passed
-    PASS  power        4 of 4 items passed
-    PASS  parasitics   3 of 3 items passed
-    PASS  electrical   13 of 13 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  corners      11 of 11 items passed
-    PASS  mutants      2 of 2 items passed
-    PASS  crossings    7 of 7 items passed
-    PASS  grid         7 of 7 items passed
     PASS  lvs          7 of 7 items passed
+    PASS  gatesim      20 of 20 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  power        4 of 4 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  levels       0 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL qdc_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-``drc``, ``ir``, ``routing``, ``macros``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
-``levels``, ``goals``, ``faults`` and ``record`` had not ended, and the run wrote no verdict line
-before this record was made. The slack check's figures: setup +2.7 / +98.6 / +149.0 ps at SS / TT / FF
-in ``func`` and +519.0 / +596.8 / +636.6 ps in ``shift``, hold +6.9 / +6.2 / +1.7 ps in both modes. The
-SRAMs' inputs, at the 55 ps setup and hold times that the constraints now give them, have +75.5 ps of
-setup at SS and +2.2 ps of hold at FF. Coverage is 98.7% of lines and 97.4% of branches by the design's
-own bench.
+Every check but ``levels`` passed. The build folder held no whole run of the tile's own, which
+``levels`` needs for each hardened block, so it failed, and ``power`` and ``ir`` took the tiles at
+0 W (17.8 mW in all, a drop of 1.18% on VDD and 1.13% on VSS). The run's figures were therefore not
+kept in ``runs/signoff.csv``, which still holds those of top-signoff-4. The slack check's figures:
+setup +2.7 / +98.6 / +149.0 ps at SS / TT / FF in ``func`` and +519.0 / +596.8 / +636.6 ps in
+``shift``, hold +6.9 / +6.2 / +1.7 ps in both modes. The SRAMs' inputs, at the 55 ps setup and hold
+times, have +75.5 ps of setup at SS and +2.2 ps of hold at FF (the run's timing facts). Clock latency
+804.0 / 590.1 / 464.6 ps and port-register skew 27.7 / 18.0 / 15.3 ps at SS / TT / FF, ``reg_clk``
+port-register skew 5.7 ps at SS, clock-pin slew 49.1 ps at TT. The DRC deck ran on 519 of the die's
+2,592 windows with 0 markers outside the stock rules, and the router's checker found 0 violations.
+Coverage is 98.7% of lines and 97.4% of branches by the design's own bench (99.1% and 98.2% with the
+extra benches); mutants 100% (control 95.0%), 93.3% and 75.0% by the design's own bench, with
+survivor 101 as before.
 
 Release 1.0
 -----------
