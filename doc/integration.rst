@@ -15,7 +15,7 @@ Release 1.0 is commit 4611f58. Both levels are routed to GDS, and each level's w
 run ends in SIGNOFF PASS, at the release too: the tile of run tile-route-3 (runs tile-signoff-4 and
 release-1.0) and the top of run top-route-19 (runs top-signoff-4 and release-1.0). The top now stands
 as run top-route-29, top-route-19 with the register port's mend and the SRAM's check margins applied
-on its routed database, and its whole sign-off run had not ended when this was written (section
+on its routed database, which has no whole sign-off run that ends in SIGNOFF PASS yet (section
 `Status and open items`_). The block is **not ready for hand-off**, for the open items of that
 section. The top's sign-off times the tiles by views that carry no derates on their checks. Timed
 flat across both levels, the final layouts miss setup by 45.9 ps at SS and meet hold, as listed in
@@ -605,9 +605,10 @@ the tile supply pins and 0.6% inside the tile.
      - 1.55% (10.9 mV)
      - 1.62% (11.4 mV)
      - 1.8%
-     - at tiles 1 (VDD) and 4 (VSS), where the check draws each tile's power from the tile's own
-       sign-off
-     - top-route-19, whole sign-off run top-signoff-4, 155.6 mW in all (estimate)
+     - at tiles 1 (VDD) and 4 (VSS), where the check draws each tile's power from the tile's
+       own sign-off
+     - top-route-29, sign-off run top-levels-29 (levels, power and ir), 155.6 mW in all
+       (estimate)
 
 With the M8 and M9 mesh at 1.6 um every 10 um the top dropped 2.44% and 2.49% (run top-route-14).
 The top's earlier figures (2.05% and 1.21% on top-route-6, 0.50% and 0.46% on the trial
@@ -615,24 +616,24 @@ top-route-7) were taken with the tiles at 0 W: the check takes a tile's power fr
 sign-off output in the build, which those build folders did not hold.
 
 The maps show the drop of each net as a share of its level's limit, from blue at 0 to red at the
-limit, and magenta above it. They were drawn by ``make ir-maps`` from the whole sign-off runs
-top-signoff-4 and tile-signoff-4.
+limit, and magenta above it. They were drawn by ``make ir-maps`` from the sign-off runs top-levels-29
+(the top) and tile-signoff-6 (the tile).
 
 .. image:: images/ir/qdc_top_VDD.png
    :width: 100%
-   :alt: static drop on VDD of the routed top, run top-route-19
+   :alt: static drop on VDD of the routed top, run top-route-29
 
 .. image:: images/ir/qdc_top_VSS.png
    :width: 100%
-   :alt: static drop on VSS of the routed top, run top-route-19
+   :alt: static drop on VSS of the routed top, run top-route-29
 
 .. image:: images/ir/qdc_tile_VDD.png
    :width: 60%
-   :alt: static drop on VDD of the routed tile, run tile-route-2
+   :alt: static drop on VDD of the routed tile, run tile-route-3
 
 .. image:: images/ir/qdc_tile_VSS.png
    :width: 60%
-   :alt: static drop on VSS of the routed tile, run tile-route-2
+   :alt: static drop on VSS of the routed tile, run tile-route-3
 
 Hand-off views
 ==============
@@ -745,11 +746,12 @@ Status and open items
 
 The whole sign-off run of the top on top-route-19 (run top-signoff-4, and release-1.0) ends in SIGNOFF
 PASS. On top-route-29, which is top-route-19 with the register port's mend and the SRAM's check
-margins, the whole run top-signoff-29 had passed 19 checks and failed none 3 h 14 min into the run, and
-``drc``, ``ir``, ``routing``, ``macros``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
-``levels``, ``goals``, ``faults`` and ``record`` had not ended. Figures below that name top-signoff-4
-are from top-route-19 and were not yet taken again on top-route-29. The open items and
-their figures are kept in ``signoff/pending``.
+margins, the whole run top-signoff-29b passed every check but ``levels`` and ended in SIGNOFF FAIL:
+the build folder held no whole run of the tile's own, which ``levels`` needs, and ``power`` and
+``ir`` took the tiles at 0 W. After the tile's whole run on the same build (tile-signoff-6, SIGNOFF
+PASS), a run of the top's ``levels``, ``power`` and ``ir`` alone passed all three (run
+top-levels-29). A whole top run with the tile's run in place has not been made on top-route-29. The
+open items and their figures are kept in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -836,7 +838,9 @@ The following checks pass, each on the layout named.
        simulation, crossings, LVS, grid, placement, macros, power, mutants, parasitics, electrical
        and corners, ir, clocks, exceptions, constrained, sdc, routing, levels and goals
      - pass
-     - top-route-19, whole sign-off run top-signoff-4
+     - top-route-29, whole sign-off run top-signoff-29b, but ``levels``, which failed there for want
+       of the tile's own run in the build and passed in top-levels-29 after tile-signoff-6; ``power``
+       and ``ir`` with the tiles' power from top-levels-29
    * - both levels, netlist checks
      - scan (section `Scan`_), four-state reset with 0 unknown bits on 11 tile and 12 top control
        outputs, memory BIST on the final netlist (clean run passes, a stuck-at-0 at column 5, address

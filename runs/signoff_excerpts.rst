@@ -1,7 +1,7 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the reports of the whole run on top-route-29 (first section), of release 1.0, of
+Short excerpts of the reports of the runs on top-route-29 (first section), of release 1.0, of
 the routed layouts of runs top-route-19, tile-route-3 and top-route-18, and of the earlier runs tile-route-2 (RTL at the freeze)
 and top-route-15 (RTL with the readout's skid register and the SRAM ports' flag copies on the free
 clock). The sign-off command's lines are copied from its reports. The project's own scripts ran on
@@ -63,6 +63,60 @@ port-register skew 5.7 ps at SS, clock-pin slew 49.1 ps at TT. The DRC deck ran 
 Coverage is 98.7% of lines and 97.4% of branches by the design's own bench (99.1% and 98.2% with the
 extra benches); mutants 100% (control 95.0%), 93.3% and 75.0% by the design's own bench, with
 survivor 101 as before.
+
+The tile's whole run on the same build folder came next, ``signoff run signoff/qdc_tile.toml -j 4``
+on tile-route-3, 51 min in all (run tile-signoff-6), the times and notes left out. Its record check
+compared its figures with those of tile-signoff-4 in ``runs/signoff.csv``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
+    N/A   macros       the layout holds no macro
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        5 of 5 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  rtl          5 of 5 items passed
+    PASS  power        3 of 3 items passed
+    PASS  bench        13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS qdc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Then the top's three checks that need the tile's run, ``signoff run signoff/qdc_top.toml --only
+levels,power,ir -j 8`` with an output folder of its own, on the same layout and build (run
+top-levels-29), the times and notes left out::
+
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PARTIAL qdc_top (not signed off): 3 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, goals, faults, record
+
+Each tile counted with its own run's 17.22 mW, and the top's power came to 155.6 mW at TT on the
+workload (estimate, the SRAMs by their Liberty view). The static drop is 1.55% (10.9 mV) on VDD at
+tile 1 and 1.62% (11.4 mV) on VSS at tile 4, against 1.8%, as in top-signoff-4. This run judges
+only those three checks, and is not a whole run.
 
 Release 1.0
 -----------
