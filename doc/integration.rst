@@ -15,8 +15,8 @@ Release 1.0 is commit 4611f58. Both levels are routed to GDS, and each level's w
 run ends in SIGNOFF PASS, at the release too: the tile of run tile-route-3 (runs tile-signoff-4 and
 release-1.0) and the top of run top-route-19 (runs top-signoff-4 and release-1.0). The top now stands
 as run top-route-29, top-route-19 with the register port's mend and the SRAM's check margins applied
-on its routed database, which has no whole sign-off run that ends in SIGNOFF PASS yet (section
-`Status and open items`_). The block is **not ready for hand-off**, for the open items of that
+on its routed database, and its whole sign-off run ends in SIGNOFF PASS too (run top-signoff-29c,
+after the tile's run tile-signoff-6 on the same build). The block is **not ready for hand-off**, for the open items of that
 section. The top's sign-off times the tiles by views that carry no derates on their checks. Timed
 flat across both levels, the final layouts miss setup by 45.9 ps at SS and meet hold, as listed in
 section `Status and open items`_. Figures that rest on the SRAM's typical-only model are estimates and are marked so
@@ -236,20 +236,20 @@ Insertion delay and the latency the chip must meet
    * - sign-off's mean clock arrival (clock latency)
      - SS / FF
      - 804.0 / 464.6 ps (590.1 ps at TT)
-     - top-route-29, whole sign-off run top-signoff-29b
+     - top-route-29, whole sign-off run top-signoff-29c
    * - the top's port registers, farthest from their mean
      - SS / TT / FF
      - 27.7 / 18.0 / 15.3 ps, within the limit of 37.0 ps
-     - top-route-29, whole sign-off run top-signoff-29b
+     - top-route-29, whole sign-off run top-signoff-29c
    * - clock-pin slew, worst
      - TT
      - 49.1 ps, within the limit of 60 ps
-     - top-route-29, whole sign-off run top-signoff-29b
+     - top-route-29, whole sign-off run top-signoff-29c
 
 The clock report gives each latency midway between the early and late clock paths, and its mean of
 all registers counts every clock pin of a register or macro, the 8 tile and 8 SRAM clock pins among
 them. No figure is recorded for the ``reg_clk`` tree beyond its port-register skew (5.7 ps at SS, run
-top-signoff-29b).
+top-signoff-29c).
 
 The port budgets count from the clock arrival at the block's reference register (section `Port
 budgets`_), so the array's registers that face the block must be clocked at that arrival. The chip's
@@ -607,7 +607,7 @@ the tile supply pins and 0.6% inside the tile.
      - 1.8%
      - at tiles 1 (VDD) and 4 (VSS), where the check draws each tile's power from the tile's
        own sign-off
-     - top-route-29, sign-off run top-levels-29 (levels, power and ir), 155.6 mW in all
+     - top-route-29, whole sign-off run top-signoff-29c, 155.6 mW in all
        (estimate)
 
 With the M8 and M9 mesh at 1.6 um every 10 um the top dropped 2.44% and 2.49% (run top-route-14).
@@ -616,7 +616,7 @@ top-route-7) were taken with the tiles at 0 W: the check takes a tile's power fr
 sign-off output in the build, which those build folders did not hold.
 
 The maps show the drop of each net as a share of its level's limit, from blue at 0 to red at the
-limit, and magenta above it. They were drawn by ``make ir-maps`` from the sign-off runs top-levels-29
+limit, and magenta above it. They were drawn by ``make ir-maps`` from the sign-off runs top-signoff-29c
 (the top) and tile-signoff-6 (the tile).
 
 .. image:: images/ir/qdc_top_VDD.png
@@ -744,14 +744,10 @@ then be taken again with that SRAM's own views.
 Status and open items
 =====================
 
-The whole sign-off run of the top on top-route-19 (run top-signoff-4, and release-1.0) ends in SIGNOFF
-PASS. On top-route-29, which is top-route-19 with the register port's mend and the SRAM's check
-margins, the whole run top-signoff-29b passed every check but ``levels`` and ended in SIGNOFF FAIL:
-the build folder held no whole run of the tile's own, which ``levels`` needs, and ``power`` and
-``ir`` took the tiles at 0 W. After the tile's whole run on the same build (tile-signoff-6, SIGNOFF
-PASS), a run of the top's ``levels``, ``power`` and ``ir`` alone passed all three (run
-top-levels-29). A whole top run with the tile's run in place has not been made on top-route-29. The
-open items and their figures are kept in ``signoff/pending``.
+The whole sign-off run of the top ends in SIGNOFF PASS on top-route-29, which is top-route-19 with
+the register port's mend and the SRAM's check margins (run top-signoff-29c, after the tile's whole
+run tile-signoff-6 on the same build, which ``levels`` needs), as it did on top-route-19 (run
+top-signoff-4, and release-1.0). The open items and their figures are kept in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -833,14 +829,12 @@ The following checks pass, each on the layout named.
        ``n_nb_credit[13]`` into tile 3), +519.0 ps at SS in ``shift``; hold +6.9 / +6.2 / +1.7 ps in
        both modes. Into the SRAMs, at their 55 ps setup and hold times: setup +75.5 ps at SS, hold
        +2.2 ps at FF.
-     - top-route-29, whole sign-off run top-signoff-29b
+     - top-route-29, whole sign-off run top-signoff-29c
    * - top, lock, size, structure, design, equivalence, RTL equivalence, bench, coverage, gate-level
        simulation, crossings, LVS, grid, placement, macros, power, mutants, parasitics, electrical
        and corners, ir, clocks, exceptions, constrained, sdc, routing, levels and goals
      - pass
-     - top-route-29, whole sign-off run top-signoff-29b, but ``levels``, which failed there for want
-       of the tile's own run in the build and passed in top-levels-29 after tile-signoff-6; ``power``
-       and ``ir`` with the tiles' power from top-levels-29
+     - top-route-29, whole sign-off run top-signoff-29c, after tile-signoff-6
    * - both levels, netlist checks
      - scan (section `Scan`_), four-state reset with 0 unknown bits on 11 tile and 12 top control
        outputs, memory BIST on the final netlist (clean run passes, a stuck-at-0 at column 5, address
@@ -849,7 +843,7 @@ The following checks pass, each on the layout named.
      - check-netlists on top-route-29 with tile-route-3
    * - top, DRC
      - pass, on 519 of the die's 2,592 windows
-     - top-route-29, whole sign-off run top-signoff-29b
+     - top-route-29, whole sign-off run top-signoff-29c
    * - Liberty views of both levels against their layouts (``make check-views``)
      - tile within 1.9 ps, top within 1.0 ps, at SS, TT and FF (limit 2 ps)
      - views-29, on tile-route-3 and top-route-29

@@ -21,17 +21,17 @@ qdc_top,bench_channel_flits_per_kcycle,1000
 qdc_top,bench_snapshot_words_per_kcycle,1000
 qdc_top,bench_window_end_ns,1698
 qdc_top,bench_window_start_ns,218
-qdc_top,cell_area_um2,3946.63
+qdc_top,cell_area_um2,3943.8
 qdc_top,channel_rate,1
 qdc_top,core_area_um2,255440
 qdc_top,die_area_um2,259200
 qdc_top,excepted_endpoints,480
 qdc_top,exceptions,8
-qdc_top,hold_slack_ns,0.000576
+qdc_top,hold_slack_ns,0.001696
 qdc_top,max_delays_ns,0.7407
 qdc_top,period_ns,0.7407
-qdc_top,power_mw,155.602
-qdc_top,setup_slack_ns,0.002695
-qdc_top,synth_cells,11384
+qdc_top,power_mw,155.609
+qdc_top,setup_slack_ns,0.002673
+qdc_top,synth_cells,11339
 qdc_top,timed_endpoints,38388
-qdc_top,wire_length_um,1.31981e+06
+qdc_top,wire_length_um,1.32034e+06

@@ -1,72 +1,18 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the reports of the runs on top-route-29 (first section), of release 1.0, of
+Short excerpts of the reports of the whole runs on top-route-29 (first section), of release 1.0, of
 the routed layouts of runs top-route-19, tile-route-3 and top-route-18, and of the earlier runs tile-route-2 (RTL at the freeze)
 and top-route-15 (RTL with the readout's skid register and the SRAM ports' flag copies on the free
 clock). The sign-off command's lines are copied from its reports. The project's own scripts ran on
 the same final netlists and layouts.
 
-Whole run of top-route-29
--------------------------
+Whole runs of top-route-29
+--------------------------
 
-``signoff run signoff/qdc_top.toml -j 4 --record`` on top-route-29, commit 3798b0f, with a 32 GB swap
-file beside the machine's 47.2 GB, 3 h 34 min in all (run top-signoff-29b), the times and notes left
-out::
-
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed
-    N/A   frozen       the configuration freezes nothing
-    PASS  size         2 of 2 items passed
-    PASS  structure    7 of 7 items passed
-    PASS  design       14 of 14 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  rtl          7 of 7 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  bench        14 of 14 items passed
-    PASS  lvs          7 of 7 items passed
-    PASS  gatesim      20 of 20 items passed
-    N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed
-    PASS  power        4 of 4 items passed
-    PASS  crossings    7 of 7 items passed
-    PASS  mutants      2 of 2 items passed
-    PASS  parasitics   3 of 3 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  electrical   13 of 13 items passed
-    PASS  corners      11 of 11 items passed
-    PASS  grid         7 of 7 items passed
-    PASS  macros       11 of 11 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  exceptions   3 of 3 items passed
-    PASS  clocks       16 of 16 items passed
-    PASS  constrained  19 of 19 items passed
-    PASS  sdc          23 of 23 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  routing      6 of 6 items passed
-    FAIL  levels       0 of 1 items passed
-    PASS  goals        3 of 3 items passed
-    N/A   faults       no [[fault]] is listed for this run
-    N/A   record       19 figures were written to runs/signoff.csv, not compared
-    SIGNOFF FAIL qdc_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
-
-Every check but ``levels`` passed. The build folder held no whole run of the tile's own, which
-``levels`` needs for each hardened block, so it failed, and ``power`` and ``ir`` took the tiles at
-0 W (17.8 mW in all, a drop of 1.18% on VDD and 1.13% on VSS). The run's figures were therefore not
-kept in ``runs/signoff.csv``, which still holds those of top-signoff-4. The slack check's figures:
-setup +2.7 / +98.6 / +149.0 ps at SS / TT / FF in ``func`` and +519.0 / +596.8 / +636.6 ps in
-``shift``, hold +6.9 / +6.2 / +1.7 ps in both modes. The SRAMs' inputs, at the 55 ps setup and hold
-times, have +75.5 ps of setup at SS and +2.2 ps of hold at FF (the run's timing facts). Clock latency
-804.0 / 590.1 / 464.6 ps and port-register skew 27.7 / 18.0 / 15.3 ps at SS / TT / FF, ``reg_clk``
-port-register skew 5.7 ps at SS, clock-pin slew 49.1 ps at TT. The DRC deck ran on 519 of the die's
-2,592 windows with 0 markers outside the stock rules, and the router's checker found 0 violations.
-Coverage is 98.7% of lines and 97.4% of branches by the design's own bench (99.1% and 98.2% with the
-extra benches); mutants 100% (control 95.0%), 93.3% and 75.0% by the design's own bench, with
-survivor 101 as before.
-
-The tile's whole run on the same build folder came next, ``signoff run signoff/qdc_tile.toml -j 4``
-on tile-route-3, 51 min in all (run tile-signoff-6), the times and notes left out. Its record check
-compared its figures with those of tile-signoff-4 in ``runs/signoff.csv``::
+The tile's whole run, ``signoff run signoff/qdc_tile.toml -j 4`` on tile-route-3, 51 min in all (run
+tile-signoff-6), the times and notes left out. Its record check compared its figures with those of
+tile-signoff-4 in ``runs/signoff.csv``::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -104,19 +50,63 @@ compared its figures with those of tile-signoff-4 in ``runs/signoff.csv``::
     PASS  record       19 of 19 items passed
     SIGNOFF PASS qdc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-Then the top's three checks that need the tile's run, ``signoff run signoff/qdc_top.toml --only
-levels,power,ir -j 8`` with an output folder of its own, on the same layout and build (run
-top-levels-29), the times and notes left out::
+Then the top's whole run on the same build folder, with the tile's run in place, ``signoff run
+signoff/qdc_top.toml -j 4 --record`` on top-route-29, commit 16626db, with a 32 GB swap file beside
+the machine's 47.2 GB, 3 h 29 min in all (run top-signoff-29c), the times and notes left out::
 
+    PASS  lock         2 of 2 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  rtl          7 of 7 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
     PASS  power        4 of 4 items passed
     PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  routing      6 of 6 items passed
     PASS  levels       1 of 1 items passed
-    SIGNOFF PARTIAL qdc_top (not signed off): 3 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, goals, faults, record
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS qdc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Each tile counted with its own run's 17.22 mW, and the top's power came to 155.6 mW at TT on the
-workload (estimate, the SRAMs by their Liberty view). The static drop is 1.55% (10.9 mV) on VDD at
-tile 1 and 1.62% (11.4 mV) on VSS at tile 4, against 1.8%, as in top-signoff-4. This run judges
-only those three checks, and is not a whole run.
+Its figures are in ``runs/signoff.csv``. The slack check's figures: setup +2.7 / +98.6 / +149.0 ps at
+SS / TT / FF in ``func`` (worst ``n_nb_credit[13]`` into tile 3) and +519.0 / +596.8 / +636.6 ps in
+``shift``, hold +6.9 / +6.2 / +1.7 ps in both modes. The SRAMs' inputs, at the 55 ps setup and hold
+times, have +75.5 ps of setup at SS and +2.2 ps of hold at FF (the run's timing facts). Clock latency
+804.0 / 590.1 / 464.6 ps and port-register skew 27.7 / 18.0 / 15.3 ps at SS / TT / FF, ``reg_clk``
+port-register skew 5.7 ps at SS, clock-pin slew 49.1 ps at TT. Power 155.6 mW at TT on the workload,
+each tile counted with its own run's 17.22 mW (estimate, the SRAMs by their Liberty view). The static
+drop is 1.55% (10.9 mV) on VDD at tile 1 and 1.62% (11.4 mV) on VSS at tile 4, against 1.8%. The DRC
+deck ran on 519 of the die's 2,592 windows with 0 markers outside the stock rules, and the router's
+checker found 0 violations. Coverage is 98.7% of lines and 97.4% of branches by the design's own
+bench; mutants 93.3% (control 75.0%) by the design's own bench, with survivor 101 as before.
+
+An earlier whole run of the top on the same layout, before the tile's run was in the build folder
+(run top-signoff-29b, 3 h 34 min), had the same slack, clock, DRC and routing figures and ended in
+SIGNOFF FAIL on ``levels`` alone, with ``power`` and ``ir`` taking the tiles at 0 W; its figures
+were not recorded. A run of ``levels``, ``power`` and ``ir`` alone after tile-signoff-6 (run
+top-levels-29) passed all three with the figures above.
 
 Release 1.0
 -----------
